@@ -1,0 +1,345 @@
+Porlock-SLD interface
+=====================
+
+This document gives what is seen at the ports and registers of Porlock-SLD.
+The decode itself is described in *Porlock-SLD specification*.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - clk
+     - in
+     - 1
+     -
+     - South
+     - Pixel and core clock, 117.5 MHz
+   * - rst_n
+     - in
+     - 1
+     - async
+     - South
+     - clk domain reset, active low
+   * - pclk
+     - in
+     - 1
+     -
+     - South
+     - APB clock, 50 MHz
+   * - presetn
+     - in
+     - 1
+     - async
+     - South
+     - pclk domain reset, active low
+   * - tck
+     - in
+     - 1
+     -
+     - South
+     - TAP clock, 20 MHz
+   * - trst_n
+     - in
+     - 1
+     - async
+     - South
+     - TAP reset, active low
+   * - pix_tdata
+     - in
+     - 8
+     - clk
+     - West
+     - Pixel
+   * - pix_tvalid
+     - in
+     - 1
+     - clk
+     - West
+     -
+   * - pix_tuser
+     - in
+     - 1
+     - clk
+     - West
+     - Start of frame, on the first pixel
+   * - pix_tlast
+     - in
+     - 1
+     - clk
+     - West
+     - End of line, on the last pixel
+   * - pix_tready
+     - out
+     - 1
+     - clk
+     - West
+     -
+   * - dot_tdata
+     - out
+     - 64
+     - clk
+     - East
+     - Dot record or trailer
+   * - dot_tvalid
+     - out
+     - 1
+     - clk
+     - East
+     -
+   * - dot_tlast
+     - out
+     - 1
+     - clk
+     - East
+     - Set on the trailer
+   * - dot_tready
+     - in
+     - 1
+     - clk
+     - East
+     -
+   * - apb_paddr
+     - in
+     - 12
+     - pclk
+     - South
+     - Byte address, word aligned
+   * - apb_psel, apb_penable, apb_pwrite
+     - in
+     - 1 each
+     - pclk
+     - South
+     -
+   * - apb_pwdata
+     - in
+     - 32
+     - pclk
+     - South
+     -
+   * - apb_prdata
+     - out
+     - 32
+     - pclk
+     - South
+     -
+   * - apb_pready
+     - out
+     - 1
+     - pclk
+     - South
+     - High except in reset
+   * - apb_pslverr
+     - out
+     - 1
+     - pclk
+     - South
+     - See `Register errors`_
+   * - tap_tms, tap_tdi
+     - in
+     - 1 each
+     - tck
+     - South
+     - Sampled on the rising edge
+   * - tap_tdo, tap_tdo_en
+     - out
+     - 1 each
+     - tck
+     - South
+     - Change on the falling edge
+   * - test_mode
+     - in
+     - 1
+     - static
+     - South
+     - Scan test mode
+   * - scan_en
+     - in
+     - 1
+     - static
+     - South
+     - Scan shift enable
+   * - scan_in
+     - in
+     - 8
+     - test
+     - South
+     - Scan chain inputs
+   * - scan_out
+     - out
+     - 8
+     - test
+     - South
+     - Scan chain outputs, low in the RTL until the chains are stitched
+
+Registers
+---------
+
+Every register is 32 bits wide. Bits not listed read as zero and ignore
+writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x504C0100
+   * - 0x004
+     - CTRL
+     - RW
+     - [0] ENABLE
+   * - 0x008
+     - COMMIT
+     - RW
+     - [0] write 1 to request a commit; reads 1 until the clk side has taken
+       the request
+   * - 0x00C
+     - STATUS
+     - RO
+     - [0] decoding enabled (effective), [1] frame in progress, [2] commit
+       pending, [3] codebook empty, [4] loader busy, [5] MBIST running,
+       [6] clk domain ready (out of reset and clear)
+   * - 0x010
+     - FRAME_LINES
+     - RW
+     - [10:0], clamped to 5..1,024
+   * - 0x014
+     - LINE_PIXELS
+     - RW
+     - [10:0], clamped to 64..1,280, bits 2:0 cleared
+   * - 0x018
+     - PEAK_THRESHOLD
+     - RW
+     - [7:0]
+   * - 0x01C
+     - BACKGROUND
+     - RW
+     - [7:0]
+   * - 0x020
+     - SYMBOL_THRESHOLDS
+     - RW
+     - [4:0] SYMBOL_T1, [12:8] SYMBOL_T2, [20:16] SYMBOL_T3
+   * - 0x024
+     - PITCH
+     - RW
+     - [8:0], clamped to 128..511
+   * - 0x028
+     - ACCEPT
+     - RW
+     - [5:0]
+   * - 0x02C
+     - LINK_LAG
+     - RW
+     - [1:0], 0 is written as 1
+   * - 0x040
+     - LOAD_CODEWORD
+     - RW
+     - [17:0]
+   * - 0x044
+     - LOAD_COLUMN
+     - RW
+     - [11:0]
+   * - 0x048
+     - LOAD_CMD
+     - WO
+     - [1:0] 1 insert, 2 clear
+   * - 0x04C
+     - LOAD_RESULT
+     - RO
+     - [0] busy, [3:1] result (0 none, 1 success, 2 duplicate, 3 full,
+       4 refused), [15:8] relocation moves of the last insert
+   * - 0x050
+     - CODEBOOK_COUNT
+     - RO
+     - [10:0] entries loaded
+   * - 0x060
+     - FRAME_COUNT
+     - RO
+     - [31:0] trailers sent since rst_n
+   * - 0x064
+     - LAST_DOTS
+     - RO
+     - [14:0] dot records of the last frame
+   * - 0x068
+     - LAST_DECODED
+     - RO
+     - [14:0] decoded records of the last frame
+   * - 0x06C
+     - LAST_FLAGGED
+     - RO
+     - [14:0] flagged records of the last frame
+   * - 0x070
+     - DROPPED_PEAKS
+     - RO
+     - [31:0] dropped peaks since rst_n
+   * - 0x074
+     - ERRORS
+     - RW1C
+     - Sticky: [0] early start, [1] long line, [2] long frame, [3] short
+       line, [4] dropped peaks
+
+Register errors
+~~~~~~~~~~~~~~~
+
+apb_pslverr is set for an access to an offset that is not listed, a write to
+a read-only register, and a write to LOAD_CMD while STATUS shows decoding
+enabled, the loader busy or MBIST running. Such a write changes nothing.
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Test-Logic-Reset
+selects IDCODE.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+   * - IDCODE
+     - 0001
+     - 32 bits, 0x15D01001
+   * - MBIST_START
+     - 0100
+     - 1 bit; Update-DR with 1 starts MBIST
+   * - MBIST_STATUS
+     - 0101
+     - 32 bits, below
+   * - BYPASS
+     - 1111 and every other code
+     - 1 bit
+
+The manufacturer field of IDCODE (bits 11:1) is zero and is assigned at chip
+integration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - MBIST_STATUS bits
+     - Field
+   * - 31
+     - Done
+   * - 30
+     - Pass
+   * - 29
+     - Refused
+   * - 28
+     - Running
+   * - 27:16
+     - Fail map: lb0 to lb3 (16 to 19), drb0 to drb3 (20 to 23), cb0 (24),
+       cb1 (25), vb0 (26), vb1 (27)
+   * - 15:0
+     - clk cycles from start to done, saturating

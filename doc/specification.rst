@@ -1,0 +1,731 @@
+Porlock-SLD specification
+=========================
+
+Porlock-SLD decodes single-shot structured-light frames from the NIR image
+sensor into dot records. Each record gives the dot's position to 1/16 pixel,
+its 2-bit symbol, the projector column decoded from the 3x3 symbol window that
+ends at the dot, and a flag when the dot's neighbours do not confirm that
+column. The block is built flat in IHP SG13G2 at 117.5 MHz with about 31,000
+standard cells and 12 single-port SRAM macros. There is one instance per chip.
+
+This document is the reference for the RTL, the reference model and the
+testbench. Where it gives an arithmetic rule, the model and the RTL follow it
+bit for bit. The ports and registers are described in *Porlock-SLD interface*.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Macros
+   * - Pixel input
+     - ``porlock_pixel_in``
+     - clk
+     -
+   * - Detector
+     - ``porlock_detector``
+     - clk
+     - lb0 to lb3
+   * - Linker and consistency vote
+     - ``porlock_linker``
+     - clk
+     - drb0 to drb3, vb0, vb1
+   * - Codeword lookup and codebook loader
+     - ``porlock_codebook``
+     - clk
+     - cb0, cb1
+   * - Dot output
+     - ``porlock_dot_out``
+     - clk
+     -
+   * - Control (configuration commit, reset and clear sequencing)
+     - ``porlock_control``
+     - clk
+     -
+   * - Register file
+     - ``porlock_regfile``
+     - pclk
+     -
+   * - TAP
+     - ``porlock_tap``
+     - tck
+     -
+   * - MBIST sequencer
+     - ``porlock_mbist``
+     - clk
+     - all 12, through their BIST ports
+
+Every macro sits in a wrapper (``porlock_sram``) that ties A_DLY high and both
+bit masks to all ones, gates the macro clock, registers the read data at the
+macro pins and holds the MBIST collar. The 12 wrappers are instantiated in the
+top module ``porlock`` under the names lb0 to lb3, drb0 to drb3, cb0, cb1, vb0
+and vb1, and each unit drives the functional port of its own macros. Clock
+gates sit in ``porlock_clock_gate`` and synchronizers in ``porlock_sync``.
+
+Parameters
+~~~~~~~~~~
+
+``NUM_CANDIDATES`` is the number of candidate dots that the linker scores in
+parallel. It is even, from 8 to 16, and sets the width of the linker window
+W = NUM_CANDIDATES / 2 bins.
+
+Notation
+~~~~~~~~
+
+Positions are in 1/16 pixel. A dot has a peak row r and peak column c (the
+pixel that passed the peak test), and a position x = 16c + ox, y = 16r + oy.
+All division truncates toward zero. |a| is the absolute value.
+
+Configuration
+-------------
+
+The configuration is written into the register file and applied by the
+commit described in `Configuration commit`_. The names below are the fields
+that the units see after the commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Reset
+     - Range and meaning
+   * - ENABLE
+     - 1
+     - 0
+     - Decoding enabled
+   * - FRAME_LINES
+     - 11
+     - 800
+     - 5 to 1,024 lines in a frame
+   * - LINE_PIXELS
+     - 11
+     - 1,280
+     - 64 to 1,280 pixels in a line, a multiple of 8
+   * - PEAK_THRESHOLD
+     - 8
+     - 64
+     - A peak must be brighter than this
+   * - BACKGROUND
+     - 8
+     - 16
+     - Subtracted from every window pixel before the centroid
+   * - SYMBOL_T1, SYMBOL_T2, SYMBOL_T3
+     - 5 each
+     - 4, 8, 12
+     - Size thresholds of the symbol
+   * - PITCH
+     - 9
+     - 160
+     - Expected dot pitch P in 1/16 pixel (128 to 511)
+   * - ACCEPT
+     - 6
+     - 32
+     - Acceptance half-width A in 1/16 pixel (0 to 63)
+   * - LINK_LAG
+     - 2
+     - 2
+     - Pass spacing in lines, 1 to 3 (0 reads as 1)
+
+Values outside a range are clamped by the register file when they are written
+(FRAME_LINES to 5..1,024, LINE_PIXELS to 64..1,280 with the low three bits
+cleared, PITCH to 128..511, LINK_LAG 0 to 1), so the units never see them.
+
+Frames and lines
+----------------
+
+The pixel input is an AXI4-Stream slave. A pixel is accepted in a cycle where
+pix_tvalid and pix_tready are both high.
+
+A frame starts with an accepted pixel that has pix_tuser set, while no frame
+is in progress and decoding is enabled. Its lines are numbered n = 0, 1, ...
+and each line ends with pix_tlast. Column numbers count from 0 in every line.
+
+- A pixel at column LINE_PIXELS or later is accepted and dropped, and sets
+  the long-line error of the frame.
+- A line that ends (pix_tlast) before column LINE_PIXELS - 1 is padded with
+  zero pixels up to LINE_PIXELS pixels, and sets the short-line error. While
+  the padding is inserted, pix_tready is low.
+- The frame ends after the pix_tlast of line FRAME_LINES - 1. Pixels accepted
+  after that and before the next pix_tuser are dropped. They set the
+  long-frame error in the trailer of the next frame, because they are most
+  likely the start of that frame with its pix_tuser lost.
+- A pixel with pix_tuser while a frame is in progress ends that frame early.
+  If the current line is incomplete, it is padded with zero pixels as for a
+  short line and counts as a line of the frame. The frame gets the
+  early-start error, and the pixel with pix_tuser waits at pix_tready until
+  the frame's trailer has left and the dot-row buffers are cleared, and then
+  starts the next frame.
+
+H is the number of lines that the frame contains, padded ones included.
+While decoding is disabled (after the commit took effect) every pixel is
+accepted and dropped, and no frames or trailers are produced.
+
+Line throttle
+~~~~~~~~~~~~~
+
+The linker runs one sweep per line (see `Linker`_). The first pixel of line n,
+for n of 1 or more, is accepted only after sweep n - 1 has started. With
+LINE_PIXELS pixels a line and one pixel a cycle the sweeps keep pace, so the
+throttle only acts when the dot output is held back by dot_tready or when
+lines are shorter than the sweep.
+
+Detector
+--------
+
+Window and line buffers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The detector keeps the last four lines of the frame in lb0 to lb3, four pixels
+a word (pixel at column c in word c / 4, byte c mod 4 from the least
+significant byte). Line n is written into the buffer that held line n - 4, at
+the same word, after that word has been read, so the four buffers rotate
+through their roles. The 5x5 window is the pixel just accepted at (n, c) and
+the pixels in rows n - 4 to n and columns c - 4 to c. Line buffer contents from
+before the frame never reach a result, because of the edge rule below.
+
+Peak test
+~~~~~~~~~
+
+When pixel (n, c) is accepted (or inserted as padding), the window centre
+(r, c0) = (n - 2, c - 2) is tested if r >= 2 and 2 <= c0 <= LINE_PIXELS - 3.
+Let v be the centre pixel. The centre is a peak when all of these hold:
+
+- v > PEAK_THRESHOLD,
+- v >= each of the 12 window pixels before the centre in raster order (rows
+  r - 2 and r - 1, and columns c0 - 2 and c0 - 1 of row r),
+- v > each of the 12 window pixels after it.
+
+Peak suppression
+~~~~~~~~~~~~~~~~
+
+Within one row r, let a be the column of the last accepted peak of that row.
+A peak at c0 with c0 - a < 7 is dropped and counts as a dropped peak. Legal
+dots at the minimum centre spacing of 8 pixels can peak 7 columns apart when
+their centres fall on half pixels, so a distance of 7 is accepted.
+
+Centroid and symbol
+~~~~~~~~~~~~~~~~~~~
+
+For each window pixel p(i, j) at column offset i and row offset j (-2 to 2),
+w(i, j) = max(p(i, j) - BACKGROUND, 0). Then
+
+- S = sum of w, Sx = sum of i * w, Sy = sum of j * w
+- ox = sign(Sx) * ((16 * |Sx|) / S) and oy = sign(Sy) * ((16 * |Sy|) / S),
+  both 0 when S = 0
+- x = 16 * c0 + ox, y = 16 * r + oy
+
+Because the centre is the window maximum, |ox| and |oy| are at most 31.
+
+The size n_s is the number of window pixels p with 2 * p >= v, the centre
+included. The symbol is (n_s >= SYMBOL_T1) + (n_s >= SYMBOL_T2) + (n_s >=
+SYMBOL_T3), from 0 to 3.
+
+Bin assignment
+~~~~~~~~~~~~~~
+
+A dot goes into bin b = x / 128 (the 8-pixel column bin of its centroid). If
+row r already stored a dot in bin b or to its right (last bin l of the row),
+the dot goes into bin l + 1 and is marked shifted. A dot whose bin would be
+two or more to the right of x / 128, or at NB = LINE_PIXELS / 8 or beyond, is
+dropped and counts as a dropped peak. Each row therefore puts at most one dot
+into a bin.
+
+The dot is written into the oldest of the four entries of its bin (one entry
+in each of drb0 to drb3, chosen round robin for each bin), at most 15 clk
+cycles after the pixel that completed its window was accepted. A two-entry
+queue in front of the dot-row buffers absorbs the gap between the last dot of
+one line and the first of the next.
+
+Dot-row record
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 47
+     - Valid
+   * - 46:40
+     - x mod 128
+   * - 39
+     - Shifted (stored one bin right of x / 128)
+   * - 38:29
+     - Peak row r
+   * - 28:23
+     - oy, two's complement
+   * - 22:21
+     - Symbol
+   * - 20:17
+     - Left pair: symbol of the left neighbour's left neighbour (20:19) and of
+       the left neighbour (18:17)
+   * - 16
+     - Pair valid: the left neighbour's symbol is known
+   * - 15
+     - Triple valid: both left symbols are known
+   * - 14:9
+     - Up triple, the triple of the up neighbour
+   * - 8
+     - Up triple valid
+   * - 7:0
+     - Peak intensity v
+
+A dot in bin b has x = 128 * (b - shifted) + (x mod 128) and y = 16 * r + oy.
+Its triple is {left pair, symbol}, 6 bits with the dot's own symbol in the two
+least significant bits. The detector writes the pair, both valid bits and the
+up triple as zero.
+
+Linker
+------
+
+Sweeps
+~~~~~~
+
+The linker sweeps all NB bins of the dot-row buffers once per line, one bin in
+each 8-cycle slot, from bin 0 upward. Sweeps of a frame are numbered s = 0, 1,
+... up to S_last = H + 3 * LINK_LAG + 1. Sweep s starts once the previous sweep
+has ended and, for s < H, once the first pixel of line s has been accepted.
+Sweeps s >= H run back to back after the frame's last line.
+
+Passes
+~~~~~~
+
+Each dot is processed three times, in fixed sweeps LINK_LAG lines apart. With
+K = LINK_LAG + 4 and a dot of peak row r:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Sweep
+     - Work
+   * - A
+     - r + K
+     - Find the left neighbour and store its symbol in the pair
+   * - B
+     - r + K + LINK_LAG
+     - Form the triple and the up triple, look up the codeword, store the
+       decoded column in the vote buffers
+   * - C
+     - r + K + 2 * LINK_LAG
+     - Vote and send the record
+
+In the slot of bin b, the entries of bin b that are due for pass A, B and C are
+processed in that order. Because each row puts at most one dot into a bin, at
+most one entry of a bin is due for each pass. Each pass needs only the left
+neighbour's previous pass, so a row that rises to the right by up to LINK_LAG
+peak rows per pitch is linked completely.
+
+Window and candidates
+~~~~~~~~~~~~~~~~~~~~~
+
+When the dot d of bin b_d is processed, the window holds bins b_d - Lw to
+b_d + Rw, with Lw = W / 2 (rounded down) and Rw = W - 1 - Lw. Bins outside 0 to
+NB - 1 are empty. The window's contents are those of the dot-row and vote
+buffers at that moment, so a change made by an earlier pass is seen by every
+later one.
+
+For each bin q of the window, the eligible entries E_q are the entries e with
+valid set, peak row r_e <= s - 4, and e not the dot d itself. Each bin gives
+two candidates:
+
+- the current-row candidate: among e in E_q with |y_e - y_d| <= A, the one
+  with the largest r_e,
+- the up-row candidate: among e in E_q with |y_e - (y_d - P)| <= A, the one
+  with the largest r_e.
+
+NUM_CANDIDATES = 2 * W candidates are therefore scored in parallel.
+
+Neighbours
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Neighbour
+     - Candidates
+     - Expected x
+     - Expected y
+   * - Left (L)
+     - current-row
+     - x_d - P
+     - y_d
+   * - Up-left (UL)
+     - up-row
+     - x_d - P
+     - y_d - P
+   * - Up (U)
+     - up-row
+     - x_d
+     - y_d - P
+   * - Up-right (UR)
+     - up-row
+     - x_d + P
+     - y_d - P
+
+A candidate matches a neighbour when |x_e - ex| <= A and |y_e - ey| <= A. The
+neighbour is the matching candidate with the smallest |x_e - ex| + |y_e - ey|,
+and among equal scores the one in the lowest bin. A neighbour without a
+matching candidate is not found.
+
+Pass A
+~~~~~~
+
+pair = {00, symbol of L} and pair valid = 1 if L is found, else pair = 0 and
+pair valid = 0. Triple valid is cleared.
+
+Pass B
+~~~~~~
+
+- L found: pair = {L.pair[1:0], L.symbol}, pair valid = 1, triple valid =
+  L.pair valid. L not found: pair = 0, both valid bits 0.
+- U found with U.triple valid: up triple = {U.pair, U.symbol}, up triple valid
+  = 1. Otherwise both 0.
+- The codeword is {U.up triple, U's triple, d's triple} (bits 17:12, 11:6,
+  5:0), valid when d's triple valid, U found, U's triple valid and U's up
+  triple valid.
+- A valid codeword is looked up (see `Codeword lookup`_), giving found and
+  column. An invalid one gives found = 0 and column = 0.
+- The vote entry {valid = 1, row r_d, column, found} is written into the vote
+  slot of bin b_d: an invalid slot if there is one (vb0 first), else the slot
+  with the smaller row.
+
+Pass C
+~~~~~~
+
+The four neighbours are found again. A found neighbour n has a decoded column
+when its bin holds a valid vote entry with row r_n and found set. Let own be
+d's own vote entry and c its column. Neighbour k agrees when own.found is set,
+k is found, it has a decoded column, and that column equals c - 1 (L, UL), c
+(U) or c + 1 (UR), modulo 4,096. The agreement count is the number of
+neighbours that agree. The dot is flagged unless own.found is set and at least
+three neighbours agree. The record of `Dot record`_ is then sent.
+
+Frame end
+~~~~~~~~~
+
+After sweep S_last the linker tells the dot output that the frame's records
+are complete, and after the trailer has been accepted into the output FIFO
+all words of drb0 to drb3, vb0 and vb1 are cleared (256 cycles). Only then can
+the next frame start, so no entry of an old frame is ever linked.
+
+Output back-pressure
+~~~~~~~~~~~~~~~~~~~~
+
+The linker starts a slot only when the output FIFO has a free entry for every
+record that the linker has in flight plus one. When dot_tready is low, the
+sweeps therefore stop, and the line throttle lowers pix_tready at the next
+line start. No record is lost and no dot waits for a line that cannot arrive.
+
+Linking limits
+~~~~~~~~~~~~~~
+
+With R = P + A in pixels and no shifted dot, every neighbour lies inside the
+window when R <= 8 * min(Lw, Rw). A shifted dot or neighbour costs one bin on
+one side, so the guaranteed reach is then 8 * (min(Lw, Rw) - 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - NUM_CANDIDATES
+     - W
+     - Lw, Rw
+     - P + A, no shift
+     - P + A, with shifts
+   * - 8
+     - 4
+     - 2, 1
+     - 8 pixels
+     - 0
+   * - 10
+     - 5
+     - 2, 2
+     - 16
+     - 8
+   * - 12
+     - 6
+     - 3, 2
+     - 16
+     - 8
+   * - 14
+     - 7
+     - 3, 3
+     - 24
+     - 16
+   * - 16
+     - 8
+     - 4, 3
+     - 24
+     - 16
+
+A row links completely when, in addition, the vertical offset between
+neighbours is within A and the row rises to the right by at most LINK_LAG peak
+rows per pitch. A row that falls to the right links at any slope within A. A
+1-degree tilt at 20-pixel pitch rises 0.35 lines per pitch and links at every
+LINK_LAG.
+
+Codeword lookup
+---------------
+
+Hashes
+~~~~~~
+
+For an 18-bit codeword with low half a = cw[8:0] and high half h = cw[17:9]:
+
+- h0 = a xor h
+- h1 = a xor xtime(h), where xtime(h) = {h[7:0], 0} xor (h[8] ? 9'h011 : 0)
+
+xtime multiplies by x in GF(2^9) with the polynomial x^9 + x^4 + 1, so the pair
+(h0, h1) is a one-to-one function of the codeword. Way 0 (cb0) is indexed by
+h0 and way 1 (cb1) by h1.
+
+Codebook word
+~~~~~~~~~~~~~
+
+A 64-bit word holds slot 0 in bits 31:0 and slot 1 in bits 63:32. A slot holds
+valid (bit 31), the codeword (30:13), the column (12:1) and a zero (0).
+
+Lookup
+~~~~~~
+
+Both ways are read in one cycle and registered at the macro pins. In the next
+cycle the four slots are compared with the codeword and the matching slot's
+column is selected (way 0 slot 0, way 0 slot 1, way 1 slot 0, way 1 slot 1 in
+that order, although at most one can match).
+
+Loader
+~~~~~~
+
+The loader inserts a (codeword, column) pair written by the host:
+
+1. Read both candidate words. If a valid slot holds the codeword, report
+   duplicate and change nothing.
+2. Write the entry into the first free slot in the order way 0 slot 0, way 0
+   slot 1, way 1 slot 0, way 1 slot 1, and report success.
+3. Otherwise relocate. The loader carries the new entry and a 7-bit LFSR
+   seeded with 7'h5A (x^7 + x^6 + 1, shifted once before each move). Move i
+   (i = 0 to 127) puts the carried entry into way w_i = i mod 2, at its hash
+   index in that way, into slot LFSR[0], and carries the entry that was there.
+   After each move the carried entry's other way is read, and a free slot
+   there ends the insert with success.
+4. After 128 moves without a free slot, the loader undoes the moves in
+   reverse order, so that the codebook is exactly as before the command, and
+   reports full.
+
+A clear writes zero into every word of both ways. The loader accepts commands
+only while decoding is disabled and MBIST is idle. A command refused on the
+clk side reports refused.
+
+Consistency vote buffers
+------------------------
+
+vb0 and vb1 each hold one vote entry per bin (word b): valid (bit 31), row
+(30:21), column (20:9), found (8), zero (7:0).
+
+Dot record
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - 0 for a dot
+   * - 62:48
+     - x
+   * - 47:34
+     - y
+   * - 33:22
+     - Projector column (0 when not found)
+   * - 21:20
+     - Symbol
+   * - 19:16
+     - Neighbours found: L (19), UL (18), U (17), UR (16)
+   * - 15:13
+     - Agreement count
+   * - 12
+     - Codeword found in the codebook
+   * - 11
+     - Flagged
+   * - 10:3
+     - Peak intensity
+   * - 2:0
+     - Frame number, low bits
+
+Trailer
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - 1 for the trailer
+   * - 62:48
+     - Dot records of the frame
+   * - 47:33
+     - Records with the codeword found and not flagged (decoded)
+   * - 32:18
+     - Flagged records
+   * - 17
+     - Early start
+   * - 16
+     - Long line
+   * - 15
+     - Long frame (pixels dropped before this frame's start)
+   * - 14
+     - Short line
+   * - 13
+     - Dropped peaks
+   * - 12:3
+     - Zero
+   * - 2:0
+     - Frame number, low bits
+
+Records leave in processing order, by sweep and then by bin. The trailer
+follows the frame's last record with dot_tlast set, and only the trailer has
+dot_tlast. The frame number counts frames from 0 after reset and wraps.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - clk
+     - 8.510 ns
+     - Pixel input, detector, linker, lookup, output, control, loader, MBIST,
+       all 12 macros
+   * - pclk
+     - 20 ns
+     - Register file and the host side of the loader
+   * - tck
+     - 50 ns
+     - TAP
+
+The three clocks are asynchronous to each other in the func and mbist modes.
+
+Resets
+~~~~~~
+
+rst_n is synchronized to clk in both directions. Its assertion first blocks
+every new macro access and two clk cycles later resets the rest of the clk
+domain, so a write in progress finishes with its own address and data. Its
+release reaches the domain through the same synchronizer. presetn is asserted
+asynchronously and released through a two-flop synchronizer in the pclk
+domain. trst_n resets the TAP asynchronously and is released on a falling edge
+of tck, so that the first rising edge after it is obeyed. In test_mode every
+port reset drives its domain directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - rst_n
+     - The frame in progress is abandoned without a trailer, the output FIFO
+       is emptied, a load or MBIST run stops. After release, all words of the
+       dot-row, vote and codebook macros are cleared (512 cycles), and the
+       codebook reads as empty. pix_tready and dot_tvalid are low from
+       assertion until the clear has finished. The committed configuration
+       returns to its reset values until the next commit. The register file,
+       its pending commands and the TAP are unaffected. A load that was in
+       flight reports refused.
+   * - presetn
+     - The register file returns to its reset values and apb_pready is low
+       until release. Decoding goes on with the last committed configuration.
+       A load already taken by the clk side completes and its result is
+       discarded. Counters and status in the clk domain are kept.
+   * - trst_n
+     - The TAP returns to Test-Logic-Reset with IDCODE selected. An MBIST run
+       in progress completes, and its result stays readable.
+
+Configuration commit
+~~~~~~~~~~~~~~~~~~~~
+
+Writing 1 to COMMIT requests that the register file's configuration take
+effect. The clk side applies all fields together at the next frame start, or
+at once when no frame is in progress. A disable (ENABLE 0) therefore takes
+effect at the end of the current frame, after its trailer, or at once when no
+frame is in progress. STATUS reports the effective state. A commit that
+enables decoding while a load or MBIST is running waits until it has ended.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Held
+   * - func
+     - clk 8.51 ns, pclk 20 ns, tck 50 ns, asynchronous
+     - test_mode 0, scan_en 0
+   * - mbist
+     - as func, MBIST started from the TAP
+     - test_mode 0, scan_en 0
+   * - shift
+     - clk, pclk and tck at 40 ns, in phase
+     - test_mode 1, scan_en 1
+   * - capture
+     - clk, pclk and tck at 20 ns, in phase
+     - test_mode 1, scan_en 0
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps.
+
+Macros and their clocks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros' clock-to-output is 6.45 ns at the slow corner and their inputs
+need up to 1.05 ns of hold there. Every read is therefore registered at the
+macro pins, and each macro is clocked about 0.8 ns ahead of the registers that
+drive it. A macro's A_CLK and A_BIST_CLK share one gated clock, which opens for
+a functional access or for MBIST, because the Liberty times A_DOUT from A_CLK
+only. A functional access presented in cycle t returns its read data from the
+wrapper in cycle t + 2. A_MEN is forced low while scan_en is high, and
+A_BIST_EN while test_mode is high, so shifting never reads or writes a macro,
+while capture can reach the functional port.
+
+MBIST
+-----
+
+MBIST runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0,
+10 operations a word) with all-zero and all-one words through the BIST ports.
+It starts only while decoding is disabled (effective state) and the loader is
+idle, and otherwise reports refused. pix_tready is low while it runs. Three
+groups run in turn: lb0 to lb3, then drb0 to drb3 with vb0 and vb1, then cb0
+and cb1. Each macro sees two idle clocks around every change of A_BIST_EN.
+The collar in each wrapper registers the broadcast operation, address and data
+bit, compares the registered read data and keeps a sticky fail bit. After the
+run, the dot-row, vote and codebook macros are cleared and the codebook reads
+as empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Words
+     - Cycles
+   * - lb0 to lb3
+     - 512
+     - 5,120
+   * - drb0 to drb3, vb0, vb1
+     - 256
+     - 2,560
+   * - cb0, cb1
+     - 512
+     - 5,120
+
+With set-up and the idle clocks the run takes about 13,000 clk cycles, well
+inside the limit of 40,000.
