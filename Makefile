@@ -1,0 +1,155 @@
+# Porlock-SLD build
+
+TOP     := porlock
+DESIGN  ?= design.json
+BUILD   ?= build/$(TOP)
+THREADS ?= 4
+PYTHON  ?= python3
+TIME    := /usr/bin/time -f "elapsed %e s, peak %M kB"
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include flow/config.mk
+
+SYNTH_DIR     := $(BUILD)/synth
+FLOORPLAN_DIR := $(BUILD)/floorplan
+PLACE_DIR     := $(BUILD)/place
+EQUIV_DIR     := $(BUILD)/equivalence
+ORFS_DIR      := $(abspath $(BUILD)/orfs)
+RESULTS       := $(ORFS_DIR)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+LOGS          := $(ORFS_DIR)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+
+# Kit views for synthesis and the reference
+KIT_DIR          := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+STDCELL_SLOW_LIB := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+KIT_TECH_LEF     := $(KIT_DIR)/lef/sg13g2_tech.lef
+KIT_CELL_LEF     := $(KIT_DIR)/lef/sg13g2_stdcell.lef
+SRAM_SLOW_LIBS   := $(ADDITIONAL_SLOW_LIBS)
+SITE_LEF         := $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef
+SDC_HELPER_DIR   := /opt/signoff
+
+# Constraints and clocks from design.json
+design_field = $(shell $(PYTHON) -c 'import json,sys; d=json.load(open("$(DESIGN)")); print(" ".join($(1)))' 2>/dev/null)
+FUNC_SDC := $(abspath $(call design_field,d["flow"]["sdc"]))
+CLOCKS   := $(call design_field,c["port"] for c in d["clocks"])
+
+# The flow's constraints may source the others in their folder
+SDC_FILES := $(sort $(FUNC_SDC) $(wildcard $(addsuffix *.sdc,$(dir $(FUNC_SDC)))))
+
+include tools/tools.mk
+
+# Layout steps run in OpenROAD-flow-scripts, one stage at a time
+export MACRO_PLAN := $(abspath $(FLOORPLAN_DIR)/macro_plan.tcl)
+export SDC_FILE   := $(firstword $(FUNC_SDC))
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_DIR) NUM_CORES=$(THREADS)
+
+FLOW_FILES := flow/config.mk tools/tools.mk
+
+# Run a layout script on the database that a stage saved in its folder
+define on_stage
+	@mkdir -p $(LOGS)
+	@$(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(notdir $(2))_$(basename $(notdir $(1))) \
+	  RESULTS_DIR=$(abspath $(2)) REPORT_DIR=$(abspath $(2)) $(3) > $(2)/$(basename $(notdir $(1))).log 2>&1 \
+	  || { tail -20 $(2)/$(basename $(notdir $(1))).log; \
+	       echo "$(basename $(notdir $(1))): FAIL"; exit 1; }
+endef
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place ci equivalence equivalence-place checks grid pictures clean FORCE
+all: place
+
+# Synthesis
+synth: $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/cells.txt
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	@test -n "$(FUNC_SDC)" -a -n "$(CLOCKS)" || { echo "synth: no flow constraints or clocks in $(DESIGN)"; exit 1; }
+	@mkdir -p $(SYNTH_DIR)
+	@$(PYTHON) scripts/flow/design_sources.py $(DESIGN) $(SYNTH_DIR)/sources.tcl $(SYNTH_DIR)/sources.txt
+	@$(PYTHON) scripts/flow/stamp.py $@ --list $(SYNTH_DIR)/sources.txt $(SDC_FILES) \
+	  $(SYNTH_FILES) $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS) --value threads=$(THREADS)
+
+$(SYNTH_DIR)/cells.txt: $(SYNTH_DIR)/$(TOP).v scripts/flow/cell_count.py
+	@$(PYTHON) scripts/flow/cell_count.py $< --out $@
+
+# Floorplan, macros, scan flops and power grid
+floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
+
+$(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/cells.txt FORCE
+	@$(PYTHON) scripts/flow/stamp.py $@ $(SYNTH_DIR)/$(TOP).v $(SDC_FILES) $(FLOW_FILES) \
+	  flow/floorplan.py flow/macros.tcl flow/rows.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl \
+	  flow/pdn.tcl flow/supply_pins.tcl flow/report.tcl $(ADDITIONAL_LEFS) --value threads=$(THREADS)
+
+$(FLOORPLAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/inputs.sha
+	@echo "floorplan: macro plan"
+	@$(PYTHON) flow/floorplan.py --site-lef $(SITE_LEF) --plan $(MACRO_PLAN) --summary $(FLOORPLAN_DIR)/plan.txt
+	@rm -rf $(ORFS_DIR)
+	@mkdir -p $(RESULTS)
+	@cp $(SYNTH_DIR)/$(TOP).v $(RESULTS)/1_2_yosys.v
+	@cat $(FUNC_SDC) > $(RESULTS)/1_2_yosys.sdc
+	@echo "floorplan: netlist, outline, macros, scan flops, power grid"
+	@$(TIME) $(ORFS) do-1_synth do-floorplan > $(FLOORPLAN_DIR)/flow.log 2>&1 \
+	  || { tail -30 $(FLOORPLAN_DIR)/flow.log; echo "floorplan: FAIL, see $(FLOORPLAN_DIR)/flow.log"; exit 1; }
+	@tail -1 $(FLOORPLAN_DIR)/flow.log
+	@cp $(RESULTS)/2_floorplan.sdc $(FLOORPLAN_DIR)/$(TOP).sdc
+	@cp $(RESULTS)/2_floorplan.odb $@
+	$(call on_stage,flow/report.tcl,$(FLOORPLAN_DIR),REPORT_STAGE=floorplan)
+	@cat $(FLOORPLAN_DIR)/summary.txt
+
+# Global and detailed placement, restarted from the floorplan database
+place: $(PLACE_DIR)/$(TOP).odb
+
+$(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DIR)/$(TOP).odb FORCE
+	@$(PYTHON) scripts/flow/stamp.py $@ $(FLOORPLAN_DIR)/$(TOP).odb $(FLOORPLAN_DIR)/$(TOP).sdc \
+	  $(FLOW_FILES) flow/pins.tcl flow/scan_stitch.tcl flow/report.tcl --value threads=$(THREADS)
+
+$(PLACE_DIR)/$(TOP).odb: $(PLACE_DIR)/inputs.sha
+	@mkdir -p $(RESULTS)
+	@cp $(FLOORPLAN_DIR)/$(TOP).odb $(RESULTS)/2_floorplan.odb
+	@cp $(FLOORPLAN_DIR)/$(TOP).sdc $(RESULTS)/2_floorplan.sdc
+	@rm -f $(RESULTS)/3_*
+	@echo "place: global placement, pins, repair, detailed placement"
+	@$(TIME) $(ORFS) do-place > $(PLACE_DIR)/flow.log 2>&1 \
+	  || { tail -30 $(PLACE_DIR)/flow.log; echo "place: FAIL, see $(PLACE_DIR)/flow.log"; exit 1; }
+	@tail -1 $(PLACE_DIR)/flow.log
+	@cp $(RESULTS)/3_place.sdc $(PLACE_DIR)/$(TOP).sdc
+	@cp $(ORFS_DIR)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/scan_chains.txt $(PLACE_DIR)/scan_chains.txt
+	@cp $(RESULTS)/3_place.odb $@
+	$(call on_stage,flow/report.tcl,$(PLACE_DIR),REPORT_STAGE=place)
+	@cat $(PLACE_DIR)/summary.txt
+
+# Equivalence of the synthesized and the placed netlist with the RTL
+equivalence: $(SYNTH_DIR)/$(TOP).v
+	@$(call prove_equal,$(SYNTH_DIR)/$(TOP).v,$(EQUIV_DIR)/synth)
+
+equivalence-place: $(PLACE_DIR)/$(TOP).odb
+	@$(call prove_equal,$(PLACE_DIR)/$(TOP).v,$(EQUIV_DIR)/place,--const scan_en=0 --remove-port scan_out)
+
+# Flow checks on the placed design
+checks: $(PLACE_DIR)/$(TOP).odb
+	$(call on_stage,flow/checks.tcl,$(PLACE_DIR),CHECK_SDC="$(FUNC_SDC)")
+	@grep -h "^check" $(PLACE_DIR)/checks.log
+
+# Supply drop estimate on the placed design
+grid: $(PLACE_DIR)/$(TOP).odb
+	$(call on_stage,flow/grid_estimate.tcl,$(PLACE_DIR))
+	@grep -h "Total power\|Worstcase IR drop\|Percentage drop" $(PLACE_DIR)/drop_VDD.txt $(PLACE_DIR)/drop_VSS.txt
+
+# Landing checks: the flow through placement, its checks and the equivalence proof among them
+ci:
+	@scripts/ci.sh
+
+# Pictures of the placed design
+PICTURE_LEFS := $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef $(SITE_LEF) $(ADDITIONAL_LEFS)
+
+pictures: $(PLACE_DIR)/$(TOP).odb
+	@PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(PLACE_DIR)/$(TOP).def PICTURE_DIR=$(PLACE_DIR) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/flow/pictures.tcl \
+	  > $(PLACE_DIR)/pictures.log 2>&1 || { tail -20 $(PLACE_DIR)/pictures.log; exit 1; }
+	@grep -h "^picture" $(PLACE_DIR)/pictures.log
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

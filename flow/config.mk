@@ -1,0 +1,91 @@
+# Porlock layout settings
+
+FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# Design
+export DESIGN_NAME     = porlock
+export DESIGN_NICKNAME = porlock
+export PLATFORM        = ihp-sg13g2
+
+# Macros, from the kit
+SRAM_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTERS = RM_IHPSG13_1P_512x32_c2_bm_bist \
+               RM_IHPSG13_1P_256x48_c2_bm_bist \
+               RM_IHPSG13_1P_512x64_c2_bm_bist \
+               RM_IHPSG13_1P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# Corners
+export CORNERS = slow fast
+
+# Outline
+# The core is 4,375 sites by 371 rows. Each margin is a whole number of
+# sites or rows, so that rows and tracks stay on the cells' grid.
+CORE_WIDTH    = 2100.0
+CORE_HEIGHT   = 1402.38
+CORE_MARGIN_X = 10.08
+CORE_MARGIN_Y = 11.34
+sum = $(shell echo "$(1)" | bc)
+DIE_WIDTH   := $(call sum,$(CORE_WIDTH) + 2 * $(CORE_MARGIN_X))
+DIE_HEIGHT  := $(call sum,$(CORE_HEIGHT) + 2 * $(CORE_MARGIN_Y))
+CORE_RIGHT  := $(call sum,$(CORE_WIDTH) + $(CORE_MARGIN_X))
+CORE_TOP    := $(call sum,$(CORE_HEIGHT) + $(CORE_MARGIN_Y))
+export DIE_AREA  = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(CORE_RIGHT) $(CORE_TOP)
+
+# Floorplan
+export MAKE_TRACKS         = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL       = $(FLOW_SCRIPTS)/fastroute.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export TAPCELL_TCL         = $(FLOW_SCRIPTS)/rows.tcl
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = TopMetal1
+
+# Macro rows, in um. The vertical halo keeps three rows free for the
+# pins, which face the logic on one long edge of each macro.
+export MACRO_GAP    = 9.6
+export MACRO_HALO_X = 4.8
+export MACRO_HALO_Y = 11.34
+export PAIR_GAP     = 7.56
+export PAIR_OFFSET  = 0
+
+# Every macro is fixed before the macro placer runs. Its default halos would
+# put 40 um soft blockages around them and push the pin registers away.
+export MACRO_PLACE_HALO = 0 0
+
+# Power grid
+export PDN_TCL           = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL      = $(FLOW_SCRIPTS)/supply_pins.tcl
+export RAIL_WIDTH        = 0.44
+export STRAP_WIDTH       = 7.0
+export STRAP_PITCH       = 76.8
+export STRAP_OFFSET      = 19.2
+export MACRO_STRAP_WIDTH = 3.0
+export MACRO_STRAP_PITCH = 20.0
+export SUPPLY_TAPS       = 4
+export SUPPLY_PIN_LENGTH = 8.0
+
+# Supply drop estimate at the slow corner, before any workload activity exists
+export GRID_VOLTAGE  = 1.08
+export GRID_ACTIVITY = 0.2
+
+# Pins
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export IO_PLACER_H          = Metal3
+export IO_PLACER_V          = Metal2
+
+# Placement
+export PLACE_DENSITY                 = 0.55
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+
+# Scan chains, stitched after the first global placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS                   = 8
+export SCAN_STRIP                    = 37.8
