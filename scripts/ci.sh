@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Porlock-SLD landing checks
+set -euo pipefail
+
+cd "$(dirname "$0")/.."
+
+logs=build/ci
+placed=build/porlock/place/porlock.def
+rm -rf "$logs"
+mkdir -p "$logs"
+
+passed=0
+failed=0
+failures=()
+
+# Run one check, keep its log and count the result
+check() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAILED in $((SECONDS - start)) s, last lines of $logs/$name.log:"
+    tail -n 25 "$logs/$name.log" | sed 's/^/   | /'
+  fi
+}
+
+check check_tests python3 scripts/checks/test_checks.py
+check signoff_function signoff run signoff/porlock.toml --only lock,design,bench -j 4
+check flow_to_placement make place
+check flow_checks make checks
+check equivalence make equivalence-place
+check signoff_early signoff run signoff/porlock.toml --early "$placed" -j 4
+check floorplan python3 scripts/checks/check_floorplan.py "$placed"
+
+if ((failed)); then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed" | tee "$logs/summary"
+((failed == 0))
