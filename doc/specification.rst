@@ -508,11 +508,12 @@ The loader inserts a (codeword, column) pair written by the host:
 2. Write the entry into the first free slot in the order way 0 slot 0, way 0
    slot 1, way 1 slot 0, way 1 slot 1, and report success.
 3. Otherwise relocate. The loader carries the new entry and a 7-bit LFSR
-   seeded with 7'h5A (x^7 + x^6 + 1, shifted once before each move). Move i
-   (i = 0 to 127) puts the carried entry into way w_i = i mod 2, at its hash
-   index in that way, into slot LFSR[0], and carries the entry that was there.
+   seeded with 7'h5A for every insert. Before each move the LFSR steps to
+   {lfsr[5:0], lfsr[6] xor lfsr[5]}. Move i (i = 0 to 127) puts the carried
+   entry into way w_i = i mod 2, at its hash index in that way, into the slot
+   given by bit 0 of the stepped LFSR, and carries the entry that was there.
    After each move the carried entry's other way is read, and a free slot
-   there ends the insert with success.
+   there (slot 0 before slot 1) ends the insert with success.
 4. After 128 moves without a free slot, the loader undoes the moves in
    reverse order, so that the codebook is exactly as before the command, and
    reports full.
@@ -636,8 +637,10 @@ port reset drives its domain directly.
      - The frame in progress is abandoned without a trailer, the output FIFO
        is emptied, a load or MBIST run stops. After release, all words of the
        dot-row, vote and codebook macros are cleared (512 cycles), and the
-       codebook reads as empty. pix_tready and dot_tvalid are low from
-       assertion until the clear has finished. The committed configuration
+       codebook reads as empty. pix_tready and dot_tvalid fall within three
+       clk cycles after rst_n falls, before the rest of the domain is reset,
+       and stay low until the clear has finished. STATUS bit 6 reads 0 from
+       then until the clear has finished. The committed configuration
        returns to its reset values until the next commit. The register file,
        its pending commands and the TAP are unaffected. A load that was in
        flight reports refused.

@@ -54,9 +54,10 @@ reason = "In test_mode each reset port drives the reset pins of its domain direc
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "*commit_request", "*commit_acknowledge", "*load_request", "*load_taken", "*load_finished",
-        "*mbist_start_request", "*mbist_start_acknowledge", "*.request", "*.acknowledge"]
+        "*mbist_start_request", "*mbist_start_acknowledge", "*.request", "*.acknowledge",
+        "*clearing"]
 to = ["*first_stage*"]
-reason = "Request and acknowledge levels of the four-phase handshakes, and rst_n, each enter a two-flop synchronizer"
+reason = "Request and acknowledge levels of the four-phase handshakes, the clk domain ready level, and rst_n, each enter a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
