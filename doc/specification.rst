@@ -71,7 +71,9 @@ Parameters
 
 ``NUM_CANDIDATES`` is the number of candidate dots that the linker scores in
 parallel. It is even, from 8 to 16, and sets the width of the linker window
-W = NUM_CANDIDATES / 2 bins.
+W = NUM_CANDIDATES / 2 bins. The block is built with NUM_CANDIDATES = 10, the
+value whose synthesized size comes nearest the planned 31,000 cells (see the
+run record of the first synthesis).
 
 Notation
 ~~~~~~~~
@@ -326,9 +328,11 @@ Window and candidates
 
 When the dot d of bin b_d is processed, the window holds bins b_d - Lw to
 b_d + Rw, with Lw = W / 2 (rounded down) and Rw = W - 1 - Lw. Bins outside 0 to
-NB - 1 are empty. The window's contents are those of the dot-row and vote
-buffers at that moment, so a change made by an earlier pass is seen by every
-later one.
+NB - 1 are empty. Each bin enters the window as it was read from the dot-row and
+vote buffers, and a change made by an earlier pass is seen by every later
+one. A dot that the detector writes into a bin while that bin is in the
+window is not seen in that sweep, which loses nothing because such a dot is
+neither eligible nor due in that sweep.
 
 For each bin q of the window, the eligible entries E_q are the entries e with
 valid set, peak row r_e <= s - 4, and e not the dot d itself. Each bin gives
@@ -462,6 +466,13 @@ one side, so the guaranteed reach is then 8 * (min(Lw, Rw) - 1).
      - 4, 3
      - 24
      - 16
+
+The four entries of a bin hold its history. A dot of a row between s - 3 and
+s - 1 can be written during sweep s and evict the oldest entry of its bin.
+With dot rows at least 8 lines apart that entry is older than anything a
+pass of sweep s uses, so the output does not depend on timing. A texture
+that puts a peak into the same bin every few rows can evict a candidate, and
+the records of such a bin can then differ with the input timing.
 
 A row links completely when, in addition, the vertical offset between
 neighbours is within A and the row rises to the right by at most LINK_LAG peak

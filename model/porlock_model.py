@@ -8,7 +8,7 @@ from pathlib import Path
 
 import numpy as np
 
-NUM_CANDIDATES = 12
+NUM_CANDIDATES = 10
 
 # Register offsets
 REG_CTRL = 0x004

@@ -3,7 +3,7 @@
 `default_nettype none
 
 module porlock #(
-  parameter int unsigned NUM_CANDIDATES = 12
+  parameter int unsigned NUM_CANDIDATES = 10
 ) (
   // Clocks and resets
   input  wire logic        clk,
