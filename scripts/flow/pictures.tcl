@@ -1,7 +1,7 @@
 # Layout pictures
 
 proc draw_pictures {out} {
-  set width 2400
+  set width 1000
   gui::fit
 
   # Show cells, macros, pins and the upper grid layers

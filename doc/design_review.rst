@@ -1,0 +1,220 @@
+Porlock-SLD design review
+=========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and later by a second reading of the plan against
+the requirements. Each row gives the failing case, its severity, the fix that
+is now in *Porlock-SLD specification* or the reason for none, and the bench
+run (``+test=NAME``) or flow run that covers it. A bench run name refers to
+the top-level testbench. The status column says whether the covering run
+exists and passes at the commit that last edited this table.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 14 14
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - Serious
+     - Reading a fixed number of bins at the three expected columns misses a
+       left neighbour when a dot sits near a bin edge (10-pixel pitch, 8
+       candidates), so codewords are lost for most dots.
+     - A sliding window of consecutive bins with two candidates a bin. The
+       specification's linking limits give the pitch and acceptance that link
+       for each NUM_CANDIDATES.
+     - binedge
+     - Open
+   * - 2
+     - Serious
+     - Linking at detection time misses left neighbours that peak a row
+       lower, so level rows at half-pixel heights and tilted rows lose most
+       codewords.
+     - The linker sweeps the bins behind detection. The later second review
+       (row 1 below) replaced the wait rule with three fixed passes.
+     - tilt
+     - Open
+   * - 3
+     - Serious
+     - A loader that only fills free slots rejects about 10 of 1,024 random
+       windows.
+     - Cuckoo relocation with up to 128 moves, reporting success, duplicate
+       or full.
+     - codebook
+     - Open
+   * - 4
+     - Serious
+     - A parity bit cannot tell frame N from frame N - 2, and after MBIST or
+       power-up the buffers hold random valid-looking records.
+     - A valid bit in every record. All words of the dot-row and vote
+       buffers are cleared after every frame, after reset and after MBIST.
+       The sweep reads no bin past the line's last bin.
+     - frames, mbist, resets
+     - Open
+   * - 5
+     - Serious
+     - Without a trailer on an early start, or with a lost pix_tuser or
+       pix_tlast, frames merge and y and bin addresses wrap.
+     - A trailer with error bits on an early start. Pixels past LINE_PIXELS
+       and lines past FRAME_LINES are dropped and flagged. Short and cut lines
+       are padded with zeros.
+     - frames
+     - Open
+   * - 6
+     - Serious
+     - MBIST started while frames stream takes the line buffers and empties
+       the codebook silently. A reset during MBIST changes A_BIST_EN with the
+       macro clock stopped.
+     - MBIST starts only with decoding disabled and the loader idle, else it
+       reports refused. pix_tready is low while it runs, the codebook then
+       reads as empty, and each macro sees two idle clocks around every
+       A_BIST_EN change.
+     - mbist
+     - Open
+   * - 7
+     - Medium
+     - Textured areas give peaks 3 pixels apart that overflow a small dot
+       queue, and dots at column 1,277 and column 2 of the next line arrive 5
+       cycles apart.
+     - Peak suppression within a row, a two-entry write queue, and the output
+       credit rule of the specification.
+     - texture
+     - Open
+   * - 8
+     - Medium
+     - An enable that changes only at pix_tuser lets a load run during
+       lookups, never takes effect when the sensor is stopped, and lets a
+       frame run with mixed settings.
+     - A commit register that applies all settings at the next frame start,
+       a disable that takes effect at frame end or at once when idle, and a
+       status bit for the effective state.
+     - disable, backpressure
+     - Open
+   * - 9
+     - Medium
+     - presetn in the middle of a loader handshake corrupts the entry, and
+       rst_n during a codebook write can change the address at the macro's
+       edge.
+     - Handshake and macro address and data registers have no reset. rst_n
+       assertion is synchronized and blocks macro accesses first (second
+       review, row 5).
+     - resets
+     - Open
+   * - 10
+     - Medium
+     - With test_mode opening the macro clocks, shifting random values into
+       the enable flops reads and writes every macro on every shift cycle.
+     - A_MEN is held low by scan_en and A_BIST_EN by test_mode, outside the
+       chains.
+     - Scan shift simulation of the final netlist
+     - Not built yet
+   * - 11
+     - Low
+     - A two-flop synchronizer on trst_n makes the TAP ignore TMS for two
+       edges, so IDCODE read right after reset fails.
+     - trst_n resets the TAP asynchronously and is released on a falling
+       edge of tck.
+     - mbist (IDCODE from the first edge)
+     - Open
+   * - 12
+     - Medium
+     - A cell area of 0.6 mm2 needs unusually small cells. At a realistic
+       average the planned core lands at 58 to 59%.
+     - A core of about 2,100 x 1,400 um for the first runs, and the outline
+       fixed at RTL freeze from the scan-inserted synthesized area.
+     - First synthesis and placement, own floorplan check
+     - Open
+   * - 13
+     - Low
+     - The IR limit of 1.6% stands for 2% at 1.25 times the densest frame's
+       power only if the power run is that frame.
+     - The workload run streams a densest-dot frame at 8-pixel pitch.
+     - workload, sign-off power and IR
+     - Open
+   * - 14
+     - Low
+     - vb0 facing band A while the vote sits in band B sends 75 nets through
+       the linker channel.
+     - The vote buffers sit east of the linker channel, with the linker, vote
+       and lookup control on the channel.
+     - Floorplan picture and global-route overflow of the first placement
+     - Open
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 14 14
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - Serious
+     - With the wait rule, a row that rises one line per dot runs every dot
+       after the third into its LINK_LAG limit before its left neighbour is
+       processed, so the rest of the row has no codeword.
+     - Three passes in fixed sweeps LINK_LAG lines apart. Each pass needs
+       only the left neighbour's previous pass.
+     - tilt
+     - Open
+   * - 2
+     - Serious
+     - The last dot row is linked after the frame's last line, so lowering
+       pix_tready cannot stop it. A small output FIFO then loses records, and
+       stalling input after 16 dots of a row deadlocks because linking waits
+       for lines that cannot arrive.
+     - The linker starts a slot only when the FIFO has room for every record
+       in flight. The sweep falls behind, and the line throttle lowers
+       pix_tready at the next line start.
+     - backpressure
+     - Open
+   * - 3
+     - Medium
+     - Legal dots 8 pixels apart with centres on half pixels can peak 7
+       columns apart and share a bin, so the second is dropped.
+     - Suppression drops only peaks fewer than 7 columns after the last
+       accepted one. Bins follow the centroid, and a dot whose bin is taken
+       goes one bin right with a shifted bit.
+     - binedge
+     - Open
+   * - 4
+     - Medium
+     - MBIST uses the BIST address pins and scan holds the memory enables low
+       in capture too, so a stuck functional address bit of a macro is never
+       observed.
+     - A_MEN is held low by scan_en only, so capture reaches the functional
+       port. Capture patterns that write and read every macro are part of the
+       test plan.
+     - Capture patterns
+     - Not built yet
+   * - 5
+     - Medium
+     - An asynchronous rst_n that falls just before a clk edge resets the
+       loader state while unreset address registers still load, so a write
+       can hit another word.
+     - rst_n assertion is synchronized in the clk domain. Macro accesses are
+       blocked first and the rest of the domain is reset two cycles later.
+       The codebook is also cleared after rst_n.
+     - resets
+     - Open
+   * - 6
+     - Medium
+     - A load that reports full has already moved entries, so an entry that
+       was loaded before can be lost while the host believes the codebook is
+       intact.
+     - The loader records the slot of every move and undoes the moves in
+       reverse order before it reports full.
+     - codebook
+     - Open

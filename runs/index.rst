@@ -1,0 +1,42 @@
+Porlock-SLD runs
+================
+
+Every run of the flow that decided something is listed here, with the
+commit it ran on. Slack is at the slow corner with 5% OCV derates and the
+clock uncertainty of the constraints, by ideal clocks before the clock tree.
+Area is the standard-cell area without macros. Utilization counts standard
+cells and macros over the core of 2,100 x 1,402 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Utilization
+   * - `r01 <r01-synthesis.rst>`_
+     - d1d2847
+     - Synthesis, NUM_CANDIDATES 8, 10, 12
+     - -0.91, -1.16, -1.00 (estimate)
+     - -204, -142, -76
+     - not run
+     - not run
+     - not run
+     - 505,601, 551,554, 580,499
+     - not run
+   * - `r02 <r02-placement.rst>`_
+     - f15188a
+     - Detailed placement, scan stitched
+     - +0.81 (clk group +0.95)
+     - 0
+     - +0.49
+     - not run
+     - not run
+     - 679,397
+     - 57.1%
