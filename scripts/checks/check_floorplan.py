@@ -210,12 +210,33 @@ def expand(value, values):
 
 # Checks
 
+def read_pending(path):
+    rows = {}
+    if not Path(path).exists():
+        return rows
+    for line in Path(path).read_text().splitlines():
+        fields = line.split(None, 1)
+        if fields and not fields[0].startswith("#"):
+            rows[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
+    return rows
+
+
 class Report:
-    def __init__(self):
-        self.passed, self.failed, self.skipped = [], [], []
+    def __init__(self, pending=None):
+        self.passed, self.failed, self.skipped, self.open = [], [], [], []
+        self.pending = pending or {}
 
     def result(self, name, problems, summary):
-        if problems:
+        key = f"floorplan_{name}"
+        if problems and key in self.pending:
+            self.open.append(name)
+            print(f"OPEN {name}: {summary} (pending: {self.pending[key]})")
+            for problem in problems[:20]:
+                print(f"     {problem}")
+        elif key in self.pending:
+            self.failed.append(name)
+            print(f"FAIL {name}: {summary}, but signoff/pending still lists {key}; remove the row")
+        elif problems:
             self.failed.append(name)
             print(f"FAIL {name}: {summary}")
             for problem in problems[:20]:
@@ -527,9 +548,10 @@ def main():
     parser.add_argument("--settings", default=str(ROOT / "flow" / "config.mk"), help="flow settings (make syntax)")
     parser.add_argument("--signoff", default=str(ROOT / "signoff" / "porlock.toml"), help="sign-off configuration with power.sources")
     parser.add_argument("--lef", action="append", help="LEF files, technology first (default: the kit's)")
+    parser.add_argument("--pending", default=str(ROOT / "signoff" / "pending"), help="open items, one key and reason a row")
     args = parser.parse_args()
 
-    report = Report()
+    report = Report(read_pending(args.pending))
     try:
         print(f"reading {args.def_file}")
         layers, sites, masters = read_lefs(args.lef or default_lefs())
@@ -559,7 +581,8 @@ def main():
     check_scan_chains(report, design, masters)
 
     skipped = f", {len(report.skipped)} skipped" if report.skipped else ""
-    print(f"floorplan: {len(report.passed)} passed, {len(report.failed)} failed{skipped}")
+    still_open = f", {len(report.open)} open" if report.open else ""
+    print(f"floorplan: {len(report.passed)} passed, {len(report.failed)} failed{still_open}{skipped}")
     return 1 if report.failed else 0
 
 

@@ -260,12 +260,14 @@ CASES = [
 ]
 
 
-def run_check(folder, design):
+def run_check(folder, design, pending=""):
     write_def(design, folder / "placed.def")
     write_settings(design, folder / "config.mk")
     write_signoff(design, folder / "signoff.toml")
+    (folder / "pending").write_text(pending)
     command = [sys.executable, str(HERE / "check_floorplan.py"), str(folder / "placed.def"),
-               "--settings", str(folder / "config.mk"), "--signoff", str(folder / "signoff.toml")]
+               "--settings", str(folder / "config.mk"), "--signoff", str(folder / "signoff.toml"),
+               "--pending", str(folder / "pending")]
     return subprocess.run(command, capture_output=True, text=True)
 
 
@@ -293,6 +295,21 @@ def main():
                 failed += 1
                 print(f"FAIL  {title}: expected it {wanted}, got exit {result.returncode} with {sorted(failing) or 'no failure'}")
                 print("      " + result.stdout.replace("\n", "\n      ") + result.stderr)
+
+        # A pending row turns its failure into an open item, and a stale row fails
+        for title, fault, wanted_code, wanted_word in (
+                ("listed utilization miss is open", drop_logic, 0, "OPEN utilization"),
+                ("stale pending row fails", None, 1, "FAIL utilization")):
+            design = copy.deepcopy(base)
+            if fault:
+                fault(design)
+            result = run_check(folder, design, "floorplan_utilization  trial core until RTL freeze\n")
+            if result.returncode == wanted_code and wanted_word in result.stdout:
+                passed += 1
+                print(f"ok    {title}")
+            else:
+                failed += 1
+                print(f"FAIL  {title}: exit {result.returncode}\n{result.stdout}{result.stderr}")
 
         # A missing DEF must fail, not pass
         missing = subprocess.run([sys.executable, str(HERE / "check_floorplan.py"), str(folder / "absent.def")], capture_output=True, text=True)
