@@ -1,0 +1,39 @@
+# Netlist simulations
+
+NETSIM_SCRIPT := tools/netlist_sim.sh
+NETSIM_DIR    := $(BUILD)/netsim
+
+# SIM_NETLIST picks another netlist, such as the routed one. Its chain list is
+# the scan_chains.txt beside it, else the placed one, unless SIM_CHAINS is set.
+SIM_NETLIST ?= $(PLACE_DIR)/$(TOP).v
+SIM_CHAINS  ?=
+MBIST_FAULT ?= cb1:5:0
+
+# The placed netlist is written by the placement stage
+SIM_NETLIST_STAGE := $(if $(filter $(PLACE_DIR)/$(TOP).v,$(SIM_NETLIST)),$(PLACE_DIR)/$(TOP).odb)
+
+NETSIM = $(NETSIM_SCRIPT) $(1) --netlist $(SIM_NETLIST) --threads $(THREADS) --work $(NETSIM_DIR)/$(2)
+
+.PHONY: scan-sim mbist-sim xprop-sim netlist-sims
+
+scan-sim: $(SIM_NETLIST_STAGE)
+	@$(call NETSIM,scan,scan) $(if $(SIM_CHAINS),--chains $(SIM_CHAINS))
+
+# Run March C- clean, then with one stuck bit that must show in the fail map
+mbist-sim: $(SIM_NETLIST_STAGE)
+	@$(call NETSIM,mbist,mbist)
+	@$(call NETSIM,mbist,mbist_fault) --fault $(MBIST_FAULT)
+
+xprop-sim: $(SIM_NETLIST_STAGE)
+	@$(call NETSIM,xprop,xprop)
+
+# Run all three, whatever the first ones give
+netlist-sims: $(SIM_NETLIST_STAGE)
+	@passed=0; failed=0; failures=; \
+	for sim in scan-sim mbist-sim xprop-sim; do \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$sim; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$sim"; fi; \
+	done; \
+	test -z "$$failures" || echo "netlist-sims: failed:$$failures"; \
+	echo "netlist-sims: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -1,0 +1,119 @@
+#!/usr/bin/env bash
+# Porlock netlist simulations in Poppy
+set -euo pipefail
+
+usage() {
+  cat >&2 <<'EOF'
+usage: netlist_sim.sh scan|mbist|xprop [--netlist FILE] [--chains FILE] [--work DIR] [--threads N]
+                      [--fault MACRO:BIT:VALUE] [--expect MACRO|none] [+PLUSARG ...]
+EOF
+  exit 2
+}
+
+cd "$(dirname "$0")/.."
+
+[ $# -gt 0 ] || usage
+test_name=$1
+shift
+case "$test_name" in
+  scan) top=porlock_scan_shift_tb ;;
+  mbist) top=porlock_mbist_tb ;;
+  xprop) top=porlock_xprop_tb ;;
+  *) usage ;;
+esac
+
+netlist=build/porlock/place/porlock.v
+chains=
+work=
+threads=${THREADS:-4}
+fault=
+expect=
+plusargs=()
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --netlist) netlist=$2; shift 2 ;;
+    --chains) chains=$2; shift 2 ;;
+    --work) work=$2; shift 2 ;;
+    --threads) threads=$2; shift 2 ;;
+    --fault) fault=$2; shift 2 ;;
+    --expect) expect=$2; shift 2 ;;
+    +*) plusargs+=("$1"); shift ;;
+    *) usage ;;
+  esac
+done
+if [ -n "$fault" ] && [ "$test_name" != mbist ]; then
+  echo "$test_name-sim: --fault needs the mbist run" >&2
+  exit 2
+fi
+[ -f "$netlist" ] || { echo "$test_name-sim: FAIL, no netlist $netlist" >&2; exit 1; }
+[ -n "$work" ] || work=build/porlock/netsim/$test_name${fault:+_fault}
+rm -rf "$work"
+mkdir -p "$work"
+
+kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+cells=$kit/sg13g2_stdcell/verilog
+srams=$kit/sg13g2_sram/verilog
+sram_core=$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# Put a stuck bit into one macro. The kit's SRAM core is renamed in a copy under
+# the work folder, so that the fault model can take its name and wrap it.
+if [ -n "$fault" ]; then
+  IFS=: read -r fault_macro fault_bit fault_value <<< "$fault"
+  [ -n "$fault_macro" ] && [ -n "$fault_bit" ] && [ -n "$fault_value" ] || usage
+  mkdir -p "$work/kit"
+  sed 's/^module SRAM_1P_behavioral_bm_bist\b/module SRAM_1P_behavioral_bm_bist_kit/' "$sram_core" \
+    > "$work/kit/sram_core_kit.v"
+  grep -q '^module SRAM_1P_behavioral_bm_bist_kit\b' "$work/kit/sram_core_kit.v" \
+    || { echo "mbist-sim: FAIL, the kit's SRAM core was not renamed" >&2; exit 1; }
+  sram_core="$work/kit/sram_core_kit.v tests/netlist/porlock_sram_fault.sv"
+  plusargs+=("+stuck_macro=$fault_macro" "+stuck_bit=$fault_bit" "+stuck_value=$fault_value")
+  [ -n "$expect" ] || expect=$fault_macro
+fi
+if [ -n "$expect" ] && [ "$expect" != none ]; then
+  plusargs+=("+expect_fail=$expect")
+fi
+
+# Take the chain lengths from the list beside the netlist, else from placement
+if [ "$test_name" = scan ]; then
+  if [ -z "$chains" ]; then
+    chains=$(dirname "$netlist")/scan_chains.txt
+    [ -f "$chains" ] || chains=build/porlock/place/scan_chains.txt
+  fi
+  echo "scan-sim: chains of $chains"
+  python3 scripts/checks/scan_chains.py "$chains" | sed 's/^/scan-sim:   /'
+  read -r -a lengths <<< "$(python3 scripts/checks/scan_chains.py --plusargs "$chains")"
+  plusargs=("${plusargs[@]}" "${lengths[@]}")
+fi
+
+macros=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+{
+  echo "$cells/sg13g2_udp.v"
+  echo "$cells/sg13g2_stdcell.v"
+  for file in $sram_core; do
+    echo "$file"
+  done
+  for macro in $macros; do
+    echo "$srams/$macro.v"
+  done
+  echo "$netlist"
+  echo "tests/netlist/$top.sv"
+} > "$work/files.f"
+
+# The kit's cells carry zero-delay specify blocks, so the netlist runs with
+# them off. The behavioural SRAM models need FUNCTIONAL.
+echo "$test_name-sim: $top on $netlist, $threads threads, log $work/sim.log"
+start=$SECONDS
+set +e
+poppy sim -f "$work/files.f" -DFUNCTIONAL -nospecify --timescale 1ns/1ps -I tests/netlist \
+  --top "$top" --threads "$threads" --seed 1 "${plusargs[@]}" 2>&1 | tee "$work/sim.log"
+status=${PIPESTATUS[0]}
+set -e
+echo "$test_name-sim: simulator exit $status after $((SECONDS - start)) s"
+
+verdict=$(grep -E '^[A-Z ]+ (PASS|FAIL)' "$work/sim.log" | tail -n 1 || true)
+if [ "$status" -eq 0 ] && [[ "$verdict" == *PASS* ]]; then
+  echo "$test_name-sim: PASS"
+  exit 0
+fi
+echo "$test_name-sim: FAIL"
+exit 1
