@@ -153,3 +153,4 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+include tools/netlist_sim.mk
