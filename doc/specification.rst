@@ -648,10 +648,11 @@ port reset drives its domain directly.
      - The frame in progress is abandoned without a trailer, the output FIFO
        is emptied, a load or MBIST run stops. After release, all words of the
        dot-row, vote and codebook macros are cleared (512 cycles), and the
-       codebook reads as empty. pix_tready and dot_tvalid fall within three
-       clk cycles after rst_n falls, before the rest of the domain is reset,
-       and stay low until the clear has finished. STATUS bit 6 reads 0 from
-       then until the clear has finished. The committed configuration
+       codebook reads as empty. The pixel port accepts no pixel from the
+       fourth rising clk edge after rst_n falls. The rest of the domain, the
+       dot output included, is reset after the fifth edge, so no record
+       leaves from the sixth edge on. Both ports stay idle, and STATUS bit 6
+       reads 0, until the clear has finished. The committed configuration
        returns to its reset values until the next commit. The register file,
        its pending commands and the TAP are unaffected. A load that was in
        flight reports refused.

@@ -13,6 +13,8 @@ module porlock_tb;
   localparam int CONFIG_LIMIT = 1024;
   localparam int ERROR_LIMIT = 20;
   localparam int CLEAR_CYCLES = 512;
+  localparam int PIXEL_OPEN_EDGES = 3;
+  localparam int DOT_OPEN_EDGES = 5;
   localparam real PCLK_PERIOD_NS = 20.0;
   localparam real TCK_PERIOD_NS = 50.0;
 
@@ -322,16 +324,52 @@ module porlock_tb;
     trailer_error_union = 5'h0;
   endtask
 
+  // Follow rst_n and the clear after it
+  int reset_edges = 0;
+  int release_edges = 0;
+  bit ports_closed = 1'b0;
+  bit dot_closed = 1'b0;
+  bit ready_shown_low = 1'b0;
+
+  function automatic string reset_phase();
+    if (rst_n !== 1'b1) return $sformatf("on clk edge %0d after rst_n fell", reset_edges);
+    return $sformatf("%0d clk cycles after rst_n release, before the clear has finished", release_edges);
+  endfunction
+
   // Check the clk ports
   always @(posedge clk) begin
     cycle_count++;
-    if (reset_checks_on && rst_n !== 1'b1) begin
-      if (pix_tready !== 1'b0) fail("pix_tready is high while rst_n is asserted");
-      if (dot_tvalid !== 1'b0) fail("dot_tvalid is high while rst_n is asserted");
+
+    // Count edges from each change of rst_n
+    if (rst_n !== 1'b1) begin
+      reset_edges++;
+      release_edges = 0;
+      if (reset_edges == 1) ready_shown_low = 1'b0;
+      if (reset_edges > PIXEL_OPEN_EDGES) ports_closed = 1'b1;
+      if (reset_edges > DOT_OPEN_EDGES) dot_closed = 1'b1;
+    end else begin
+      reset_edges = 0;
+      release_edges++;
+    end
+
+    // Open the ports when pix_tready returns after release
+    if (ports_closed && rst_n === 1'b1 && pix_tready === 1'b1) begin
+      ports_closed = 1'b0;
+      dot_closed = 1'b0;
+      if (reset_checks_on && release_edges < CLEAR_CYCLES)
+        fail($sformatf("pix_tready rose %0d clk cycles after rst_n release, before the clear could finish", release_edges));
+      else note($sformatf("pix_tready high again %0d clk cycles after rst_n release", release_edges));
+    end
+
+    // Allow transfers on the first edges after rst_n falls, as the assertion is synchronized
+    if (reset_checks_on && ports_closed) begin
+      if (pix_tready !== 1'b0) fail($sformatf("pix_tready is %b %s", pix_tready, reset_phase()));
+      if (dot_closed && dot_tvalid !== 1'b0) fail($sformatf("dot_tvalid is %b %s", dot_tvalid, reset_phase()));
+      if (!dot_closed && dot_tvalid === 1'b1 && dot_tready === 1'b1) take_record(dot_tdata, dot_tlast);
       stalled = 1'b0;
     end else if (output_checks_on) begin
       if ($isunknown(dot_tvalid) || $isunknown(pix_tready)) fail("dot_tvalid or pix_tready is unknown");
-      if (stalled && dot_tvalid !== 1'b1) fail("dot_tvalid fell before the record was accepted");
+      if (stalled && dot_tvalid !== 1'b1 && rst_n === 1'b1) fail("dot_tvalid fell before the record was accepted");
       else if (stalled && (dot_tdata !== stalled_data || dot_tlast !== stalled_last)) fail("dot_tdata or dot_tlast changed while dot_tready was low");
       if (dot_tvalid === 1'b1 && dot_tready === 1'b1) take_record(dot_tdata, dot_tlast);
       stalled = dot_tvalid === 1'b1 && dot_tready !== 1'b1;
@@ -359,6 +397,24 @@ module porlock_tb;
   // Check apb_pready in reset
   always @(posedge pclk) begin
     if (reset_checks_on && presetn !== 1'b1 && apb_pready !== 1'b0) fail("apb_pready is high while presetn is asserted");
+  end
+
+  // Check every STATUS read around rst_n. Bit 6 may still read 1 just after assertion, because it crosses by handshake.
+  always @(posedge pclk) begin
+    if (reset_checks_on && presetn === 1'b1 && apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1
+        && apb_pwrite === 1'b0 && apb_paddr == REG_STATUS) begin
+      if (apb_prdata[STATUS_READY] === 1'b0) begin
+        if (rst_n !== 1'b1) ready_shown_low = 1'b1;
+      end else if (rst_n !== 1'b1) begin
+        if (ready_shown_low) fail("STATUS bit 6 reads 1 again while rst_n is asserted");
+      end else if (release_edges < CLEAR_CYCLES) begin
+        fail($sformatf("STATUS bit 6 reads 1 %0d clk cycles after rst_n release, before the clear could finish", release_edges));
+      end else if (ports_closed) begin
+        ports_closed = 1'b0;
+        dot_closed = 1'b0;
+        note($sformatf("STATUS shows the clear finished %0d clk cycles after rst_n release", release_edges));
+      end
+    end
   end
 
   // Follow the TAP controller
@@ -764,10 +820,13 @@ module porlock_tb;
     wait_status(STATUS_READY, 1'b1, 30_000.0, when);
   endtask
 
+  // Assert rst_n and return once the ports must have closed, so that records taken meanwhile still count
   task automatic assert_rst();
     @(negedge clk);
     rst_n = 1'b0;
     rst_assert_time = $realtime;
+    repeat (DOT_OPEN_EDGES) @(posedge clk);
+    @(negedge clk);
   endtask
 
   // Hold rst_n until STATUS shows it, because the status crosses by handshake, then release it
