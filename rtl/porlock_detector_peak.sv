@@ -92,7 +92,22 @@ module porlock_detector_peak (
         peak_half <= half;
     end
 
-    assert property (@(posedge clk)
+    // Hold the checks off until the core reset has been low once, because it is
+    // X or random until the synchronizer first drives it. The checks read it
+    // through checks_off, which keeps Verilator from flagging a reset used both
+    // synchronously and asynchronously.
+    logic reset_seen = 1'b0;
+    logic checks_off;
+
+    initial begin
+        wait (!rst_n);
+        reset_seen = 1'b1;
+    end
+
+    assign checks_off = !rst_n || !reset_seen;
+
+    // Check the peak spacing
+    assert property (@(posedge clk) disable iff (checks_off)
         peak_found |-> !$past(peak_found, 1) && !$past(peak_found, 2) && !$past(peak_found, 3) && !$past(peak_found, 4));
 
 endmodule

@@ -42,12 +42,26 @@ module porlock_detector_queue #(
         end
     end
 
+    // Hold the checks off until the core reset has been low once, because it is
+    // X or random until the synchronizer first drives it. The checks read it
+    // through checks_off, which keeps Verilator from flagging a reset used both
+    // synchronously and asynchronously.
+    logic reset_seen = 1'b0;
+    logic checks_off;
+
+    initial begin
+        wait (!rst_n);
+        reset_seen = 1'b1;
+    end
+
+    assign checks_off = !rst_n || !reset_seen;
+
     // Check for overflow
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (checks_off)
         push |-> !(tail_valid && out_valid && !pop));
 
     // Check the wait bound
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (checks_off)
         out_valid |-> 3'(out_valid) + 3'(tail_valid)
             <= 3'($past(push, 1)) + 3'($past(push, 2)) + 3'($past(push, 3)) + 3'($past(push, 4)) + 3'($past(push, 5)));
 

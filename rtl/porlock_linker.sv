@@ -6,9 +6,7 @@ module porlock_linker #(
   parameter int NUM_CANDIDATES = 12
 ) (
   input  wire logic                  clk,
-  // verilator lint_off SYNCASYNCNET
   input  wire logic                  rst_n,
-  // verilator lint_on SYNCASYNCNET
 
   // Configuration
   // verilator lint_off UNUSEDSIGNAL
@@ -579,16 +577,30 @@ module porlock_linker #(
     .rec_data      (rec_data)
   );
 
+  // Hold the checks off until the core reset has been low once, because it is
+  // X or random until the synchronizer first drives it. The checks read it
+  // through checks_off, which keeps Verilator from flagging a reset used both
+  // synchronously and asynchronously.
+  logic reset_seen = 1'b0;
+  logic checks_off;
+
+  initial begin
+    wait (!rst_n);
+    reset_seen = 1'b1;
+  end
+
+  assign checks_off = !rst_n || !reset_seen;
+
   // A lookup leaves in phase 3 of a commit cadence, so its answer meets the vote in phase 6
-  assert property (@(posedge clk) disable iff (!rst_n) lookup_valid |-> committing && phase == 3'd3);
+  assert property (@(posedge clk) disable iff (checks_off) lookup_valid |-> committing && phase == 3'd3);
 
   // Every pass selects the row due in the sweep of its slot
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (checks_off)
     issue |-> due_row == $signed({1'b0, issue_pass == 2'd0 ? next_sweep : sweep})
                          - 12'({1'b0, issue_pass} + 3'd1) * 12'(cfg_link_lag) - 12'sd4);
 
   // A detector write never meets a linker access of the same cycle
-  assert property (@(posedge clk) disable iff (!rst_n) accept |=> det_write);
+  assert property (@(posedge clk) disable iff (checks_off) accept |=> det_write);
 
 endmodule
 

@@ -508,11 +508,25 @@ module porlock_linker_scorer #(
     end
   end
 
+  // Hold the checks off until the core reset has been low once, because it is
+  // X or random until the synchronizer first drives it. The checks read it
+  // through checks_off, which keeps Verilator from flagging a reset used both
+  // synchronously and asynchronously.
+  logic reset_seen = 1'b0;
+  logic checks_off;
+
+  initial begin
+    wait (!rst_n);
+    reset_seen = 1'b1;
+  end
+
+  assign checks_off = !rst_n || !reset_seen;
+
   // At most one entry of a bin is due for each pass
-  assert property (@(posedge clk) disable iff (!rst_n) issue |-> $onehot0(due));
+  assert property (@(posedge clk) disable iff (checks_off) issue |-> $onehot0(due));
 
   // Passes enter at least two cycles apart, because S2 takes two
-  assert property (@(posedge clk) disable iff (!rst_n) issue |=> !issue);
+  assert property (@(posedge clk) disable iff (checks_off) issue |=> !issue);
 
 endmodule
 
