@@ -24,13 +24,15 @@ proc port_of {net} {
   return ""
 }
 
-# Trace a clock pin back through buffers, inverters and clock gates to its port
+# Trace a clock pin back through buffers, inverters and clock gates to its port,
+# and mark a flop behind an odd number of inverters as falling-edge
 proc clock_root {iterm} {
   set net [$iterm getNet]
+  set inverted 0
   for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
     set port [port_of $net]
     if {$port ne ""} {
-      return $port
+      return [expr {$inverted ? "$port falling" : $port}]
     }
     set driver [driver_of $net]
     if {$driver eq "NULL"} {
@@ -38,7 +40,10 @@ proc clock_root {iterm} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+    if {[regexp {^sg13g2_inv} $master]} {
+      set inverted [expr {!$inverted}]
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
       set net [[$inst findITerm A] getNet]
     } elseif {[regexp {^sg13g2_s?lgcp} $master]} {
       set net [[$inst findITerm CLK] getNet]
@@ -101,17 +106,18 @@ foreach inst $flops {
   }
 }
 
-# Order each domain in serpentine strips, the largest domain first
+# Order each domain in serpentine strips. Falling-edge domains go first, so
+# that every chain ends on a rising-edge flop, and then the largest domain.
 array set members {}
 foreach inst $flops {
   lappend members($domain($inst)) $inst
 }
 set order {}
 foreach name [array names members] {
-  lappend order [list $name [llength $members($name)]]
+  lappend order [list $name [llength $members($name)] [string match "* falling" $name]]
 }
 set ordered {}
-foreach item [lsort -integer -decreasing -index 1 $order] {
+foreach item [lsort -integer -decreasing -index 2 [lsort -integer -decreasing -index 1 $order]] {
   set keyed {}
   foreach inst $members([lindex $item 0]) {
     lassign [$inst getLocation] x y
@@ -156,8 +162,14 @@ for {set k 0} {$k < $chains} {incr k} {
   set previous {}
   set chain_lockups 0
   foreach inst $chain {
-    # Hold the shifted bit for half a cycle where the clock domain changes
+    # Hold the shifted bit for half a cycle where the clock domain or edge
+    # changes. A falling-edge flop followed by a rising-edge one already has
+    # half a cycle, and a latch there would add a whole shift.
+    set lockup 0
     if {$previous ne {} && $domain($previous) ne $domain($inst)} {
+      set lockup [expr {![string match "* falling" $domain($previous)] || [string match "* falling" $domain($inst)]}]
+    }
+    if {$lockup} {
       set name "scan_lockup_${k}_$chain_lockups"
       set latch [odb::dbInst_create $block $lockup_master $name]
       set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
