@@ -6,8 +6,10 @@ requirements and the plan, and later by a second reading of the plan against
 the requirements. Each row gives the failing case, its severity, the fix that
 is now in *Porlock-SLD specification* or the reason for none, and the bench
 run (``+test=NAME``) or flow run that covers it. A bench run name refers to
-the top-level testbench. The status column says whether the covering run
-exists and passes at the commit that last edited this table.
+the top-level testbench. The status column gives the result of the covering run
+at the commit that last edited this table. The bench runs are those of the
+sign-off command's bench check, and the netlist runs are the project's own
+scan shift and MBIST simulations.
 
 Plan review
 -----------
@@ -31,7 +33,7 @@ Plan review
        specification's linking limits give the pitch and acceptance that link
        for each NUM_CANDIDATES.
      - binedge
-     - Open
+     - Passes
    * - 2
      - Serious
      - Linking at detection time misses left neighbours that peak a row
@@ -40,7 +42,7 @@ Plan review
      - The linker sweeps the bins behind detection. The later second review
        (row 1 below) replaced the wait rule with three fixed passes.
      - tilt
-     - Open
+     - Passes
    * - 3
      - Serious
      - A loader that only fills free slots rejects about 10 of 1,024 random
@@ -48,7 +50,7 @@ Plan review
      - Cuckoo relocation with up to 128 moves, reporting success, duplicate
        or full.
      - codebook
-     - Open
+     - Passes
    * - 4
      - Serious
      - A parity bit cannot tell frame N from frame N - 2, and after MBIST or
@@ -57,7 +59,7 @@ Plan review
        buffers are cleared after every frame, after reset and after MBIST.
        The sweep reads no bin past the line's last bin.
      - frames, mbist, resets
-     - Open
+     - Passes
    * - 5
      - Serious
      - Without a trailer on an early start, or with a lost pix_tuser or
@@ -66,7 +68,7 @@ Plan review
        and lines past FRAME_LINES are dropped and flagged. Short and cut lines
        are padded with zeros.
      - frames
-     - Open
+     - Passes
    * - 6
      - Serious
      - MBIST started while frames stream takes the line buffers and empties
@@ -77,7 +79,7 @@ Plan review
        reads as empty, and each macro sees two idle clocks around every
        A_BIST_EN change.
      - mbist
-     - Open
+     - Passes
    * - 7
      - Medium
      - Textured areas give peaks 3 pixels apart that overflow a small dot
@@ -86,7 +88,7 @@ Plan review
      - Peak suppression within a row, a two-entry write queue, and the output
        credit rule of the specification.
      - texture
-     - Open
+     - Passes
    * - 8
      - Medium
      - An enable that changes only at pix_tuser lets a load run during
@@ -96,7 +98,7 @@ Plan review
        a disable that takes effect at frame end or at once when idle, and a
        status bit for the effective state.
      - disable, backpressure
-     - Open
+     - Passes
    * - 9
      - Medium
      - presetn in the middle of a loader handshake corrupts the entry, and
@@ -106,7 +108,7 @@ Plan review
        assertion is synchronized and blocks macro accesses first (second
        review, row 5).
      - resets
-     - Open
+     - Passes
    * - 10
      - Medium
      - With test_mode opening the macro clocks, shifting random values into
@@ -114,7 +116,7 @@ Plan review
      - A_MEN is held low by scan_en and A_BIST_EN by test_mode, outside the
        chains.
      - Scan shift simulation of the final netlist
-     - Not built yet
+     - Passes on the placed netlist
    * - 11
      - Low
      - A two-flop synchronizer on trst_n makes the TAP ignore TMS for two
@@ -122,7 +124,7 @@ Plan review
      - trst_n resets the TAP asynchronously and is released on a falling
        edge of tck.
      - mbist (IDCODE from the first edge)
-     - Open
+     - Passes
    * - 12
      - Medium
      - A cell area of 0.6 mm2 needs unusually small cells. At a realistic
@@ -130,14 +132,14 @@ Plan review
      - A core of about 2,100 x 1,400 um for the first runs, and the outline
        fixed at RTL freeze from the scan-inserted synthesized area.
      - First synthesis and placement, own floorplan check
-     - Open
+     - Open, 61.7% projected
    * - 13
      - Low
      - The IR limit of 1.6% stands for 2% at 1.25 times the densest frame's
        power only if the power run is that frame.
      - The workload run streams a densest-dot frame at 8-pixel pitch.
      - workload, sign-off power and IR
-     - Open
+     - Workload passes, sign-off power and IR not run
    * - 14
      - Low
      - vb0 facing band A while the vote sits in band B sends 75 nets through
@@ -145,7 +147,7 @@ Plan review
      - The vote buffers sit east of the linker channel, with the linker, vote
        and lookup control on the channel.
      - Floorplan picture and global-route overflow of the first placement
-     - Open
+     - Placed, global route not run
 
 Second review
 -------------
@@ -168,7 +170,7 @@ Second review
      - Three passes in fixed sweeps LINK_LAG lines apart. Each pass needs
        only the left neighbour's previous pass.
      - tilt
-     - Open
+     - Passes
    * - 2
      - Serious
      - The last dot row is linked after the frame's last line, so lowering
@@ -179,7 +181,7 @@ Second review
        in flight. The sweep falls behind, and the line throttle lowers
        pix_tready at the next line start.
      - backpressure
-     - Open
+     - Passes
    * - 3
      - Medium
      - Legal dots 8 pixels apart with centres on half pixels can peak 7
@@ -188,7 +190,7 @@ Second review
        accepted one. Bins follow the centroid, and a dot whose bin is taken
        goes one bin right with a shifted bit.
      - binedge
-     - Open
+     - Passes
    * - 4
      - Medium
      - MBIST uses the BIST address pins and scan holds the memory enables low
@@ -208,7 +210,7 @@ Second review
        blocked first and the rest of the domain is reset two cycles later.
        The codebook is also cleared after rst_n.
      - resets
-     - Open
+     - Passes
    * - 6
      - Medium
      - A load that reports full has already moved entries, so an entry that
@@ -217,4 +219,4 @@ Second review
      - The loader records the slot of every move and undoes the moves in
        reverse order before it reports full.
      - codebook
-     - Open
+     - Passes
