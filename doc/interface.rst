@@ -135,7 +135,8 @@ Ports
      - 1
      - pclk
      - South
-     - High except in reset
+     - Low while presetn is low, high from the third rising pclk edge after
+       presetn rises
    * - apb_pslverr
      - out
      - 1

@@ -90,8 +90,13 @@ module porlock_detector_window (
             write <= word_end;
             address <= word_end ? word : next_word;
         end
-        if (pixel_valid) begin
-            write_word[8 * pixel_column[1:0] +: 8] <= pixel_data;
+
+        // Collect the pixels of the word. Each byte lane has a constant select, because the
+        // variable part select it replaces was simulated differently after synthesis read it.
+        for (int k = 0; k < 4; k++) begin
+            if (pixel_valid && pixel_column[1:0] == 2'(k)) begin
+                write_word[8 * k +: 8] <= pixel_data;
+            end
         end
     end
 
