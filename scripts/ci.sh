@@ -31,7 +31,7 @@ check() {
 }
 
 check check_tests python3 scripts/checks/test_checks.py
-check signoff_function signoff run signoff/porlock.toml --only lock,design,bench -j 4
+check signoff_function signoff run signoff/porlock.toml --only lock,design,bench,coverage,mutants -j 6
 check flow_to_placement make place
 check flow_checks make checks
 check equivalence make equivalence-place
