@@ -344,3 +344,63 @@ integration.
        cb1 (25), vb0 (26), vb1 (27)
    * - 15:0
      - clk cycles from start to done, saturating
+
+Requests that meet
+------------------
+
+Where two requests meet on one resource, the outcome is fixed as below. Where
+the table says the order is free, either outcome can occur and both are
+correct.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - LOAD_CMD while STATUS shows decoding enabled, the loader busy or MBIST
+       running
+     - PSLVERR, and nothing changes. If decoding is enabled or MBIST starts
+       on the clk side after the register file accepted the command, the
+       command completes as refused.
+   * - LOAD_CMD while the clear after rst_n or MBIST runs
+     - The command completes as refused.
+   * - Register write against COMMIT
+     - COMMIT sends a snapshot of the register file taken when it is written.
+       A later write takes effect only with a later COMMIT. A COMMIT written
+       while one is in flight is sent again afterwards with a new snapshot.
+   * - COMMIT against a frame start
+     - The clk side applies a commit only while no frame is in progress, and
+       holds a frame start for the cycle in which it applies one. A commit
+       that reaches the clk side during a frame applies after that frame's
+       trailer, so a frame never runs with mixed settings. Whether a commit
+       that arrives together with pix_tuser applies to that frame or to the
+       next one is free.
+   * - COMMIT that enables decoding against a load or MBIST run
+     - The commit waits until the load or run has ended.
+   * - MBIST_START against decoding
+     - MBIST starts only while decoding is disabled in effect and the loader
+       is idle. Otherwise MBIST_STATUS shows refused, and done, pass and the
+       cycle count are cleared. A start while MBIST runs is ignored. A start
+       during the clear after rst_n waits for the clear.
+   * - Pixels during MBIST
+     - pix_tready is low from the start of the run until the clear after it
+       has finished.
+   * - dot_tready held low
+     - No record is lost. The linker stops at the next slot whose record
+       would not fit in the output FIFO, and pix_tready falls at the next
+       line start once the sweeps are behind.
+   * - rst_n in mid-transfer
+     - The pixel port accepts no pixel from the fourth rising clk edge after
+       rst_n falls. A record offered on dot_tdata may still be taken up to
+       the fifth edge, and none is offered from the sixth. The frame in
+       progress ends without a trailer, a load in flight completes as
+       refused, and MBIST stops with its status cleared.
+   * - presetn in mid-transfer
+     - The APB transfer in progress is abandoned with apb_pready low. A load
+       that the clk side has taken completes there, and its result is not
+       reported. Decoding continues.
+   * - trst_n in mid-transfer
+     - The TAP returns to Test-Logic-Reset and the shift in progress is lost.
+       An MBIST run continues and its status stays readable.
+   * - Unmapped offset or misaligned address
+     - PSLVERR, read data zero, nothing changes.

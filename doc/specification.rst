@@ -80,7 +80,7 @@ Notation
 
 Positions are in 1/16 pixel. A dot has a peak row r and peak column c (the
 pixel that passed the peak test), and a position x = 16c + ox, y = 16r + oy.
-All division truncates toward zero. |a| is the absolute value.
+All division truncates toward zero, and abs(a) is the absolute value of a.
 
 Configuration
 -------------
@@ -155,13 +155,20 @@ and each line ends with pix_tlast. Column numbers count from 0 in every line.
 - The frame ends after the pix_tlast of line FRAME_LINES - 1. Pixels accepted
   after that and before the next pix_tuser are dropped. They set the
   long-frame error in the trailer of the next frame, because they are most
-  likely the start of that frame with its pix_tuser lost.
+  likely the start of that frame with its pix_tuser lost. Any pixel dropped
+  while decoding is enabled and no frame is in progress counts, also before
+  the first frame after reset.
 - A pixel with pix_tuser while a frame is in progress ends that frame early.
   If the current line is incomplete, it is padded with zero pixels as for a
-  short line and counts as a line of the frame. The frame gets the
-  early-start error, and the pixel with pix_tuser waits at pix_tready until
-  the frame's trailer has left and the dot-row buffers are cleared, and then
-  starts the next frame.
+  short line and counts as a line of the frame, and only the early-start
+  error is set. The pixel with pix_tuser is accepted into a one-pixel hold
+  register, and pix_tready stays low behind it until the frame's trailer
+  has left and the dot-row buffers are cleared. The held pixel then starts
+  the next frame.
+
+A pixel with pix_tuser that arrives while the previous frame's sweeps are
+still running is held in the same way, so the input stalls behind it and
+not on it.
 
 H is the number of lines that the frame contains, padded ones included.
 While decoding is disabled (after the commit took effect) every pixel is
@@ -217,11 +224,11 @@ For each window pixel p(i, j) at column offset i and row offset j (-2 to 2),
 w(i, j) = max(p(i, j) - BACKGROUND, 0). Then
 
 - S = sum of w, Sx = sum of i * w, Sy = sum of j * w
-- ox = sign(Sx) * ((16 * |Sx|) / S) and oy = sign(Sy) * ((16 * |Sy|) / S),
+- ox = sign(Sx) * ((16 * abs(Sx)) / S) and oy = sign(Sy) * ((16 * abs(Sy)) / S),
   both 0 when S = 0
 - x = 16 * c0 + ox, y = 16 * r + oy
 
-Because the centre is the window maximum, |ox| and |oy| are at most 31.
+Because the centre is the window maximum, abs(ox) and abs(oy) are at most 31.
 
 The size n_s is the number of window pixels p with 2 * p >= v, the centre
 included. The symbol is (n_s >= SYMBOL_T1) + (n_s >= SYMBOL_T2) + (n_s >=
@@ -338,9 +345,9 @@ For each bin q of the window, the eligible entries E_q are the entries e with
 valid set, peak row r_e <= s - 4, and e not the dot d itself. Each bin gives
 two candidates:
 
-- the current-row candidate: among e in E_q with |y_e - y_d| <= A, the one
+- the current-row candidate: among e in E_q with abs(y_e - y_d) <= A, the one
   with the largest r_e,
-- the up-row candidate: among e in E_q with |y_e - (y_d - P)| <= A, the one
+- the up-row candidate: among e in E_q with abs(y_e - (y_d - P)) <= A, the one
   with the largest r_e.
 
 NUM_CANDIDATES = 2 * W candidates are therefore scored in parallel.
@@ -372,8 +379,8 @@ Neighbours
      - x_d + P
      - y_d - P
 
-A candidate matches a neighbour when |x_e - ex| <= A and |y_e - ey| <= A. The
-neighbour is the matching candidate with the smallest |x_e - ex| + |y_e - ey|,
+A candidate matches a neighbour when abs(x_e - ex) <= A and abs(y_e - ey) <= A. The
+neighbour is the matching candidate with the smallest abs(x_e - ex) + abs(y_e - ey),
 and among equal scores the one in the lowest bin. A neighbour without a
 matching candidate is not found.
 
@@ -604,6 +611,113 @@ Trailer
 Records leave in processing order, by sweep and then by bin. The trailer
 follows the frame's last record with dot_tlast set, and only the trailer has
 dot_tlast. The frame number counts frames from 0 after reset and wraps.
+
+Pipeline and latency
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Latency
+   * - Pixel accepted to window complete
+     - 1 clk cycle, with line-buffer reads one word ahead
+   * - Window complete to dot handed to the dot-row buffers
+     - 10 clk cycles with no back-pressure, 15 at most (asserted in the RTL)
+   * - Linker slot
+     - 8 clk cycles a bin, NB = LINE_PIXELS / 8 slots a sweep
+   * - Codeword lookup
+     - answer registered 3 clk cycles after the request
+   * - Last line of a frame to its trailer
+     - 3 * LINK_LAG + 2 sweeps, then the trailer
+   * - Frame end clear of the dot-row and vote buffers
+     - 256 clk cycles
+
+Floorplan
+---------
+
+The block is a rectangle of width over height 1.5, because the chip grid feeds
+it from the north and south edges only and TopMetal1, the strongest layer,
+runs vertically. The macros stand in four rows, each with its pins facing the
+logic that uses them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Place
+     - Orientation
+     - Macros, west to east
+   * - 1
+     - Flush with the north core edge
+     - R0, pins south
+     - lb0, lb1, lb2, lb3
+   * - 2
+     - Mid-height, upper half of a back-to-back pair
+     - MX, pins north
+     - drb0, drb1, linker channel, vb0
+   * - 3
+     - Mid-height, lower half of the pair
+     - R0, pins south
+     - drb2, drb3, linker channel, vb1
+   * - 4
+     - Flush with the south core edge
+     - MX, pins north
+     - control corner, cb0, cb1
+
+Band A between rows 1 and 2 holds the pixel input and the detector. The
+linker, vote and lookup control sit on the channel between drb1 and vb0,
+which joins band A to band B. Band B between rows 3 and 4 holds the codebook
+compare and the dot output. The register file, loader host side, TAP and
+MBIST sequencer sit in the south-west corner next to the south pins. Pixels
+enter on the west edge and dot records leave on the east edge. APB, TAP,
+test, scan, clock and reset pins are on the south edge.
+
+The grid has Metal1 rails, vertical TopMetal1 straps over the whole core and
+Metal5 straps over each macro row that cross the macros' Metal4 supply pins.
+The block uses no TopMetal2. Its supply pins are four taps per rail on each of
+the north and south edges, and IR analysis is fed at those points only.
+Signals route on Metal2 to TopMetal1. The sizes, channels and margins are
+derived in *Layout flow*, section Floorplan.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - Derivation
+   * - Macro area
+     - 1,001,461 um2
+     - 4 x 79,720 + 4 x 70,850 + 2 x 150,102 + 2 x 49,488 um2
+   * - Core
+     - (macro area + 1.2 x scan-inserted cell area) / 0.56
+     - With the first scan-inserted cell area of 680,141 um2 this is
+       3,245,768 um2, about 2,206 x 1,471 um at width over height 1.5. The
+       trial core is 2,100 x 1,402 um until RTL freeze.
+   * - Utilization
+     - 56%
+     - Standard cells including clock and repair buffers, plus macros, over
+       the core
+   * - Static IR drop
+     - 1.6% per rail
+     - 2% at 1.25 times the power of the workload run, a densest-dot frame at
+       8-pixel pitch
+   * - Hold buffers
+     - Under 8% of the standard-cell area
+     -
+   * - Scan chains
+     - 8 chains within one flop of each other
+     - 5,976 flops give 747 a chain
+   * - MBIST
+     - 40,000 clk cycles
+     - 12,800 for the three groups (table in `MBIST`_) plus set-up, idle
+       clocks and the clear after the run, 13,343 in simulation
+   * - Detector latency
+     - 15 clk cycles
+     - From the pixel that completes a window to the dot-row buffer write
 
 Clocks, resets and modes
 ------------------------
