@@ -222,12 +222,13 @@ def read_pending(path):
 
 
 class Report:
-    def __init__(self, pending=None):
+    def __init__(self, pending=None, prefix="floorplan_"):
         self.passed, self.failed, self.skipped, self.open = [], [], [], []
         self.pending = pending or {}
+        self.prefix = prefix
 
     def result(self, name, problems, summary):
-        key = f"floorplan_{name}"
+        key = f"{self.prefix}{name}"
         if problems and key in self.pending:
             self.open.append(name)
             print(f"OPEN {name}: {summary} (pending: {self.pending[key]})")
@@ -460,7 +461,8 @@ def is_repeater(master):
     return len(inputs) == 1 and len(outputs) == 1 and not is_flop(master) and not is_latch(master)
 
 
-def check_scan_chains(report, design, masters):
+def trace_chains(design, masters):
+    """Each scan_in port's chain as (kind, name) pairs in shift order, and the faults found on the way."""
     parts = design["components"]
     drivers = {}
     loads = {}
@@ -496,8 +498,6 @@ def check_scan_chains(report, design, masters):
         return found
 
     ports = {pin: name for name, net in design["nets"].items() for inst, pin in net["links"] if inst == "PIN" and pin.startswith("scan_in")}
-    if not ports:
-        return report.skip("scan_chains", "no scan_in port drives a net yet; the chains are not stitched")
     chains, problems = {}, []
     for port in sorted(ports):
         elements, net, seen = [], ports[port], set()
@@ -525,7 +525,14 @@ def check_scan_chains(report, design, masters):
                 break
             net = drivers[(name, output)]
         chains[port] = elements
+    return chains, problems
 
+
+def check_scan_chains(report, design, masters):
+    parts = design["components"]
+    chains, problems = trace_chains(design, masters)
+    if not chains:
+        return report.skip("scan_chains", "no scan_in port drives a net yet; the chains are not stitched")
     if not any(chains.values()):
         return report.skip("scan_chains", "no scan_in reaches a scan flop yet; the chains are not stitched")
     lengths = {port: sum(kind == "flop" for kind, _ in elements) for port, elements in chains.items()}

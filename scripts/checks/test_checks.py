@@ -271,6 +271,254 @@ def run_check(folder, design, pending=""):
     return subprocess.run(command, capture_output=True, text=True)
 
 
+# Routed model
+
+ROUTED_CORE = (10.08, 11.34, 10.08 + 800 * 0.48, 11.34 + 80 * 3.78)
+SMALL_MACRO = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+HOLD_CELL = "sg13g2_dlygate4sd3_1"
+FIRST_STAGE = "u_control.u_commit_sync.first_stage"
+
+
+def clock_of(chain, position):
+    if chain == 0:
+        return ("tck", "tck_inverted", "clk_tree", "clk_tree")[position]
+    if chain == 1:
+        return "clk_gated"
+    if chain == 7 and position >= 2:
+        return "pclk_tree"
+    return "clk_tree"
+
+
+def routed_design():
+    design = {"components": {}, "clock_pins": [], "chains": []}
+    place = design["components"]
+    _, _, masters = check_floorplan.read_lefs(check_floorplan.default_lefs())
+    slots = ((ROUTED_CORE[0] + 20 * (index % 18), ROUTED_CORE[1] + 130 + 3.78 * (index // 18)) for index in range(10000))
+
+    def add(name, master):
+        x, y = next(slots)
+        place[name] = [master, x, y, "N"]
+
+    place["vb0.g_256x32.u_macro"] = [SMALL_MACRO, ROUTED_CORE[0], ROUTED_CORE[1], "N"]
+
+    # Buffer and gate clk, invert tck once for its falling-edge flop and pclk twice
+    for name, master, links in (
+            ("clkbuf_0_clk", "sg13g2_buf_8", [("clk", "A", "clk"), ("clk_tree", "X", None)]),
+            ("vb0.u_macro_gate.u_cell", "sg13g2_slgcp_1", [("clk_tree", "CLK", None), ("clk_gated", "GCLK", None)]),
+            ("clkbuf_0_tck", "sg13g2_inv_2", [("tck", "A", "tck"), ("tck_inverted", "Y", None)]),
+            ("clkbuf_0_pclk", "sg13g2_inv_2", [("pclk", "A", "pclk"), ("pclk_inverted", "Y", None)]),
+            ("clkbuf_1_pclk", "sg13g2_inv_2", [("pclk_inverted", "A", None), ("pclk_tree", "Y", None)])):
+        add(name, master)
+        for net, pin, port in links:
+            design["clock_pins"].append((net, name, pin))
+            if port:
+                design["clock_pins"].append((net, "PIN", port))
+
+    # Stitch eight chains of four flops, with lockup latches where the clock or its edge changes
+    for chain in range(8):
+        elements = []
+        for position in range(4):
+            flop = FIRST_STAGE if (chain, position) == (3, 2) else f"u_core.state_{chain}_{position}"
+            add(flop, SCAN_CELL)
+            design["clock_pins"].append((clock_of(chain, position), flop, "CLK"))
+            launching = clock_of(chain, position - 1) if position else None
+            if launching and launching != clock_of(chain, position):
+                latch = f"scan_lockup_{chain}_{position}"
+                add(latch, LOCKUP_CELL)
+                design["clock_pins"].append((launching, latch, "GATE_N"))
+                elements.append(latch)
+            elements.append(flop)
+        if chain == 1:
+            add("output_scan_out_1", "sg13g2_buf_1")
+            elements.append("output_scan_out_1")
+        design["chains"].append(elements)
+
+    # Add hold buffers, and fill and decap that must not count
+    for index in range(20):
+        add(f"hold{index + 1}", HOLD_CELL)
+    for index in range(400):
+        add(f"FILLER_{index}", "sg13g2_fill_8" if index % 2 else "sg13g2_decap_8")
+
+    # Fill the rest of the core with logic for 56%
+    core_area = (ROUTED_CORE[2] - ROUTED_CORE[0]) * (ROUTED_CORE[3] - ROUTED_CORE[1])
+    used = sum(masters[part[0]]["size"][0] * masters[part[0]]["size"][1] for part in place.values() if "SPACER" not in masters[part[0]]["class"])
+    width, height = masters[FILLER_CELL]["size"]
+    for index in range(round((0.56 * core_area - used) / (width * height))):
+        add(f"logic_{index}", FILLER_CELL)
+
+    design["summary"] = {
+        "stage": "route",
+        "standard cells": "40978",
+        "utilization": "57.8 %",
+        "setup WNS, slow": "0.325 ns",
+        "hold WNS, fast": "0.072 ns",
+        "hold buffers": "1557 um2, 0.2 % of cells",
+        "clk registers, slow": "mean 1.924, 1.857 to 2.038 ns",
+        "pclk registers, slow": "mean 0.717, 0.707 to 0.729 ns",
+        "tck registers, slow": "mean 0.834, 0.827 to 0.837 ns",
+        "clk registers, fast": "mean 0.840, 0.801 to 0.917 ns",
+        "pclk registers, fast": "mean 0.324, 0.320 to 0.327 ns",
+        "tck registers, fast": "mean 0.361, 0.357 to 0.372 ns",
+        "macro lead, slow": "0.731 to 0.897 ns",
+        "macro lead, fast": "0.312 to 0.391 ns",
+        "router violations": "0",
+    }
+    design["mbist"] = {"cycles": 13343, "verdict": "PASS", "netlist": "porlock.v"}
+    return design
+
+
+def write_routed_def(design, path):
+    core = ROUTED_CORE
+    lines = ["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN porlock ;", f"UNITS DISTANCE MICRONS {UNITS} ;",
+             f"DIEAREA ( 0 0 ) ( {um(core[2] + core[0])} {um(core[3] + core[1])} ) ;"]
+    for index in range(80):
+        lines.append(f"ROW ROW_{index} CoreSite {um(core[0])} {um(core[1] + index * 3.78)} {'FS' if index % 2 == 0 else 'N'} DO 800 BY 1 STEP 480 0 ;")
+    lines.append(f"COMPONENTS {len(design['components'])} ;")
+    for name, (master, x, y, orient) in design["components"].items():
+        lines.append(f"- {name} {master} + {'FIXED' if master.startswith('RM_') else 'PLACED'} ( {um(x)} {um(y)} ) {orient} ;")
+    lines.append("END COMPONENTS")
+
+    ports = ["clk", "pclk", "tck"] + [f"scan_in[{bit}]" for bit in range(8)] + [f"scan_out[{bit}]" for bit in range(8)]
+    lines.append(f"PINS {len(ports)} ;")
+    for index, name in enumerate(ports):
+        lines.append(f"- {name} + NET {name} + DIRECTION {'OUTPUT' if 'out' in name else 'INPUT'} + USE SIGNAL")
+        lines.append(f"  + PORT + LAYER Metal2 ( -100 0 ) ( 100 200 ) + PLACED ( {um(20 + 4 * index)} 0 ) N ;")
+    lines.append("END PINS")
+
+    nets = chain_nets(design)
+    for net, inst, pin in design["clock_pins"]:
+        nets.setdefault(net, []).append((inst, pin))
+    lines.append(f"NETS {len(nets)} ;")
+    for name, links in nets.items():
+        lines.append(f"- {name} " + " ".join(f"( {inst} {pin} )" for inst, pin in links) + " + USE SIGNAL ;")
+    lines.append("END NETS")
+    lines.append("END DESIGN")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def write_summary(design, path):
+    path.write_text("".join(f"{key:<22} {value}\n" for key, value in design["summary"].items()))
+
+
+def write_mbist_log(design, folder):
+    run = design["mbist"]
+    folder.mkdir(parents=True, exist_ok=True)
+    if run is None:
+        return
+    (folder / "files.f").write_text(f"/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v\n"
+                                    f"{folder.parent / run['netlist']}\ntests/netlist/porlock_mbist_tb.sv\n")
+    status = f"c000{run['cycles']:04x}" if run["cycles"] < 65536 else "c000ffff"
+    (folder / "sim.log").write_text(
+        "       0.0 ns  MBIST on the netlist, expecting a pass with an empty fail map\n"
+        "    5481.1 ns  MBIST_START updated with 1\n"
+        f"  118651.1 ns  MBIST_STATUS {status} after 57 polls, about {run['cycles'] + 22} clk cycles after the start\n"
+        f"  118651.1 ns  done 1, pass 1, refused 0, running 0, fail map 000 (none), {run['cycles']} cycles\n"
+        f"MBIST {run['verdict']}: fail map 000 (none), {run['cycles']} cycles\n")
+
+
+# Faults planted in the good routed design
+
+def too_much_logic(design):
+    for index in range(160):
+        x, y = ROUTED_CORE[0] + 12.0 * (index % 30), ROUTED_CORE[3] - 3.78 * (1 + index // 30)
+        design["components"][f"extra_logic_{index}"] = [FILLER_CELL, x, y, "N"]
+
+
+def hold_share_of_nine(design):
+    masters = check_floorplan.read_lefs(check_floorplan.default_lefs())[2]
+    parts = design["components"]
+    area = {name: masters[part[0]]["size"][0] * masters[part[0]]["size"][1] for name, part in parts.items()
+            if masters[part[0]]["class"] == "CORE"}
+    cells = sum(area.values())
+    hold = sum(value for name, value in area.items() if name.startswith("hold"))
+    for index, name in enumerate([name for name in parts if name.startswith("logic_")]):
+        if hold >= 0.09 * cells:
+            break
+        parts[f"hold{100 + index}"] = parts.pop(name)
+        hold += area[name]
+
+
+def pclk_without_lockup(design):
+    design["chains"][7].remove("scan_lockup_7_2")
+
+
+def falling_edge_without_lockup(design):
+    design["chains"][0].remove("scan_lockup_0_1")
+
+
+def rising_after_falling_without_lockup(design):
+    design["chains"][0].remove("scan_lockup_0_2")
+
+
+def chain_ends_on_first_stage(design):
+    chain = design["chains"][3]
+    chain[2], chain[3] = chain[3], chain[2]
+
+
+def chains_of_three_and_five(design):
+    design["chains"][5].append(design["chains"][4].pop())
+
+
+def macro_lead_short(design):
+    design["summary"]["macro lead, slow"] = "0.300 to 0.800 ns"
+
+
+def summary_without_tck(design):
+    del design["summary"]["tck registers, slow"]
+    del design["summary"]["tck registers, fast"]
+
+
+def summary_of_cts(design):
+    design["summary"]["stage"] = "cts"
+
+
+def mbist_too_long(design):
+    design["mbist"]["cycles"] = 45000
+
+
+def mbist_missing(design):
+    design["mbist"] = None
+
+
+def mbist_on_placed_netlist(design):
+    design["mbist"]["netlist"] = "place/porlock.v"
+
+
+ROUTED_CASES = [
+    ("good routed design", None, set()),
+    ("logic for 62%", too_much_logic, {"utilization"}),
+    ("hold buffers at 9% of the cell area", hold_share_of_nine, {"hold_buffers"}),
+    ("clk to pclk without a lockup latch", pclk_without_lockup, {"scan_chains"}),
+    ("tck rising to tck falling without a lockup latch", falling_edge_without_lockup, {"scan_chains"}),
+    ("tck falling to clk rising needs no lockup latch", rising_after_falling_without_lockup, set()),
+    ("chain 3 ends on a first stage", chain_ends_on_first_stage, {"scan_chains"}),
+    ("routed chains of 3 and 5 flops", chains_of_three_and_five, {"scan_chains"}),
+    ("macro lead of 0.3 ns", macro_lead_short, {"clock_tree"}),
+    ("summary without the tck arrivals", summary_without_tck, {"clock_tree"}),
+    ("summary of the clock tree stage", summary_of_cts, {"clock_tree"}),
+    ("MBIST of 45,000 cycles", mbist_too_long, {"mbist_cycles"}),
+    ("MBIST log missing", mbist_missing, {"mbist_cycles"}),
+    ("MBIST run on the placed netlist", mbist_on_placed_netlist, {"mbist_cycles"}),
+]
+
+
+def run_targets(folder, design, pending=""):
+    folder.mkdir(parents=True, exist_ok=True)
+    for old in folder.rglob("*"):
+        if old.is_file():
+            old.unlink()
+    (folder / "place").mkdir(exist_ok=True)
+    (folder / "porlock.v").write_text("module porlock;\nendmodule\n")
+    (folder / "place" / "porlock.v").write_text("module porlock;\nendmodule\n")
+    write_routed_def(design, folder / "porlock.def")
+    write_summary(design, folder / "summary.txt")
+    write_mbist_log(design, folder / "mbist")
+    (folder / "pending").write_text(pending)
+    command = [sys.executable, str(HERE / "check_targets.py"), str(folder / "porlock.def"),
+               "--mbist-log", str(folder / "mbist" / "sim.log"), "--pending", str(folder / "pending")]
+    return subprocess.run(command, capture_output=True, text=True)
+
+
 def main():
     passed, failed = 0, 0
     base = good_design()
@@ -319,6 +567,48 @@ def main():
         else:
             failed += 1
             print(f"FAIL  missing DEF: exit {missing.returncode}\n{missing.stdout}{missing.stderr}")
+
+        # Hold the routed model to the targets, then plant one fault at a time
+        routed = routed_design()
+        for title, fault, expected in ROUTED_CASES:
+            design = copy.deepcopy(routed)
+            if fault:
+                fault(design)
+            result = run_targets(folder / "routed", design)
+            failing = {line.split()[1].rstrip(":") for line in result.stdout.splitlines() if line.startswith("FAIL ")}
+            wanted = f"fails {', '.join(sorted(expected))} alone" if expected else "passes"
+            if result.returncode == (1 if expected else 0) and failing == expected:
+                passed += 1
+                print(f"ok    {title}: {wanted}")
+            else:
+                failed += 1
+                print(f"FAIL  {title}: expected it {wanted}, got exit {result.returncode} with {sorted(failing) or 'no failure'}")
+                print("      " + result.stdout.replace("\n", "\n      ") + result.stderr)
+
+        # A listed miss is open, but a check that cannot run fails even when listed
+        for title, fault, pending, wanted_code, wanted_word in (
+                ("listed routed utilization miss is open", too_much_logic, "targets_utilization  outline before RTL freeze\n", 0, "OPEN utilization"),
+                ("listed MBIST item without a log fails", mbist_missing, "targets_mbist_cycles  not run\n", 1, "FAIL mbist_cycles: cannot run")):
+            design = copy.deepcopy(routed)
+            fault(design)
+            result = run_targets(folder / "routed", design, pending)
+            if result.returncode == wanted_code and wanted_word in result.stdout:
+                passed += 1
+                print(f"ok    {title}")
+            else:
+                failed += 1
+                print(f"FAIL  {title}: exit {result.returncode}\n{result.stdout}{result.stderr}")
+
+        # A missing routed DEF fails every item that reads it
+        result = subprocess.run([sys.executable, str(HERE / "check_targets.py"), str(folder / "absent.def"),
+                                 "--pending", str(folder / "routed" / "pending")], capture_output=True, text=True)
+        failing = {line.split()[1].rstrip(":") for line in result.stdout.splitlines() if line.startswith("FAIL ")}
+        if result.returncode == 1 and {"utilization", "hold_buffers", "scan_chains", "clock_tree"} <= failing:
+            passed += 1
+            print("ok    missing routed DEF: fails")
+        else:
+            failed += 1
+            print(f"FAIL  missing routed DEF: exit {result.returncode}\n{result.stdout}{result.stderr}")
 
     print(f"test_checks: {passed} passed, {failed} failed")
     return 1 if failed else 0
