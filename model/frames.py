@@ -155,6 +155,13 @@ def render(width, height, dots, background=BACKGROUND_LEVEL, texture=None):
     return np.minimum(image, 255).astype(np.int32)
 
 
+def add_pixels(image, column, row, levels):
+    """Add levels at (column, row) offsets from a pixel, clipped as render clips."""
+    for (dx, dy), level in levels.items():
+        image[row + dy, column + dx] = min(int(image[row + dy, column + dx]) + level, 255)
+    return image
+
+
 def ribbed_texture(width, height, first_x, last_x, first_y, last_y, seed=1):
     """Horizontal ribs every 6 lines with bumps every 3 pixels, each bump a peak of its own."""
     rng = Random(seed)

@@ -15,6 +15,7 @@ module porlock_tb;
   localparam int CLEAR_CYCLES = 512;
   localparam int PIXEL_OPEN_EDGES = 3;
   localparam int DOT_OPEN_EDGES = 5;
+  localparam int PREADY_LOW_EDGES = 2;
   localparam real PCLK_PERIOD_NS = 20.0;
   localparam real TCK_PERIOD_NS = 50.0;
 
@@ -134,6 +135,7 @@ module porlock_tb;
   int last_frame_start = 0;
   int first_frame_last_line = -1;
   int first_frame_dots = 0;
+  int frame_start_words[$];
   int line_beats = 0;
   int expected_successes = 0;
 
@@ -237,6 +239,7 @@ module porlock_tb;
         stream_beats++;
         if (word[9]) begin
           frame_starts++;
+          frame_start_words.push_back(index);
           if (frame_starts == 1) first_frame_start = index;
           if (frame_starts == 2) first_frame_last_line = last_line_start;
           last_frame_start = index;
@@ -394,9 +397,15 @@ module porlock_tb;
     end
   end
 
-  // Check apb_pready in reset
+  // Check apb_pready in reset and on the first edges after release, which the synchronizer still holds
+  int preset_release_edges = 0;
+
   always @(posedge pclk) begin
+    if (presetn !== 1'b1) preset_release_edges = 0;
+    else if (preset_release_edges <= PREADY_LOW_EDGES) preset_release_edges++;
     if (reset_checks_on && presetn !== 1'b1 && apb_pready !== 1'b0) fail("apb_pready is high while presetn is asserted");
+    if (reset_checks_on && presetn === 1'b1 && preset_release_edges <= PREADY_LOW_EDGES && apb_pready !== 1'b0)
+      fail($sformatf("apb_pready is %b on pclk edge %0d after presetn release", apb_pready, preset_release_edges));
   end
 
   // Check every STATUS read around rst_n. Bit 6 may still read 1 just after assertion, because it crosses by handshake.
@@ -982,6 +991,7 @@ module porlock_tb;
 
   task automatic mbist_run(string when);
     logic [31:0] status;
+    logic [31:0] register_status;
     realtime margin;
     realtime first_early;
     int too_early;
@@ -991,11 +1001,17 @@ module porlock_tb;
     start_dummy_pixels();
     mbist_start();
     mbist_wait_done(status);
+
+    // Check that the clear after the run had finished before Done
+    apb_read(REG_STATUS, register_status);
+    if (register_status[STATUS_READY] !== 1'b1 || register_status[STATUS_CODEBOOK_EMPTY] !== 1'b1)
+      fail($sformatf("STATUS %08h right after MBIST_STATUS showed done, before the clear after the run had finished", register_status));
     note($sformatf("MBIST_STATUS %08h", status));
     if (status[MBIST_PASS] !== 1'b1 || status[MBIST_REFUSED] !== 1'b0 || status[27:16] !== 12'h0)
       fail($sformatf("MBIST did not pass: MBIST_STATUS %08h", status));
-    if (status[15:0] == 0 || status[15:0] >= MBIST_CYCLE_LIMIT)
-      fail($sformatf("MBIST took %0d cycles, the limit is %0d", status[15:0], MBIST_CYCLE_LIMIT));
+    if (status[15:0] < MBIST_MARCH_CYCLES || status[15:0] >= MBIST_CYCLE_LIMIT)
+      fail($sformatf("MBIST took %0d cycles, the three groups alone take %0d and the limit is %0d",
+                     status[15:0], MBIST_MARCH_CYCLES, MBIST_CYCLE_LIMIT));
     $display("FIGURE mbist_cycles %0d", status[15:0]);
     if (mbist_first_running == 0.0) fail("MBIST_STATUS never showed MBIST running");
 
@@ -1023,6 +1039,23 @@ module porlock_tb;
   task automatic run_plain();
     prepare(codebook_count);
     stream_play(0, stream_end);
+    finish_stream();
+    check_counters(1'b1);
+  endtask
+
+  // Commit the case's configuration again two lines into every frame. It must wait for the frame end and change
+  // nothing. Each frame moves the commit on by a pixel, so that the wait for the frame end varies in clk cycles.
+  task automatic run_frames();
+    prepare(codebook_count);
+    fork
+      stream_play(0, stream_end);
+      foreach (frame_start_words[index]) begin
+        wait (stream_position >= frame_start_words[index] + 2 * line_beats + index);
+        note($sformatf("committing the configuration again in frame %0d", index));
+        apb_write(REG_COMMIT, 32'd1);
+        wait_commit_taken();
+      end
+    join
     finish_stream();
     check_counters(1'b1);
   endtask
@@ -1376,7 +1409,8 @@ module porlock_tb;
       "resets": run_resets();
       "mbist": run_mbist();
       "disable": run_disable();
-      "tilt", "binedge", "frames", "texture": run_plain();
+      "frames": run_frames();
+      "tilt", "binedge", "texture": run_plain();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

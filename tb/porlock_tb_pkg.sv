@@ -60,6 +60,7 @@ package porlock_tb_pkg;
   localparam int MBIST_REFUSED = 29;
   localparam int MBIST_RUNNING = 28;
   localparam int MBIST_CYCLE_LIMIT = 40_000;
+  localparam int MBIST_MARCH_CYCLES = 12_800;
 
   typedef enum logic [3:0] {
     TEST_LOGIC_RESET,
