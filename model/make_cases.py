@@ -30,12 +30,13 @@ def shuffled_entries(grid, dots, seed):
 
 
 class Case:
-    def __init__(self, name, writes, entries, words, expected_loads=None):
+    def __init__(self, name, writes, entries, words, expected_loads=None, later=None):
         self.name = name
         self.writes = writes
         self.entries = entries
         self.words = words
         self.expected_loads = expected_loads
+        self.later = later
 
 
 # Cases
@@ -308,13 +309,23 @@ def backpressure():
     first = grid_dots(grid, width, height, pixels(10), (pixels(4) + 50, pixels(4) + 2), range(-1, 7), range(34), seed=72)
     second = grid_dots(grid, width, height, pixels(10), (pixels(5) + 11, pixels(8) + 40), range(-1, 7), range(36),
                        tilt=-2.0, jitter=6, seed=73)
+    third = grid_dots(grid, width, height, pixels(10), (pixels(4) + 27, pixels(5) + 21), range(-1, 7), range(34),
+                      tilt=1.5, jitter=4, seed=75)
     stream = Stream()
     stream.frame(render(width, height, first))
     stream.gap(200)
     stream.frame(render(width, height, second))
+
+    # The third frame's start pixel follows the second frame's last pixel with no blanking, so it waits for the
+    # linker. The second configuration is committed during the second frame and must be in effect for the third.
+    stream.frame(render(width, height, third))
     extra = [(model.REG_PEAK_THRESHOLD, 90), (model.REG_BACKGROUND, 24), (model.REG_SYMBOL_THRESHOLDS, 0x000C0804)]
     writes = register_writes(width, height, 160, 40, 3, extra)
-    return Case("backpressure", writes, shuffled_entries(grid, first + second, 74), stream.end())
+
+    # PEAK_THRESHOLD 165 drops the dimmest dots and BACKGROUND 48 moves nearly every centroid. The bench writes
+    # PEAK_THRESHOLD 255 and BACKGROUND 200 before the second frame without a commit, so both must be written here.
+    later = (2, [(model.REG_PEAK_THRESHOLD, 165), (model.REG_BACKGROUND, 48), (model.REG_COMMIT, 1)])
+    return Case("backpressure", writes, shuffled_entries(grid, first + second + third, 74), stream.end(), later=later)
 
 
 def small_case(name, seed, first_column, extra_entries=()):
@@ -357,11 +368,17 @@ def write_memh(path, values, digits, counted=True):
 
 def write_case(case, root, num_candidates):
     config = model.effective_config(case.writes)
+    later = None
+    if case.later is not None:
+        first_frame, later_writes = case.later
+        if first_frame < 1 or later_writes[-1] != (model.REG_COMMIT, 1):
+            raise RuntimeError(f"{case.name}: the second configuration must end in a commit and follow frame 0")
+        later = (first_frame, model.effective_config(case.writes + later_writes))
     codebook, results = model.load_codebook(case.entries)
     expected_loads = case.expected_loads or [model.LOAD_SUCCESS] * len(case.entries)
     if results != expected_loads:
         raise RuntimeError(f"{case.name}: codebook loads do not give the intended results")
-    records, frame_stats = model.decode(case.words, config, codebook, num_candidates)
+    records, frame_stats = model.decode(case.words, config, codebook, num_candidates, later)
     for stats in frame_stats:
         if stats["hazards"] or stats["lost"]:
             raise RuntimeError(f"{case.name}: frame {stats['frame']} depends on timing "
@@ -371,6 +388,11 @@ def write_case(case, root, num_candidates):
     folder.mkdir(parents=True, exist_ok=True)
     write_memh(folder / "stream.memh", case.words, 4, counted=False)
     write_memh(folder / "config.memh", [(address << 32) | data for address, data in case.writes], 11)
+    if case.later is not None:
+        first_frame, later_writes = case.later
+        write_memh(folder / "config2.memh", [first_frame] + [(address << 32) | data for address, data in later_writes], 11)
+    elif (folder / "config2.memh").exists():
+        (folder / "config2.memh").unlink()
     write_memh(folder / "codebook.memh", [(codeword << 12) | column for codeword, column in case.entries], 8)
     if case.expected_loads is not None:
         write_memh(folder / "load_results.memh", case.expected_loads, 1)
@@ -382,6 +404,8 @@ def write_case(case, root, num_candidates):
     size = sum(path.stat().st_size for path in folder.iterdir())
     print(f"{case.name}: {config.line_pixels} x {config.frame_lines}, {beats} beats, {len(case.entries)} loads, "
           f"{len(records)} records, {size // 1024} KiB")
+    if later is not None:
+        print(f"  from frame {later[0]}: {later[1].describe()}")
     for stats in frame_stats:
         print(f"  frame {stats['frame']}: {stats['lines']} lines, {stats['records']} dots, {stats['decoded']} decoded, "
               f"{stats['flagged']} flagged, {stats['peaks_dropped']} peaks dropped, errors {stats['errors']}")

@@ -182,8 +182,9 @@ def load_codebook(entries):
 # Pixel input
 
 class Frame:
-    def __init__(self, number, long_frame):
+    def __init__(self, number, long_frame, config):
         self.number = number
+        self.config = config
         self.lines = []
         self.early_start = 0
         self.long_line = 0
@@ -210,26 +211,29 @@ def stream_beats(words):
     raise ValueError("stream has no end word")
 
 
-def split_frames(words, config):
+def config_of_frame(number, config, later=None):
+    """Configuration in effect for the given frame. later = (frame, config) takes over from that frame on."""
+    if later is not None and number >= later[0]:
+        return later[1]
+    return config
+
+
+def split_frames(words, config, later=None):
     """Cut the accepted pixel stream into frames, padding short lines."""
     frames = []
     frame = None
     line = []
     column = 0
     long_frame_pending = 0
-    width = config.line_pixels
 
     def end_line():
         nonlocal line, column
-        line.extend([0] * (width - len(line)))
+        line.extend([0] * (frame.config.line_pixels - len(line)))
         frame.lines.append(line)
         line = []
         column = 0
 
     for data, tuser, tlast in stream_beats(words):
-        if not config.enable:
-            continue
-
         # Early start
         if frame is not None and tuser:
             if column > 0:
@@ -239,24 +243,27 @@ def split_frames(words, config):
             frame = None
 
         if frame is None:
+            upcoming = config_of_frame(len(frames), config, later)
+            if not upcoming.enable:
+                continue
             if not tuser:
                 long_frame_pending = 1
                 continue
-            frame = Frame(len(frames), long_frame_pending)
+            frame = Frame(len(frames), long_frame_pending, upcoming)
             frames.append(frame)
             long_frame_pending = 0
 
-        if column < width:
+        if column < frame.config.line_pixels:
             line.append(data)
         else:
             frame.long_line = 1
         column += 1
 
         if tlast:
-            if column < width:
+            if column < frame.config.line_pixels:
                 frame.short_line = 1
             end_line()
-            if len(frame.lines) == config.frame_lines:
+            if len(frame.lines) == frame.config.frame_lines:
                 frame.complete = True
                 frame = None
 
@@ -605,15 +612,18 @@ def trailer(frame, stats, dropped):
             | (frame.number & 7))
 
 
-def decode(words, config, codebook, num_candidates=NUM_CANDIDATES):
-    """Return the output records of a pixel stream and per-frame statistics."""
+def decode(words, config, codebook, num_candidates=NUM_CANDIDATES, later=None):
+    """Return the output records of a pixel stream and per-frame statistics.
+
+    later = (frame, config) is a second configuration committed during the frame before that frame.
+    """
     records = []
     frame_stats = []
-    for frame in split_frames(words, config):
-        image = frame.image(config.line_pixels)
+    for frame in split_frames(words, config, later):
+        image = frame.image(frame.config.line_pixels)
         height = image.shape[0]
-        dots, dropped = detect(image, config)
-        linker = Linker(config, codebook, num_candidates)
+        dots, dropped = detect(image, frame.config)
+        linker = Linker(frame.config, codebook, num_candidates)
         if frame.complete:
             frame_records, stats = linker.run_frame(dots, height)
         else:
@@ -668,6 +678,17 @@ def read_case(folder):
     return writes, entries, words, expected_loads, expected
 
 
+def read_later_writes(folder):
+    """Return (frame, writes) of config2.memh, or None when the case has no second configuration."""
+    path = Path(folder) / "config2.memh"
+    if not path.exists():
+        return None
+    values = counted(read_memh(path), "config2.memh")
+    if not values:
+        raise ValueError("config2.memh: no frame number in word 1")
+    return values[0], [(word >> 32, word & 0xFFFFFFFF) for word in values[1:]]
+
+
 def describe_record(record):
     frame = record & 7
     if record >> 63:
@@ -686,6 +707,10 @@ def check_case(folder, num_candidates=NUM_CANDIDATES, show=5):
     writes, entries, words, expected_loads, expected = read_case(folder)
     config = effective_config(writes)
     print(f"case {folder}: {config.describe()}")
+    later = read_later_writes(folder)
+    if later is not None:
+        later = (later[0], effective_config(writes + later[1]))
+        print(f"  from frame {later[0]}: {later[1].describe()}")
     codebook, results = load_codebook(entries)
     faults = 0
     if expected_loads is not None:
@@ -699,7 +724,7 @@ def check_case(folder, num_candidates=NUM_CANDIDATES, show=5):
             print(f"  {len(results)} loads but {len(expected_loads)} expected results")
     print(f"  codebook: {len(entries)} loads, {codebook.count} entries")
 
-    records, frame_stats = decode(words, config, codebook, num_candidates)
+    records, frame_stats = decode(words, config, codebook, num_candidates, later)
     for stats in frame_stats:
         print(f"  frame {stats['frame']}: {stats['lines']} lines, {stats['records']} dots, "
               f"{stats['decoded']} decoded, {stats['flagged']} flagged, errors {stats['errors']}")

@@ -122,6 +122,31 @@ def test_clean_frame_decodes():
     assert complete > 50, f"only {complete} complete windows"
 
 
+def test_second_configuration_from_its_frame():
+    width, height = 128, 40
+    grid = SymbolGrid(6, 30, seed=9, first_column=400)
+    dots = grid_dots(grid, width, height, 10 * FINE, (4 * FINE + 17, 4 * FINE + 29), range(0, 4), range(14), seed=10)
+    image = render(width, height, dots)
+    stream = Stream()
+    for _ in range(3):
+        stream.frame(image)
+    words = stream.end()
+    writes = make_cases.register_writes(width, height, 160, 32, 2)
+    later_writes = writes + [(model.REG_BACKGROUND, 60), (model.REG_COMMIT, 1)]
+    codebook, _ = model.load_codebook(codebook_entries(grid, dots))
+
+    # Frames 0 and 1 keep the first configuration, frame 2 decodes as a stream under the second alone
+    old, _ = model.decode(words, model.effective_config(writes), codebook)
+    new, _ = model.decode(words, model.effective_config(later_writes), codebook)
+    mixed, stats = model.decode(words, model.effective_config(writes), codebook,
+                                later=(2, model.effective_config(later_writes)))
+    per_frame = len(old) // 3
+    assert len(stats) == 3 and len(mixed) == len(old) == len(new)
+    assert mixed[:2 * per_frame] == old[:2 * per_frame], "the second configuration applied before frame 2"
+    assert mixed[2 * per_frame:] == new[2 * per_frame:], "frame 2 does not run with the second configuration"
+    assert mixed[2 * per_frame:] != old[2 * per_frame:], "BACKGROUND 60 changed no record"
+
+
 def test_check_fails_on_wrong_expected():
     case = make_cases.small_case("selfcheck", 7, 100)
     with tempfile.TemporaryDirectory() as folder:
@@ -143,6 +168,7 @@ TESTS = [
     test_peak_suppression_and_centroid,
     test_symbols_from_dot_size,
     test_clean_frame_decodes,
+    test_second_configuration_from_its_frame,
     test_check_fails_on_wrong_expected,
 ]
 

@@ -119,6 +119,7 @@ module porlock_tb;
   string case_files[4] = '{"stream.memh", "config.memh", "codebook.memh", "expected.memh"};
   logic [15:0] stream_words [STREAM_LIMIT];
   logic [43:0] config_words [CONFIG_LIMIT];
+  logic [43:0] later_words [CONFIG_LIMIT];
   logic [31:0] codebook_words [CODEBOOK_LIMIT];
   logic [31:0] result_words [CODEBOOK_LIMIT];
   logic [63:0] expected_words [EXPECTED_LIMIT];
@@ -126,6 +127,8 @@ module porlock_tb;
   int stream_end = 0;
   int stream_beats = 0;
   int config_count = 0;
+  int later_count = 0;
+  int later_frame = -1;
   int codebook_count = 0;
   int expected_count = 0;
   bit have_results = 1'b0;
@@ -270,6 +273,17 @@ module porlock_tb;
       else if (config_words[index][43:32] == REG_CTRL) case_enable = config_words[index][0];
     end
 
+    // Read the second configuration and the frame it applies from
+    if (file_exists({folder, "config2.memh"})) begin
+      $readmemh({folder, "config2.memh"}, later_words);
+      read_count("config2.memh", 64'(later_words[0]), CONFIG_LIMIT, later_count);
+      if (later_count < 2 || $isunknown(later_words[1]) || later_words[1] < 1 || later_words[1] >= 44'(frame_starts))
+        fail("config2.memh: word 1 is not a frame of the stream after frame 0, or no writes follow");
+      else later_frame = int'(later_words[1]);
+      for (int index = 2; index <= later_count; index++)
+        if ($isunknown(later_words[index])) fail($sformatf("config2.memh: unreadable word %0d", index));
+    end
+
     // Read the codebook
     $readmemh({folder, "codebook.memh"}, codebook_words);
     read_count("codebook.memh", 64'(codebook_words[0]), CODEBOOK_LIMIT, codebook_count);
@@ -293,6 +307,7 @@ module porlock_tb;
 
     note($sformatf("case: %0d beats in %0d words, %0d frame starts, %0d-beat lines, %0d register writes, %0d codebook entries, %0d records to compare",
                    stream_beats, stream_end, frame_starts, line_beats, config_count, codebook_count, expected_count));
+    if (later_frame > 0) note($sformatf("case: %0d more register writes apply from frame %0d", later_count - 1, later_frame));
   endtask
 
   // Compare one record
@@ -386,8 +401,10 @@ module porlock_tb;
   longint valid_cycles = 0;
   longint accepted_pixels = 0;
   realtime first_accept_time = 0.0;
+  longint input_wait_cycles = 0;
 
   always @(posedge clk) begin
+    if (pix_tvalid && pix_tready !== 1'b1) input_wait_cycles++;
     if (count_pixels && pix_tvalid) begin
       valid_cycles++;
       if (pix_tready === 1'b1) begin
@@ -1081,31 +1098,54 @@ module porlock_tb;
   endtask
 
   task automatic run_backpressure();
+    int commit_frame;
+    int commit_start;
     int commit_at;
+    int later_start;
     ready_percent = 40;
     void'($value$plusargs("ready_percent=%d", ready_percent));
     gap_percent = 3;
     prepare(codebook_count);
     note($sformatf("dot_tready high in %0d%% of cycles, pixel gaps in %0d%%", ready_percent, gap_percent));
 
+    // Commit in the frame before the second configuration takes over, or in the last frame
+    commit_frame = later_frame > 0 ? later_frame - 1 : frame_starts - 1;
+    commit_start = commit_frame >= 0 ? frame_start_words[commit_frame] : last_frame_start;
+    later_start = later_frame > 0 ? frame_start_words[later_frame] : stream_end;
+
     // Hold dot_tready across a frame end
     hold_cycles = 16 * line_beats < 4000 ? 4000 : 16 * line_beats;
     hold_start = first_frame_last_line;
-    stream_play(0, last_frame_start);
+    stream_play(0, commit_start);
 
-    // Write new values before the last frame and commit them inside it. The frame must keep the old ones.
-    note("writing PEAK_THRESHOLD 255 without a commit before the last frame");
+    // Write new values before the frame and commit inside it. The frame must keep the old ones.
+    note($sformatf("writing PEAK_THRESHOLD 255 without a commit before frame %0d", commit_frame));
     apb_write(REG_PEAK_THRESHOLD, 32'd255);
     apb_write(REG_BACKGROUND, 32'd200);
-    commit_at = last_frame_start + 2 * line_beats;
+    commit_at = commit_start + 2 * line_beats;
     if (commit_at > stream_end) commit_at = stream_end;
     fork
-      stream_play(last_frame_start, stream_end);
+      stream_play(commit_start, stream_end);
       begin
         wait (stream_position >= commit_at);
-        note("committing them in mid-frame, to apply from the next frame");
-        apb_write(REG_COMMIT, 32'd1);
+        if (later_frame > 0) begin
+          note($sformatf("writing the second configuration in mid-frame and committing it, to apply from frame %0d", later_frame));
+          for (int index = 2; index <= later_count; index++) apb_write(later_words[index][43:32], later_words[index][31:0]);
+        end else begin
+          note("committing them in mid-frame, to apply from the next frame");
+          apb_write(REG_COMMIT, 32'd1);
+        end
         wait_commit_taken();
+
+        // Report the wait at the start of the next frame. The start pixel itself is taken at once and held,
+        // so the wait falls on the pixel after it.
+        if (later_frame > 0) begin
+          wait (stream_position >= later_start);
+          input_wait_cycles = 0;
+          wait (stream_position > later_start + 1);
+          note($sformatf("frame %0d follows with no blanking, its first two pixels waited %0d clk cycles for pix_tready",
+                         later_frame, input_wait_cycles));
+        end
       end
     join
     finish_stream();
