@@ -115,7 +115,9 @@ module porlock_control (
   logic [5:0]  pending_accept;
   logic [1:0]  pending_link_lag;
   logic [10:3] line_pixels;
+  logic        commit_ready;
   logic        commit_allowed;
+  logic        apply_hold;
   logic        commit_change;
   logic        apply;
 
@@ -216,16 +218,22 @@ module porlock_control (
     end
   end
 
-  // Apply between frames. commit_hold stands in the cycle before the change
-  // and in the cycle of it, and a frame that started meanwhile defers it.
-  assign commit_allowed = pending && !clearing && !frame_active
+  // Apply between frames. Frame starts are held from the cycle a commit is
+  // ready, because back-to-back frames leave frame_active low for one cycle
+  // only and the next frame would otherwise start in it. A commit that waits
+  // for a load or MBIST does not hold them.
+  assign commit_ready   = pending && !clearing
                           && !(pending_enable && (loader_busy || mbist_start || mbist_running));
-  assign apply          = commit_hold && !commit_change && commit_allowed;
+  assign commit_allowed = commit_ready && !frame_active;
+  assign apply          = apply_hold && !commit_change && commit_allowed;
+  assign commit_hold    = commit_ready || apply_hold;
 
+  // Step the apply. apply_hold stands in the cycle before the change and in
+  // the cycle of it, and loads and MBIST starts wait only for it.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       pending       <= 1'b0;
-      commit_hold   <= 1'b0;
+      apply_hold    <= 1'b0;
       commit_change <= 1'b0;
     end else begin
       if (commit_take)
@@ -233,19 +241,19 @@ module porlock_control (
       else if (apply)
         pending <= 1'b0;
 
-      if (!commit_hold) begin
-        commit_hold <= commit_allowed;
+      if (!apply_hold) begin
+        apply_hold <= commit_allowed;
       end else if (!commit_change) begin
-        commit_hold   <= apply;
+        apply_hold    <= apply;
         commit_change <= apply;
       end else begin
-        commit_hold   <= 1'b0;
+        apply_hold    <= 1'b0;
         commit_change <= 1'b0;
       end
     end
   end
 
-  assign commit_pending = pending || commit_hold;
+  assign commit_pending = pending || apply_hold;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -303,7 +311,7 @@ module porlock_control (
         load_finished <= load_done;
       end else if (clearing) begin
         load_finished <= 1'b1;
-      end else if (!commit_hold) begin
+      end else if (!apply_hold) begin
         load_valid  <= 1'b1;
         load_issued <= 1'b1;
       end
@@ -344,7 +352,7 @@ module porlock_control (
       mbist_start <= 1'b0;
       if (!mbist_request_seen) begin
         mbist_start_acknowledge <= 1'b0;
-      end else if (!mbist_start_acknowledge && !clearing && !commit_hold) begin
+      end else if (!mbist_start_acknowledge && !clearing && !apply_hold) begin
         mbist_start             <= 1'b1;
         mbist_start_acknowledge <= 1'b1;
       end
