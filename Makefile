@@ -15,10 +15,14 @@ include flow/config.mk
 SYNTH_DIR     := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR     := $(BUILD)/place
+CTS_DIR       := $(BUILD)/cts
+GRT_DIR       := $(BUILD)/grt
+ROUTE_DIR     := $(BUILD)/route
 EQUIV_DIR     := $(BUILD)/equivalence
 ORFS_DIR      := $(abspath $(BUILD)/orfs)
 RESULTS       := $(ORFS_DIR)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 LOGS          := $(ORFS_DIR)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+REPORTS       := $(ORFS_DIR)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 
 # Kit views for synthesis and the reference
 KIT_DIR          := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
@@ -42,6 +46,8 @@ include tools/tools.mk
 # Layout steps run in OpenROAD-flow-scripts, one stage at a time
 export MACRO_PLAN := $(abspath $(FLOORPLAN_DIR)/macro_plan.tcl)
 export SDC_FILE   := $(firstword $(FUNC_SDC))
+# The flow unsets SDC_FILE before the clock tree, where the constraints are read again
+export FLOW_SDC   := $(SDC_FILE)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_DIR) NUM_CORES=$(THREADS)
 
@@ -56,8 +62,23 @@ define on_stage
 	       echo "$(basename $(notdir $(1))): FAIL"; exit 1; }
 endef
 
+# Run flow steps on the database that the stage before saved: $(1) the
+# stage's folder, $(2) the folder before, $(3) and $(4) the flow's names of
+# the database read and written, $(5) the steps
+define run_orfs
+	@mkdir -p $(RESULTS)
+	@cp $(2)/$(TOP).odb $(RESULTS)/$(3).odb
+	@cp $(2)/$(TOP).sdc $(RESULTS)/$(3).sdc
+	@rm -f $(RESULTS)/$(4).odb $(RESULTS)/$(4).sdc
+	@$(TIME) $(ORFS) $(5) > $(1)/flow.log 2>&1 \
+	  || { tail -30 $(1)/flow.log; echo "$(notdir $(1)): FAIL, see $(1)/flow.log"; exit 1; }
+	@tail -1 $(1)/flow.log
+	@cp $(RESULTS)/$(4).sdc $(1)/$(TOP).sdc
+	@cp $(RESULTS)/$(4).odb $(1)/$(TOP).odb
+endef
+
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place ci equivalence equivalence-place checks grid pictures clean FORCE
+.PHONY: all synth floorplan place cts grt route signoff ci equivalence equivalence-place checks grid pictures clean FORCE
 all: place
 
 # Synthesis
@@ -102,7 +123,8 @@ place: $(PLACE_DIR)/$(TOP).odb
 
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DIR)/$(TOP).odb FORCE
 	@$(PYTHON) scripts/flow/stamp.py $@ $(FLOORPLAN_DIR)/$(TOP).odb $(FLOORPLAN_DIR)/$(TOP).sdc \
-	  $(FLOW_FILES) flow/pins.tcl flow/scan_stitch.tcl flow/report.tcl --value threads=$(THREADS)
+	  $(FLOW_FILES) flow/pin_bands.tcl flow/pins.tcl flow/scan_stitch.tcl flow/report.tcl flow/clock_arrival.tcl \
+	  --value threads=$(THREADS)
 
 $(PLACE_DIR)/$(TOP).odb: $(PLACE_DIR)/inputs.sha
 	@mkdir -p $(RESULTS)
@@ -114,10 +136,71 @@ $(PLACE_DIR)/$(TOP).odb: $(PLACE_DIR)/inputs.sha
 	  || { tail -30 $(PLACE_DIR)/flow.log; echo "place: FAIL, see $(PLACE_DIR)/flow.log"; exit 1; }
 	@tail -1 $(PLACE_DIR)/flow.log
 	@cp $(RESULTS)/3_place.sdc $(PLACE_DIR)/$(TOP).sdc
-	@cp $(ORFS_DIR)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/scan_chains.txt $(PLACE_DIR)/scan_chains.txt
+	@cp $(REPORTS)/scan_chains.txt $(PLACE_DIR)/scan_chains.txt
 	@cp $(RESULTS)/3_place.odb $@
 	$(call on_stage,flow/report.tcl,$(PLACE_DIR),REPORT_STAGE=place)
 	@cat $(PLACE_DIR)/summary.txt
+
+# Clock trees, macro clocks and timing repair, restarted from the placed database
+cts: $(CTS_DIR)/$(TOP).odb
+
+$(CTS_DIR)/inputs.sha: $(PLACE_DIR)/$(TOP).odb FORCE
+	@$(PYTHON) scripts/flow/stamp.py $@ $(PLACE_DIR)/$(TOP).odb $(PLACE_DIR)/$(TOP).sdc $(SDC_FILES) \
+	  $(FLOW_FILES) flow/clock_repair.tcl flow/macro_clocks.tcl flow/clock_balance.tcl flow/clock_arrival.tcl \
+	  flow/report.tcl --value threads=$(THREADS)
+
+$(CTS_DIR)/$(TOP).odb: $(CTS_DIR)/inputs.sha
+	@echo "cts: clock trees, macro clocks, setup and hold repair"
+	$(call run_orfs,$(CTS_DIR),$(PLACE_DIR),3_place,4_cts,do-cts)
+	$(call on_stage,flow/report.tcl,$(CTS_DIR),REPORT_STAGE=cts)
+	@cat $(CTS_DIR)/summary.txt
+
+# Global routing, repair and antennas, restarted from the clock tree database
+grt: $(GRT_DIR)/$(TOP).odb
+
+$(GRT_DIR)/inputs.sha: $(CTS_DIR)/$(TOP).odb FORCE
+	@$(PYTHON) scripts/flow/stamp.py $@ $(CTS_DIR)/$(TOP).odb $(CTS_DIR)/$(TOP).sdc \
+	  $(FLOW_FILES) flow/fastroute.tcl flow/route_repair.tcl flow/clock_balance.tcl flow/clock_arrival.tcl \
+	  flow/report.tcl --value threads=$(THREADS)
+
+# The last incremental route writes the congestion report that the summary counts
+$(GRT_DIR)/$(TOP).odb: $(GRT_DIR)/inputs.sha
+	@echo "grt: global routing, repair, antennas"
+	@rm -f $(REPORTS)/congestion*.rpt
+	$(call run_orfs,$(GRT_DIR),$(CTS_DIR),4_cts,5_1_grt,do-grt)
+	@cp $(REPORTS)/congestion_final.rpt $(GRT_DIR)/congestion.rpt
+	$(call on_stage,flow/report.tcl,$(GRT_DIR),REPORT_STAGE=grt)
+	@cat $(GRT_DIR)/summary.txt
+
+# Detailed routing, fill and the GDS, restarted from the global route database
+route: $(ROUTE_DIR)/$(TOP).gds
+
+$(ROUTE_DIR)/inputs.sha: $(GRT_DIR)/$(TOP).odb FORCE
+	@$(PYTHON) scripts/flow/stamp.py $@ $(GRT_DIR)/$(TOP).odb $(GRT_DIR)/$(TOP).sdc \
+	  $(FLOW_FILES) flow/clock_arrival.tcl flow/report.tcl --value threads=$(THREADS)
+
+$(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/inputs.sha
+	@echo "route: detailed routing, antennas, fill"
+	@rm -f $(REPORTS)/5_route_drc.rpt*
+	$(call run_orfs,$(ROUTE_DIR),$(GRT_DIR),5_1_grt,5_route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	@cp $(REPORTS)/5_route_drc.rpt $(ROUTE_DIR)/drc.rpt
+	$(call on_stage,flow/report.tcl,$(ROUTE_DIR),REPORT_STAGE=route)
+	@cat $(ROUTE_DIR)/summary.txt
+
+# The technology file of the merge finds its LEFs relative to the DEF, so the
+# DEF is streamed from the flow's results folder, where those paths start
+$(ROUTE_DIR)/$(TOP).gds: $(ROUTE_DIR)/$(TOP).odb
+	@echo "route: GDS"
+	@cp $(ROUTE_DIR)/$(TOP).def $(RESULTS)/6_final.def
+	@rm -f $(RESULTS)/6_final.gds
+	@$(ORFS) do-gds > $(ROUTE_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(ROUTE_DIR)/gds.log; echo "route: GDS FAIL, see $(ROUTE_DIR)/gds.log"; exit 1; }
+	@cp $(RESULTS)/6_final.gds $@
+	@ls -l $@
+
+# Sign-off of the routed block in every mode, from a clean checkout to the report
+signoff: $(ROUTE_DIR)/$(TOP).gds
+	signoff run signoff/porlock.toml -j $(THREADS)
 
 # Equivalence of the synthesized and the placed netlist with the RTL
 equivalence: $(SYNTH_DIR)/$(TOP).v

@@ -84,8 +84,45 @@ export IO_PLACER_V          = Metal2
 export PLACE_DENSITY                 = 0.55
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_SCRIPTS)/pin_bands.tcl
+export MACRO_PIN_BAND                = 37.8
 
 # Scan chains, stitched after the first global placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS                   = 8
 export SCAN_STRIP                    = 37.8
+
+# Clock trees
+# The Liberty allows a fanout of 8 at most, on clock nets too. Buffers stand
+# up to 1000 um apart because the tree builder, which keeps its own slew aim,
+# built 26 levels and 2.4 ns of insertion delay at 151.2 um and 15 levels
+# and 1.7 ns from 1000 um on.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 1000
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/clock_repair.tcl
+
+# Macro clocks, in ns ahead of the mean register arrival
+export MACRO_CLOCK_LEAD      = 0.8
+export MACRO_CLOCK_TOLERANCE = 0.05
+export CLOCK_DELAY_BUFFER    = sg13g2_buf_1
+
+# Tree balance for the test modes, and port buffers
+export CLOCK_BALANCE_TOLERANCE = 0.05
+export PORT_BUFFER             = sg13g2_buf_2
+
+# Timing repair after the tree and after global routing
+# The global routes time the nets that cross the drb pair with up to a third
+# less slew than sign-off finds on the extracted wires, so repair keeps slew
+# and capacitance 40% under their limits.
+export HOLD_SLACK_MARGIN = 0.1
+export SLEW_MARGIN       = 40
+export CAP_MARGIN        = 40
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
+
+# Detailed routing
+# Decap cells break rule M1.b of the kit's deck, so only plain fill is placed.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,4 +1,4 @@
-# Supply taps
+# Grid vias and supply taps
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -6,6 +6,56 @@ set layer [[ord::get_db_tech] findLayer TopMetal1]
 set die [$block getDieArea]
 set taps $::env(SUPPLY_TAPS)
 set pin_length [expr {round($::env(SUPPLY_PIN_LENGTH) * $dbu)}]
+
+# Remove the rail via stacks under a TopMetal1 strap that straddles a
+# macro's side. There each stack lands beside the via array of the macro's
+# Metal5 strap, and the two break the cut and Metal5 spacing rules. Every
+# such rail still reaches the next straps along its row.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getBBox]
+  }
+}
+foreach net_name {VDD VSS} {
+  set straps {}
+  set shapes {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getWireShapeType] eq "DRCFILL"} {
+        lappend shapes $wire
+      } elseif {[[$wire getTechLayer] getName] eq "TopMetal1"} {
+        lappend straps $wire
+      }
+    }
+  }
+
+  # Find the part of each such strap that lies beside the macro
+  set beside {}
+  foreach strap $straps {
+    foreach macro $macros {
+      if {[$strap xMin] < [$macro xMin] && [$macro xMin] < [$strap xMax]} {
+        lappend beside [list [$strap xMin] [$macro yMin] [$macro xMin] [$macro yMax]]
+      }
+      if {[$strap xMin] < [$macro xMax] && [$macro xMax] < [$strap xMax]} {
+        lappend beside [list [$macro xMax] [$macro yMin] [$strap xMax] [$macro yMax]]
+      }
+    }
+  }
+
+  set removed 0
+  foreach wire $shapes {
+    foreach box $beside {
+      lassign $box left bottom right top
+      if {[$wire xMin] >= $left && [$wire xMax] <= $right && [$wire yMin] >= $bottom && [$wire yMax] <= $top} {
+        odb::dbSBox_destroy $wire
+        incr removed
+        break
+      }
+    }
+  }
+  puts "Removed $removed $net_name via shapes beside [llength $beside] macro sides"
+}
 
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]

@@ -2,10 +2,13 @@ Porlock-SLD runs
 ================
 
 Every run of the flow that decided something is listed here, with the
-commit it ran on. Slack is at the slow corner with 5% OCV derates and the
-clock uncertainty of the constraints, by ideal clocks before the clock tree.
-Area is the standard-cell area without macros. Utilization counts standard
-cells and macros over the core of 2,100 x 1,402 um.
+commit it ran on. Setup slack is at the slow corner and hold slack at the
+fast corner, with 5% OCV derates and the clock uncertainty of the
+constraints, by ideal clocks before the clock tree and propagated clocks
+after it. Overflow is that of global routing, and DRC counts the router's
+violations. Area is the standard-cell area without macros and fill.
+Utilization counts standard cells and macros over the core of
+2,100 x 1,402 um.
 
 .. list-table::
    :header-rows: 1
@@ -40,3 +43,23 @@ cells and macros over the core of 2,100 x 1,402 um.
      - not run
      - 679,397
      - 57.1%
+   * - `r03 <r03-route.rst>`_
+     - 5a4cd2f
+     - Detailed routing and GDS, macro clocks 0.73 to 0.88 ns ahead
+     - +1.194 (clk group +1.39)
+     - 0
+     - +0.095
+     - 24 tracks on 18 edges, over the reserve only
+     - 0
+     - 710,869
+     - 58.1%
+   * - `r04 <r04-signoff.rst>`_
+     - 305e04a
+     - Sign-off, FAIL on slack, electrical, crossings, mutants, record
+     - +0.852 (extracted)
+     - 0
+     - -0.765 (capture mode)
+     - 17 tracks on 14 edges
+     - 0
+     - 701,471
+     - 57.8%

@@ -8,10 +8,11 @@ design = "design.json"
 # path between them, which keeps them unrelated in func and mbist.
 related_clocks = [["clk", "pclk", "tck"]]
 
-# Layout views
+# Layout views of the routed block. CI names the placed DEF with --early.
 [files]
 synth = "build/porlock/synth/porlock.v"
-def = "build/porlock/place/porlock.def"
+def = "build/porlock/route/porlock.def"
+gds = "build/porlock/route/porlock.gds"
 
 # Modes
 [[mode]]
