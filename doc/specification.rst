@@ -63,8 +63,11 @@ Every macro sits in a wrapper (``porlock_sram``) that ties A_DLY high and both
 bit masks to all ones, gates the macro clock, registers the read data at the
 macro pins and holds the MBIST collar. The 12 wrappers are instantiated in the
 top module ``porlock`` under the names lb0 to lb3, drb0 to drb3, cb0, cb1, vb0
-and vb1, and each unit drives the functional port of its own macros. Clock
-gates sit in ``porlock_clock_gate`` and synchronizers in ``porlock_sync``.
+and vb1, and each unit drives the functional port of its own macros. In the
+flat netlist a macro is named after its wrapper, for example
+``lb0.g_512x32.u_macro``, so the flow finds each macro by its master and takes
+its plan name from the first part of the path. Clock gates sit in
+``porlock_clock_gate`` and synchronizers in ``porlock_sync``.
 
 Parameters
 ~~~~~~~~~~
@@ -694,9 +697,13 @@ Budgets
      - 4 x 79,720 + 4 x 70,850 + 2 x 150,102 + 2 x 49,488 um2
    * - Core
      - (macro area + 1.2 x scan-inserted cell area) / 0.56
-     - With the first scan-inserted cell area of 680,141 um2 this is
-       3,245,768 um2, about 2,206 x 1,471 um at width over height 1.5. The
-       trial core is 2,100 x 1,402 um until RTL freeze.
+     - At RTL freeze the scan-inserted cell area is 679,972 um2, which gives
+       3,245,406 um2. On whole rows and sites at width over height 1.5 the
+       core is 2,211.36 x 1,474.20 um (390 rows of 3.78 um, 4,607 sites of
+       0.48 um), 3,259,987 um2, and the die with margins of 10.08 um east
+       and west and 11.34 um north and south is 2,231.52 x 1,496.88 um,
+       3,340,318 um2. The layouts before the freeze used a trial core of
+       2,100 x 1,402 um.
    * - Utilization
      - 56%
      - Standard cells including clock and repair buffers, plus macros, over
@@ -858,3 +865,11 @@ as empty.
 
 With set-up and the idle clocks the run takes about 13,000 clk cycles, well
 inside the limit of 40,000.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that adds this section. The outline above is
+fixed with it. A later change to the RTL needs a reason from a report, a
+review finding or a failing test, and is recorded with that reason in the
+run records.

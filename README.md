@@ -16,35 +16,52 @@ south edge, and the control corner in the south-west.*
 
 ## Status
 
-The design is not signed off. The full RTL passes its testbench against the
-reference model, and the trial netlist is placed on the planned floorplan with
-positive setup slack. Clock tree, routing, GDS and the full sign-off run have
-not been done yet.
+The design is not signed off. The RTL is frozen (see the specification,
+section RTL freeze) and passes its testbench against the reference model with
+the mutant and coverage bars met. The trial layout on the plan's first core
+of 2,100 x 1,402 um has been routed to GDS and taken through a full run of the
+sign-off command in all four modes (run r04). DRC, LVS, IR drop, power,
+equivalence and gate-level simulation pass there. Hold in the scan modes, two
+electrical pins, one port buffer, one reset-synchronizer crossing, and the
+recorded figures fail, and utilization is above the target until the frozen
+outline is laid out.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Clock, slow corner with OCV | 8.51 ns | +0.81 ns setup slack after placement, ideal clocks | r02, f15188a | Met at placement |
-| Throughput | 1.0 pixel per cycle | 1.0 (workload bench run) | bench, aa3fafe | Met |
-| Size | about 31,000 cells | 32,145 logic cells at NUM_CANDIDATES = 10 | r01, d1d2847 | Set |
-| Utilization | 56% | 57.1% placed, 61.7% projected after the tree | r02, f15188a | Open until RTL freeze |
-| Static IR drop | 1.6% per rail | not run | | Open |
-| Hold buffers | under 8% of cell area | not run | | Open |
-| Scan | 8 chains within one flop | 8 chains of 747 flops, 2 lockup latches | r02, f15188a | Met at placement |
-| MBIST | within 40,000 cycles | 13,343 cycles (RTL bench run) | bench, aa3fafe | Met in RTL simulation |
-| Sign-off | SIGNOFF PASS | lock, design and bench only | CI | Open |
+| Setup, slow corner with OCV, func and mbist | 8.51 ns | +0.85 ns slack | r04, 305e04a | Met |
+| Hold, all corners, func and mbist | 0 ns | +0.075 ns slack (fast corner) | r04, 305e04a | Met |
+| Hold, shift and capture | 0 ns | -0.77 ns slack (slow corner) | r04, 305e04a | Open |
+| Throughput | 1.0 pixel per cycle | 1.0 (workload bench run) | bench, 5a4cd2f | Met |
+| Size | about 31,000 cells | 32,194 logic cells at NUM_CANDIDATES = 10 | synthesis, 5a4cd2f | Set |
+| Utilization | 56% | 57.8% routed on the trial core | r03, 305e04a | Open until the frozen outline is laid out |
+| Static IR drop | 1.6% per rail | 0.20% | r04, 305e04a | Met |
+| Hold buffers | under 8% of cell area | 0.22% | r03, 305e04a | Met |
+| Scan | 8 chains within one flop | 8 chains of 747 flops, shift simulation passes | netlist scan run, a847d46 | Met |
+| MBIST | within 40,000 cycles | 13,343 cycles on the routed netlist | netlist MBIST run, r03 netlist | Met |
+| DRC and LVS | clean | 0 violations, LVS matches | r04, 305e04a | Met |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | CI, 5a4cd2f | Met |
+| Coverage | 90% of lines and branches | 98.6% and 95.1% | CI, 5a4cd2f | Met |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: crossings, slack, electrical, record | r04, 305e04a | Open |
 
-Open items of the sign-off command and of the project's own checks are
-listed in `signoff/pending`.
+Run r04 ran on the RTL of commit 305e04a. The RTL changes after it (the
+line-buffer byte lanes and the commit hold) have not been routed and signed
+off yet. Open items of the sign-off command and of the project's own checks
+are listed in `signoff/pending`.
 
 ## Documents
 
-- `doc/specification.rst`: the design, its decode arithmetic, clocks, resets,
-  modes, macros and MBIST.
-- `doc/interface.rst`: ports, registers and the TAP.
+- `doc/specification.rst`: the design, its decode arithmetic, pipeline,
+  floorplan, budgets, clocks, resets, modes, macros and MBIST.
+- `doc/interface.rst`: ports, registers, the TAP, and the outcome wherever
+  requests meet.
 - `doc/design_review.rst`: the review findings and the runs that cover them.
 - `runs/index.rst`: every flow run with its figures and a record of each.
-- `tb/README.rst`: the testbench runs.
-- `flow/README.rst`: the floorplan, power grid and placement.
+- `tb/README.rst`: the testbench runs. `tests/netlist/README.rst`: the
+  netlist scan, MBIST and reset simulations.
+- `scripts/checks/README.rst`: the project's own checks of the floorplan and
+  of the targets that the sign-off command does not measure.
+- `flow/README.rst`: the floorplan, power grid, placement, clock tree and
+  routing.
 - `tools/README.rst`: the synthesis, layout, simulation and equivalence tools,
   their versions and which step each runs.
 
@@ -52,15 +69,18 @@ listed in `signoff/pending`.
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
 runs the project's own check tests, `signoff run signoff/porlock.toml --only
-lock,design,bench`, the flow through placement with its checks, the
-equivalence proof of the placed netlist against the RTL, `signoff run --early`
-on the placed DEF and the floorplan check, and ends with a line
-`N passed, N failed`.
+lock,design,bench,coverage,mutants`, the flow through placement with its
+checks, the equivalence proof of the placed netlist against the RTL,
+`signoff run --early` on the placed DEF and the floorplan check, and ends with
+a line `N passed, N failed`.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make pictures`,
-`make equivalence`. Each stage reruns only when the content of its inputs
-changes, and saves its database under `build/porlock/`. Make `build/` a link to
-a folder outside the checkout if you want the results kept apart.
+`make signoff` rebuilds from the RTL to the GDS and runs the full sign-off
+command and the project's own checks. Other targets: `make synth`,
+`make floorplan`, `make place`, `make route`, `make pictures`,
+`make equivalence`, `make netlist-sims`. Each stage reruns only when the
+content of its inputs changes, and saves its database under `build/porlock/`.
+Make `build/` a link to a folder outside the checkout if you want the results
+kept apart.
 
 ## Tools you need
 
@@ -69,6 +89,7 @@ a folder outside the checkout if you want the results kept apart.
   `signoff/porlock.limits.toml`.
 - The synthesis, layout, simulation and equivalence tools named in
   `tools/README.rst`.
-- OpenROAD with OpenROAD-flow-scripts and the IHP SG13G2 kit in `$PDK_ROOT`.
+- OpenROAD with OpenROAD-flow-scripts, KLayout and the IHP SG13G2 kit in
+  `$PDK_ROOT`.
 - Verilator and Python 3.11 with NumPy, for the testbench and the reference
   model.
