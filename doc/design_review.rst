@@ -116,7 +116,7 @@ Plan review
      - A_MEN is held low by scan_en and A_BIST_EN by test_mode, outside the
        chains.
      - Scan shift simulation of the final netlist
-     - Passes on the placed netlist
+     - Passes on the placed and routed netlists
    * - 11
      - Low
      - A two-flop synchronizer on trst_n makes the TAP ignore TMS for two
@@ -139,7 +139,7 @@ Plan review
        power only if the power run is that frame.
      - The workload run streams a densest-dot frame at 8-pixel pitch.
      - workload, sign-off power and IR
-     - Workload passes, sign-off power and IR not run
+     - Passes, 0.20% drop at the workload's 40.8 mW (sign-off run r04)
    * - 14
      - Low
      - vb0 facing band A while the vote sits in band B sends 75 nets through
@@ -147,7 +147,7 @@ Plan review
      - The vote buffers sit east of the linker channel, with the linker, vote
        and lookup control on the channel.
      - Floorplan picture and global-route overflow of the first placement
-     - Placed, global route not run
+     - Passes, 24 tracks on 18 edges over the reserve only and no router violation (run r03)
 
 Second review
 -------------

@@ -20,33 +20,33 @@ The design is not signed off. The RTL is frozen (see the specification,
 section RTL freeze) and passes its testbench against the reference model with
 the mutant and coverage bars met. The trial layout on the plan's first core
 of 2,100 x 1,402 um has been routed to GDS and taken through a full run of the
-sign-off command in all four modes (run r04). DRC, LVS, IR drop, power,
-equivalence and gate-level simulation pass there. Hold in the scan modes, two
-electrical pins, one port buffer, one reset-synchronizer crossing, and the
-recorded figures fail, and utilization is above the target until the frozen
+sign-off command in all four modes (run r04, on the RTL of commit 305e04a).
+DRC, LVS, IR drop, power, equivalence and gate-level simulation passed there.
+The layout of the frozen RTL (commit 5a4cd2f) was checked with partial
+sign-off runs after the fixes of r04: slack, clocks, crossings, routing,
+antennas, placement and the grid pass, and three nets remain over the
+capacitance limit. Utilization stays above the target until the frozen
 outline is laid out.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup, slow corner with OCV, func and mbist | 8.51 ns | +0.85 ns slack | r04, 305e04a | Met |
-| Hold, all corners, func and mbist | 0 ns | +0.075 ns slack (fast corner) | r04, 305e04a | Met |
-| Hold, shift and capture | 0 ns | -0.77 ns slack (slow corner) | r04, 305e04a | Open |
+| Setup, slow corner with OCV, all modes | 8.51 ns in func and mbist | +1.008 ns slack | r04 partial run, 5a4cd2f | Met |
+| Hold, every mode and corner | 0 ns | +0.023 ns slack (capture, fast) | r04 partial run, 5a4cd2f | Met |
 | Throughput | 1.0 pixel per cycle | 1.0 (workload bench run) | bench, 5a4cd2f | Met |
 | Size | about 31,000 cells | 32,194 logic cells at NUM_CANDIDATES = 10 | synthesis, 5a4cd2f | Set |
-| Utilization | 56% | 57.8% routed on the trial core | r03, 305e04a | Open until the frozen outline is laid out |
+| Utilization | 56% | 58.1% routed on the trial core | r03, 5a4cd2f | Open until the frozen outline is laid out |
 | Static IR drop | 1.6% per rail | 0.20% | r04, 305e04a | Met |
 | Hold buffers | under 8% of cell area | 0.22% | r03, 305e04a | Met |
 | Scan | 8 chains within one flop | 8 chains of 747 flops, shift simulation passes | netlist scan run, a847d46 | Met |
-| MBIST | within 40,000 cycles | 13,343 cycles on the routed netlist | netlist MBIST run, r03 netlist | Met |
-| DRC and LVS | clean | 0 violations, LVS matches | r04, 305e04a | Met |
+| MBIST | within 40,000 cycles | 13,343 cycles on the routed netlist | netlist MBIST run, 305e04a | Met |
+| DRC and LVS | clean | 0 violations, LVS matches | r04, 305e04a | Met, not repeated on 5a4cd2f |
+| Electrical | Liberty and SDC limits | 3 nets over 300 fF at the slow corner | r04 partial run, 5a4cd2f | Open |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | CI, 5a4cd2f | Met |
 | Coverage | 90% of lines and branches | 98.6% and 95.1% | CI, 5a4cd2f | Met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: crossings, slack, electrical, record | r04, 305e04a | Open |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: crossings, slack, electrical, mutants, record | r04, 305e04a | Open |
 
-Run r04 ran on the RTL of commit 305e04a. The RTL changes after it (the
-line-buffer byte lanes and the commit hold) have not been routed and signed
-off yet. Open items of the sign-off command and of the project's own checks
-are listed in `signoff/pending`.
+Open items of the sign-off command and of the project's own checks are
+listed in `signoff/pending`.
 
 ## Documents
 
