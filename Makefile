@@ -199,8 +199,15 @@ $(ROUTE_DIR)/$(TOP).gds: $(ROUTE_DIR)/$(TOP).odb
 	@ls -l $@
 
 # Sign-off of the routed block in every mode, from a clean checkout to the report
+# Run the sign-off command, then the own netlist simulations and target checks
+# on the routed design, whatever the first ones give
 signoff: $(ROUTE_DIR)/$(TOP).gds
-	signoff run signoff/porlock.toml -j $(THREADS)
+	@status=0; \
+	signoff run signoff/porlock.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory netlist-sims SIM_NETLIST=$(ROUTE_DIR)/$(TOP).v || status=1; \
+	$(PYTHON) scripts/checks/check_targets.py $(ROUTE_DIR)/$(TOP).def \
+	  --mbist-log $(NETSIM_DIR)/mbist/sim.log || status=1; \
+	exit $$status
 
 # Equivalence of the synthesized and the placed netlist with the RTL
 equivalence: $(SYNTH_DIR)/$(TOP).v
