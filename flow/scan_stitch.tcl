@@ -106,8 +106,26 @@ foreach inst $flops {
   }
 }
 
+# The second stage of each synchronizer: a flop of the same clock whose data
+# comes straight from the first stage
+array set second_stage {}
+array set is_second {}
+foreach inst $flops {
+  set source [data_source [[$inst findITerm D] getNet]]
+  if {$source in {port none} || ![info exists first_stage($source)]} {
+    continue
+  }
+  if {[info exists second_stage($source)] || $domain($source) ne $domain($inst)} {
+    continue
+  }
+  set second_stage($source) $inst
+  set is_second($inst) 1
+}
+
 # Order each domain in serpentine strips. Falling-edge domains go first, so
 # that every chain ends on a rising-edge flop, and then the largest domain.
+# Each first stage is followed by its second stage, so that its output feeds
+# no other cell in shift, and no domain ends on a first stage.
 array set members {}
 foreach inst $flops {
   lappend members($domain($inst)) $inst
@@ -124,31 +142,76 @@ foreach item [lsort -integer -decreasing -index 2 [lsort -integer -decreasing -i
     set row [expr {$y / $strip}]
     lappend keyed [list $inst $row [expr {$row % 2 ? -$x : $x}]]
   }
+  set sequence {}
   foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
-    lappend ordered [lindex $entry 0]
+    set inst [lindex $entry 0]
+    if {[info exists is_second($inst)]} {
+      continue
+    }
+    lappend sequence $inst
+    for {set depth 0} {[info exists second_stage($inst)] && $depth < 8} {incr depth} {
+      set inst $second_stage($inst)
+      lappend sequence $inst
+    }
   }
+  for {set i [expr {[llength $sequence] - 1}]} {$i >= 0 && [info exists first_stage([lindex $sequence $i])]} {incr i -1} {}
+  if {$i < 0} {
+    error "Clock [lindex $item 0] holds only synchronizer first stages."
+  }
+  if {$i != [llength $sequence] - 1} {
+    set last [lindex $sequence $i]
+    set sequence [concat [lreplace $sequence $i $i] [list $last]]
+  }
+  lappend ordered {*}$sequence
+}
+if {[llength $ordered] != [llength $flops]} {
+  error "The chain order holds [llength $ordered] of [llength $flops] scan flops."
 }
 
-# Cut the order into chains whose lengths differ by one flop at most
+# Group the order into units that no chain may split: a first stage with the
+# flops that follow it, up to one that is no first stage
+set units {}
+set unit {}
+foreach inst $ordered {
+  lappend unit $inst
+  if {![info exists first_stage($inst)]} {
+    lappend units $unit
+    set unit {}
+  }
+}
+if {$unit ne {}} {
+  error "The chain order ends on a synchronizer first stage."
+}
+
+# Cut the units into chains whose lengths differ by one flop at most. Where a
+# unit does not fit in what is left of a chain, the next single flop fills it.
 set total [llength $ordered]
 set base [expr {$total / $chains}]
 set extra [expr {$total % $chains}]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
-set start 0
 set lockups 0
 for {set k 0} {$k < $chains} {incr k} {
   set length [expr {$base + ($k < $extra ? 1 : 0)}]
-  set chain [lrange $ordered $start [expr {$start + $length - 1}]]
-  incr start $length
-
-  # Move a synchronizer's first stage away from the end of the chain
-  for {set i [expr {$length - 1}]} {$i >= 0 && [info exists first_stage([lindex $chain $i])]} {incr i -1} {}
-  if {$i < 0} {
-    error "Chain $k holds only synchronizer first stages."
+  set chain {}
+  while {[llength $chain] < $length} {
+    if {$units eq {}} {
+      error "Chain $k runs out of flops."
+    }
+    set unit [lindex $units 0]
+    if {[llength $chain] + [llength $unit] <= $length} {
+      lappend chain {*}$unit
+      set units [lrange $units 1 end]
+      continue
+    }
+    for {set j 1} {$j < [llength $units] && [llength [lindex $units $j]] != 1} {incr j} {}
+    if {$j >= [llength $units]} {
+      error "Chain $k cannot end on a flop outside a synchronizer."
+    }
+    lappend chain {*}[lindex $units $j]
+    set units [lreplace $units $j $j]
   }
-  if {$i != $length - 1} {
-    set last [lindex $chain $i]
-    set chain [concat [lreplace $chain $i $i] [list $last]]
+  if {[info exists first_stage([lindex $chain end])]} {
+    error "Chain $k ends on a synchronizer first stage."
   }
 
   # Feed the chain from its scan input
@@ -168,6 +231,9 @@ for {set k 0} {$k < $chains} {incr k} {
     set lockup 0
     if {$previous ne {} && $domain($previous) ne $domain($inst)} {
       set lockup [expr {![string match "* falling" $domain($previous)] || [string match "* falling" $domain($inst)]}]
+    }
+    if {$lockup && [info exists first_stage($previous)]} {
+      error "Chain $k changes clock right after the synchronizer first stage [$previous getName]."
     }
     if {$lockup} {
       set name "scan_lockup_${k}_$chain_lockups"

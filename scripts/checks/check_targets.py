@@ -164,8 +164,12 @@ def check_scan_chains(report, design, masters):
         # falling-edge flop that feeds a rising-edge one already gives half a
         # cycle on the in-phase shift clocks, and a latch there would add a
         # shift stage, so none is required.
+        # A lockup latch right after a synchronizer's first stage gives that
+        # stage a second load in another clock's half cycle
         domains, previous, held = [], None, False
-        for kind, name in elements:
+        for (kind, name), (last_kind, last_name) in zip(elements, [(None, None)] + elements[:-1]):
+            if kind == "latch" and last_kind == "flop" and "first_stage" in last_name:
+                problems.append(f"chain {index} has the lockup latch {name} right after the synchronizer's first stage {last_name}")
             if kind == "latch":
                 held = True
             if kind != "flop":

@@ -455,6 +455,13 @@ def chain_ends_on_first_stage(design):
     chain[2], chain[3] = chain[3], chain[2]
 
 
+def lockup_after_first_stage(design):
+    old, new = "u_core.state_7_1", "u_control.u_reset_sync.first_stage"
+    design["components"][new] = design["components"].pop(old)
+    design["clock_pins"] = [(net, new if inst == old else inst, pin) for net, inst, pin in design["clock_pins"]]
+    design["chains"][7] = [new if name == old else name for name in design["chains"][7]]
+
+
 def chains_of_three_and_five(design):
     design["chains"][5].append(design["chains"][4].pop())
 
@@ -492,6 +499,7 @@ ROUTED_CASES = [
     ("tck rising to tck falling without a lockup latch", falling_edge_without_lockup, {"scan_chains"}),
     ("tck falling to clk rising needs no lockup latch", rising_after_falling_without_lockup, set()),
     ("chain 3 ends on a first stage", chain_ends_on_first_stage, {"scan_chains"}),
+    ("lockup latch after a first stage", lockup_after_first_stage, {"scan_chains"}),
     ("routed chains of 3 and 5 flops", chains_of_three_and_five, {"scan_chains"}),
     ("macro lead of 0.3 ns", macro_lead_short, {"clock_tree"}),
     ("summary without the tck arrivals", summary_without_tck, {"clock_tree"}),
