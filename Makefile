@@ -18,6 +18,7 @@ PLACE_DIR     := $(BUILD)/place
 CTS_DIR       := $(BUILD)/cts
 GRT_DIR       := $(BUILD)/grt
 ROUTE_DIR     := $(BUILD)/route
+ECO_DIR       := $(BUILD)/eco
 EQUIV_DIR     := $(BUILD)/equivalence
 ORFS_DIR      := $(abspath $(BUILD)/orfs)
 RESULTS       := $(ORFS_DIR)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
@@ -78,7 +79,7 @@ define run_orfs
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts grt route signoff ci equivalence equivalence-place checks grid pictures clean FORCE
+.PHONY: all synth floorplan place cts grt route eco signoff ci equivalence equivalence-place checks grid pictures clean FORCE
 all: place
 
 # Synthesis
@@ -146,7 +147,7 @@ cts: $(CTS_DIR)/$(TOP).odb
 
 $(CTS_DIR)/inputs.sha: $(PLACE_DIR)/$(TOP).odb FORCE
 	@$(PYTHON) scripts/flow/stamp.py $@ $(PLACE_DIR)/$(TOP).odb $(PLACE_DIR)/$(TOP).sdc $(SDC_FILES) \
-	  $(FLOW_FILES) flow/clock_repair.tcl flow/macro_clocks.tcl flow/clock_balance.tcl flow/clock_arrival.tcl \
+	  $(FLOW_FILES) flow/clock_repair.tcl flow/port_buffers.tcl flow/macro_clocks.tcl flow/clock_balance.tcl flow/clock_arrival.tcl \
 	  flow/report.tcl --value threads=$(THREADS)
 
 $(CTS_DIR)/$(TOP).odb: $(CTS_DIR)/inputs.sha
@@ -172,8 +173,8 @@ $(GRT_DIR)/$(TOP).odb: $(GRT_DIR)/inputs.sha
 	$(call on_stage,flow/report.tcl,$(GRT_DIR),REPORT_STAGE=grt)
 	@cat $(GRT_DIR)/summary.txt
 
-# Detailed routing, fill and the GDS, restarted from the global route database
-route: $(ROUTE_DIR)/$(TOP).gds
+# Detailed routing and fill, restarted from the global route database
+route: $(ROUTE_DIR)/$(TOP).odb
 
 $(ROUTE_DIR)/inputs.sha: $(GRT_DIR)/$(TOP).odb FORCE
 	@$(PYTHON) scripts/flow/stamp.py $@ $(GRT_DIR)/$(TOP).odb $(GRT_DIR)/$(TOP).sdc \
@@ -187,25 +188,46 @@ $(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/inputs.sha
 	$(call on_stage,flow/report.tcl,$(ROUTE_DIR),REPORT_STAGE=route)
 	@cat $(ROUTE_DIR)/summary.txt
 
+# ECO on the extracted routed layout, and the GDS, restarted from the routed database
+eco: $(ECO_DIR)/$(TOP).gds
+
+$(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/$(TOP).odb FORCE
+	@$(PYTHON) scripts/flow/stamp.py $@ $(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).sdc \
+	  $(FLOW_FILES) flow/eco.tcl flow/port_buffers.tcl flow/clock_arrival.tcl flow/report.tcl --value threads=$(THREADS)
+
+$(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.sha
+	@echo "eco: slew and capacitance repair on the extracted wires"
+	@mkdir -p $(ECO_DIR)
+	@cp $(ROUTE_DIR)/$(TOP).odb $(ECO_DIR)/route.odb
+	@cp $(ROUTE_DIR)/$(TOP).sdc $(ECO_DIR)/route.sdc
+	@rm -f $@ $(ECO_DIR)/$(TOP).sdc
+	$(call on_stage,flow/eco.tcl,$(ECO_DIR),ECO_INPUT=route)
+	@grep -h "^eco:" $(ECO_DIR)/eco.log
+	$(call on_stage,flow/report.tcl,$(ECO_DIR),REPORT_STAGE=eco)
+	@cat $(ECO_DIR)/summary.txt
+
 # The technology file of the merge finds its LEFs relative to the DEF, so the
 # DEF is streamed from the flow's results folder, where those paths start
-$(ROUTE_DIR)/$(TOP).gds: $(ROUTE_DIR)/$(TOP).odb
-	@echo "route: GDS"
-	@cp $(ROUTE_DIR)/$(TOP).def $(RESULTS)/6_final.def
+$(ECO_DIR)/$(TOP).gds: $(ECO_DIR)/$(TOP).odb
+	@echo "eco: GDS"
+	@cp $(ECO_DIR)/$(TOP).def $(RESULTS)/6_final.def
 	@rm -f $(RESULTS)/6_final.gds
-	@$(ORFS) do-gds > $(ROUTE_DIR)/gds.log 2>&1 \
-	  || { tail -20 $(ROUTE_DIR)/gds.log; echo "route: GDS FAIL, see $(ROUTE_DIR)/gds.log"; exit 1; }
+	@$(ORFS) do-gds > $(ECO_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/gds.log; echo "eco: GDS FAIL, see $(ECO_DIR)/gds.log"; exit 1; }
 	@cp $(RESULTS)/6_final.gds $@
 	@ls -l $@
 
-# Sign-off of the routed block in every mode, from a clean checkout to the report
+# Sign-off of the final block in every mode, from a clean checkout to the report
 # Run the sign-off command, then the own netlist simulations and target checks
-# on the routed design, whatever the first ones give
-signoff: $(ROUTE_DIR)/$(TOP).gds
+# on the final design, whatever the first ones give. SIGNOFF_ARGS passes
+# options such as --record to the command.
+SIGNOFF_ARGS ?=
+
+signoff: $(ECO_DIR)/$(TOP).gds
 	@status=0; \
-	signoff run signoff/porlock.toml -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory netlist-sims SIM_NETLIST=$(ROUTE_DIR)/$(TOP).v || status=1; \
-	$(PYTHON) scripts/checks/check_targets.py $(ROUTE_DIR)/$(TOP).def \
+	signoff run signoff/porlock.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory netlist-sims SIM_NETLIST=$(ECO_DIR)/$(TOP).v || status=1; \
+	$(PYTHON) scripts/checks/check_targets.py $(ECO_DIR)/$(TOP).def \
 	  --mbist-log $(NETSIM_DIR)/mbist/sim.log || status=1; \
 	exit $$status
 

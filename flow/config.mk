@@ -24,10 +24,13 @@ export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_t
 export CORNERS = slow fast
 
 # Outline
-# The core is 4,375 sites by 371 rows. Each margin is a whole number of
-# sites or rows, so that rows and tracks stay on the cells' grid.
-CORE_WIDTH    = 2100.0
-CORE_HEIGHT   = 1402.38
+# The core is the outline that the plan's formula gave at RTL freeze:
+# (macro area + 1.2 x scan-inserted cell area) / 0.56 at a width over height
+# of 1.5, on whole sites and rows, 4,607 sites by 390 rows. Each margin is a
+# whole number of sites or rows, so that rows and tracks stay on the cells'
+# grid.
+CORE_WIDTH    = 2211.36
+CORE_HEIGHT   = 1474.2
 CORE_MARGIN_X = 10.08
 CORE_MARGIN_Y = 11.34
 sum = $(shell echo "$(1)" | bc)
@@ -122,6 +125,10 @@ export CAP_MARGIN        = 40
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
+
+# ECO after detailed routing, on the extracted wires: slew and capacitance
+# are repaired to this margin, in percent of their limits
+export ECO_MARGIN = 20
 
 # Detailed routing
 # Decap cells break rule M1.b of the kit's deck, so only plain fill is placed.

@@ -13,7 +13,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Write the layout for other tools, before any extraction
 write_def $out/$top.def
-if {$stage eq "route"} {
+if {$stage in {route eco}} {
   write_verilog -remove_cells [find_physical_only_masters] $out/$top.v
 } else {
   write_verilog $out/$top.v
@@ -49,7 +49,7 @@ switch $stage {
   grt {
     estimate_parasitics -global_routing
   }
-  route {
+  route - eco {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $out/$top.spef
@@ -78,7 +78,7 @@ if {$stage eq "floorplan"} {
 }
 
 # Add hold and the clock trees once they exist
-if {$stage in {cts grt route}} {
+if {$stage in {cts grt route eco}} {
   puts $summary [format "%-22s %.3f ns" "setup WNS, fast" [worst_slack -max -corner fast]]
   puts $summary [format "%-22s %.3f ns" "hold WNS, fast" [worst_slack -min -corner fast]]
   puts $summary [format "%-22s %.3f ns" "hold TNS, fast" [total_negative_slack -min -corner fast]]
@@ -131,7 +131,7 @@ if {$stage eq "grt"} {
 }
 
 # Count the router's violations and the antenna faults
-if {$stage eq "route"} {
+if {$stage in {route eco}} {
   set stream [open $out/drc.rpt]
   set violations [regexp -all {violation type:} [read $stream]]
   close $stream

@@ -8,11 +8,11 @@ design = "design.json"
 # path between them, which keeps them unrelated in func and mbist.
 related_clocks = [["clk", "pclk", "tck"]]
 
-# Layout views of the routed block. CI names the placed DEF with --early.
+# Layout views of the routed block after its ECO. CI names the placed DEF with --early.
 [files]
 synth = "build/porlock/synth/porlock.v"
-def = "build/porlock/route/porlock.def"
-gds = "build/porlock/route/porlock.gds"
+def = "build/porlock/eco/porlock.def"
+gds = "build/porlock/eco/porlock.gds"
 
 # Modes
 [[mode]]
@@ -111,7 +111,7 @@ max = 40000
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
-sources.VDD = [["TopMetal1", 298.08, 4.0], ["TopMetal1", 758.88, 4.0], ["TopMetal1", 1296.48, 4.0], ["TopMetal1", 1834.08, 4.0],
-               ["TopMetal1", 298.08, 1421.06], ["TopMetal1", 758.88, 1421.06], ["TopMetal1", 1296.48, 1421.06], ["TopMetal1", 1834.08, 1421.06]]
-sources.VSS = [["TopMetal1", 259.68, 4.0], ["TopMetal1", 797.28, 4.0], ["TopMetal1", 1334.88, 4.0], ["TopMetal1", 1872.48, 4.0],
-               ["TopMetal1", 259.68, 1421.06], ["TopMetal1", 797.28, 1421.06], ["TopMetal1", 1334.88, 1421.06], ["TopMetal1", 1872.48, 1421.06]]
+sources.VDD = [["TopMetal1", 298.08, 4.0], ["TopMetal1", 835.68, 4.0], ["TopMetal1", 1373.28, 4.0], ["TopMetal1", 1987.68, 4.0],
+               ["TopMetal1", 298.08, 1492.88], ["TopMetal1", 835.68, 1492.88], ["TopMetal1", 1373.28, 1492.88], ["TopMetal1", 1987.68, 1492.88]]
+sources.VSS = [["TopMetal1", 259.68, 4.0], ["TopMetal1", 874.08, 4.0], ["TopMetal1", 1411.68, 4.0], ["TopMetal1", 1949.28, 4.0],
+               ["TopMetal1", 259.68, 1492.88], ["TopMetal1", 874.08, 1492.88], ["TopMetal1", 1411.68, 1492.88], ["TopMetal1", 1949.28, 1492.88]]

@@ -11,7 +11,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import check_floorplan as floorplan  # noqa: E402
 
 ROOT = floorplan.ROOT
-ROUTED_DEF = ROOT / "build" / "porlock" / "route" / "porlock.def"
+# The final layout is that of the ECO after detailed routing
+FINAL_STAGE = "eco"
+ROUTED_DEF = ROOT / "build" / "porlock" / FINAL_STAGE / "porlock.def"
 MBIST_LOG = ROOT / "build" / "porlock" / "netsim" / "mbist" / "sim.log"
 
 # Utilization must land within one point of the target either way
@@ -226,7 +228,7 @@ def check_clock_tree(report, path):
         stage, arrivals, leads = read_summary(path)
     except (OSError, ValueError) as error:
         return report.broken("clock_tree", str(error))
-    problems = [] if stage == "route" else [f"{path} is the summary of the {stage} stage, not of route"]
+    problems = [] if stage == FINAL_STAGE else [f"{path} is the summary of the {stage} stage, not of {FINAL_STAGE}"]
     low, high = leads["slow"]
     if low < MACRO_LEAD[0] or high > MACRO_LEAD[1]:
         problems.append(f"macro lead at the slow corner is {low:.3f} to {high:.3f} ns, outside {MACRO_LEAD[0]:.1f} to {MACRO_LEAD[1]:.1f} ns")
@@ -294,7 +296,7 @@ def check_mbist_cycles(report, log, netlist):
 
 def main():
     parser = argparse.ArgumentParser(description="Hold the routed block to the targets that the sign-off command does not measure.")
-    parser.add_argument("def_file", nargs="?", default=str(ROUTED_DEF), help="routed DEF (default: the route stage's)")
+    parser.add_argument("def_file", nargs="?", default=str(ROUTED_DEF), help="routed DEF (default: the ECO stage's, the final layout)")
     parser.add_argument("--summary", help="stage summary (default: summary.txt beside the DEF)")
     parser.add_argument("--netlist", help="netlist that MBIST must have run on (default: the .v beside the DEF)")
     parser.add_argument("--mbist-log", default=str(MBIST_LOG), help="log of the netlist MBIST simulation")

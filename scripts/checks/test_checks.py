@@ -347,7 +347,7 @@ def routed_design():
         add(f"logic_{index}", FILLER_CELL)
 
     design["summary"] = {
-        "stage": "route",
+        "stage": "eco",
         "standard cells": "40978",
         "utilization": "57.8 %",
         "setup WNS, slow": "0.325 ns",
