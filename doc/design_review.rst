@@ -197,10 +197,12 @@ Second review
        in capture too, so a stuck functional address bit of a macro is never
        observed.
      - A_MEN is held low by scan_en only, so capture reaches the functional
-       port. Capture patterns that write and read every macro are part of the
-       test plan.
-     - Capture patterns
-     - Not built yet
+       port. Capture patterns write and read every macro through it, with a
+       write to each neighbour address of the word read, so a stuck
+       functional address bit changes the unloaded data.
+     - Netlist capture run on the final netlist, and its run with lb2
+       address bit 4 stuck at 1
+     - Passes, and the fault shows in the unload
    * - 5
      - Medium
      - An asynchronous rst_n that falls just before a clk edge resets the

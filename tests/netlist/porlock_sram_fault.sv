@@ -1,4 +1,4 @@
-// SRAM core with a stuck read bit
+// SRAM core with a stuck bit
 
 `timescale 1ns/1ps
 `default_nettype none
@@ -7,7 +7,10 @@
 // macro model uses it. The kit's core runs inside it under a new name, from a
 // copy that the runner makes outside the repository. The instance whose path
 // holds the macro named by +stuck_macro reads bit +stuck_bit stuck at
-// +stuck_value on every read, at both ports.
+// +stuck_value on every read, at both ports. The instance named by
+// +address_macro has bit +address_bit of A_ADDR stuck at +address_value once
+// the testbench sets armed. The BIST address is left intact there, because
+// MBIST cannot reach that fault.
 module SRAM_1P_behavioral_bm_bist #(
   parameter P_DATA_WIDTH = 24,
   parameter P_ADDR_WIDTH = 14
@@ -31,15 +34,19 @@ module SRAM_1P_behavioral_bm_bist #(
   input  wire                    A_BIST_CLK
 );
 
-  wire [P_DATA_WIDTH-1:0] kit_dout;
-  logic [P_DATA_WIDTH-1:0] stuck_mask  = '0;
-  logic [P_DATA_WIDTH-1:0] stuck_value = '0;
+  wire  [P_DATA_WIDTH-1:0] kit_dout;
+  logic [P_DATA_WIDTH-1:0] stuck_mask    = '0;
+  logic [P_DATA_WIDTH-1:0] stuck_value   = '0;
+  logic                    armed         = 1'b0;
+  logic [P_ADDR_WIDTH-1:0] address_mask  = '0;
+  logic [P_ADDR_WIDTH-1:0] address_value = '0;
+  wire  [P_ADDR_WIDTH-1:0] kit_addr;
 
   SRAM_1P_behavioral_bm_bist_kit #(
     .P_DATA_WIDTH (P_DATA_WIDTH),
     .P_ADDR_WIDTH (P_ADDR_WIDTH)
   ) u_kit (
-    .A_ADDR      (A_ADDR),
+    .A_ADDR      (kit_addr),
     .A_DIN       (A_DIN),
     .A_BM        (A_BM),
     .A_MEN       (A_MEN),
@@ -83,9 +90,20 @@ module SRAM_1P_behavioral_bm_bist #(
       stuck_value[bit_index] = value != 0;
       $display("%10.1f ns  fault: %m reads bit %0d stuck at %0d", $realtime, bit_index, value != 0);
     end
+    if ($value$plusargs("address_macro=%s", macro) && names_macro($sformatf("%m"), macro)) begin
+      void'($value$plusargs("address_bit=%d", bit_index));
+      void'($value$plusargs("address_value=%d", value));
+      if (bit_index < 0 || bit_index >= P_ADDR_WIDTH)
+        $error("%m: +address_bit=%0d outside the %0d-bit address", bit_index, P_ADDR_WIDTH);
+      address_mask[bit_index]  = 1'b1;
+      address_value[bit_index] = value != 0;
+      $display("%10.1f ns  fault: %m has address bit %0d stuck at %0d once armed", $realtime, bit_index,
+               value != 0);
+    end
   end
 
-  assign A_DOUT = (kit_dout & ~stuck_mask) | (stuck_value & stuck_mask);
+  assign A_DOUT   = (kit_dout & ~stuck_mask) | (stuck_value & stuck_mask);
+  assign kit_addr = armed ? (A_ADDR & ~address_mask) | (address_value & address_mask) : A_ADDR;
 
 endmodule
 
