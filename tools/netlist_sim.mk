@@ -8,13 +8,14 @@ NETSIM_DIR    := $(BUILD)/netsim
 SIM_NETLIST ?= $(PLACE_DIR)/$(TOP).v
 SIM_CHAINS  ?=
 MBIST_FAULT ?= cb1:5:0
+CAPTURE_FAULT ?= lb2:4:1
 
 # The placed netlist is written by the placement stage
 SIM_NETLIST_STAGE := $(if $(filter $(PLACE_DIR)/$(TOP).v,$(SIM_NETLIST)),$(PLACE_DIR)/$(TOP).odb)
 
 NETSIM = $(NETSIM_SCRIPT) $(1) --netlist $(SIM_NETLIST) --threads $(THREADS) --work $(NETSIM_DIR)/$(2)
 
-.PHONY: scan-sim mbist-sim xprop-sim netlist-sims
+.PHONY: scan-sim mbist-sim xprop-sim capture-sim netlist-sims
 
 scan-sim: $(SIM_NETLIST_STAGE)
 	@$(call NETSIM,scan,scan) $(if $(SIM_CHAINS),--chains $(SIM_CHAINS))
@@ -27,10 +28,16 @@ mbist-sim: $(SIM_NETLIST_STAGE)
 xprop-sim: $(SIM_NETLIST_STAGE)
 	@$(call NETSIM,xprop,xprop)
 
-# Run all three, whatever the first ones give
+# Run the capture patterns clean, then with one stuck address bit that the
+# unload must show
+capture-sim: $(SIM_NETLIST_STAGE)
+	@$(call NETSIM,capture,capture) $(if $(SIM_CHAINS),--chains $(SIM_CHAINS))
+	@$(call NETSIM,capture,capture_fault) $(if $(SIM_CHAINS),--chains $(SIM_CHAINS)) --fault $(CAPTURE_FAULT)
+
+# Run all four, whatever the first ones give
 netlist-sims: $(SIM_NETLIST_STAGE)
 	@passed=0; failed=0; failures=; \
-	for sim in scan-sim mbist-sim xprop-sim; do \
+	for sim in scan-sim mbist-sim xprop-sim capture-sim; do \
 	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$sim; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$sim"; fi; \
 	done; \

@@ -4,7 +4,7 @@ set -euo pipefail
 
 usage() {
   cat >&2 <<'EOF'
-usage: netlist_sim.sh scan|mbist|xprop [--netlist FILE] [--chains FILE] [--work DIR] [--threads N]
+usage: netlist_sim.sh scan|mbist|xprop|capture [--netlist FILE] [--chains FILE] [--work DIR] [--threads N]
                       [--fault MACRO:BIT:VALUE] [--expect MACRO|none] [+PLUSARG ...]
 EOF
   exit 2
@@ -19,6 +19,7 @@ case "$test_name" in
   scan) top=porlock_scan_shift_tb ;;
   mbist) top=porlock_mbist_tb ;;
   xprop) top=porlock_xprop_tb ;;
+  capture) top=porlock_capture_tb ;;
   *) usage ;;
 esac
 
@@ -41,8 +42,8 @@ while [ $# -gt 0 ]; do
     *) usage ;;
   esac
 done
-if [ -n "$fault" ] && [ "$test_name" != mbist ]; then
-  echo "$test_name-sim: --fault needs the mbist run" >&2
+if [ -n "$fault" ] && [ "$test_name" != mbist ] && [ "$test_name" != capture ]; then
+  echo "$test_name-sim: --fault needs the mbist or capture run" >&2
   exit 2
 fi
 [ -f "$netlist" ] || { echo "$test_name-sim: FAIL, no netlist $netlist" >&2; exit 1; }
@@ -55,8 +56,10 @@ cells=$kit/sg13g2_stdcell/verilog
 srams=$kit/sg13g2_sram/verilog
 sram_core=$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-# Put a stuck bit into one macro. The kit's SRAM core is renamed in a copy under
-# the work folder, so that the fault model can take its name and wrap it.
+# Put a stuck bit into one macro: a read data bit for MBIST, a functional
+# address bit for capture. The kit's SRAM core is renamed in a copy under the
+# work folder, so that the fault model can take its name and wrap it.
+defines=()
 if [ -n "$fault" ]; then
   IFS=: read -r fault_macro fault_bit fault_value <<< "$fault"
   [ -n "$fault_macro" ] && [ -n "$fault_bit" ] && [ -n "$fault_value" ] || usage
@@ -64,25 +67,44 @@ if [ -n "$fault" ]; then
   sed 's/^module SRAM_1P_behavioral_bm_bist\b/module SRAM_1P_behavioral_bm_bist_kit/' "$sram_core" \
     > "$work/kit/sram_core_kit.v"
   grep -q '^module SRAM_1P_behavioral_bm_bist_kit\b' "$work/kit/sram_core_kit.v" \
-    || { echo "mbist-sim: FAIL, the kit's SRAM core was not renamed" >&2; exit 1; }
+    || { echo "$test_name-sim: FAIL, the kit's SRAM core was not renamed" >&2; exit 1; }
   sram_core="$work/kit/sram_core_kit.v tests/netlist/porlock_sram_fault.sv"
-  plusargs+=("+stuck_macro=$fault_macro" "+stuck_bit=$fault_bit" "+stuck_value=$fault_value")
+  if [ "$test_name" = capture ]; then
+    plusargs+=("+address_macro=$fault_macro" "+address_bit=$fault_bit" "+address_value=$fault_value")
+    defines+=(-DPORLOCK_ADDRESS_FAULT)
+  else
+    plusargs+=("+stuck_macro=$fault_macro" "+stuck_bit=$fault_bit" "+stuck_value=$fault_value")
+  fi
   [ -n "$expect" ] || expect=$fault_macro
 fi
 if [ -n "$expect" ] && [ "$expect" != none ]; then
   plusargs+=("+expect_fail=$expect")
 fi
 
-# Take the chain lengths from the list beside the netlist, else from placement
-if [ "$test_name" = scan ]; then
+# Take the chains from the list beside the netlist, else from placement
+if [ "$test_name" = scan ] || [ "$test_name" = capture ]; then
   if [ -z "$chains" ]; then
     chains=$(dirname "$netlist")/scan_chains.txt
     [ -f "$chains" ] || chains=build/porlock/place/scan_chains.txt
   fi
-  echo "scan-sim: chains of $chains"
-  python3 scripts/checks/scan_chains.py "$chains" | sed 's/^/scan-sim:   /'
+  echo "$test_name-sim: chains of $chains"
+  python3 scripts/checks/scan_chains.py "$chains" | sed "s/^/$test_name-sim:   /"
+fi
+if [ "$test_name" = scan ]; then
   read -r -a lengths <<< "$(python3 scripts/checks/scan_chains.py --plusargs "$chains")"
   plusargs=("${plusargs[@]}" "${lengths[@]}")
+fi
+
+# Name every scan flop for the capture testbench, which reads and loads them
+# by chain position, and write the tester's patterns into the work folder.
+if [ "$test_name" = capture ]; then
+  if ! python3 scripts/sim/scan_flops.py "$chains" "$work/porlock_capture_flops.svh" --netlist "$netlist" \
+    > "$work/scan_flops.log"; then
+    echo "capture-sim: FAIL, no flop list" >&2
+    exit 1
+  fi
+  sed 's/^/capture-sim: /' "$work/scan_flops.log"
+  plusargs+=("+patterns=$work/capture_patterns.txt")
 fi
 
 macros=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
@@ -104,7 +126,7 @@ macros=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))[
 echo "$test_name-sim: $top on $netlist, $threads threads, log $work/sim.log"
 start=$SECONDS
 set +e
-poppy sim -f "$work/files.f" -DFUNCTIONAL -nospecify --timescale 1ns/1ps -I tests/netlist \
+poppy sim -f "$work/files.f" -DFUNCTIONAL "${defines[@]}" -nospecify --timescale 1ns/1ps -I tests/netlist -I "$work" \
   --top "$top" --threads "$threads" --seed 1 "${plusargs[@]}" 2>&1 | tee "$work/sim.log"
 status=${PIPESTATUS[0]}
 set -e
