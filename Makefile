@@ -79,7 +79,7 @@ define run_orfs
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts grt route eco signoff ci equivalence equivalence-place checks grid pictures clean FORCE
+.PHONY: all synth floorplan place cts grt route eco signoff ci equivalence equivalence-place checks grid pictures layout-picture clean FORCE
 all: place
 
 # Synthesis
@@ -260,6 +260,13 @@ pictures: $(PLACE_DIR)/$(TOP).odb
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/flow/pictures.tcl \
 	  > $(PLACE_DIR)/pictures.log 2>&1 || { tail -20 $(PLACE_DIR)/pictures.log; exit 1; }
 	@grep -h "^picture" $(PLACE_DIR)/pictures.log
+
+# Picture of the final layout, drawn from its GDS
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+layout-picture: $(ECO_DIR)/$(TOP).gds
+	@$(KLAYOUT_PYTHON) scripts/flow/layout_picture.py $< \
+	  --layers $(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.lyp --out $(ECO_DIR)/layout.png
 
 clean:
 	rm -rf $(BUILD)

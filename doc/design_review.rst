@@ -131,15 +131,18 @@ Plan review
        average the planned core lands at 58 to 59%.
      - A core of about 2,100 x 1,400 um for the first runs, and the outline
        fixed at RTL freeze from the scan-inserted synthesized area.
-     - First synthesis and placement, own floorplan check
-     - Open, 61.7% projected
+     - First synthesis and placement, own floorplan check, target check
+       of the routed block
+     - Open: the outline at freeze gives 52.3% routed (run r05), because
+       the tree and repairs added 3.4% of cell area where the rule allows
+       20%
    * - 13
      - Low
      - The IR limit of 1.6% stands for 2% at 1.25 times the densest frame's
        power only if the power run is that frame.
      - The workload run streams a densest-dot frame at 8-pixel pitch.
      - workload, sign-off power and IR
-     - Passes, 0.20% drop at the workload's 40.8 mW (sign-off run r04)
+     - Passes, 0.23% drop at the workload's 40.8 mW (sign-off run r05)
    * - 14
      - Low
      - vb0 facing band A while the vote sits in band B sends 75 nets through
@@ -147,7 +150,8 @@ Plan review
      - The vote buffers sit east of the linker channel, with the linker, vote
        and lookup control on the channel.
      - Floorplan picture and global-route overflow of the first placement
-     - Passes, 24 tracks on 18 edges over the reserve only and no router violation (run r03)
+     - Passes, 5 tracks on 5 edges over the reserve only and no router
+       violation (run r05)
 
 Second review
 -------------

@@ -7,8 +7,11 @@ fast corner, with 5% OCV derates and the clock uncertainty of the
 constraints, by ideal clocks before the clock tree and propagated clocks
 after it. Overflow is that of global routing, and DRC counts the router's
 violations. Area is the standard-cell area without macros and fill.
-Utilization counts standard cells and macros over the core of
-2,100 x 1,402 um.
+Utilization counts standard cells and macros over the core, which was the
+trial core of 2,100 x 1,402 um up to r04 and the outline fixed at RTL freeze,
+2,211.36 x 1,474.20 um, from r05 on. ``signoff.csv`` holds the figures that
+``signoff run --record`` wrote in run r05 (commit 32a92ca), against which the
+record check compares later runs.
 
 .. list-table::
    :header-rows: 1
@@ -63,3 +66,13 @@ Utilization counts standard cells and macros over the core of
      - 0
      - 701,471
      - 57.8%
+   * - `r05 <r05-signoff.rst>`_
+     - 32a92ca
+     - Sign-off from a clean checkout, PASS, frozen outline
+     - +0.890 (extracted)
+     - 0
+     - +0.071 (shift and capture)
+     - 5 tracks on 5 edges, over the reserve only
+     - 0
+     - 702,862
+     - 52.3%

@@ -8,42 +8,41 @@ dot with a trailer per frame. It is built flat in IHP SG13G2 at 117.5 MHz with
 12 single-port SRAM macros, an APB3 register file, an IEEE 1149.1 TAP with
 MBIST, and eight scan chains.
 
-![Placement of run r02](runs/r02-placement.png)
+![Layout of run r05](runs/r05-layout.png)
 
-*Detailed placement of run r02 (commit f15188a): line buffers along the north
-edge, the dot-row and vote buffer pair at mid-height, the codebook along the
+*The GDS of run r05 (commit 32a92ca): line buffers along the north edge, the
+dot-row buffers with the vote buffers at mid-height, the codebook along the
 south edge, and the control corner in the south-west.*
 
 ## Status
 
-The design is not signed off. The RTL is frozen (see the specification,
-section RTL freeze) and passes its testbench against the reference model with
-the mutant and coverage bars met. The trial layout on the plan's first core
-of 2,100 x 1,402 um has been routed to GDS and taken through a full run of the
-sign-off command in all four modes (run r04, on the RTL of commit 305e04a).
-DRC, LVS, IR drop, power, equivalence and gate-level simulation passed there.
-The layout of the frozen RTL (commit 5a4cd2f) was checked with partial
-sign-off runs after the fixes of r04: slack, clocks, crossings, routing,
-antennas, placement and the grid pass, and three nets remain over the
-capacitance limit. Utilization stays above the target until the frozen
-outline is laid out.
+The RTL is frozen (see the specification, section RTL freeze), and the block
+is laid out on the outline that the freeze fixed, a core of 2,211.36 x
+1,474.20 um. `make signoff` on a clean checkout of commit 32a92ca rebuilt it
+from the RTL to the GDS and the sign-off command ended with SIGNOFF PASS in
+all four modes (run r05). The project's own netlist simulations and target
+checks passed too, except for utilization, which lands at 52.3% against 56%
+on this outline and is listed as open. The capture patterns, added after
+r05, pass on the same final netlist.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup, slow corner with OCV, all modes | 8.51 ns in func and mbist | +1.008 ns slack | r04 partial run, 5a4cd2f | Met |
-| Hold, every mode and corner | 0 ns | +0.023 ns slack (capture, fast) | r04 partial run, 5a4cd2f | Met |
-| Throughput | 1.0 pixel per cycle | 1.0 (workload bench run) | bench, 5a4cd2f | Met |
-| Size | about 31,000 cells | 32,194 logic cells at NUM_CANDIDATES = 10 | synthesis, 5a4cd2f | Set |
-| Utilization | 56% | 58.1% routed on the trial core | r03, 5a4cd2f | Open until the frozen outline is laid out |
-| Static IR drop | 1.6% per rail | 0.20% | r04, 305e04a | Met |
-| Hold buffers | under 8% of cell area | 0.22% | r03, 305e04a | Met |
-| Scan | 8 chains within one flop | 8 chains of 747 flops, shift simulation passes | netlist scan run, a847d46 | Met |
-| MBIST | within 40,000 cycles | 13,343 cycles on the routed netlist | netlist MBIST run, 305e04a | Met |
-| DRC and LVS | clean | 0 violations, LVS matches | r04, 305e04a | Met, not repeated on 5a4cd2f |
-| Electrical | Liberty and SDC limits | 3 nets over 300 fF at the slow corner | r04 partial run, 5a4cd2f | Open |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | CI, 5a4cd2f | Met |
-| Coverage | 90% of lines and branches | 98.6% and 95.1% | CI, 5a4cd2f | Met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: crossings, slack, electrical, mutants, record | r04, 305e04a | Open |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | r05, 32a92ca | Met |
+| Setup, slow corner with OCV, all modes | 8.51 ns in func and mbist | +0.890 ns slack | r05, 32a92ca | Met |
+| Hold, every mode and corner | 0 ns | +0.071 ns slack (shift and capture, fast) | r05, 32a92ca | Met |
+| Throughput | 1.0 pixel per cycle | 1.0 (workload bench run) | r05, 32a92ca | Met |
+| Size | about 31,000 cells | 33,849 cells after synthesis, 32,194 logic cells | r05, 32a92ca | Met |
+| Utilization | 56% | 52.3% routed | r05, 32a92ca | Open: the freeze rule's 1.2 growth factor against 1.034 measured |
+| Static IR drop | 1.6% per rail | 0.23% VDD, 0.22% VSS | r05, 32a92ca | Met |
+| Power, workload run | | 40.8 mW | r05, 32a92ca | Measured |
+| Hold buffers | under 8% of cell area | 0.25% | r05, 32a92ca | Met |
+| Scan | 8 chains within one flop | 8 chains of 747 flops, shift simulation passes on the final netlist | r05, 32a92ca | Met |
+| MBIST | within 40,000 cycles | 13,343 cycles on the final netlist | r05, 32a92ca | Met |
+| Capture | every macro written and read | 12 macros, 126 patterns, address fault caught | capture run on the r05 netlist, bd7bfe1 | Met |
+| DRC and LVS | clean | 0 violations, LVS matches | r05, 32a92ca | Met |
+| Electrical | Liberty and SDC limits | 0 pins over | r05, 32a92ca | Met |
+| Mutants | 85% of all, 70% in control | 29 of 30, 17 of 20 | r05, 32a92ca | Met |
+| Coverage | 90% of lines and branches | 98.6% and 95.1% | r05, 32a92ca | Met |
 
 Open items of the sign-off command and of the project's own checks are
 listed in `signoff/pending`.
@@ -57,11 +56,11 @@ listed in `signoff/pending`.
 - `doc/design_review.rst`: the review findings and the runs that cover them.
 - `runs/index.rst`: every flow run with its figures and a record of each.
 - `tb/README.rst`: the testbench runs. `tests/netlist/README.rst`: the
-  netlist scan, MBIST and reset simulations.
+  netlist scan, MBIST, reset and capture simulations.
 - `scripts/checks/README.rst`: the project's own checks of the floorplan and
   of the targets that the sign-off command does not measure.
-- `flow/README.rst`: the floorplan, power grid, placement, clock tree and
-  routing.
+- `flow/README.rst`: the floorplan, power grid, placement, clock tree,
+  routing and the ECO after routing.
 - `tools/README.rst`: the synthesis, layout, simulation and equivalence tools,
   their versions and which step each runs.
 
@@ -75,9 +74,11 @@ checks, the equivalence proof of the placed netlist against the RTL,
 a line `N passed, N failed`.
 
 `make signoff` rebuilds from the RTL to the GDS and runs the full sign-off
-command and the project's own checks. Other targets: `make synth`,
-`make floorplan`, `make place`, `make route`, `make pictures`,
-`make equivalence`, `make netlist-sims`. Each stage reruns only when the
+command and the project's own checks, and `make signoff
+SIGNOFF_ARGS=--record` also writes the figures to `runs/signoff.csv`. Other
+targets: `make synth`, `make floorplan`, `make place`, `make route`,
+`make eco`, `make pictures`, `make layout-picture`, `make equivalence`,
+`make netlist-sims`. Each stage reruns only when the
 content of its inputs changes, and saves its database under `build/porlock/`.
 Make `build/` a link to a folder outside the checkout if you want the results
 kept apart.
