@@ -110,5 +110,10 @@ The capture patterns were added after this run, in commit bd7bfe1, so
 ``netlist-sims`` in this run held three simulations. They were run on the
 final netlist of the same layout, identical to this run's netlist, with
 ``make capture-sim``, which passed clean and with lb2 address bit 4 stuck
-at 1. The stricter antenna deck of the kit's
-notes was not run.
+at 1.
+
+The kit's antenna deck counts a driver that only a higher metal joins as
+protection. A stricter variant of that deck, which gives no credit for such a
+driver, was run once by hand on this GDS outside ``make signoff`` (1,318 s)
+and reported no marker. It is not part of the flow, so it was not seen to
+fail on a bad input.
