@@ -76,3 +76,13 @@ record check compares later runs.
      - 0
      - 702,862
      - 52.3%
+   * - `r06 <r06-signoff.rst>`_
+     - fac1584
+     - Sign-off from a clean checkout, PASS with the record compared, capture patterns included
+     - +0.890 (extracted)
+     - 0
+     - +0.071 (shift and capture)
+     - 5 tracks on 5 edges, over the reserve only
+     - 0
+     - 702,862
+     - 52.3%

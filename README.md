@@ -22,12 +22,13 @@ is laid out on the outline that the freeze fixed, a core of 2,211.36 x
 from the RTL to the GDS and the sign-off command ended with SIGNOFF PASS in
 all four modes (run r05). The project's own netlist simulations and target
 checks passed too, except for utilization, which lands at 52.3% against 56%
-on this outline and is listed as open. The capture patterns, added after
-r05, pass on the same final netlist.
+on this outline and is listed as open. Run r06 repeated `make signoff` on a
+clean checkout of commit fac1584 with the capture patterns added, and passed
+with the record compared against `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | r05, 32a92ca | Met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed with the record | r06, fac1584 | Met |
 | Setup, slow corner with OCV, all modes | 8.51 ns in func and mbist | +0.890 ns slack | r05, 32a92ca | Met |
 | Hold, every mode and corner | 0 ns | +0.071 ns slack (shift and capture, fast) | r05, 32a92ca | Met |
 | Throughput | 1.0 pixel per cycle | 1.0 (workload bench run) | r05, 32a92ca | Met |
@@ -38,7 +39,7 @@ r05, pass on the same final netlist.
 | Hold buffers | under 8% of cell area | 0.25% | r05, 32a92ca | Met |
 | Scan | 8 chains within one flop | 8 chains of 747 flops, shift simulation passes on the final netlist | r05, 32a92ca | Met |
 | MBIST | within 40,000 cycles | 13,343 cycles on the final netlist | r05, 32a92ca | Met |
-| Capture | every macro written and read | 12 macros, 126 patterns, address fault caught | capture run on the r05 netlist, bd7bfe1 | Met |
+| Capture | every macro written and read | 12 macros, 126 patterns, address fault caught | r06, fac1584 | Met |
 | DRC and LVS | clean | 0 violations, LVS matches | r05, 32a92ca | Met |
 | Electrical | Liberty and SDC limits | 0 pins over | r05, 32a92ca | Met |
 | Mutants | 85% of all, 70% in control | 29 of 30, 17 of 20 | r05, 32a92ca | Met |
