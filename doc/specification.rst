@@ -696,18 +696,22 @@ Budgets
      - 1,001,461 um2
      - 4 x 79,720 + 4 x 70,850 + 2 x 150,102 + 2 x 49,488 um2
    * - Core
-     - (macro area + 1.2 x scan-inserted cell area) / 0.56
-     - At RTL freeze the scan-inserted cell area is 679,972 um2, which gives
-       3,245,406 um2. On whole rows and sites at width over height 1.5 the
-       core is 2,211.36 x 1,474.20 um (390 rows of 3.78 um, 4,607 sites of
-       0.48 um), 3,259,987 um2, and the die with margins of 10.08 um east
-       and west and 11.34 um north and south is 2,231.52 x 1,496.88 um,
-       3,340,318 um2. The layouts before the freeze used a trial core of
-       2,100 x 1,402 um.
+     - (macro area + routed cell area) / 0.56
+     - The first routed layout of the frozen RTL (run r05) had 702,862 um2 of
+       standard cells, 3.4% more than the 679,972 um2 of the scan-inserted
+       netlist. (1,001,461 + 702,862) / 0.56 gives 3,043,434 um2. The core
+       is taken at 56.3%, 0.3 points denser, so that the cell area can move
+       in closure: on whole rows and sites at width over height 1.5 it is
+       2,129.76 x 1,421.28 um (376 rows of 3.78 um, 4,437 sites of 0.48 um),
+       3,026,985 um2.
+   * - Die
+     - 3,121,600 um2
+     - Core plus margins of 10.08 um east and west and 11.34 um north and
+       south: 2,149.92 x 1,443.96 um, 3,104,398 um2
    * - Utilization
      - 56%
-     - Standard cells including clock and repair buffers, plus macros, over
-       the core
+     - Standard cells including clock, repair and ECO buffers, plus macros,
+       over the core, at 56.0% or more when rounded to one decimal
    * - Static IR drop
      - 1.6% per rail
      - 2% at 1.25 times the power of the workload run, a densest-dot frame at
@@ -869,7 +873,11 @@ inside the limit of 40,000.
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that adds this section. The outline above is
-fixed with it. A later change to the RTL needs a reason from a report, a
+The RTL is frozen at the commit that adds this section. The outline was
+first fixed with it by the estimate (macro area + 1.2 x scan-inserted cell
+area) / 0.56, which gave a core of 2,211.36 x 1,474.20 um. The first routed
+layout showed a growth of 3.4%, not 20%, and landed at 52.3%, so the outline
+was fixed again from the routed cell area, as the budgets give it. The RTL
+did not change. A later change to the RTL needs a reason from a report, a
 review finding or a failing test, and is recorded with that reason in the
 run records.

@@ -24,13 +24,13 @@ export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_t
 export CORNERS = slow fast
 
 # Outline
-# The core is the outline that the plan's formula gave at RTL freeze:
-# (macro area + 1.2 x scan-inserted cell area) / 0.56 at a width over height
-# of 1.5, on whole sites and rows, 4,607 sites by 390 rows. Each margin is a
-# whole number of sites or rows, so that rows and tracks stay on the cells'
-# grid.
-CORE_WIDTH    = 2211.36
-CORE_HEIGHT   = 1474.2
+# The core holds the macros and the routed cell area of the first layout on the
+# frozen RTL, (1,001,461 + 702,862) um2, at 56.3% and a width over height of
+# 1.5, on whole sites and rows: 4,437 sites by 376 rows. The 0.3 points over
+# 56% leave room for the cell area to move in closure. Each margin is a whole
+# number of sites or rows, so that rows and tracks stay on the cells' grid.
+CORE_WIDTH    = 2129.76
+CORE_HEIGHT   = 1421.28
 CORE_MARGIN_X = 10.08
 CORE_MARGIN_Y = 11.34
 sum = $(shell echo "$(1)" | bc)
@@ -68,7 +68,7 @@ export POST_PDN_TCL      = $(FLOW_SCRIPTS)/supply_pins.tcl
 export RAIL_WIDTH        = 0.44
 export STRAP_WIDTH       = 7.0
 export STRAP_PITCH       = 76.8
-export STRAP_OFFSET      = 19.2
+export STRAP_OFFSET      = 9.12
 export MACRO_STRAP_WIDTH = 3.0
 export MACRO_STRAP_PITCH = 20.0
 export SUPPLY_TAPS       = 4

@@ -72,9 +72,11 @@ puts $summary [format "%-22s %.0f um2" "core area" $core_area]
 puts $summary [format "%-22s %.1f %%" utilization $utilization]
 puts $summary [format "%-22s %.3f ns" "setup WNS, slow" [worst_slack -max -corner slow]]
 puts $summary [format "%-22s %.3f ns" "setup TNS, slow" [total_negative_slack -max -corner slow]]
+# Compare with the core that 56% asks for, with the growth that the clock
+# trees and repairs gave the first routed layout of the frozen RTL
 if {$stage eq "floorplan"} {
-  set freeze_core [expr {($macro_area + 1.2 * $cell_area) / 0.56}]
-  puts $summary [format "%-22s %.0f um2, %.2f of this core" "core at freeze" $freeze_core [expr {$freeze_core / $core_area}]]
+  set target_core [expr {($macro_area + 1.034 * $cell_area) / 0.56}]
+  puts $summary [format "%-22s %.0f um2, %.3f of this core" "core for 56%" $target_core [expr {$target_core / $core_area}]]
 }
 
 # Add hold and the clock trees once they exist

@@ -96,3 +96,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 1.0
+
+# Outline fixed at RTL freeze: the macros and the routed cells fill 56% of
+# the core, at a width over height of 1.5, with the core margins
+[[goal]]
+figure = "die_area_um2"
+max = 3121600

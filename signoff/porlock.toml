@@ -111,7 +111,7 @@ max = 40000
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
-sources.VDD = [["TopMetal1", 298.08, 4.0], ["TopMetal1", 835.68, 4.0], ["TopMetal1", 1373.28, 4.0], ["TopMetal1", 1987.68, 4.0],
-               ["TopMetal1", 298.08, 1492.88], ["TopMetal1", 835.68, 1492.88], ["TopMetal1", 1373.28, 1492.88], ["TopMetal1", 1987.68, 1492.88]]
-sources.VSS = [["TopMetal1", 259.68, 4.0], ["TopMetal1", 874.08, 4.0], ["TopMetal1", 1411.68, 4.0], ["TopMetal1", 1949.28, 4.0],
-               ["TopMetal1", 259.68, 1492.88], ["TopMetal1", 874.08, 1492.88], ["TopMetal1", 1411.68, 1492.88], ["TopMetal1", 1949.28, 1492.88]]
+sources.VDD = [["TopMetal1", 288.0, 4.0], ["TopMetal1", 825.6, 4.0], ["TopMetal1", 1363.2, 4.0], ["TopMetal1", 1900.8, 4.0],
+               ["TopMetal1", 288.0, 1439.96], ["TopMetal1", 825.6, 1439.96], ["TopMetal1", 1363.2, 1439.96], ["TopMetal1", 1900.8, 1439.96]]
+sources.VSS = [["TopMetal1", 249.6, 4.0], ["TopMetal1", 787.2, 4.0], ["TopMetal1", 1324.8, 4.0], ["TopMetal1", 1862.4, 4.0],
+               ["TopMetal1", 249.6, 1439.96], ["TopMetal1", 787.2, 1439.96], ["TopMetal1", 1324.8, 1439.96], ["TopMetal1", 1862.4, 1439.96]]

@@ -13,11 +13,12 @@ ROOT = Path(__file__).resolve().parents[2]
 # Utilization target of the specification, counted as the sign-off counts it
 TARGET_UTILIZATION = 56.0
 
-# A trial placement has no clock tree or repair buffers yet. Its cell area is
-# therefore projected by the same 1.2 that sizes the outline, and the projection
-# must land within 2 points of the target.
-GROWTH_TO_ROUTED = 1.2
-TRIAL_TOLERANCE = 2.0
+# A placement has no clock tree or repair buffers yet. Its cell area is
+# therefore projected by the growth measured from the scan-inserted netlist to
+# the first routed layout of the frozen RTL (679,972 to 702,862 um2), and the
+# projection must land within one point of the target.
+GROWTH_TO_ROUTED = 1.034
+TRIAL_TOLERANCE = 1.0
 
 # The back-to-back pair sits at mid-height, its centre within this share of the
 # core height from the core's centre.

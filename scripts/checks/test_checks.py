@@ -207,7 +207,7 @@ def codebook_swapped(design):
 
 def line_buffers_lowered(design):
     for index in range(4):
-        design["components"][f"lb{index}/sram"][2] -= 50
+        design["components"][f"lb{index}/sram"][2] -= 10
     floor = design["components"]["lb0/sram"][2] - HALO - 3.78
     for name in [name for name, part in design["components"].items() if name.startswith("logic_") and part[2] > floor]:
         del design["components"][name]
