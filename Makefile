@@ -193,7 +193,8 @@ eco: $(ECO_DIR)/$(TOP).gds
 
 $(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/$(TOP).odb FORCE
 	@$(PYTHON) scripts/flow/stamp.py $@ $(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).sdc \
-	  $(FLOW_FILES) flow/eco.tcl flow/port_buffers.tcl flow/clock_arrival.tcl flow/report.tcl --value threads=$(THREADS)
+	  $(FLOW_FILES) flow/eco.tcl flow/port_buffers.tcl flow/clock_arrival.tcl flow/report.tcl \
+	  flow/scan_enable.tcl $(SDC_FILES) --value threads=$(THREADS)
 
 $(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.sha
 	@echo "eco: slew and capacitance repair on the extracted wires"
@@ -205,6 +206,10 @@ $(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.sha
 	@grep -h "^eco:" $(ECO_DIR)/eco.log
 	$(call on_stage,flow/report.tcl,$(ECO_DIR),REPORT_STAGE=eco)
 	@cat $(ECO_DIR)/summary.txt
+	$(call on_stage,flow/scan_enable.tcl,$(ECO_DIR),SCAN_ENABLE_DATABASE=$(abspath $(ECO_DIR)/$(TOP).odb) \
+	  SCAN_ENABLE_SPEF=$(abspath $(ECO_DIR)/$(TOP).spef) SCAN_ENABLE_SDC=constraints/porlock_capture.sdc \
+	  SCAN_ENABLE_LIBS="$(STDCELL_SLOW_LIB) $(ADDITIONAL_SLOW_LIBS)" SCAN_ENABLE_DIR=$(abspath $(ECO_DIR)))
+	@cat $(ECO_DIR)/scan_enable.txt
 
 # The technology file of the merge finds its LEFs relative to the DEF, so the
 # DEF is streamed from the flow's results folder, where those paths start

@@ -16,7 +16,8 @@ FINAL_STAGE = "eco"
 ROUTED_DEF = ROOT / "build" / "porlock" / FINAL_STAGE / "porlock.def"
 MBIST_LOG = ROOT / "build" / "porlock" / "netsim" / "mbist" / "sim.log"
 
-# Utilization must land within one point of the target either way
+# Utilization must reach the target, rounded to one decimal, and stay within
+# one point over it
 TARGET_UTILIZATION = 56.0
 UTILIZATION_TOLERANCE = 1.0
 
@@ -32,6 +33,9 @@ CLOCKS = ("clk", "pclk", "tck")
 CORNERS = ("slow", "fast")
 
 MBIST_LIMIT = 40000
+
+# Every net of the scan enable tree stays within the Liberty's fanout limit
+SCAN_ENABLE_FANOUT = 8
 
 NUMBER = r"(-?\d+(?:\.\d+)?)"
 
@@ -80,10 +84,10 @@ def cell_areas(design, masters):
 def check_utilization(report, areas, core):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     measured = 100 * (areas["cells"] + areas["macros"]) / core_area
-    low, high = TARGET_UTILIZATION - UTILIZATION_TOLERANCE, TARGET_UTILIZATION + UTILIZATION_TOLERANCE
-    problems = [] if low <= measured <= high else [f"{measured:.1f}% is outside {low:g} to {high:g}%"]
+    low, high = TARGET_UTILIZATION, TARGET_UTILIZATION + UTILIZATION_TOLERANCE
+    problems = [] if low <= round(measured, 1) <= high else [f"{measured:.1f}% is outside {low:.1f} to {high:.1f}%"]
     report.result("utilization", problems,
-                  f"{measured:.1f}% (target {TARGET_UTILIZATION:g} +/- {UTILIZATION_TOLERANCE:g} points; cells {areas['cells']:.0f} um2, "
+                  f"{measured:.2f}% (target {TARGET_UTILIZATION:.1f} to {high:.1f}% at one decimal; cells {areas['cells']:.0f} um2, "
                   f"macros {areas['macros']:.0f} um2, core {core_area:.0f} um2)")
 
 
@@ -197,6 +201,63 @@ def check_scan_chains(report, design, masters):
     report.figures(lines)
 
 
+# Scan enable
+
+def check_scan_enable(report, design, masters, summary):
+    """scan_en must reach every scan flop through a tree of buffers, and meet timing in capture."""
+    port_nets = [name for name, net in design["nets"].items() if ("PIN", "scan_en") in net["links"]]
+    if len(port_nets) != 1:
+        return report.broken("scan_enable", f"{len(port_nets)} nets reach the port scan_en")
+    parts = design["components"]
+    scan_flops = {inst for inst, part in parts.items()
+                  if part["master"] in masters and floorplan.is_flop(masters[part["master"]]) and "SCE" in masters[part["master"]]["pins"]}
+    problems, reached, buffers, depth = [], set(), 0, 0
+    net_of_output = {}
+    for name, net in design["nets"].items():
+        for inst, pin in net["links"]:
+            if inst != "PIN" and masters[parts[inst]["master"]]["pins"].get(pin) == "OUTPUT":
+                net_of_output[inst] = name
+
+    # Walk the tree from the port, level by level
+    level = [port_nets[0]]
+    while level:
+        depth += 1
+        next_level = []
+        for name in level:
+            loads = [(inst, pin) for inst, pin in design["nets"][name]["links"]
+                     if inst != "PIN" and masters[parts[inst]["master"]]["pins"].get(pin) == "INPUT"]
+            if len(loads) > SCAN_ENABLE_FANOUT:
+                problems.append(f"net {name} of the scan enable tree drives {len(loads)} pins, over {SCAN_ENABLE_FANOUT}")
+            for inst, pin in loads:
+                if inst in scan_flops and pin == "SCE":
+                    reached.add(inst)
+                elif floorplan.is_repeater(masters[parts[inst]["master"]]) and inst in net_of_output:
+                    buffers += 1
+                    next_level.append(net_of_output[inst])
+        level = next_level
+    missing = sorted(scan_flops - reached)
+    if missing:
+        problems.append(f"{len(missing)} scan flops get scan_en through other cells than buffers, or not at all, such as {missing[0]}")
+
+    # Read the capture timing of the final layout
+    lines = []
+    try:
+        text = Path(summary).read_text()
+    except OSError as error:
+        return report.broken("scan_enable", str(error))
+    found = re.search(rf"worst arrival at a scan flop {NUMBER} ns \({NUMBER} ns from the port\), slack {NUMBER} ns", text)
+    worst = re.search(rf"worst slack {NUMBER} ns", text)
+    if not found or not worst:
+        return report.broken("scan_enable", f"{summary} has no worst arrival and slack of scan_en")
+    if float(worst[1]) < 0:
+        problems.append(f"scan_en misses capture timing by {-float(worst[1]):.3f} ns")
+    lines.append(f"worst arrival at a scan flop {found[1]} ns, {found[2]} ns after the port, slack {found[3]} ns")
+    lines.append(f"worst slack from scan_en {worst[1]} ns")
+    report.result("scan_enable", problems,
+                  f"{len(reached)} of {len(scan_flops)} scan flops through {buffers} buffers in {depth - 1} levels")
+    report.figures(lines)
+
+
 # Clock trees
 
 def read_summary(path):
@@ -301,10 +362,12 @@ def main():
     parser.add_argument("--netlist", help="netlist that MBIST must have run on (default: the .v beside the DEF)")
     parser.add_argument("--mbist-log", default=str(MBIST_LOG), help="log of the netlist MBIST simulation")
     parser.add_argument("--lef", action="append", help="LEF files, technology first (default: the kit's)")
+    parser.add_argument("--scan-enable", help="capture timing of scan_en (default: scan_enable.txt beside the DEF)")
     parser.add_argument("--pending", default=str(ROOT / "signoff" / "pending"), help="open items, one key and reason a row")
     args = parser.parse_args()
     summary = args.summary or str(Path(args.def_file).with_name("summary.txt"))
     netlist = args.netlist or str(Path(args.def_file).with_suffix(".v"))
+    scan_enable = args.scan_enable or str(Path(args.def_file).with_name("scan_enable.txt"))
 
     report = Report(floorplan.read_pending(args.pending), prefix="targets_")
 
@@ -318,13 +381,14 @@ def main():
             raise ValueError("the DEF has no rows, so the core is unknown")
         areas = cell_areas(design, masters)
     except (OSError, ValueError, TypeError, IndexError, KeyError) as error:
-        for name in ("utilization", "hold_buffers", "scan_chains"):
+        for name in ("utilization", "hold_buffers", "scan_chains", "scan_enable"):
             report.broken(name, str(error))
     else:
         print(f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, {len(design['components'])} instances")
         check_utilization(report, areas, core)
         check_hold_buffers(report, areas)
         check_scan_chains(report, design, masters)
+        check_scan_enable(report, design, masters, scan_enable)
 
     # Read the reports
     print(f"reading {summary}")

@@ -333,6 +333,16 @@ def routed_design():
             elements.append("output_scan_out_1")
         design["chains"].append(elements)
 
+    # Buffer scan_en to the scan flops, eight a buffer
+    flops = [name for elements in design["chains"] for name in elements if place[name][0] == SCAN_CELL]
+    groups = [flops[start:start + 8] for start in range(0, len(flops), 8)]
+    for index in range(len(groups)):
+        add(f"scan_en_buffer_{index}", "sg13g2_buf_4")
+    design["scan_enable"] = {"groups": groups, "tree": True, "summary": (
+        f"scan_en: {len(flops)} scan flops, 1 macro pins timed in capture at the slow corner\n"
+        f"scan_en: worst arrival at a scan flop 8.482 ns (3.476 ns from the port), slack 12.256 ns, at {flops[-1]}/SCE\n"
+        f"scan_en: worst slack 4.599 ns, arrival 6.179 ns, at {flops[0]}/SCE\n")}
+
     # Add hold buffers, and fill and decap that must not count
     for index in range(20):
         add(f"hold{index + 1}", HOLD_CELL)
@@ -378,7 +388,7 @@ def write_routed_def(design, path):
         lines.append(f"- {name} {master} + {'FIXED' if master.startswith('RM_') else 'PLACED'} ( {um(x)} {um(y)} ) {orient} ;")
     lines.append("END COMPONENTS")
 
-    ports = ["clk", "pclk", "tck"] + [f"scan_in[{bit}]" for bit in range(8)] + [f"scan_out[{bit}]" for bit in range(8)]
+    ports = ["clk", "pclk", "tck", "scan_en"] + [f"scan_in[{bit}]" for bit in range(8)] + [f"scan_out[{bit}]" for bit in range(8)]
     lines.append(f"PINS {len(ports)} ;")
     for index, name in enumerate(ports):
         lines.append(f"- {name} + NET {name} + DIRECTION {'OUTPUT' if 'out' in name else 'INPUT'} + USE SIGNAL")
@@ -388,6 +398,13 @@ def write_routed_def(design, path):
     nets = chain_nets(design)
     for net, inst, pin in design["clock_pins"]:
         nets.setdefault(net, []).append((inst, pin))
+    enable = design["scan_enable"]
+    if enable["tree"]:
+        nets["scan_en"] = [("PIN", "scan_en")] + [(f"scan_en_buffer_{index}", "A") for index in range(len(enable["groups"]))]
+        for index, group in enumerate(enable["groups"]):
+            nets[f"scan_en_{index}"] = [(f"scan_en_buffer_{index}", "X")] + [(flop, "SCE") for flop in group]
+    else:
+        nets["scan_en"] = [("PIN", "scan_en")] + [(flop, "SCE") for group in enable["groups"] for flop in group]
     lines.append(f"NETS {len(nets)} ;")
     for name, links in nets.items():
         lines.append(f"- {name} " + " ".join(f"( {inst} {pin} )" for inst, pin in links) + " + USE SIGNAL ;")
@@ -491,6 +508,18 @@ def mbist_on_placed_netlist(design):
     design["mbist"]["netlist"] = "place/porlock.v"
 
 
+def scan_enable_without_tree(design):
+    design["scan_enable"]["tree"] = False
+
+
+def scan_enable_late(design):
+    design["scan_enable"]["summary"] = design["scan_enable"]["summary"].replace("worst slack 4.599", "worst slack -0.212")
+
+
+def scan_enable_untimed(design):
+    design["scan_enable"]["summary"] = None
+
+
 ROUTED_CASES = [
     ("good routed design", None, set()),
     ("logic for 62%", too_much_logic, {"utilization"}),
@@ -501,6 +530,9 @@ ROUTED_CASES = [
     ("chain 3 ends on a first stage", chain_ends_on_first_stage, {"scan_chains"}),
     ("lockup latch after a first stage", lockup_after_first_stage, {"scan_chains"}),
     ("routed chains of 3 and 5 flops", chains_of_three_and_five, {"scan_chains"}),
+    ("scan_en wired to every scan flop without buffers", scan_enable_without_tree, {"scan_enable"}),
+    ("scan_en late in capture", scan_enable_late, {"scan_enable"}),
+    ("scan_en capture timing not written", scan_enable_untimed, {"scan_enable"}),
     ("macro lead of 0.3 ns", macro_lead_short, {"clock_tree"}),
     ("summary without the tck arrivals", summary_without_tck, {"clock_tree"}),
     ("summary of the clock tree stage", summary_of_cts, {"clock_tree"}),
@@ -520,6 +552,8 @@ def run_targets(folder, design, pending=""):
     (folder / "place" / "porlock.v").write_text("module porlock;\nendmodule\n")
     write_routed_def(design, folder / "porlock.def")
     write_summary(design, folder / "summary.txt")
+    if design["scan_enable"]["summary"] is not None:
+        (folder / "scan_enable.txt").write_text(design["scan_enable"]["summary"])
     write_mbist_log(design, folder / "mbist")
     (folder / "pending").write_text(pending)
     command = [sys.executable, str(HERE / "check_targets.py"), str(folder / "porlock.def"),
