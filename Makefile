@@ -79,7 +79,7 @@ define run_orfs
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts grt route eco signoff ci equivalence equivalence-place checks grid pictures layout-picture clean FORCE
+.PHONY: all synth floorplan place cts grt route eco signoff ci equivalence equivalence-place checks grid pictures congestion-picture layout-picture clean handoff FORCE
 all: place
 
 # Synthesis
@@ -266,6 +266,15 @@ pictures: $(PLACE_DIR)/$(TOP).odb
 	  > $(PLACE_DIR)/pictures.log 2>&1 || { tail -20 $(PLACE_DIR)/pictures.log; exit 1; }
 	@grep -h "^picture" $(PLACE_DIR)/pictures.log
 
+# Routing congestion of the global route stage
+congestion-picture: $(GRT_DIR)/$(TOP).odb
+	@PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(GRT_DIR)/$(TOP).def PICTURE_DIR=$(GRT_DIR) \
+	  PICTURE_MIN_LAYER=$(MIN_ROUTING_LAYER) PICTURE_MAX_LAYER=$(MAX_ROUTING_LAYER) PICTURE_FASTROUTE=flow/fastroute.tcl \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit scripts/flow/congestion_picture.tcl \
+	  > $(GRT_DIR)/congestion_picture.log 2>&1 || { tail -20 $(GRT_DIR)/congestion_picture.log; exit 1; }
+	@grep -h "^picture" $(GRT_DIR)/congestion_picture.log
+	@grep -h -A9 "Final congestion report" $(GRT_DIR)/congestion_picture.log | tail -n 8
+
 # Picture of the final layout, drawn from its GDS
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
@@ -278,3 +287,4 @@ clean:
 
 FORCE:
 include tools/netlist_sim.mk
+include tools/handoff.mk

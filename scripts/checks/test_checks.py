@@ -561,6 +561,35 @@ def run_targets(folder, design, pending=""):
     return subprocess.run(command, capture_output=True, text=True)
 
 
+# Chain description on the routed model
+
+DESCRIPTION = HERE.parent / "handoff" / "chain_description.py"
+DOMAIN_OF = {"clk_tree": "clk", "clk_gated": "clk", "pclk_tree": "pclk", "tck": "tck", "tck_inverted": "tck falling"}
+
+
+def write_chain_list(design, path, dropped=None):
+    lines = []
+    for index, elements in enumerate(design["chains"]):
+        flops = [name for name in elements if design["components"][name][0] == SCAN_CELL and name != dropped]
+        latches = [name for name in elements if design["components"][name][0] == LOCKUP_CELL]
+        domains = []
+        for position in range(4):
+            domain = DOMAIN_OF[clock_of(index, position)]
+            if domain not in domains:
+                domains.append(domain)
+        lines.append(f"chain {index}: scan_in[{index}] -> scan_out[{index}], {len(flops)} flops, "
+                     f"{len(latches)} lockup latches, clocks {', '.join(domains)}")
+        lines += [f"  {name}" for name in flops]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def run_description(folder, design, chain_list):
+    write_routed_def(design, folder / "porlock.def")
+    command = [sys.executable, str(DESCRIPTION), "--chains", str(chain_list), "--def", str(folder / "porlock.def"),
+               "--out", str(folder / "handoff")]
+    return subprocess.run(command, capture_output=True, text=True)
+
+
 def main():
     passed, failed = 0, 0
     base = good_design()
@@ -651,6 +680,30 @@ def main():
         else:
             failed += 1
             print(f"FAIL  missing routed DEF: exit {result.returncode}\n{result.stdout}{result.stderr}")
+
+        # Describe the routed model's chains, then damage the list and the layout
+        routed = routed_design()
+        described = folder / "description"
+        described.mkdir()
+        write_chain_list(routed, described / "scan_chains.txt")
+        write_chain_list(routed, described / "flop_removed.txt", dropped="u_core.state_5_2")
+        without_lockup = copy.deepcopy(routed)
+        pclk_without_lockup(without_lockup)
+        for title, design, chain_list, wanted_code, wanted_word in (
+                ("chain description of the routed model", routed, "scan_chains.txt", 0, "PASS"),
+                ("chain list with a flop removed", routed, "flop_removed.txt", 1, "chain 5: the list and the layout part at bit 2"),
+                ("layout without the clk to pclk lockup latch", without_lockup, "scan_chains.txt", 1,
+                 "chain 7: no lockup latch from u_core.state_7_1 (clk rising) to u_core.state_7_2 (pclk rising)")):
+            result = run_description(described, design, described / chain_list)
+            written = (described / "handoff" / "porlock_chains.txt").exists()
+            if result.returncode == wanted_code and wanted_word in result.stdout and written == (wanted_code == 0):
+                passed += 1
+                print(f"ok    {title}: {'passes' if wanted_code == 0 else 'fails'}")
+            else:
+                failed += 1
+                print(f"FAIL  {title}: exit {result.returncode}\n{result.stdout}{result.stderr}")
+            for old in (described / "handoff").glob("*"):
+                old.unlink()
 
     print(f"test_checks: {passed} passed, {failed} failed")
     return 1 if failed else 0

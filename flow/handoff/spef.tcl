@@ -1,0 +1,10 @@
+# Parasitics of the final block
+
+read_db $::env(HANDOFF_DATABASE)
+source $::env(HANDOFF_PLATFORM_DIR)/setRC.tcl
+
+# The platform's rules hold one model, so one extraction serves every corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(HANDOFF_RCX_RULES)
+write_spef $::env(HANDOFF_SPEF)
+puts "spef: [file tail $::env(HANDOFF_SPEF)] written"
