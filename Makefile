@@ -273,7 +273,6 @@ congestion-picture: $(GRT_DIR)/$(TOP).odb
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit scripts/flow/congestion_picture.tcl \
 	  > $(GRT_DIR)/congestion_picture.log 2>&1 || { tail -20 $(GRT_DIR)/congestion_picture.log; exit 1; }
 	@grep -h "^picture" $(GRT_DIR)/congestion_picture.log
-	@grep -h -A9 "Final congestion report" $(GRT_DIR)/congestion_picture.log | tail -n 8
 
 # Picture of the final layout, drawn from its GDS
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))

@@ -10,7 +10,7 @@ read_def $::env(PICTURE_DEF)
 set ::env(MIN_ROUTING_LAYER) $::env(PICTURE_MIN_LAYER)
 set ::env(MAX_ROUTING_LAYER) $::env(PICTURE_MAX_LAYER)
 source $::env(PICTURE_FASTROUTE)
-global_route -allow_congestion -congestion_report_file $::env(PICTURE_DIR)/congestion_picture.rpt
+global_route -allow_congestion
 
 proc draw_congestion {out} {
   gui::fit
