@@ -8,10 +8,11 @@ constraints, by ideal clocks before the clock tree and propagated clocks
 after it. Overflow is that of global routing, and DRC counts the router's
 violations. Area is the standard-cell area without macros and fill.
 Utilization counts standard cells and macros over the core, which was the
-trial core of 2,100 x 1,402 um up to r04 and the outline fixed at RTL freeze,
-2,211.36 x 1,474.20 um, from r05 on. ``signoff.csv`` holds the figures that
-``signoff run --record`` wrote in run r05 (commit 32a92ca), against which the
-record check compares later runs.
+trial core of 2,100 x 1,402 um up to r04, the outline first fixed at RTL
+freeze, 2,211.36 x 1,474.20 um, in r05 and r06, and the outline fixed again
+from the routed cell area, 2,129.76 x 1,421.28 um, from r07 on.
+``signoff.csv`` holds the figures that ``signoff run --record`` wrote in the
+last recording run, against which the record check compares later runs.
 
 .. list-table::
    :header-rows: 1
@@ -86,3 +87,13 @@ record check compares later runs.
      - 0
      - 702,862
      - 52.3%
+   * - `r07 <r07-floorplan.rst>`_
+     - 696dc59
+     - ECO stage on the 56% outline, and a partial sign-off
+     - +1.192 (flow), +0.705 (partial sign-off)
+     - 0
+     - +0.068 (flow), +0.047 (partial sign-off)
+     - 15 tracks on 12 edges, over the reserve only
+     - 0
+     - 706,117
+     - 56.4%
