@@ -9,6 +9,8 @@ SIM_NETLIST ?= $(PLACE_DIR)/$(TOP).v
 SIM_CHAINS  ?=
 MBIST_FAULT ?= cb1:5:0
 CAPTURE_FAULT ?= lb2:4:1
+CAPTURE_FAULT2 ?= drb3:0:0
+CAPTURE_SEED ?= 1
 
 # The placed netlist is written by the placement stage
 SIM_NETLIST_STAGE := $(if $(filter $(PLACE_DIR)/$(TOP).v,$(SIM_NETLIST)),$(PLACE_DIR)/$(TOP).odb)
@@ -28,11 +30,16 @@ mbist-sim: $(SIM_NETLIST_STAGE)
 xprop-sim: $(SIM_NETLIST_STAGE)
 	@$(call NETSIM,xprop,xprop)
 
-# Run the capture patterns clean, then with one stuck address bit that the
-# unload must show
+# Generate the capture patterns and apply them in three orders, then apply
+# them to two macros with a stuck address bit that the unload must show
+CAPTURE_PATTERNS = $(NETSIM_DIR)/capture/capture_patterns.txt
+
 capture-sim: $(SIM_NETLIST_STAGE)
-	@$(call NETSIM,capture,capture) $(if $(SIM_CHAINS),--chains $(SIM_CHAINS))
-	@$(call NETSIM,capture,capture_fault) $(if $(SIM_CHAINS),--chains $(SIM_CHAINS)) --fault $(CAPTURE_FAULT)
+	@$(call NETSIM,capture,capture) $(if $(SIM_CHAINS),--chains $(SIM_CHAINS)) --seed $(CAPTURE_SEED)
+	@$(call NETSIM,capture,capture_fault) $(if $(SIM_CHAINS),--chains $(SIM_CHAINS)) --fault $(CAPTURE_FAULT) \
+	  --patterns $(CAPTURE_PATTERNS)
+	@$(call NETSIM,capture,capture_fault2) $(if $(SIM_CHAINS),--chains $(SIM_CHAINS)) --fault $(CAPTURE_FAULT2) \
+	  --patterns $(CAPTURE_PATTERNS)
 
 # Run all four, whatever the first ones give
 netlist-sims: $(SIM_NETLIST_STAGE)

@@ -5,7 +5,8 @@ set -euo pipefail
 usage() {
   cat >&2 <<'EOF'
 usage: netlist_sim.sh scan|mbist|xprop|capture [--netlist FILE] [--chains FILE] [--work DIR] [--threads N]
-                      [--fault MACRO:BIT:VALUE] [--expect MACRO|none] [+PLUSARG ...]
+                      [--fault MACRO:BIT:VALUE] [--expect MACRO|none] [--patterns FILE] [--seed N]
+                      [+PLUSARG ...]
 EOF
   exit 2
 }
@@ -29,7 +30,10 @@ work=
 threads=${THREADS:-4}
 fault=
 expect=
+patterns=
+seed=1
 plusargs=()
+expect_args=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --netlist) netlist=$2; shift 2 ;;
@@ -38,6 +42,8 @@ while [ $# -gt 0 ]; do
     --threads) threads=$2; shift 2 ;;
     --fault) fault=$2; shift 2 ;;
     --expect) expect=$2; shift 2 ;;
+    --patterns) patterns=$2; shift 2 ;;
+    --seed) seed=$2; shift 2 ;;
     +*) plusargs+=("$1"); shift ;;
     *) usage ;;
   esac
@@ -78,7 +84,7 @@ if [ -n "$fault" ]; then
   [ -n "$expect" ] || expect=$fault_macro
 fi
 if [ -n "$expect" ] && [ "$expect" != none ]; then
-  plusargs+=("+expect_fail=$expect")
+  expect_args+=("+expect_fail=$expect")
 fi
 
 # Take the chains from the list beside the netlist, else from placement
@@ -95,16 +101,21 @@ if [ "$test_name" = scan ]; then
   plusargs=("${plusargs[@]}" "${lengths[@]}")
 fi
 
+# Pass the list itself for the clocks of each chain, which set its shift count
+if [ "$test_name" = scan ] || [ "$test_name" = capture ]; then
+  plusargs+=("+chain_list=$chains")
+fi
+
 # Name every scan flop for the capture testbench, which reads and loads them
-# by chain position, and write the tester's patterns into the work folder.
+# by chain position
 if [ "$test_name" = capture ]; then
   if ! python3 scripts/sim/scan_flops.py "$chains" "$work/porlock_capture_flops.svh" --netlist "$netlist" \
     > "$work/scan_flops.log"; then
+    cat "$work/scan_flops.log"
     echo "capture-sim: FAIL, no flop list" >&2
     exit 1
   fi
   sed 's/^/capture-sim: /' "$work/scan_flops.log"
-  plusargs+=("+patterns=$work/capture_patterns.txt")
 fi
 
 macros=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
@@ -121,21 +132,90 @@ macros=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))[
   echo "tests/netlist/$top.sv"
 } > "$work/files.f"
 
+# Run the testbench once, with a log of its own, and pass on its verdict.
 # The kit's cells carry zero-delay specify blocks, so the netlist runs with
 # them off. The behavioural SRAM models need FUNCTIONAL.
-echo "$test_name-sim: $top on $netlist, $threads threads, log $work/sim.log"
-start=$SECONDS
-set +e
-poppy sim -f "$work/files.f" -DFUNCTIONAL "${defines[@]}" -nospecify --timescale 1ns/1ps -I tests/netlist -I "$work" \
-  --top "$top" --threads "$threads" --seed 1 "${plusargs[@]}" 2>&1 | tee "$work/sim.log"
-status=${PIPESTATUS[0]}
-set -e
-echo "$test_name-sim: simulator exit $status after $((SECONDS - start)) s"
+simulate() {
+  local log=$work/$1.log
+  local status
+  local verdict
+  shift
+  echo "$test_name-sim: $top on $netlist, $threads threads, log $log"
+  start=$SECONDS
+  set +e
+  poppy sim -f "$work/files.f" -DFUNCTIONAL "${defines[@]}" -nospecify --timescale 1ns/1ps -I tests/netlist \
+    -I "$work" --top "$top" --threads "$threads" --seed 1 "${plusargs[@]}" "$@" 2>&1 | tee "$log"
+  status=${PIPESTATUS[0]}
+  set -e
+  echo "$test_name-sim: simulator exit $status after $((SECONDS - start)) s"
+  verdict=$(grep -E '^[A-Z ]+ (PASS|FAIL)' "$log" | tail -n 1 || true)
+  [ "$status" -eq 0 ] && [[ "$verdict" == *PASS* ]]
+}
 
-verdict=$(grep -E '^[A-Z ]+ (PASS|FAIL)' "$work/sim.log" | tail -n 1 || true)
-if [ "$status" -eq 0 ] && [[ "$verdict" == *PASS* ]]; then
-  echo "$test_name-sim: PASS"
+if [ "$test_name" != capture ]; then
+  if simulate sim "${expect_args[@]}"; then
+    echo "$test_name-sim: PASS"
+    exit 0
+  fi
+  echo "$test_name-sim: FAIL"
+  exit 1
+fi
+
+# Build the loaded states from the netlist and let the testbench add the
+# expected bits and masks, unless a pattern file is given
+failures=()
+if [ -z "$patterns" ]; then
+  liberty=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+  if ! python3 scripts/sim/capture_plan.py "$netlist" "$chains" "$liberty" "$work/capture_plan.txt" --seed "$seed"; then
+    echo "capture-sim: FAIL, no pattern plan" >&2
+    exit 1
+  fi
+  if ! simulate generate +mode=generate "+patterns=$work/capture_plan.txt" "+output=$work/capture_patterns.txt"; then
+    echo "capture-sim: FAIL, patterns not generated" >&2
+    exit 1
+  fi
+  patterns=$work/capture_patterns.txt
+fi
+[ -f "$patterns" ] || { echo "capture-sim: FAIL, no pattern file $patterns" >&2; exit 1; }
+
+# A fault run applies the file once, in its order
+if [ -n "$fault" ]; then
+  if simulate apply_file +mode=apply "+patterns=$patterns" +order=file "${expect_args[@]}"; then
+    echo "capture-sim: PASS"
+    exit 0
+  fi
+  echo "capture-sim: FAIL"
+  exit 1
+fi
+
+# Apply the file in its order, reversed, shuffled and its last pattern alone,
+# each from an unknown start, and compare the unloads where they are not masked
+for order in file reverse shuffle:7 last; do
+  name=${order%%:*}
+  rm -f "$work/results_$name.txt"
+  simulate "apply_$name" +mode=apply "+patterns=$patterns" "+order=$order" "+results=$work/results_$name.txt" \
+    || failures+=("apply_$name")
+done
+last=$(awk '$1 == "pattern" { number = $2 } END { print number }' "$patterns")
+if [ ! -s "$work/results_file.txt" ] || [ ! -s "$work/results_reverse.txt" ] || [ ! -s "$work/results_shuffle.txt" ] \
+   || [ ! -s "$work/results_last.txt" ]; then
+  failures+=("unload results missing")
+else
+  if ! cmp -s <(sort "$work/results_file.txt") <(sort "$work/results_reverse.txt"); then
+    failures+=("reversed unloads differ from the file order")
+  fi
+  if ! cmp -s <(sort "$work/results_file.txt") <(sort "$work/results_shuffle.txt"); then
+    failures+=("shuffled unloads differ from the file order")
+  fi
+  if ! cmp -s <(grep "^pattern $last " "$work/results_file.txt" | sort) <(sort "$work/results_last.txt"); then
+    failures+=("pattern $last alone unloads differently")
+  fi
+  echo "capture-sim: $(wc -l < "$work/results_file.txt") unloaded chains compared between the file order, the reversed order, a shuffle with seed 7 and pattern $last alone"
+fi
+if [ ${#failures[@]} -eq 0 ]; then
+  echo "capture-sim: PASS"
   exit 0
 fi
-echo "$test_name-sim: FAIL"
+echo "capture-sim: failed: $(IFS=,; echo "${failures[*]}")"
+echo "capture-sim: FAIL"
 exit 1
