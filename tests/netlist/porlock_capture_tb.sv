@@ -12,15 +12,22 @@
   `define CAPTURE_CORE i_SRAM_1P_behavioral_bm_bist
 `endif
 
+// Make one macro's words and read register unknown
+`define CAPTURE_FORGET(path, words) \
+  begin \
+    for (int address = 0; address < words; address++) \
+      dut.path.`CAPTURE_CORE.memory[address] = 'x; \
+    dut.path.`CAPTURE_CORE.dr_r = 'x; \
+  end
+
 module porlock_capture_tb;
 
-  localparam real CLOCK_PERIOD_NS = 20.0;
-  localparam real HALF_PERIOD_NS  = CLOCK_PERIOD_NS / 2.0;
-  localparam int  MACROS          = 12;
-  localparam int  STREAM_LIMIT    = 1 << 18;
-  localparam int  CODEBOOK_LIMIT  = 4096;
-  localparam int  CONFIG_LIMIT    = 1024;
-  localparam int  REPORT_LIMIT    = 5;
+  localparam real SHIFT_PERIOD_NS   = 40.0;
+  localparam real CAPTURE_PERIOD_NS = 20.0;
+  localparam real FORCE_FRACTION    = 0.125;
+  localparam real STROBE_FRACTION   = 0.875;
+  localparam int  MACROS            = 12;
+  localparam int  REPORT_LIMIT      = 5;
 
   localparam string MACRO_NAMES [MACROS] = '{
     "lb0", "lb1", "lb2", "lb3", "drb0", "drb1", "drb2", "drb3", "cb0", "cb1", "vb0", "vb1"
@@ -28,60 +35,49 @@ module porlock_capture_tb;
   localparam int ADDRESS_BITS [MACROS] = '{9, 9, 9, 9, 8, 8, 8, 8, 9, 9, 8, 8};
   localparam int DATA_BITS    [MACROS] = '{32, 32, 32, 32, 48, 48, 48, 48, 64, 64, 32, 32};
 
-  localparam logic [11:0] REG_CTRL          = 12'h004;
-  localparam logic [11:0] REG_COMMIT        = 12'h008;
-  localparam logic [11:0] REG_LOAD_CODEWORD = 12'h040;
-  localparam logic [11:0] REG_LOAD_COLUMN   = 12'h044;
-  localparam logic [11:0] REG_LOAD_CMD      = 12'h048;
-  localparam logic [11:0] REG_LOAD_RESULT   = 12'h04C;
-
-  // One source drives all three clocks, in the functional run as in capture
+  // One tester source drives all three clocks in phase
   logic test_clock = 1'b0;
   wire  clk        = test_clock;
   wire  pclk       = test_clock;
   wire  tck        = test_clock;
 
-  logic rst_n     = 1'b1;
-  logic presetn   = 1'b1;
-  logic trst_n    = 1'b1;
-  logic test_mode = 1'b0;
-  logic scan_en   = 1'b0;
+  logic test_mode = 1'b1;
+  logic scan_en   = 1'b1;
 
-  logic [7:0] pix_tdata  = '0;
-  logic       pix_tvalid = 1'b0;
-  logic       pix_tuser  = 1'b0;
-  logic       pix_tlast  = 1'b0;
-  logic       dot_tready = 1'b1;
-
+  logic [7:0]  pix_tdata   = '0;
+  logic        pix_tvalid  = 1'b0;
+  logic        pix_tuser   = 1'b0;
+  logic        pix_tlast   = 1'b0;
+  logic        dot_tready  = 1'b0;
   logic [11:0] apb_paddr   = '0;
   logic        apb_psel    = 1'b0;
   logic        apb_penable = 1'b0;
   logic        apb_pwrite  = 1'b0;
   logic [31:0] apb_pwdata  = '0;
-  wire  [31:0] apb_prdata;
-  wire         apb_pready;
-  wire         apb_pslverr;
-
-  logic tap_tms = 1'b1;
-  logic tap_tdi = 1'b0;
-  wire  tap_tdo;
-  wire  tap_tdo_en;
+  logic        tap_tms     = 1'b0;
+  logic        tap_tdi     = 1'b0;
 
   logic [7:0] scan_in = '0;
   wire  [7:0] scan_out;
 
+  wire [31:0] apb_prdata;
+  wire        apb_pready;
+  wire        apb_pslverr;
+  wire        tap_tdo;
+  wire        tap_tdo_en;
   wire        pix_tready;
   wire [63:0] dot_tdata;
   wire        dot_tvalid;
   wire        dot_tlast;
 
+  // The port resets stay high, because in test mode they reach the flops directly
   porlock dut (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (1'b1),
     .pclk        (pclk),
-    .presetn     (presetn),
+    .presetn     (1'b1),
     .tck         (tck),
-    .trst_n      (trst_n),
+    .trst_n      (1'b1),
     .pix_tdata   (pix_tdata),
     .pix_tvalid  (pix_tvalid),
     .pix_tuser   (pix_tuser),
@@ -109,13 +105,12 @@ module porlock_capture_tb;
     .scan_out    (scan_out)
   );
 
-  `include "porlock_netlist_host.svh"
   `include "porlock_capture_flops.svh"
 
-  always #(HALF_PERIOD_NS) test_clock = !test_clock;
-
-  wire [MACROS-1:0] macro_men = `PORLOCK_MACRO_PIN(A_MEN);
-  wire [MACROS-1:0] macro_wen = `PORLOCK_MACRO_PIN(A_WEN);
+  wire [MACROS-1:0] macro_men     = `PORLOCK_MACRO_PIN(A_MEN);
+  wire [MACROS-1:0] macro_wen     = `PORLOCK_MACRO_PIN(A_WEN);
+  wire [MACROS-1:0] macro_ren     = `PORLOCK_MACRO_PIN(A_REN);
+  wire [MACROS-1:0] macro_bist_en = `PORLOCK_MACRO_PIN(A_BIST_EN);
 
   // Macro pins and behavioural memories
 
@@ -170,36 +165,26 @@ module porlock_capture_tb;
     endcase
   endfunction
 
-  // Make every memory word and read register unknown, as at power-up on a tester
-  task automatic clear_memories();
-    for (int address = 0; address < 512; address++) begin
-      dut.\lb0.g_512x32.u_macro .`CAPTURE_CORE.memory[address] = 'x;
-      dut.\lb1.g_512x32.u_macro .`CAPTURE_CORE.memory[address] = 'x;
-      dut.\lb2.g_512x32.u_macro .`CAPTURE_CORE.memory[address] = 'x;
-      dut.\lb3.g_512x32.u_macro .`CAPTURE_CORE.memory[address] = 'x;
-      dut.\cb0.g_512x64.u_macro .`CAPTURE_CORE.memory[address] = 'x;
-      dut.\cb1.g_512x64.u_macro .`CAPTURE_CORE.memory[address] = 'x;
-    end
-    for (int address = 0; address < 256; address++) begin
-      dut.\drb0.g_256x48.u_macro .`CAPTURE_CORE.memory[address] = 'x;
-      dut.\drb1.g_256x48.u_macro .`CAPTURE_CORE.memory[address] = 'x;
-      dut.\drb2.g_256x48.u_macro .`CAPTURE_CORE.memory[address] = 'x;
-      dut.\drb3.g_256x48.u_macro .`CAPTURE_CORE.memory[address] = 'x;
-      dut.\vb0.g_256x32.u_macro .`CAPTURE_CORE.memory[address] = 'x;
-      dut.\vb1.g_256x32.u_macro .`CAPTURE_CORE.memory[address] = 'x;
-    end
-    dut.\lb0.g_512x32.u_macro .`CAPTURE_CORE.dr_r = 'x;
-    dut.\lb1.g_512x32.u_macro .`CAPTURE_CORE.dr_r = 'x;
-    dut.\lb2.g_512x32.u_macro .`CAPTURE_CORE.dr_r = 'x;
-    dut.\lb3.g_512x32.u_macro .`CAPTURE_CORE.dr_r = 'x;
-    dut.\drb0.g_256x48.u_macro .`CAPTURE_CORE.dr_r = 'x;
-    dut.\drb1.g_256x48.u_macro .`CAPTURE_CORE.dr_r = 'x;
-    dut.\drb2.g_256x48.u_macro .`CAPTURE_CORE.dr_r = 'x;
-    dut.\drb3.g_256x48.u_macro .`CAPTURE_CORE.dr_r = 'x;
-    dut.\cb0.g_512x64.u_macro .`CAPTURE_CORE.dr_r = 'x;
-    dut.\cb1.g_512x64.u_macro .`CAPTURE_CORE.dr_r = 'x;
-    dut.\vb0.g_256x32.u_macro .`CAPTURE_CORE.dr_r = 'x;
-    dut.\vb1.g_256x32.u_macro .`CAPTURE_CORE.dr_r = 'x;
+  task automatic forget_memory(input int macro);
+    case (macro)
+      0:  `CAPTURE_FORGET(\lb0.g_512x32.u_macro , 512)
+      1:  `CAPTURE_FORGET(\lb1.g_512x32.u_macro , 512)
+      2:  `CAPTURE_FORGET(\lb2.g_512x32.u_macro , 512)
+      3:  `CAPTURE_FORGET(\lb3.g_512x32.u_macro , 512)
+      4:  `CAPTURE_FORGET(\drb0.g_256x48.u_macro , 256)
+      5:  `CAPTURE_FORGET(\drb1.g_256x48.u_macro , 256)
+      6:  `CAPTURE_FORGET(\drb2.g_256x48.u_macro , 256)
+      7:  `CAPTURE_FORGET(\drb3.g_256x48.u_macro , 256)
+      8:  `CAPTURE_FORGET(\cb0.g_512x64.u_macro , 512)
+      9:  `CAPTURE_FORGET(\cb1.g_512x64.u_macro , 512)
+      10: `CAPTURE_FORGET(\vb0.g_256x32.u_macro , 256)
+      default: `CAPTURE_FORGET(\vb1.g_256x32.u_macro , 256)
+    endcase
+  endtask
+
+  task automatic forget_memories();
+    for (int macro = 0; macro < MACROS; macro++)
+      forget_memory(macro);
   endtask
 
   // Switch on the stuck address bit, which only the named macro carries
@@ -245,7 +230,76 @@ module porlock_capture_tb;
     read_data_flops[macro]++;
   endtask
 
-  // Functional accesses seen at the macro pins
+  // Errors
+
+  int errors;
+  int macro_errors  [MACROS];
+  int unload_errors [MACROS];
+  int read_errors   [MACROS];
+
+  task automatic fail(input string message);
+    $display("%10.1f ns  ERROR %s", $realtime, message);
+    errors++;
+  endtask
+
+  task automatic fail_macro(input int macro, input string message);
+    $display("%10.1f ns  ERROR %s: %s", $realtime, MACRO_NAMES[macro], message);
+    macro_errors[macro]++;
+  endtask
+
+  // Shift counts
+
+  string chain_clocks  [CHAINS];
+  int    listed_shifts [CHAINS];
+  int    shift_count   [CHAINS];
+  int    chain_lines   [CHAINS];
+  bit    copied_flop   [CHAINS][LONGEST];
+  int    shift_order   [CHAINS][$];
+  int    longest_shift;
+
+  // Take the clocks after "clocks " in each chain header of the list
+  function automatic bit read_clocks(input string path);
+    int    file;
+    string line;
+    int    index;
+    int    scan_in_index;
+    int    scan_out_index;
+    int    flops;
+    int    latches;
+    int    start;
+    file = $fopen(path, "r");
+    if (file == 0)
+      return 1'b0;
+    while ($fgets(line, file)) begin
+      if ($sscanf(line, "chain %d: scan_in[%d] -> scan_out[%d], %d flops, %d lockup latches, clocks", index,
+                  scan_in_index, scan_out_index, flops, latches) != 5 || index < 0 || index >= CHAINS)
+        continue;
+      start = -1;
+      for (int position = 0; position + 7 <= line.len(); position++)
+        if (line.substr(position, position + 6) == "clocks ") begin
+          start = position + 7;
+          break;
+        end
+      while (line.len() > 0 && (line[line.len() - 1] == "\n" || line[line.len() - 1] == "\r"))
+        line = line.substr(0, line.len() - 2);
+      if (start > 0 && start < line.len())
+        chain_clocks[index] = line.substr(start, line.len() - 1);
+    end
+    $fclose(file);
+    return 1'b1;
+  endfunction
+
+  `include "porlock_shift_count.svh"
+
+  // Count the shift clocks of a chain, by the rule of the scan shift testbench
+  task automatic count_shift_clocks(input int chain, input int length, input string clocks_text, output int count);
+    string problem;
+    count = chain_shift_count(length, clocks_text, problem);
+    if (count < 0)
+      fail($sformatf("chain %0d: %s", chain, problem));
+  endtask
+
+  // Patterns
 
   typedef struct packed {
     logic [7:0]  pix_tdata;
@@ -262,613 +316,818 @@ module porlock_capture_tb;
     logic        tap_tdi;
   } input_state;
 
-  typedef struct {
-    int          snapshot;
-    int          cycle;
-    int          macro;
+  class capture_step;
+    string       role;
+    int          captures;
     bit          write;
     logic [8:0]  address;
     logic [63:0] data;
-  } access;
+    input_state  inputs;
+    chain_state  load;
+    chain_state  expected;
+    chain_state  mask;
+    int          input_lines;
+    int          loads;
+    int          expects;
+    int          masks;
+  endclass
 
-  chain_state snapshots[$];
-  input_state snapshot_inputs[$];
-  int         snapshot_unknown[$];
-  access      accesses[$];
-
-  // Index into accesses of the first write, the first write of other data,
-  // and the first read of each address
-  int first_write  [MACROS][int];
-  int other_write  [MACROS][int];
-  int first_read   [MACROS][int];
-
-  bit recording;
-  int functional_cycles;
-  int skipped_accesses;
-
-  function automatic input_state current_inputs();
-    input_state inputs;
-    inputs.pix_tdata   = pix_tdata;
-    inputs.pix_tvalid  = pix_tvalid;
-    inputs.pix_tuser   = pix_tuser;
-    inputs.pix_tlast   = pix_tlast;
-    inputs.dot_tready  = dot_tready;
-    inputs.apb_paddr   = apb_paddr;
-    inputs.apb_psel    = apb_psel;
-    inputs.apb_penable = apb_penable;
-    inputs.apb_pwrite  = apb_pwrite;
-    inputs.apb_pwdata  = apb_pwdata;
-    inputs.tap_tms     = tap_tms;
-    inputs.tap_tdi     = tap_tdi;
-    return inputs;
-  endfunction
-
-  task automatic apply_inputs(input input_state inputs);
-    pix_tdata   <= inputs.pix_tdata;
-    pix_tvalid  <= inputs.pix_tvalid;
-    pix_tuser   <= inputs.pix_tuser;
-    pix_tlast   <= inputs.pix_tlast;
-    dot_tready  <= inputs.dot_tready;
-    apb_paddr   <= inputs.apb_paddr;
-    apb_psel    <= inputs.apb_psel;
-    apb_penable <= inputs.apb_penable;
-    apb_pwrite  <= inputs.apb_pwrite;
-    apb_pwdata  <= inputs.apb_pwdata;
-    tap_tms     <= inputs.tap_tms;
-    tap_tdi     <= inputs.tap_tdi;
-  endtask
-
-  function automatic int count_unknown(input chain_state state);
-    int unknown;
-    unknown = 0;
-    for (int chain = 0; chain < CHAINS; chain++)
-      for (int position = 0; position < CHAIN_LENGTH[chain]; position++)
-        if ($isunknown(state[chain][position]))
-          unknown++;
-    return unknown;
-  endfunction
-
-  // Record the state before every first access of its kind to an address.
-  // Inputs change on falling edges, so half a cycle later the pins hold what
-  // the macro samples at the next rising edge.
-  always @(posedge test_clock)
-    if (recording)
-      functional_cycles++;
-
-  always @(negedge test_clock) begin
-    if (recording) begin
-      #(HALF_PERIOD_NS / 2.0);
-      sample_accesses();
-    end
-  end
-
-  task automatic sample_accesses();
-    int          snapshot;
+  class capture_pattern;
+    int          number;
+    int          macro;
     logic [8:0]  address;
     logic [63:0] data;
-    bit          wanted;
-    int          role;
-    chain_state  state;
-    access       seen;
+    int          stated_steps;
+    capture_step steps[$];
+  endclass
 
-    snapshot = -1;
-    if (rst_n !== 1'b1 || presetn !== 1'b1 || trst_n !== 1'b1)
-      return;
-    for (int macro = 0; macro < MACROS; macro++) begin
-      if (macro_men[macro] !== 1'b1)
-        continue;
-      address = macro_address(macro);
-      data    = macro_din(macro);
-      if ($isunknown(macro_wen[macro]) || $isunknown(address) || (macro_wen[macro] && $isunknown(data))) begin
-        skipped_accesses++;
-        continue;
-      end
-      wanted = 1'b0;
-      role   = 0;
-      if (macro_wen[macro]) begin
-        if (!first_write[macro].exists(address)) begin
-          wanted = 1'b1;
-          role   = 1;
-        end else if (!other_write[macro].exists(address) && accesses[first_write[macro][address]].data !== data) begin
-          wanted = 1'b1;
-          role   = 2;
-        end
-      end else if (!first_read[macro].exists(address)) begin
-        wanted = 1'b1;
-        role   = 3;
-      end
-      if (!wanted)
-        continue;
-      if (snapshot < 0) begin
-        read_flops(state);
-        snapshots.push_back(state);
-        snapshot_inputs.push_back(current_inputs());
-        snapshot_unknown.push_back(count_unknown(state));
-        snapshot = snapshots.size() - 1;
-      end
-      seen.snapshot = snapshot;
-      seen.cycle    = functional_cycles;
-      seen.macro    = macro;
-      seen.write    = macro_wen[macro];
-      seen.address  = address;
-      seen.data     = macro_wen[macro] ? data : '0;
-      accesses.push_back(seen);
-      case (role)
-        1: first_write[macro][address] = accesses.size() - 1;
-        2: other_write[macro][address] = accesses.size() - 1;
-        default: first_read[macro][address] = accesses.size() - 1;
-      endcase
-    end
-  endtask
-
-  // Choice of patterns for one macro
-
-  typedef struct {
-    bit found;
-    int read;
-    int write;
-    int neighbours;
-    int neighbour [9];
-  } plan;
-
-  plan plans [MACROS];
-
-  // Pick a write at A ^ (1 << bit) whose data differs from the given data
-  function automatic int neighbour_write(input int macro, input int address, input logic [63:0] data);
-    if (first_write[macro].exists(address) && accesses[first_write[macro][address]].data !== data)
-      return first_write[macro][address];
-    if (other_write[macro].exists(address) && accesses[other_write[macro][address]].data !== data)
-      return other_write[macro][address];
-    return -1;
-  endfunction
-
-  // Take the read address whose write has the most neighbour writes, so that
-  // a stuck address bit lets a neighbour overwrite the word before the read.
-  // Among those, a word other than zero also shows a read that never happened.
-  function automatic plan plan_macro(input int macro);
-    plan best;
-    plan trial;
-    int  writes [2];
-    int  address;
-    best.found      = 1'b0;
-    best.neighbours = -1;
-    if (first_read[macro].first(address)) do begin
-      writes[0] = first_write[macro].exists(address) ? first_write[macro][address] : -1;
-      writes[1] = other_write[macro].exists(address) ? other_write[macro][address] : -1;
-      foreach (writes[choice]) begin
-        if (writes[choice] < 0)
-          continue;
-        trial.found      = 1'b1;
-        trial.read       = first_read[macro][address];
-        trial.write      = writes[choice];
-        trial.neighbours = 0;
-        for (int address_bit = 0; address_bit < 9; address_bit++) begin
-          trial.neighbour[address_bit] = -1;
-          if (address_bit < ADDRESS_BITS[macro]) begin
-            trial.neighbour[address_bit] = neighbour_write(macro, address ^ (1 << address_bit),
-                                                           accesses[writes[choice]].data);
-            if (trial.neighbour[address_bit] >= 0)
-              trial.neighbours++;
-          end
-        end
-        if (trial.neighbours > best.neighbours
-            || (trial.neighbours == best.neighbours && accesses[best.write].data == '0
-                && accesses[trial.write].data != '0))
-          best = trial;
-      end
-    end while (first_read[macro].next(address));
-    return best;
-  endfunction
-
-  function automatic int complete_macros();
-    int complete;
-    complete = 0;
-    for (int macro = 0; macro < MACROS; macro++) begin
-      plans[macro] = plan_macro(macro);
-      if (plans[macro].found && plans[macro].neighbours == ADDRESS_BITS[macro]
-          && accesses[plans[macro].write].data != '0)
-        complete++;
-    end
-    return complete;
-  endfunction
-
-  // Host access
-
-  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
-    @(negedge pclk);
-    apb_paddr   <= address;
-    apb_pwrite  <= 1'b1;
-    apb_pwdata  <= data;
-    apb_psel    <= 1'b1;
-    apb_penable <= 1'b0;
-    @(negedge pclk);
-    apb_penable <= 1'b1;
-    do
-      @(posedge pclk);
-    while (apb_pready !== 1'b1);
-    @(negedge pclk);
-    apb_psel    <= 1'b0;
-    apb_penable <= 1'b0;
-    apb_pwrite  <= 1'b0;
-  endtask
-
-  // Case files
-
-  logic [15:0] stream_words   [STREAM_LIMIT];
-  logic [43:0] config_words   [CONFIG_LIMIT];
-  logic [31:0] codebook_words [CODEBOOK_LIMIT];
-
-  // Send one beat from a falling edge, and hold it until pix_tready is seen
-  // just before a rising edge
-  task automatic send_beat(input logic [15:0] word);
-    bit taken;
-    pix_tdata  <= word[7:0];
-    pix_tuser  <= word[9];
-    pix_tlast  <= word[8];
-    pix_tvalid <= 1'b1;
-    do begin
-      #(HALF_PERIOD_NS - 1.0);
-      taken = pix_tready === 1'b1;
-      @(negedge clk);
-    end while (!taken);
-    pix_tvalid <= 1'b0;
-  endtask
-
-  int errors;
-  int macro_errors  [MACROS];
-  int unload_errors [MACROS];
-
-  task automatic fail(input string message);
-    $display("%10.1f ns  ERROR %s", $realtime, message);
-    errors++;
-  endtask
-
-  task automatic fail_macro(input int macro, input string message);
-    $display("%10.1f ns  ERROR %s: %s", $realtime, MACRO_NAMES[macro], message);
-    macro_errors[macro]++;
-  endtask
-
-  // Functional run
-
-  string case_folder;
-  int    cycle_limit;
-  int    load_limit;
-
-  task automatic functional_run();
-    logic [31:0] data;
-    logic        error;
-    int          polls;
-    int          config_count;
-    int          codebook_count;
-    int          loads;
-    int          beats;
-
-    $readmemh({case_folder, "/config.memh"}, config_words);
-    $readmemh({case_folder, "/codebook.memh"}, codebook_words);
-    $readmemh({case_folder, "/stream.memh"}, stream_words);
-    config_count   = int'(config_words[0]);
-    codebook_count = int'(codebook_words[0]);
-    if ($isunknown(config_words[0]) || $isunknown(codebook_words[0]) || $isunknown(stream_words[0])) begin
-      fail($sformatf("case %s: unreadable config.memh, codebook.memh or stream.memh", case_folder));
-      return;
-    end
-    $display("%10.1f ns  functional run on case %s: %0d register writes, %0d codebook entries", $realtime,
-             case_folder, config_count, codebook_count);
-
-    // Reset all three domains
-    @(negedge clk);
-    rst_n   <= 1'b0;
-    presetn <= 1'b0;
-    trst_n  <= 1'b0;
-    repeat (16)
-      @(negedge clk);
-    rst_n   <= 1'b1;
-    presetn <= 1'b1;
-    trst_n  <= 1'b1;
-    recording = 1'b1;
-    $display("%10.1f ns  resets released, recording macro accesses", $realtime);
-
-    // Wait for the clear of the macros
-    polls = 0;
-    do begin
-      apb_read(REG_STATUS, data, error);
-      polls++;
-    end while (data[6] !== 1'b1 && polls < 400);
-    $display("%10.1f ns  STATUS %h after %0d reads", $realtime, data, polls);
-    if (data[6] !== 1'b1) begin
-      fail("clk domain not ready after the clear");
-      return;
-    end
-
-    // Configure with decoding still disabled, load the codebook, then enable
-    for (int index = 1; index <= config_count; index++)
-      if (config_words[index][43:32] != REG_CTRL && config_words[index][43:32] != REG_COMMIT)
-        apb_write(config_words[index][43:32], config_words[index][31:0]);
-    loads = codebook_count < load_limit ? codebook_count : load_limit;
-    for (int index = 1; index <= loads; index++) begin
-      apb_write(REG_LOAD_CODEWORD, {14'h0, codebook_words[index][29:12]});
-      apb_write(REG_LOAD_COLUMN, {20'h0, codebook_words[index][11:0]});
-      apb_write(REG_LOAD_CMD, 32'd1);
-      polls = 0;
-      do begin
-        apb_read(REG_LOAD_RESULT, data, error);
-        polls++;
-      end while (data[0] !== 1'b0 && polls < 200);
-      if (data[0] !== 1'b0)
-        fail($sformatf("codebook entry %0d still loading", index));
-    end
-    $display("%10.1f ns  %0d codebook entries loaded, last result %h", $realtime, loads, data);
-    apb_write(REG_CTRL, 32'd1);
-    apb_write(REG_COMMIT, 32'd1);
-    polls = 0;
-    do begin
-      apb_read(REG_STATUS, data, error);
-      polls++;
-    end while (data[0] !== 1'b1 && polls < 200);
-    $display("%10.1f ns  STATUS %h, decoding %s", $realtime, data, data[0] === 1'b1 ? "enabled" : "not enabled");
-
-    // Stream pixels
-    beats = 0;
-    @(negedge clk);
-    for (int index = 0; index < STREAM_LIMIT; index++) begin
-      if (stream_words[index] === 16'hC000 || $isunknown(stream_words[index]))
-        break;
-      if (stream_words[index][15]) begin
-        repeat (stream_words[index][14:0])
-          @(negedge clk);
-      end else begin
-        send_beat(stream_words[index]);
-        beats++;
-        if (beats % 5000 == 0)
-          $display("%10.1f ns  %0d pixels sent, %0d clk cycles", $realtime, beats, functional_cycles);
-      end
-    end
-    $display("%10.1f ns  stream ended after %0d pixels", $realtime, beats);
-    forever
-      @(negedge clk);
-  endtask
-
-  // Stop the functional run once every macro has a read of an address written
-  // with a word other than zero and all neighbour writes, or at the cycle limit
-  task automatic watch_coverage();
-    int complete;
-    forever begin
-      repeat (500)
-        @(negedge clk);
-      complete = complete_macros();
-      if (functional_cycles % 5000 < 500)
-        $display("%10.1f ns  %0d clk cycles, %0d accesses recorded in %0d states, %0d of %0d macros complete",
-                 $realtime, functional_cycles, accesses.size(), snapshots.size(), complete, MACROS);
-      if (complete == MACROS || functional_cycles >= cycle_limit)
-        return;
-    end
-  endtask
-
-  // Capture patterns
-
-  typedef struct {
-    int    macro;
-    int    access;
-    int    captures;
-    string role;
-  } pattern;
-
-  pattern patterns[$];
-  int     pattern_file;
-  int     shift_clocks;
-  int     capture_clocks;
-
-  function automatic chain_state known_state(input chain_state state);
-    chain_state known;
-    for (int chain = 0; chain < CHAINS; chain++)
-      for (int position = 0; position < LONGEST; position++)
-        known[chain][position] = state[chain][position] === 1'b1;
-    return known;
-  endfunction
-
-  // Shift one state in while the previous one comes out. Inputs change on the
-  // falling edge and scan_out is read half a cycle later. The first bit out
-  // is the last flop of each chain, and the first bit in ends there. The
-  // flops are read before the first shift edge, which gives the captured
-  // state that the unload must show.
-  task automatic shift_chains(input chain_state load, output chain_state captured, output chain_state unload);
-    int in_position;
-    int out_position;
-    unload = '{default: 'x};
-    scan_en <= 1'b1;
-    for (int clock = 0; clock < LONGEST; clock++) begin
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        in_position = LONGEST - 1 - clock;
-        scan_in[chain] <= in_position < CHAIN_LENGTH[chain] ? load[chain][in_position] : 1'b0;
-      end
-      #(HALF_PERIOD_NS / 2.0);
-      if (clock == 0)
-        read_flops(captured);
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        out_position = CHAIN_LENGTH[chain] - 1 - clock;
-        if (out_position >= 0)
-          unload[chain][out_position] = scan_out[chain];
-      end
-      @(negedge test_clock);
-      shift_clocks++;
-    end
-  endtask
-
-  task automatic write_bits(input chain_state state, input int chain, input bit mask);
-    for (int position = 0; position < CHAIN_LENGTH[chain]; position++)
-      if (mask)
-        $fwrite(pattern_file, "%0d", !$isunknown(state[chain][position]));
-      else
-        $fwrite(pattern_file, "%0d", state[chain][position] === 1'b1);
-    $fwrite(pattern_file, "\n");
-  endtask
+  capture_pattern patterns[$];
 
   function automatic string hex_word(input int macro, input logic [63:0] word);
     return DATA_BITS[macro] == 64 ? $sformatf("%016h", word) :
            DATA_BITS[macro] == 48 ? $sformatf("%012h", word[47:0]) : $sformatf("%08h", word[31:0]);
   endfunction
 
-  task automatic write_pattern_file(input int number, input pattern entry, input chain_state load,
-                                    input chain_state captured);
-    access      seen;
-    input_state inputs;
-    if (pattern_file == 0)
+  // Read a pattern file: the plan of the generator, or the tester's file with
+  // its expected bits and masks
+  int    pattern_source;
+  string pattern_path;
+
+  function automatic string next_word();
+    string word;
+    if ($fscanf(pattern_source, "%s", word) != 1)
+      return "";
+    return word;
+  endfunction
+
+  task automatic skip_keyword(input string keyword);
+    string word;
+    word = next_word();
+    if (word != keyword)
+      fail($sformatf("%s: %s where %s belongs", pattern_path, word == "" ? "end of file" : word, keyword));
+  endtask
+
+  task automatic read_bits(input string label, input int chain, inout chain_state state, output bit complete);
+    string bits;
+    complete = 1'b0;
+    bits = next_word();
+    if (bits.len() != CHAIN_LENGTH[chain]) begin
+      fail($sformatf("%s: %s %0d has %0d bits, chain %0d has %0d flops", pattern_path, label, chain, bits.len(),
+                     chain, CHAIN_LENGTH[chain]));
       return;
-    seen   = accesses[entry.access];
-    inputs = snapshot_inputs[seen.snapshot];
-    $fdisplay(pattern_file, "pattern %0d %s %s address %03h data %s captures %0d", number, MACRO_NAMES[entry.macro],
-              entry.role, seen.address, seen.write ? hex_word(entry.macro, seen.data) : "-", entry.captures);
-    $fdisplay(pattern_file, "inputs pix_tdata %02h pix_tvalid %0b pix_tuser %0b pix_tlast %0b dot_tready %0b apb_paddr %03h apb_psel %0b apb_penable %0b apb_pwrite %0b apb_pwdata %08h tap_tms %0b tap_tdi %0b",
-              inputs.pix_tdata, inputs.pix_tvalid, inputs.pix_tuser, inputs.pix_tlast, inputs.dot_tready,
-              inputs.apb_paddr, inputs.apb_psel, inputs.apb_penable, inputs.apb_pwrite, inputs.apb_pwdata,
-              inputs.tap_tms, inputs.tap_tdi);
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      $fwrite(pattern_file, "load %0d ", chain);
-      write_bits(load, chain, 1'b0);
     end
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      $fwrite(pattern_file, "expect %0d ", chain);
-      write_bits(captured, chain, 1'b0);
+    for (int position = 0; position < CHAIN_LENGTH[chain]; position++) begin
+      if (bits[position] != "0" && bits[position] != "1") begin
+        fail($sformatf("%s: %s %0d holds %s at position %0d", pattern_path, label, chain, bits.substr(position,
+                       position), position));
+        return;
+      end
+      state[chain][position] = bits[position] == "1";
     end
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      $fwrite(pattern_file, "mask %0d ", chain);
-      write_bits(captured, chain, 1'b1);
+    complete = 1'b1;
+  endtask
+
+  function automatic string timeplate_text();
+    return $sformatf("shift_ns %0.1f capture_ns %0.1f force %0.3f strobe %0.3f", SHIFT_PERIOD_NS, CAPTURE_PERIOD_NS,
+                     FORCE_FRACTION, STROBE_FRACTION);
+  endfunction
+
+  // Mark the flops of a chain that load a copy of the next, from a list such as "2" or "2,40", or "-"
+  task automatic read_copied(input int chain, input string list);
+    int position;
+    int start;
+    if (list == "-")
+      return;
+    start = 0;
+    for (int index = 0; index <= list.len(); index++)
+      if (index == list.len() || list[index] == ",") begin
+        position = list.substr(start, index - 1).atoi();
+        if (index == start || position < 0 || position + 1 >= CHAIN_LENGTH[chain]
+            || list.substr(start, index - 1) != $sformatf("%0d", position))
+          fail($sformatf("%s: chain %0d copied list %s holds no flop position", pattern_path, chain, list));
+        else
+          copied_flop[chain][position] = 1'b1;
+        start = index + 1;
+      end
+  endtask
+
+  task automatic read_patterns(input bit need_expected);
+    string          word;
+    string          name;
+    int             value;
+    int             chain;
+    int             stated;
+    int             shifts;
+    int             timeplate_lines;
+    real            timeplate_value;
+    logic [63:0]    value_read;
+    bit             complete;
+    capture_pattern entry;
+    capture_step    step;
+
+    pattern_source = $fopen(pattern_path, "r");
+    if (pattern_source == 0) begin
+      fail($sformatf("cannot read %s", pattern_path));
+      return;
+    end
+    stated          = -1;
+    timeplate_lines = 0;
+    forever begin
+      word = next_word();
+      if (word == "")
+        break;
+      case (word)
+        "chains": begin
+          value = next_word().atoi();
+          if (value != CHAINS)
+            fail($sformatf("%s: %0d chains, the netlist has %0d", pattern_path, value, CHAINS));
+        end
+        "chain": begin
+          chain = next_word().atoi();
+          skip_keyword("length");
+          value = next_word().atoi();
+          skip_keyword("shifts");
+          shifts = next_word().atoi();
+          skip_keyword("copied");
+          word = next_word();
+          if (chain < 0 || chain >= CHAINS || value != CHAIN_LENGTH[chain]) begin
+            fail($sformatf("%s: chain %0d of length %0d does not match the chain list", pattern_path, chain, value));
+            break;
+          end
+          chain_lines[chain]++;
+          shift_count[chain] = shifts;
+          if (shifts != listed_shifts[chain])
+            fail($sformatf("%s: chain %0d shifts %0d, the clocks of the chain list (%s) give %0d", pattern_path,
+                           chain, shifts, chain_clocks[chain], listed_shifts[chain]));
+          read_copied(chain, word);
+        end
+        "timeplate": begin
+          timeplate_lines++;
+          for (int index = 0; index < 4; index++) begin
+            name = next_word();
+            timeplate_value = next_word().atoreal();
+            if ((name == "shift_ns" && timeplate_value != SHIFT_PERIOD_NS)
+                || (name == "capture_ns" && timeplate_value != CAPTURE_PERIOD_NS)
+                || (name == "force" && timeplate_value != FORCE_FRACTION)
+                || (name == "strobe" && timeplate_value != STROBE_FRACTION))
+              fail($sformatf("%s: timeplate %s %0.3f, this testbench applies %s", pattern_path, name, timeplate_value,
+                             timeplate_text()));
+            else if (name != "shift_ns" && name != "capture_ns" && name != "force" && name != "strobe")
+              fail($sformatf("%s: unknown timeplate entry %s", pattern_path, name));
+          end
+        end
+        "patterns":
+          stated = next_word().atoi();
+        "pattern": begin
+          entry        = new();
+          entry.number = next_word().atoi();
+          skip_keyword("macro");
+          name        = next_word();
+          entry.macro = macro_index(name);
+          if (entry.macro < 0) begin
+            fail($sformatf("%s: pattern %0d names no macro (%s)", pattern_path, entry.number, name));
+            entry.macro = 0;
+          end
+          skip_keyword("address");
+          void'($sscanf(next_word(), "%h", entry.address));
+          skip_keyword("data");
+          void'($sscanf(next_word(), "%h", entry.data));
+          skip_keyword("steps");
+          entry.stated_steps = next_word().atoi();
+          patterns.push_back(entry);
+        end
+        "step": begin
+          if (patterns.size() == 0) begin
+            fail($sformatf("%s: a step before the first pattern", pattern_path));
+            break;
+          end
+          step = new();
+          void'(next_word());
+          skip_keyword("role");
+          step.role = next_word();
+          skip_keyword("address");
+          void'($sscanf(next_word(), "%h", step.address));
+          skip_keyword("data");
+          word       = next_word();
+          step.write = word != "-";
+          step.data  = '0;
+          if (step.write)
+            void'($sscanf(word, "%h", step.data));
+          skip_keyword("captures");
+          step.captures = next_word().atoi();
+          patterns[$].steps.push_back(step);
+        end
+        "inputs": begin
+          if (step == null) begin
+            fail($sformatf("%s: inputs before the first step", pattern_path));
+            break;
+          end
+          step.input_lines++;
+          for (int index = 0; index < 12; index++) begin
+            name = next_word();
+            void'($sscanf(next_word(), "%h", value_read));
+            case (name)
+              "pix_tdata":   step.inputs.pix_tdata   = value_read[7:0];
+              "pix_tvalid":  step.inputs.pix_tvalid  = value_read[0];
+              "pix_tuser":   step.inputs.pix_tuser   = value_read[0];
+              "pix_tlast":   step.inputs.pix_tlast   = value_read[0];
+              "dot_tready":  step.inputs.dot_tready  = value_read[0];
+              "apb_paddr":   step.inputs.apb_paddr   = value_read[11:0];
+              "apb_psel":    step.inputs.apb_psel    = value_read[0];
+              "apb_penable": step.inputs.apb_penable = value_read[0];
+              "apb_pwrite":  step.inputs.apb_pwrite  = value_read[0];
+              "apb_pwdata":  step.inputs.apb_pwdata  = value_read[31:0];
+              "tap_tms":     step.inputs.tap_tms     = value_read[0];
+              "tap_tdi":     step.inputs.tap_tdi     = value_read[0];
+              default: fail($sformatf("%s: unknown input %s", pattern_path, name));
+            endcase
+          end
+        end
+        "load", "expect", "mask": begin
+          chain = next_word().atoi();
+          if (step == null || chain < 0 || chain >= CHAINS) begin
+            fail($sformatf("%s: %s %0d outside a step or the chains", pattern_path, word, chain));
+            break;
+          end
+          if (word == "load") begin
+            read_bits(word, chain, step.load, complete);
+            step.loads += complete;
+          end else if (word == "expect") begin
+            read_bits(word, chain, step.expected, complete);
+            step.expects += complete;
+          end else begin
+            read_bits(word, chain, step.mask, complete);
+            step.masks += complete;
+          end
+        end
+        default: begin
+          fail($sformatf("%s: unparsed word %s", pattern_path, word));
+          break;
+        end
+      endcase
+    end
+    $fclose(pattern_source);
+
+    if (stated != patterns.size())
+      fail($sformatf("%s: states %0d patterns and holds %0d", pattern_path, stated, patterns.size()));
+    if (timeplate_lines > 1 || (need_expected && timeplate_lines != 1))
+      fail($sformatf("%s: %0d timeplate lines", pattern_path, timeplate_lines));
+    order_shifts();
+    foreach (patterns[index]) begin
+      if (patterns[index].steps.size() != patterns[index].stated_steps)
+        fail($sformatf("%s: pattern %0d states %0d steps and holds %0d", pattern_path, patterns[index].number,
+                       patterns[index].stated_steps, patterns[index].steps.size()));
+      foreach (patterns[index].steps[position]) begin
+        step = patterns[index].steps[position];
+        if (step.input_lines != 1 || step.captures < 1 || step.loads != CHAINS
+            || (need_expected && (step.expects != CHAINS || step.masks != CHAINS)))
+          fail($sformatf("%s: pattern %0d step %0d has %0d inputs, %0d load, %0d expect and %0d mask lines and %0d captures",
+                         pattern_path, patterns[index].number, position, step.input_lines, step.loads, step.expects,
+                         step.masks, step.captures));
+
+        // A copying flop must load the bit of the next flop and be masked
+        for (int chain = 0; chain < CHAINS; chain++)
+          for (int bit_index = 0; bit_index + 1 < CHAIN_LENGTH[chain]; bit_index++)
+            if (copied_flop[chain][bit_index]) begin
+              if (step.load[chain][bit_index] !== step.load[chain][bit_index + 1])
+                fail($sformatf("%s: pattern %0d step %0d: chain %0d bit %0d loads %b, but takes the %b of bit %0d",
+                               pattern_path, patterns[index].number, position, chain, bit_index,
+                               step.load[chain][bit_index], step.load[chain][bit_index + 1], bit_index + 1));
+              if (need_expected && step.mask[chain][bit_index] !== 1'b0)
+                fail($sformatf("%s: pattern %0d step %0d: chain %0d bit %0d is compared, but its capture never reaches scan_out",
+                               pattern_path, patterns[index].number, position, chain, bit_index));
+            end
+      end
     end
   endtask
 
-  // Compare an unloaded state with the flops after capture, and a read
-  // pattern's data register with the word its write put into the macro
-  int unload_mismatches;
-  int read_checks;
-  int write_checks;
+  // List each chain's flops in shift order, from the one next to scan_out.
+  // A copying flop takes the bit of the flop after it, so it has no bit of
+  // its own in the stream and its capture never reaches scan_out.
+  task automatic order_shifts();
+    longest_shift = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (chain_lines[chain] != 1) begin
+        fail($sformatf("%s: %0d lines for chain %0d", pattern_path, chain_lines[chain], chain));
+        continue;
+      end
+      shift_order[chain] = {};
+      for (int position = CHAIN_LENGTH[chain] - 1; position >= 0; position--)
+        if (!copied_flop[chain][position])
+          shift_order[chain].push_back(position);
+      if (shift_order[chain].size() != shift_count[chain])
+        fail($sformatf("%s: chain %0d shifts %0d with %0d flops copied of %0d", pattern_path, chain,
+                       shift_count[chain], CHAIN_LENGTH[chain] - shift_order[chain].size(), CHAIN_LENGTH[chain]));
+      longest_shift = shift_count[chain] > longest_shift ? shift_count[chain] : longest_shift;
+    end
+  endtask
 
-  task automatic check_unload(input int number, input pattern entry, input chain_state captured,
-                              input chain_state unload, input logic [63:0] model_word);
-    int          mismatches;
-    logic        observed;
-    logic [63:0] word;
+  // Check that every macro has one pattern with a neighbour write for each
+  // address bit between its write and its read
+  task automatic check_plan();
+    int    count [MACROS];
+    bit    neighbours [9];
+    string role;
+    foreach (patterns[index]) begin
+      capture_pattern entry;
+      entry = patterns[index];
+      count[entry.macro]++;
+      neighbours = '{default: 1'b0};
+      if (entry.steps.size() < 2 || entry.steps[0].role != "write" || entry.steps[$].role != "read") begin
+        fail($sformatf("pattern %0d does not start with a write and end with a read", entry.number));
+        continue;
+      end
+      foreach (entry.steps[number]) begin
+        role = entry.steps[number].role;
+        for (int address_bit = 0; address_bit < ADDRESS_BITS[entry.macro]; address_bit++)
+          if (role == $sformatf("neighbour%0d", address_bit)
+              && entry.steps[number].address == (entry.address ^ (9'd1 << address_bit)))
+            neighbours[address_bit] = 1'b1;
+      end
+      for (int address_bit = 0; address_bit < ADDRESS_BITS[entry.macro]; address_bit++)
+        if (!neighbours[address_bit])
+          fail($sformatf("MISS %s: pattern %0d has no neighbour write for address bit %0d",
+                         MACRO_NAMES[entry.macro], entry.number, address_bit));
+    end
+    for (int macro = 0; macro < MACROS; macro++)
+      if (count[macro] == 0)
+        fail($sformatf("MISS %s: no pattern", MACRO_NAMES[macro]));
+  endtask
+
+  // Shift and capture
+
+  int shift_clocks;
+  int capture_clocks;
+  int forgotten;
+
+  // Tester periods. Each period begins with the rising edge of the three
+  // clocks and has its falling edge at the middle. Inputs are forced at
+  // FORCE_FRACTION and outputs strobed at STROBE_FRACTION of the period.
+  realtime period_start;
+  real     period_length;
+  bit      hazard [MACROS];
+
+  // Move to a point of the running period, with the falling edge on the way
+  task automatic advance_to(input real fraction);
+    realtime middle;
+    realtime target;
+    middle = period_start + period_length / 2.0;
+    target = period_start + period_length * fraction;
+    if ($realtime < middle && target >= middle) begin
+      #(middle - $realtime);
+      test_clock = 1'b0;
+    end
+    if (target > $realtime)
+      #(target - $realtime);
+  endtask
+
+  // End the running period and start the next with its rising edge
+  task automatic begin_period(input real period);
+    if (period_length > 0.0)
+      advance_to(1.0);
+    test_clock    = 1'b1;
+    period_start  = $realtime;
+    period_length = period;
+  endtask
+
+  // Move to the force time. A macro whose pins showed an unknown access
+  // before the rising edge is made unknown now, after the edge.
+  task automatic advance_to_force();
+    advance_to(FORCE_FRACTION);
+    for (int macro = 0; macro < MACROS; macro++)
+      if (hazard[macro]) begin
+        forget_memory(macro);
+        forgotten++;
+        hazard[macro] = 1'b0;
+      end
+  endtask
+
+  // Shift one state in while the previous one comes out, in as many shift
+  // periods as the chain of most shifts needs. A chain of fewer shifts takes
+  // fill bits first, so every chain ends its load at the same rising edge. The
+  // first bit in and the first bit out are those of the flop next to
+  // scan_out. The flops are read at the force time of the first period,
+  // before any shift edge, which gives the captured state that the unload
+  // must show.
+  task automatic shift_chains(input chain_state load, output chain_state captured, output chain_state unload);
+    int index;
+    unload = '{default: 'x};
+    for (int clock = 0; clock < longest_shift; clock++) begin
+      begin_period(SHIFT_PERIOD_NS);
+      advance_to_force();
+      if (clock == 0)
+        read_flops(captured);
+      scan_en = 1'b1;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        index          = clock - (longest_shift - shift_count[chain]);
+        scan_in[chain] = index >= 0 ? load[chain][shift_order[chain][index]] : 1'b0;
+      end
+      advance_to(STROBE_FRACTION);
+      for (int chain = 0; chain < CHAINS; chain++)
+        if (clock < shift_count[chain])
+          unload[chain][shift_order[chain][clock]] = scan_out[chain];
+      shift_clocks++;
+    end
+  endtask
+
+  task automatic apply_inputs(input input_state inputs);
+    pix_tdata   = inputs.pix_tdata;
+    pix_tvalid  = inputs.pix_tvalid;
+    pix_tuser   = inputs.pix_tuser;
+    pix_tlast   = inputs.pix_tlast;
+    dot_tready  = inputs.dot_tready;
+    apb_paddr   = inputs.apb_paddr;
+    apb_psel    = inputs.apb_psel;
+    apb_penable = inputs.apb_penable;
+    apb_pwrite  = inputs.apb_pwrite;
+    apb_pwdata  = inputs.apb_pwdata;
+    tap_tms     = inputs.tap_tms;
+    tap_tdi     = inputs.tap_tdi;
+  endtask
+
+  // Run the capture periods of a step. scan_en is forced low at the force
+  // time of each, the falling-edge flops capture at its falling edge and the
+  // rising-edge flops and macros at the rising edge that ends it, and scan_en
+  // returns high at the force time of the first unload period. The loaded
+  // flops are checked before the first falling edge and the macro pins at the
+  // strobe time, just before the macros are clocked. The kit's memory model
+  // ignores an access whose enable, write enable or write address is unknown,
+  // where the silicon may write anywhere, so such a macro is made wholly
+  // unknown after the edge.
+  task automatic capture_periods(input string name, input capture_pattern entry, input capture_step step);
+    for (int pulse = 0; pulse < step.captures; pulse++) begin
+      begin_period(CAPTURE_PERIOD_NS);
+      advance_to_force();
+      if (pulse == 0)
+        check_load(name, step);
+      scan_en = 1'b0;
+      apply_inputs(step.inputs);
+      advance_to(STROBE_FRACTION);
+      if (pulse == 0)
+        check_access(name, entry, step);
+      for (int macro = 0; macro < MACROS; macro++)
+        hazard[macro] = $isunknown(macro_men[macro])
+                        || (macro_men[macro] === 1'b1 && ($isunknown(macro_wen[macro])
+                            || (macro_wen[macro] === 1'b1 && $isunknown(macro_address(macro)))));
+      capture_clocks++;
+    end
+  endtask
+
+  // Check that the flops hold the load before the first capture edge
+  task automatic check_load(input string name, input capture_step step);
+    chain_state loaded;
+    int         mismatches;
+    read_flops(loaded);
     mismatches = 0;
     for (int chain = 0; chain < CHAINS; chain++)
       for (int position = 0; position < CHAIN_LENGTH[chain]; position++)
+        if (loaded[chain][position] !== step.load[chain][position]) begin
+          if (mismatches < REPORT_LIMIT)
+            $display("%10.1f ns  %s: chain %0d bit %0d holds %b, loaded %b", $realtime, name, chain, position,
+                     loaded[chain][position], step.load[chain][position]);
+          mismatches++;
+        end
+    if (mismatches != 0)
+      fail($sformatf("%s: %0d flops differ from the load", name, mismatches));
+  endtask
+
+  // Check the access that the macro pins show before the first capture edge
+  task automatic check_access(input string name, input capture_pattern entry, input capture_step step);
+    logic [8:0]  pin_address;
+    logic [63:0] pin_data;
+    logic [63:0] data_mask;
+    pin_address = macro_address(entry.macro);
+    pin_data    = macro_din(entry.macro);
+    data_mask   = DATA_BITS[entry.macro] == 64 ? '1 : (64'd1 << DATA_BITS[entry.macro]) - 1;
+    if (macro_men[entry.macro] !== 1'b1 || macro_wen[entry.macro] !== step.write
+        || macro_ren[entry.macro] !== !step.write || pin_address !== step.address
+        || (step.write && (pin_data & data_mask) !== step.data))
+      fail($sformatf("%s: %s pins A_MEN %b A_WEN %b A_REN %b A_ADDR %03h A_DIN %h, planned %s of %03h", name,
+                     MACRO_NAMES[entry.macro], macro_men[entry.macro], macro_wen[entry.macro],
+                     macro_ren[entry.macro], pin_address, pin_data, step.write ? "a write" : "a read",
+                     step.address));
+    for (int macro = 0; macro < MACROS; macro++)
+      if (macro_bist_en[macro] !== 1'b0 || (macro != entry.macro && macro_men[macro] !== 1'b0))
+        fail($sformatf("%s: %s has A_MEN %b and A_BIST_EN %b, planned idle", name, MACRO_NAMES[macro],
+                       macro_men[macro], macro_bist_en[macro]));
+  endtask
+
+  // Word in the read data flops of an unload
+  function automatic logic [63:0] unloaded_word(input int macro, input chain_state unload);
+    logic [63:0] word;
+    word = '0;
+    for (int data_bit = 0; data_bit < DATA_BITS[macro]; data_bit++)
+      word[data_bit] = unload[read_data_chain[macro][data_bit]][read_data_position[macro][data_bit]];
+    return word;
+  endfunction
+
+  // Check that a read unloads the word written at its address, and name the
+  // neighbour whose word it unloads instead
+  int read_checks;
+
+  task automatic check_read(input string name, input capture_pattern entry, input chain_state unload);
+    logic [63:0] word;
+    string       source;
+    word = unloaded_word(entry.macro, unload);
+    if (word === entry.data) begin
+      read_checks++;
+      $display("%10.1f ns  %s: %s read of %03h unloads %s as written", $realtime, name, MACRO_NAMES[entry.macro],
+               entry.address, hex_word(entry.macro, word));
+      return;
+    end
+    source = "no word of the pattern";
+    foreach (entry.steps[number])
+      if (entry.steps[number].write && entry.steps[number].data === word)
+        source = $sformatf("the word of %s at %03h", entry.steps[number].role, entry.steps[number].address);
+    fail_macro(entry.macro, $sformatf("%s: read of %03h unloads %s, %s, written %s", name, entry.address,
+                                      hex_word(entry.macro, word), source, hex_word(entry.macro, entry.data)));
+    read_errors[entry.macro]++;
+  endtask
+
+  // Check a write in the memory model
+  int write_checks;
+
+  task automatic check_write(input string name, input capture_pattern entry, input capture_step step);
+    logic [63:0] word;
+    word = memory_word(entry.macro, step.address);
+    if (word === step.data)
+      write_checks++;
+    else
+      fail_macro(entry.macro, $sformatf("%s: %s of %03h left %s in the memory, written %s", name, step.role,
+                                        step.address, hex_word(entry.macro, word), hex_word(entry.macro, step.data)));
+  endtask
+
+  // Generation: run the plan with every memory unknown at the start of each
+  // pattern, and take the expected bits and masks from the captured flops
+
+  int unload_mismatches;
+  int masked_bits;
+  int compared_bits;
+
+  task automatic finish_generated_step(input string name, input capture_pattern entry, input capture_step step,
+                                       input chain_state captured, input chain_state unload);
+    int mismatches;
+
+    // Check the write of the last capture edge, which the shift leaves alone
+    if (step.write)
+      check_write(name, entry, step);
+    mismatches = 0;
+    for (int chain = 0; chain < CHAINS; chain++)
+      for (int position = 0; position < CHAIN_LENGTH[chain]; position++) begin
+        step.expected[chain][position] = captured[chain][position] === 1'b1;
+        step.mask[chain][position]     = !$isunknown(captured[chain][position]) && !copied_flop[chain][position];
+        if (step.mask[chain][position])
+          compared_bits++;
+        else
+          masked_bits++;
+        if (copied_flop[chain][position])
+          continue;
         if (unload[chain][position] !== captured[chain][position]) begin
           if (mismatches < REPORT_LIMIT)
-            fail($sformatf("pattern %0d: chain %0d position %0d unloads %b, captured %b", number, chain, position,
+            fail($sformatf("%s: chain %0d position %0d unloads %b, captured %b", name, chain, position,
                            unload[chain][position], captured[chain][position]));
           mismatches++;
         end
+      end
     unload_mismatches += mismatches;
-    if (entry.role != "read")
+    if (step.role == "read")
+      check_read(name, entry, unload);
+  endtask
+
+  task automatic generate_patterns();
+    chain_state     captured;
+    chain_state     unload;
+    chain_state     flush;
+    capture_pattern entry;
+    capture_pattern previous_entry;
+    capture_step    step;
+    capture_step    previous_step;
+    string          name;
+    string          previous_name;
+
+    previous_step = null;
+    foreach (patterns[index]) begin
+      entry = patterns[index];
+      foreach (entry.steps[number]) begin
+        step = entry.steps[number];
+        name = $sformatf("pattern %0d step %0d", entry.number, number);
+        shift_chains(step.load, captured, unload);
+        if (previous_step != null)
+          finish_generated_step(previous_name, previous_entry, previous_step, captured, unload);
+        if (number == 0)
+          forget_memories();
+        capture_periods(name, entry, step);
+        previous_step  = step;
+        previous_entry = entry;
+        previous_name  = name;
+      end
+      $display("%10.1f ns  pattern %0d: %s, %0d steps", $realtime, entry.number, MACRO_NAMES[entry.macro],
+               entry.steps.size());
+    end
+    flush = '{default: '0};
+    shift_chains(flush, captured, unload);
+    if (previous_step != null)
+      finish_generated_step(previous_name, previous_entry, previous_step, captured, unload);
+  endtask
+
+  task automatic write_state(input int file, input string label, input chain_state state);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      $fwrite(file, "%s %0d ", label, chain);
+      for (int position = 0; position < CHAIN_LENGTH[chain]; position++)
+        $fwrite(file, "%0d", state[chain][position] === 1'b1);
+      $fwrite(file, "\n");
+    end
+  endtask
+
+  function automatic string copied_text(input int chain);
+    string list;
+    list = "";
+    for (int position = 0; position < CHAIN_LENGTH[chain]; position++)
+      if (copied_flop[chain][position])
+        list = {list, list == "" ? "" : ",", $sformatf("%0d", position)};
+    return list == "" ? "-" : list;
+  endfunction
+
+  task automatic write_patterns(input string path);
+    int             file;
+    capture_pattern entry;
+    capture_step    step;
+    file = $fopen(path, "w");
+    if (file == 0) begin
+      fail($sformatf("cannot write %s", path));
       return;
-    word = accesses[plans[entry.macro].write].data;
-    for (int data_bit = 0; data_bit < DATA_BITS[entry.macro]; data_bit++) begin
-      observed = unload[read_data_chain[entry.macro][data_bit]][read_data_position[entry.macro][data_bit]];
-      if (observed !== word[data_bit]) begin
-        fail_macro(entry.macro, $sformatf("pattern %0d: read of %03h unloads bit %0d as %b, written %s, memory holds %s",
-                                          number, accesses[entry.access].address, data_bit, observed,
-                                          hex_word(entry.macro, word), hex_word(entry.macro, model_word)));
-        unload_errors[entry.macro]++;
-        return;
+    end
+    $fdisplay(file, "timeplate %s", timeplate_text());
+    $fdisplay(file, "chains %0d", CHAINS);
+    for (int chain = 0; chain < CHAINS; chain++)
+      $fdisplay(file, "chain %0d length %0d shifts %0d copied %s", chain, CHAIN_LENGTH[chain], shift_count[chain],
+                copied_text(chain));
+    $fdisplay(file, "patterns %0d", patterns.size());
+    foreach (patterns[index]) begin
+      entry = patterns[index];
+      $fdisplay(file, "pattern %0d macro %s address %03h data %s steps %0d", entry.number, MACRO_NAMES[entry.macro],
+                entry.address, hex_word(entry.macro, entry.data), entry.steps.size());
+      foreach (entry.steps[number]) begin
+        step = entry.steps[number];
+        $fdisplay(file, "step %0d role %s address %03h data %s captures %0d", number, step.role, step.address,
+                  step.write ? hex_word(entry.macro, step.data) : "-", step.captures);
+        $fdisplay(file, "inputs pix_tdata %02h pix_tvalid %0b pix_tuser %0b pix_tlast %0b dot_tready %0b apb_paddr %03h apb_psel %0b apb_penable %0b apb_pwrite %0b apb_pwdata %08h tap_tms %0b tap_tdi %0b",
+                  step.inputs.pix_tdata, step.inputs.pix_tvalid, step.inputs.pix_tuser, step.inputs.pix_tlast,
+                  step.inputs.dot_tready, step.inputs.apb_paddr, step.inputs.apb_psel, step.inputs.apb_penable,
+                  step.inputs.apb_pwrite, step.inputs.apb_pwdata, step.inputs.tap_tms, step.inputs.tap_tdi);
+        write_state(file, "load", step.load);
+        write_state(file, "expect", step.expected);
+        write_state(file, "mask", step.mask);
       end
     end
-    read_checks++;
-    $display("%10.1f ns  pattern %0d: %s read of %03h unloads %s as written", $realtime, number,
-             MACRO_NAMES[entry.macro], accesses[entry.access].address, hex_word(entry.macro, word));
+    $fclose(file);
+    $display("%10.1f ns  %0d patterns written to %s", $realtime, patterns.size(), path);
   endtask
 
-  task automatic run_patterns();
-    chain_state  load;
-    chain_state  loaded;
-    chain_state  captured;
-    chain_state  unload;
-    chain_state  previous_load;
-    pattern      entry;
-    pattern      previous_entry;
-    access       seen;
-    logic [63:0] model_word;
-    logic [63:0] previous_word;
-    logic [63:0] word;
-    logic [8:0]  pin_address;
-    logic [63:0] pin_data;
-    int          mismatches;
+  // Application: run the tester's file in the chosen order from an unknown
+  // start, and compare every unload with its expected bits where the mask is 1
 
-    @(negedge test_clock);
-    for (int number = 0; number <= patterns.size(); number++) begin
-      if (number < patterns.size()) begin
-        entry = patterns[number];
-        seen  = accesses[entry.access];
-        load  = known_state(snapshots[seen.snapshot]);
-      end else begin
-        load = '{default: '0};
-      end
-      shift_chains(load, captured, unload);
-      if (number > 0) begin
-        write_pattern_file(number - 1, previous_entry, previous_load, captured);
-        check_unload(number - 1, previous_entry, captured, unload, previous_word);
-      end
-      if (number == patterns.size())
-        break;
+  int results_file;
+  int failed_patterns [$];
 
-      // Check the loaded state and the pins it gives
-      scan_en <= 1'b0;
-      apply_inputs(snapshot_inputs[seen.snapshot]);
-      #(HALF_PERIOD_NS / 2.0);
-      read_flops(loaded);
-      mismatches = 0;
-      for (int chain = 0; chain < CHAINS; chain++)
-        for (int position = 0; position < CHAIN_LENGTH[chain]; position++)
-          if (loaded[chain][position] !== load[chain][position])
+  task automatic finish_applied_step(input string name, input capture_pattern entry, input int number,
+                                     input capture_step step, input chain_state unload);
+    int mismatches;
+
+    // Check the write of the last capture edge, which the shift leaves alone
+    if (step.write)
+      check_write(name, entry, step);
+    mismatches = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (results_file != 0)
+        $fwrite(results_file, "pattern %0d step %0d chain %0d ", entry.number, number, chain);
+      for (int position = 0; position < CHAIN_LENGTH[chain]; position++) begin
+        if (step.mask[chain][position]) begin
+          compared_bits++;
+          if (unload[chain][position] !== step.expected[chain][position]) begin
+            if (mismatches < REPORT_LIMIT)
+              $display("%10.1f ns  %s: chain %0d position %0d unloads %b, expected %b", $realtime, name, chain,
+                       position, unload[chain][position], step.expected[chain][position]);
             mismatches++;
-      if (mismatches != 0)
-        fail($sformatf("pattern %0d: %0d flops differ from the load", number, mismatches));
-      pin_address = macro_address(entry.macro);
-      pin_data    = macro_din(entry.macro);
-      if (macro_men[entry.macro] !== 1'b1 || macro_wen[entry.macro] !== seen.write || pin_address !== seen.address
-          || (seen.write && pin_data !== seen.data))
-        fail($sformatf("pattern %0d: %s pins A_MEN %b A_WEN %b A_ADDR %03h A_DIN %h, recorded %s of %03h", number,
-                       MACRO_NAMES[entry.macro], macro_men[entry.macro], macro_wen[entry.macro], pin_address,
-                       pin_data, seen.write ? "a write" : "a read", seen.address));
-      model_word = memory_word(entry.macro, seen.address);
-
-      // Capture, and check a write in the memory model
-      for (int pulse = 0; pulse < entry.captures; pulse++) begin
-        @(negedge test_clock);
-        capture_clocks++;
-      end
-      if (seen.write) begin
-        word = memory_word(entry.macro, seen.address);
-        if (word !== seen.data) begin
-          fail_macro(entry.macro, $sformatf("pattern %0d: %s of %03h left %s in the memory, written %s", number,
-                                            entry.role, seen.address, hex_word(entry.macro, word),
-                                            hex_word(entry.macro, seen.data)));
+          end
         end else begin
-          write_checks++;
-          $display("%10.1f ns  pattern %0d: %s %s of %03h holds %s", $realtime, number, MACRO_NAMES[entry.macro],
-                   entry.role, seen.address, hex_word(entry.macro, word));
+          masked_bits++;
         end
+        if (results_file != 0)
+          $fwrite(results_file, "%s", !step.mask[chain][position] ? "." : $sformatf("%b", unload[chain][position]));
       end
-      previous_load  = load;
-      previous_entry = entry;
-      previous_word  = model_word;
+      if (results_file != 0)
+        $fwrite(results_file, "\n");
     end
+    if (mismatches != 0) begin
+      fail_macro(entry.macro, $sformatf("%s: %0d unloaded bits differ from the expected bits", name, mismatches));
+      unload_errors[entry.macro]++;
+      if (failed_patterns.size() == 0 || failed_patterns[$] != entry.number)
+        failed_patterns.push_back(entry.number);
+    end
+    unload_mismatches += mismatches;
+    if (step.role == "read")
+      check_read(name, entry, unload);
   endtask
+
+  task automatic apply_patterns(input int order [$]);
+    chain_state     captured;
+    chain_state     unload;
+    chain_state     flush;
+    capture_pattern entry;
+    capture_pattern previous_entry;
+    capture_step    step;
+    capture_step    previous_step;
+    string          name;
+    string          previous_name;
+    int             previous_number;
+
+    previous_step = null;
+    foreach (order[index]) begin
+      entry = patterns[order[index]];
+      foreach (entry.steps[number]) begin
+        step = entry.steps[number];
+        name = $sformatf("pattern %0d step %0d", entry.number, number);
+        shift_chains(step.load, captured, unload);
+        if (previous_step != null)
+          finish_applied_step(previous_name, previous_entry, previous_number, previous_step, unload);
+        capture_periods(name, entry, step);
+        previous_step   = step;
+        previous_entry  = entry;
+        previous_name   = name;
+        previous_number = number;
+      end
+      $display("%10.1f ns  pattern %0d: %s, %0d steps applied", $realtime, entry.number, MACRO_NAMES[entry.macro],
+               entry.steps.size());
+    end
+    flush = '{default: '0};
+    shift_chains(flush, captured, unload);
+    if (previous_step != null)
+      finish_applied_step(previous_name, previous_entry, previous_number, previous_step, unload);
+  endtask
+
+  // Order of application: the file, reversed, a seeded shuffle, or one pattern
+  function automatic bit pattern_order(input string order_name, output int order [$], output string described);
+    int          seed;
+    int          swap;
+    int          held;
+    int unsigned state;
+    order = {};
+    if (order_name == "file" || order_name == "reverse" || order_name.substr(0, 7) == "shuffle:") begin
+      foreach (patterns[index])
+        order.push_back(index);
+      described = order_name == "file" ? "in file order" : "reversed";
+      if (order_name == "reverse")
+        order.reverse();
+      else if (order_name != "file") begin
+        seed  = order_name.substr(8, order_name.len() - 1).atoi();
+        state = seed;
+        for (int index = order.size() - 1; index > 0; index--) begin
+          state = state * 1103515245 + 12345;
+          swap  = (state >> 8) % (index + 1);
+          held  = order[index];
+          order[index] = order[swap];
+          order[swap]  = held;
+        end
+        described = $sformatf("shuffled with seed %0d", seed);
+      end
+      return 1'b1;
+    end
+    if (order_name == "last") begin
+      order.push_back(patterns.size() - 1);
+      described = "last pattern alone";
+      return patterns.size() > 0;
+    end
+    foreach (patterns[index])
+      if ($sformatf("%0d", patterns[index].number) == order_name) begin
+        order.push_back(index);
+        described = $sformatf("pattern %0d alone", patterns[index].number);
+        return 1'b1;
+      end
+    return 1'b0;
+  endfunction
 
   // Test sequence
 
   initial begin
-    string pattern_path;
+    string mode;
+    string output_path;
+    string results_path;
+    string order_name;
+    string described;
     string expected_name;
+    string listed;
+    string chain_list;
+    int    order [$];
     int    expected_macro;
     int    failed_macros;
-    int    missed;
-    int    partial;
-    int    pass;
+    int    read_steps;
+    bit    pass;
 
-    if (!$value$plusargs("case=%s", case_folder))
-      case_folder = "tests/cases/workload";
-    if (!$value$plusargs("cycle_limit=%d", cycle_limit))
-      cycle_limit = 100000;
-    if (!$value$plusargs("codebook_loads=%d", load_limit))
-      load_limit = 64;
+    if (!$value$plusargs("mode=%s", mode))
+      mode = "generate";
+    if (!$value$plusargs("patterns=%s", pattern_path))
+      pattern_path = "capture_patterns.txt";
     expected_macro = -1;
     if ($value$plusargs("expect_fail=%s", expected_name)) begin
       expected_macro = macro_index(expected_name);
@@ -878,8 +1137,8 @@ module porlock_capture_tb;
         $finish;
       end
     end
-    if (CHAINS != 8) begin
-      $error("capture: %0d chains in the flop list, 8 scan ports", CHAINS);
+    if (CHAINS != 8 || (mode != "generate" && mode != "apply")) begin
+      $error("capture: %0d chains in the flop list, 8 scan ports, mode %s", CHAINS, mode);
       $display("CAPTURE FAIL");
       $finish;
     end
@@ -888,107 +1147,104 @@ module porlock_capture_tb;
       if (read_data_flops[macro] != DATA_BITS[macro])
         fail($sformatf("%s: %0d read data flops in the chains, %0d bits", MACRO_NAMES[macro], read_data_flops[macro],
                        DATA_BITS[macro]));
-    $display("%10.1f ns  capture patterns, clk, pclk and tck from one %0.1f ns source, %0d chains of up to %0d flops, expecting %s",
-             $realtime, CLOCK_PERIOD_NS, CHAINS, LONGEST,
-             expected_macro < 0 ? "every macro to pass" : $sformatf("a fail of %s alone", expected_name));
 
-    // Record the functional accesses
-    fork
-      functional_run();
-      watch_coverage();
-    join_any
-    disable fork;
-    recording = 1'b0;
-    void'(complete_macros());
-    $display("%10.1f ns  functional run stopped after %0d clk cycles: %0d accesses in %0d states, %0d skipped with unknown pins",
-             $realtime, functional_cycles, accesses.size(), snapshots.size(), skipped_accesses);
-
-    // Lay out the patterns: the write, the writes of its neighbours, the read
-    for (int macro = 0; macro < MACROS; macro++) begin
-      if (!plans[macro].found)
-        continue;
-      patterns.push_back('{macro, plans[macro].write, 1, "write"});
-      for (int address_bit = 0; address_bit < ADDRESS_BITS[macro]; address_bit++)
-        if (plans[macro].neighbour[address_bit] >= 0)
-          patterns.push_back('{macro, plans[macro].neighbour[address_bit], 1, $sformatf("neighbour%0d", address_bit)});
-      patterns.push_back('{macro, plans[macro].read, 2, "read"});
-      $display("%10.1f ns  %s: write %s at %03h from cycle %0d, read from cycle %0d, %0d of %0d address bits with a neighbour write, %0d and %0d unknown flops loaded as 0",
-               $realtime, MACRO_NAMES[macro], hex_word(macro, accesses[plans[macro].write].data),
-               accesses[plans[macro].write].address, accesses[plans[macro].write].cycle,
-               accesses[plans[macro].read].cycle, plans[macro].neighbours, ADDRESS_BITS[macro],
-               snapshot_unknown[accesses[plans[macro].write].snapshot],
-               snapshot_unknown[accesses[plans[macro].read].snapshot]);
+    // Count the shifts of each chain from the clocks of the chain list
+    if (!$value$plusargs("chain_list=%s", chain_list) || !read_clocks(chain_list)) begin
+      $error("capture: no chain list to read the clocks from (+chain_list)");
+      $display("CAPTURE FAIL");
+      $finish;
+    end
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (chain_clocks[chain] == "")
+        fail($sformatf("no clocks for chain %0d in %s", chain, chain_list));
+      else
+        count_shift_clocks(chain, CHAIN_LENGTH[chain], chain_clocks[chain], listed_shifts[chain]);
     end
 
-    if (!$value$plusargs("patterns=%s", pattern_path))
-      pattern_path = "capture_patterns.txt";
-    pattern_file = $fopen(pattern_path, "w");
-    if (pattern_file == 0)
-      fail($sformatf("cannot write %s", pattern_path));
-    else begin
-      $fdisplay(pattern_file, "chains %0d", CHAINS);
-      for (int chain = 0; chain < CHAINS; chain++)
-        $fdisplay(pattern_file, "chain %0d length %0d", chain, CHAIN_LENGTH[chain]);
-      $fdisplay(pattern_file, "patterns %0d", patterns.size());
-    end
+    read_patterns(mode == "apply");
+    read_steps = 0;
+    foreach (patterns[index])
+      read_steps += patterns[index].steps.size();
+    $display("%10.1f ns  %s: %0d patterns of %0d steps from %s, %0d chains of up to %0d flops", $realtime, mode,
+             patterns.size(), read_steps, pattern_path, CHAINS, LONGEST);
+    $display("%10.1f ns  clk, pclk and tck from one source, %0.1f ns shift and %0.1f ns capture periods, inputs forced at %0.3f and scan_out strobed at %0.3f of the period",
+             $realtime, SHIFT_PERIOD_NS, CAPTURE_PERIOD_NS, FORCE_FRACTION, STROBE_FRACTION);
+    for (int chain = 0; chain < CHAINS; chain++)
+      $display("%10.1f ns  chain %0d: %0d flops, clocks %s, %0d shifts, copied %s", $realtime, chain,
+               CHAIN_LENGTH[chain], chain_clocks[chain], shift_count[chain], copied_text(chain));
 
-    // Apply the patterns in capture mode
-    @(negedge test_clock);
-    test_mode  <= 1'b1;
-    scan_en    <= 1'b1;
-    pix_tvalid <= 1'b0;
-    apb_psel   <= 1'b0;
-    apb_penable <= 1'b0;
-    @(negedge test_clock);
-    clear_memories();
-    arm_fault();
-    $display("%10.1f ns  test_mode 1, memories unknown, applying %0d patterns", $realtime, patterns.size());
-    run_patterns();
-    if (pattern_file != 0) begin
-      $fclose(pattern_file);
-      $display("%10.1f ns  %0d patterns written to %s", $realtime, patterns.size(), pattern_path);
+    // Hold the clocks low for half a shift period before the first rising edge
+    #(SHIFT_PERIOD_NS / 2.0);
+
+    // Every memory word and read register starts unknown, as on a tester
+    forget_memories();
+    if (mode == "generate") begin
+      check_plan();
+      if (errors == 0) begin
+        $display("%10.1f ns  generating: every memory unknown at the start of each pattern", $realtime);
+        generate_patterns();
+        if (!$value$plusargs("output=%s", output_path))
+          output_path = "capture_patterns.txt";
+        write_patterns(output_path);
+      end
+    end else begin
+      if (!$value$plusargs("order=%s", order_name))
+        order_name = "file";
+      if (!pattern_order(order_name, order, described))
+        fail($sformatf("+order=%s names no order or pattern", order_name));
+      if ($value$plusargs("results=%s", results_path)) begin
+        results_file = $fopen(results_path, "w");
+        if (results_file == 0)
+          fail($sformatf("cannot write %s", results_path));
+      end
+      if (errors == 0) begin
+        arm_fault();
+        listed = "";
+        foreach (order[index])
+          listed = {listed, index == 0 ? "" : " ", $sformatf("%0d", patterns[order[index]].number)};
+        $display("%10.1f ns  applying %0d patterns %s (%s), flops and memories unknown, no reset between patterns",
+                 $realtime, order.size(), described, listed);
+        apply_patterns(order);
+      end
+      if (results_file != 0)
+        $fclose(results_file);
     end
 
     // Report each macro
-    missed        = 0;
-    partial       = 0;
     failed_macros = 0;
     for (int macro = 0; macro < MACROS; macro++) begin
-      if (!plans[macro].found) begin
-        $display("%10.1f ns  MISS %s: no functional read of a written address in %0d clk cycles", $realtime,
-                 MACRO_NAMES[macro], functional_cycles);
-        missed++;
-        continue;
-      end
-      if (plans[macro].neighbours != ADDRESS_BITS[macro]) begin
-        $display("%10.1f ns  MISS %s: %0d of %0d address bits have no neighbour write", $realtime, MACRO_NAMES[macro],
-                 ADDRESS_BITS[macro] - plans[macro].neighbours, ADDRESS_BITS[macro]);
-        partial++;
-      end
-      if (macro_errors[macro] != 0)
+      if (macro_errors[macro] != 0) begin
         failed_macros++;
-      $display("%10.1f ns  %s: %s, %0d of %0d address bits", $realtime, MACRO_NAMES[macro],
-               macro_errors[macro] == 0 ? "written and read" : $sformatf("%0d errors", macro_errors[macro]),
-               plans[macro].neighbours, ADDRESS_BITS[macro]);
+        $display("%10.1f ns  %s: %0d errors, %0d unloads differ, %0d reads unload the wrong word", $realtime,
+                 MACRO_NAMES[macro], macro_errors[macro], unload_errors[macro], read_errors[macro]);
+      end
     end
-    $display("%10.1f ns  %0d patterns, %0d shift and %0d capture clocks, %0d write and %0d read checks passed, %0d unload mismatches",
-             $realtime, patterns.size(), shift_clocks, capture_clocks, write_checks, read_checks, unload_mismatches);
+    $display("%10.1f ns  %0d patterns, %0d shift and %0d capture clocks, %0d write and %0d read checks passed",
+             $realtime, mode == "generate" ? patterns.size() : order.size(), shift_clocks, capture_clocks,
+             write_checks, read_checks);
+    $display("%10.1f ns  %0d unloaded bits compared, %0d masked, %0d mismatches, %0d macros made unknown by an unknown access",
+             $realtime, compared_bits, masked_bits, unload_mismatches, forgotten);
+    if (failed_patterns.size() != 0) begin
+      listed = "";
+      foreach (failed_patterns[index])
+        listed = {listed, index == 0 ? "" : " ", $sformatf("%0d", failed_patterns[index])};
+      $display("%10.1f ns  failing patterns: %s", $realtime, listed);
+    end
 
     if (expected_macro < 0)
-      pass = errors == 0 && missed == 0 && partial == 0 && failed_macros == 0;
+      pass = errors == 0 && failed_macros == 0 && patterns.size() != 0;
     else
-      pass = errors == 0 && missed == 0 && partial == 0 && failed_macros == 1 && unload_errors[expected_macro] != 0;
+      pass = errors == 0 && failed_macros == 1 && macro_errors[expected_macro] != 0
+             && read_errors[expected_macro] != 0;
     if (pass) begin
-      $display("CAPTURE PASS: %0d macros written and read through the functional port%s, %0d patterns", MACROS,
-               expected_macro < 0 ? "" : $sformatf(", fault in %s seen in the unload", expected_name),
-               patterns.size());
+      $display("CAPTURE PASS: %0d pattern%s %s%s", mode == "generate" ? patterns.size() : order.size(),
+               (mode == "generate" ? patterns.size() : order.size()) == 1 ? "" : "s",
+               mode == "generate" ? "generated, every macro written and read" : described,
+               expected_macro < 0 ? "" : $sformatf(", fault in %s seen in the unload", expected_name));
     end else begin
-      if (missed != 0 || partial != 0)
-        $display("capture: %0d macros not covered, %0d with address bits not covered", missed, partial);
-      if (expected_macro >= 0 && unload_errors[expected_macro] == 0)
-        $display("capture: fault in %s not seen in the unload", expected_name);
-      $error("capture: %0d errors, %0d macros failed, %0d not covered, %0d in part", errors, failed_macros, missed,
-             partial);
+      if (expected_macro >= 0 && read_errors[expected_macro] == 0)
+        $display("capture: fault in %s not seen in a read", expected_name);
+      $error("capture: %0d errors, %0d macros failed", errors, failed_macros);
       $display("CAPTURE FAIL");
     end
     $finish;

@@ -8,6 +8,7 @@ module porlock_mbist_tb;
   localparam real CLK_PERIOD_NS  = 8.51;
   localparam real PCLK_PERIOD_NS = 20.0;
   localparam real TCK_PERIOD_NS  = 50.0;
+  localparam real TCK_DELAY_NS   = 6.1;
   localparam int  MBIST_LIMIT    = 40000;
   localparam int  MACROS         = 12;
 
@@ -90,9 +91,26 @@ module porlock_mbist_tb;
   end
 
   initial begin
-    #6.1;
+    #(TCK_DELAY_NS);
     forever #(TCK_PERIOD_NS / 2.0) tck = !tck;
   end
+
+  // Count rising tck edges from the clock's phase. A counter in an always
+  // block would race the TAP tasks, which start and end on tck edges.
+  function automatic int tck_rises_by(input realtime moment);
+    return int'($floor((moment - TCK_DELAY_NS - TCK_PERIOD_NS / 2.0) / TCK_PERIOD_NS + 1.0e-6)) + 1;
+  endfunction
+
+  // Find the falling edge on which the next TAP step starts
+  function automatic realtime tck_fall_after(input realtime moment);
+    return TCK_DELAY_NS + TCK_PERIOD_NS * ($floor((moment - TCK_DELAY_NS) / TCK_PERIOD_NS + 1.0e-6) + 1.0);
+  endfunction
+
+  // Count the TAP steps taken since a moment. Idle edges before the first
+  // step are left out.
+  function automatic int tap_steps_since(input realtime moment);
+    return tck_rises_by($realtime) - tck_rises_by(tck_fall_after(moment));
+  endfunction
 
   int clk_cycles;
   always @(posedge clk)
@@ -121,6 +139,11 @@ module porlock_mbist_tb;
     string             expected_name;
     int                polls;
     int                start_cycle;
+    realtime           step_start;
+    realtime           start_edge;
+    int                poll_edges;
+    int                running_edges;
+    int                done_edges;
 
     // Read the expected failing macro of a fault run
     expected_map = '0;
@@ -152,9 +175,12 @@ module porlock_mbist_tb;
     $display("%10.1f ns  resets released", $realtime);
 
     // Read IDCODE, which Test-Logic-Reset selects
+    step_start = $realtime;
     tap_reset();
+    $display("%10.1f ns  TAP reset to Run-Test/Idle in %0d TCK", $realtime, tap_steps_since(step_start));
+    step_start = $realtime;
     tap_data(32, '0, data);
-    $display("%10.1f ns  IDCODE reads %h", $realtime, data);
+    $display("%10.1f ns  IDCODE reads %h, DR scan of 32 bits in %0d TCK", $realtime, data, tap_steps_since(step_start));
     if (data !== IDCODE_VALUE)
       fail($sformatf("IDCODE %h, expected %h", data, IDCODE_VALUE));
 
@@ -170,22 +196,42 @@ module porlock_mbist_tb;
       fail($sformatf("STATUS %h before MBIST, expected ready, decoding disabled, MBIST idle", data));
 
     // Start MBIST
+    step_start = $realtime;
     tap_instruction(TAP_MBIST_START);
+    $display("%10.1f ns  IR scan of MBIST_START in %0d TCK", $realtime, tap_steps_since(step_start));
+    step_start = $realtime;
     tap_data(1, 32'd1, data);
     start_cycle = clk_cycles;
-    $display("%10.1f ns  MBIST_START updated with 1", $realtime);
+    start_edge  = $realtime;
+    $display("%10.1f ns  MBIST_START updated with 1, DR scan of 1 bit in %0d TCK", $realtime, tap_steps_since(step_start));
 
     // Poll MBIST_STATUS until done
+    step_start = $realtime;
     tap_instruction(TAP_MBIST_STATUS);
+    $display("%10.1f ns  IR scan of MBIST_STATUS in %0d TCK", $realtime, tap_steps_since(step_start));
     polls = 0;
+    running_edges = 0;
+    done_edges = 0;
     do begin
+      step_start = $realtime;
+
+      // Capture-DR takes the status on the third rising edge of the scan
       tap_data(32, '0, status);
+      poll_edges = tap_steps_since(step_start);
+      if (status[31] === 1'b1)
+        done_edges = tck_rises_by(tck_fall_after(step_start)) + 3 - tck_rises_by(start_edge);
+      else
+        running_edges = tck_rises_by(tck_fall_after(step_start)) + 3 - tck_rises_by(start_edge);
       polls++;
       if (polls % 10 == 1)
         $display("%10.1f ns  MBIST_STATUS %h: running %b, %0d cycles", $realtime, status, status[28], status[15:0]);
     end while (status[31] !== 1'b1 && clk_cycles - start_cycle < 2 * MBIST_LIMIT);
     $display("%10.1f ns  MBIST_STATUS %h after %0d polls, about %0d clk cycles after the start", $realtime, status,
              polls, clk_cycles - start_cycle);
+    $display("%10.1f ns  each poll a DR scan of 32 bits in %0d TCK, %0d TCK from the MBIST_START update in all",
+             $realtime, poll_edges, tck_rises_by($realtime) - tck_rises_by(start_edge));
+    $display("%10.1f ns  status captured %0d TCK after the MBIST_START update with the run unfinished, %0d TCK after it with done set",
+             $realtime, running_edges, done_edges);
 
     // Check the result
     $display("%10.1f ns  done %b, pass %b, refused %b, running %b, fail map %03h (%s), %0d cycles", $realtime,

@@ -23,8 +23,26 @@ module porlock_scan_shift_tb;
   };
 
   logic              shift_clock = 1'b0;
-  logic [CHAINS-1:0] scan_in     = '0;
   wire  [CHAINS-1:0] scan_out;
+
+  logic              rst_n;
+  logic              presetn;
+  logic              trst_n;
+  logic [7:0]        pix_tdata;
+  logic              pix_tvalid;
+  logic              pix_tuser;
+  logic              pix_tlast;
+  logic              dot_tready;
+  logic [11:0]       apb_paddr;
+  logic              apb_psel;
+  logic              apb_penable;
+  logic              apb_pwrite;
+  logic [31:0]       apb_pwdata;
+  logic              tap_tms;
+  logic              tap_tdi;
+  logic              test_mode;
+  logic              scan_en;
+  logic [CHAINS-1:0] scan_in;
 
   wire        pix_tready;
   wire [63:0] dot_tdata;
@@ -40,34 +58,34 @@ module porlock_scan_shift_tb;
   // released, so every flop shifts.
   porlock dut (
     .clk         (shift_clock),
-    .rst_n       (1'b1),
+    .rst_n       (rst_n),
     .pclk        (shift_clock),
-    .presetn     (1'b1),
+    .presetn     (presetn),
     .tck         (shift_clock),
-    .trst_n      (1'b1),
-    .pix_tdata   (8'd0),
-    .pix_tvalid  (1'b0),
-    .pix_tuser   (1'b0),
-    .pix_tlast   (1'b0),
+    .trst_n      (trst_n),
+    .pix_tdata   (pix_tdata),
+    .pix_tvalid  (pix_tvalid),
+    .pix_tuser   (pix_tuser),
+    .pix_tlast   (pix_tlast),
     .pix_tready  (pix_tready),
     .dot_tdata   (dot_tdata),
     .dot_tvalid  (dot_tvalid),
     .dot_tlast   (dot_tlast),
-    .dot_tready  (1'b0),
-    .apb_paddr   (12'd0),
-    .apb_psel    (1'b0),
-    .apb_penable (1'b0),
-    .apb_pwrite  (1'b0),
-    .apb_pwdata  (32'd0),
+    .dot_tready  (dot_tready),
+    .apb_paddr   (apb_paddr),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_pwdata  (apb_pwdata),
     .apb_prdata  (apb_prdata),
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
-    .tap_tms     (1'b1),
-    .tap_tdi     (1'b0),
+    .tap_tms     (tap_tms),
+    .tap_tdi     (tap_tdi),
     .tap_tdo     (tap_tdo),
     .tap_tdo_en  (tap_tdo_en),
-    .test_mode   (1'b1),
-    .scan_en     (1'b1),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .scan_in     (scan_in),
     .scan_out    (scan_out)
   );
@@ -77,16 +95,19 @@ module porlock_scan_shift_tb;
 
   always #(SHIFT_PERIOD_NS / 2.0) shift_clock = !shift_clock;
 
-  int chain_length [CHAINS];
-  int longest;
-  int pattern_bits;
-  int clocks;
-  int compared     [CHAINS];
-  int mismatches   [CHAINS];
-  int early_known  [CHAINS];
-  int first_known  [CHAINS];
-  int enable_clocks;
-  int enable_seen  [MACROS];
+  int    chain_length [CHAINS];
+  string chain_clocks [CHAINS];
+  int    shift_count  [CHAINS];
+  int    longest;
+  int    longest_shift;
+  int    pattern_bits;
+  int    clocks;
+  int    compared     [CHAINS];
+  int    mismatches   [CHAINS];
+  int    early_known  [CHAINS];
+  int    first_known  [CHAINS];
+  int    enable_clocks;
+  int    enable_seen  [MACROS];
 
   // Give each chain its own walking bits and random seed, so that two chains
   // swapped at their ends show as errors even at equal lengths.
@@ -110,19 +131,19 @@ module porlock_scan_shift_tb;
     end
   endfunction
 
-  // Find the chain pattern and length that a failing scan_out shows
+  // Find the chain pattern and shift count that a failing scan_out shows
   function automatic void diagnose(int chain);
     int seen;
     int agreeing;
     int clock;
-    for (int length = chain_length[chain] - 32; length <= chain_length[chain] + 32; length++) begin
+    for (int count = shift_count[chain] - 32; count <= shift_count[chain] + 32; count++) begin
       for (int source = 0; source < CHAINS; source++) begin
-        if (length < 1)
+        if (count < 0)
           continue;
         seen     = 0;
         agreeing = 0;
         for (int position = 0; position < pattern_bits; position++) begin
-          clock = position + length - 1;
+          clock = position + count;
           if (clock < observed[chain].size()) begin
             seen++;
             if (observed[chain][clock] === pattern[source][position])
@@ -131,13 +152,13 @@ module porlock_scan_shift_tb;
         end
         if (seen > pattern_bits / 2 && agreeing == seen) begin
           $display("%10.1f ns  chain %0d: scan_out[%0d] shows the pattern of scan_in[%0d] after %0d clocks", $realtime,
-                   chain, chain, source, length);
+                   chain, chain, source, count);
           return;
         end
       end
     end
     $display("%10.1f ns  chain %0d: scan_out[%0d] shows no scan_in pattern within 32 clocks of %0d", $realtime, chain,
-             chain, chain_length[chain]);
+             chain, shift_count[chain]);
   endfunction
 
   function automatic string section_name(int position);
@@ -150,27 +171,74 @@ module porlock_scan_shift_tb;
     return "random";
   endfunction
 
-  // Read the lengths of the chain list
-  initial begin
-    int count;
-    if (!$value$plusargs("chains=%d", count) || count != CHAINS) begin
-      $error("scan shift: +chains=%0d expected from the chain list", CHAINS);
-      $display("SCAN SHIFT FAIL");
-      $finish;
+  // Take the clocks after "clocks " in each chain header of the list
+  function automatic bit read_clocks(string path);
+    int    file;
+    string line;
+    int    index;
+    int    scan_in_index;
+    int    scan_out_index;
+    int    flops;
+    int    latches;
+    int    start;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $error("scan shift: cannot open the chain list %s", path);
+      return 0;
     end
-    longest = 0;
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      if (!$value$plusargs($sformatf("chain_length%0d=%%d", chain), chain_length[chain]) || chain_length[chain] < 1) begin
-        $error("scan shift: no +chain_length%0d", chain);
-        $display("SCAN SHIFT FAIL");
-        $finish;
+    while ($fgets(line, file)) begin
+      if ($sscanf(line, "chain %d: scan_in[%d] -> scan_out[%d], %d flops, %d lockup latches, clocks", index,
+                  scan_in_index, scan_out_index, flops, latches) != 5 || index < 0 || index >= CHAINS)
+        continue;
+      start = -1;
+      for (int position = 0; position + 7 <= line.len(); position++) begin
+        if (line.substr(position, position + 6) == "clocks ") begin
+          start = position + 7;
+          break;
+        end
       end
-      longest = chain_length[chain] > longest ? chain_length[chain] : longest;
+      while (line.len() > 0 && (line[line.len() - 1] == "\n" || line[line.len() - 1] == "\r"))
+        line = line.substr(0, line.len() - 2);
+      if (start > 0 && start < line.len())
+        chain_clocks[index] = line.substr(start, line.len() - 1);
     end
-    pattern_bits = RANDOM + longest;
-    for (int chain = 0; chain < CHAINS; chain++)
-      make_pattern(chain, pattern_bits);
-  end
+    $fclose(file);
+    return 1;
+  endfunction
+
+  `include "porlock_shift_count.svh"
+
+  // Count the shift clocks of a chain, or stop on a header that cannot be read
+  function automatic int count_shift_clocks(int chain, int length, string clocks_text);
+    string problem;
+    int    count;
+    count = chain_shift_count(length, clocks_text, problem);
+    if (count < 0)
+      $error("scan shift: chain %0d: %s", chain, problem);
+    return count;
+  endfunction
+
+  // Apply the shift values of every input
+  function automatic void force_inputs(logic [CHAINS-1:0] bits);
+    rst_n       = 1'b1;
+    presetn     = 1'b1;
+    trst_n      = 1'b1;
+    pix_tdata   = 8'd0;
+    pix_tvalid  = 1'b0;
+    pix_tuser   = 1'b0;
+    pix_tlast   = 1'b0;
+    dot_tready  = 1'b0;
+    apb_paddr   = 12'd0;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_pwdata  = 32'd0;
+    tap_tms     = 1'b1;
+    tap_tdi     = 1'b0;
+    test_mode   = 1'b1;
+    scan_en     = 1'b1;
+    scan_in     = bits;
+  endfunction
 
   // Check the macro enables at every shift clock
   always @(posedge shift_clock) begin
@@ -186,36 +254,82 @@ module porlock_scan_shift_tb;
   end
 
   initial begin
+    int count;
+    string chain_list;
     int errors;
     int enabled_macros;
     int position;
     logic expected;
+    logic [CHAINS-1:0] bits;
 
-    #1;
-    $display("%10.1f ns  scan shift at %0.1f ns, test_mode 1, scan_en 1, clk, pclk and tck from one source",
-             $realtime, SHIFT_PERIOD_NS);
+    // Read the lengths and clocks of the chain list
+    if (!$value$plusargs("chains=%d", count) || count != CHAINS) begin
+      $error("scan shift: +chains=%0d expected from the chain list", CHAINS);
+      $display("SCAN SHIFT FAIL");
+      $finish;
+    end
+    if (!$value$plusargs("chain_list=%s", chain_list) || !read_clocks(chain_list)) begin
+      $error("scan shift: no chain list to read the clocks from (+chain_list)");
+      $display("SCAN SHIFT FAIL");
+      $finish;
+    end
+    longest       = 0;
+    longest_shift = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (!$value$plusargs($sformatf("chain_length%0d=%%d", chain), chain_length[chain]) || chain_length[chain] < 1) begin
+        $error("scan shift: no +chain_length%0d", chain);
+        $display("SCAN SHIFT FAIL");
+        $finish;
+      end
+      if (chain_clocks[chain] == "") begin
+        $error("scan shift: no clocks for chain %0d in %s", chain, chain_list);
+        $display("SCAN SHIFT FAIL");
+        $finish;
+      end
+      shift_count[chain] = count_shift_clocks(chain, chain_length[chain], chain_clocks[chain]);
+      if (shift_count[chain] < 0) begin
+        $display("SCAN SHIFT FAIL");
+        $finish;
+      end
+      longest       = chain_length[chain] > longest ? chain_length[chain] : longest;
+      longest_shift = shift_count[chain] > longest_shift ? shift_count[chain] : longest_shift;
+    end
+    pattern_bits = RANDOM + longest;
     for (int chain = 0; chain < CHAINS; chain++)
-      $display("%10.1f ns  chain %0d: %0d flops expected", $realtime, chain, chain_length[chain]);
+      make_pattern(chain, pattern_bits);
+
+    // Hold the other inputs from the start, and leave scan_in unknown until
+    // the first bit, so that no chain can fill early from a known value
+    force_inputs('x);
+
+    $display("%10.1f ns  scan shift at %0.1f ns, test_mode 1, scan_en 1, clk, pclk and tck from one source", $realtime,
+             SHIFT_PERIOD_NS);
+    $display("%10.1f ns  inputs forced %0.1f ns after each rising edge, scan_out strobed %0.1f ns after it", $realtime,
+             SHIFT_PERIOD_NS / 8.0, SHIFT_PERIOD_NS * 7.0 / 8.0);
+    for (int chain = 0; chain < CHAINS; chain++)
+      $display("%10.1f ns  chain %0d: %0d flops, clocks %s, %0d shift clocks expected", $realtime, chain,
+               chain_length[chain], chain_clocks[chain], shift_count[chain]);
     $display("%10.1f ns  shifting %0d pattern bits into every chain (%0d alternating, %0d walking one, %0d walking zero, %0d random)",
              $realtime, pattern_bits, WALKING_ONE, WALKING_ZERO - WALKING_ONE, RANDOM - WALKING_ZERO, longest);
 
     foreach (first_known[chain])
       first_known[chain] = -1;
 
-    // Drive the first bit before the first rising edge and the others on
-    // falling edges, and read scan_out on the falling edge after each rising
-    // edge. After clock k a chain of L flops shows bit k - L + 1.
-    for (clocks = 0; clocks < longest + pattern_bits; clocks++) begin
-      for (int chain = 0; chain < CHAINS; chain++)
-        scan_in[chain] <= clocks < pattern_bits ? pattern[chain][clocks] : 1'b0;
+    // Force bit k at 1/8 of the period after rising edge k and strobe
+    // scan_out at 7/8. A chain of S shift clocks shows bit k - S.
+    for (clocks = 0; clocks < longest_shift + pattern_bits; clocks++) begin
       @(posedge shift_clock);
-      @(negedge shift_clock);
+      #(SHIFT_PERIOD_NS / 8.0);
+      for (int chain = 0; chain < CHAINS; chain++)
+        bits[chain] = clocks < pattern_bits ? pattern[chain][clocks] : 1'b0;
+      force_inputs(bits);
+      #(SHIFT_PERIOD_NS * 3.0 / 4.0);
       for (int chain = 0; chain < CHAINS; chain++) begin
         observed[chain].push_back(scan_out[chain]);
-        position = clocks - chain_length[chain] + 1;
+        position = clocks - shift_count[chain];
         if (first_known[chain] < 0 && !$isunknown(scan_out[chain])) begin
-          first_known[chain] = clocks + 1;
-          $display("%10.1f ns  chain %0d: first known bit after %0d clocks", $realtime, chain, clocks + 1);
+          first_known[chain] = clocks;
+          $display("%10.1f ns  chain %0d: first known bit after %0d clocks", $realtime, chain, clocks);
         end
         if (position < 0) begin
           if (!$isunknown(scan_out[chain]))
@@ -238,8 +352,9 @@ module porlock_scan_shift_tb;
     // Report each chain and each macro
     errors = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("%10.1f ns  chain %0d: length %0d, %0d bits compared, %0d mismatches, %0d known bits before the chain filled",
-               $realtime, chain, chain_length[chain], compared[chain], mismatches[chain], early_known[chain]);
+      $display("%10.1f ns  chain %0d: %0d flops, %0d shift clocks, %0d bits compared, %0d mismatches, %0d known bits before the chain filled",
+               $realtime, chain, chain_length[chain], shift_count[chain], compared[chain], mismatches[chain],
+               early_known[chain]);
       if (mismatches[chain] != 0 || early_known[chain] != 0 || compared[chain] != pattern_bits) begin
         diagnose(chain);
         errors++;
