@@ -118,11 +118,14 @@ HANDOFF_CHAINS     ?= $(PLACE_DIR)/scan_chains.txt
 HANDOFF_MBIST_LOG  ?= $(NETSIM_DIR)/mbist/sim.log
 HANDOFF_TEST_VIEWS := $(addprefix $(HANDOFF_DIR)/test/,$(TOP)_chains.txt $(TOP)_test_ports.rst $(TOP)_mbist.txt)
 
-$(HANDOFF_DIR)/test/$(TOP)_chains.txt $(HANDOFF_DIR)/test/$(TOP)_test_ports.rst &: $(HANDOFF_WORK)/inputs.sha $(HANDOFF_CHAINS)
+# The description carries the stuck-at coverage of the same netlist
+$(HANDOFF_DIR)/test/$(TOP)_chains.txt $(HANDOFF_DIR)/test/$(TOP)_test_ports.rst &: $(HANDOFF_WORK)/inputs.sha $(HANDOFF_CHAINS) \
+                                                                                $(ATPG_DIR)/coverage.rst
 	@echo "handoff: chain and test-port description"
 	@mkdir -p $(HANDOFF_DIR)/test
 	@$(PYTHON) scripts/handoff/chain_description.py --chains $(HANDOFF_CHAINS) \
-	  --def $(HANDOFF_SOURCE)/$(TOP).def --netlist $(HANDOFF_SOURCE)/$(TOP).v --out $(HANDOFF_DIR)/test \
+	  --def $(HANDOFF_SOURCE)/$(TOP).def --netlist $(HANDOFF_SOURCE)/$(TOP).v \
+	  --coverage $(ATPG_DIR)/coverage.rst --out $(HANDOFF_DIR)/test \
 	  > $(HANDOFF_WORK)/chain_description.log 2>&1 || { cat $(HANDOFF_WORK)/chain_description.log; exit 1; }
 	@tail -1 $(HANDOFF_WORK)/chain_description.log
 
