@@ -286,4 +286,5 @@ clean:
 
 FORCE:
 include tools/netlist_sim.mk
+include tools/atpg.mk
 include tools/handoff.mk

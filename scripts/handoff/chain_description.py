@@ -728,6 +728,26 @@ def write_ports_file(path, chains, modes, loads, sources):
     Path(path).write_text("\n".join(lines))
 
 
+def read_coverage(path, netlist):
+    """The coverage report as a section, if it names the netlist that the chains come from."""
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise DescriptionError(f"no coverage report: {error}")
+    lines = text.splitlines()
+    if len(lines) < 2 or lines[0] != "Stuck-at coverage" or set(lines[1]) != {"="}:
+        raise DescriptionError(f"{path} does not start with the title Stuck-at coverage")
+    if not re.search(r"^   \* - Detected$", text, re.M):
+        raise DescriptionError(f"{path} has no Detected row")
+    named = re.search(r"^Netlist ``([^`]+)``", text, re.M)
+    if not named:
+        raise DescriptionError(f"{path} names no netlist")
+    if netlist and Path(named[1]).resolve() != Path(netlist).resolve():
+        raise DescriptionError(f"{path} measured {named[1]}, not {netlist}")
+    lines[1] = "-" * len(lines[0])
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the scan chain and test-port description of a routed block.")
     parser.add_argument("--chains", required=True, help="scan_chains.txt written by the placement stage")
@@ -736,6 +756,7 @@ def main():
     parser.add_argument("--constraints", default=str(ROOT / "constraints"), help="folder of the mode constraints")
     parser.add_argument("--limits", default=str(ROOT / "signoff" / "porlock.limits.toml"), help="locked limits")
     parser.add_argument("--lef", action="append", help="LEF files, technology first (default: the kit's)")
+    parser.add_argument("--coverage", help="stuck-at coverage report of the same netlist, added to the test-port description")
     parser.add_argument("--out", required=True, help="folder to write porlock_chains.txt and porlock_test_ports.rst into")
     args = parser.parse_args()
 
@@ -764,6 +785,7 @@ def main():
         if traced and "force" in plate and "strobe" in plate:
             chains, chain_problems = described_chains(listed, layout, plate)
             problems += chain_problems
+        coverage = read_coverage(args.coverage, args.netlist) if args.coverage else None
     except DescriptionError as error:
         problems = [str(error)]
 
@@ -781,6 +803,10 @@ def main():
     write_chain_file(out / "porlock_chains.txt", chains, sources)
     write_ports_file(out / "porlock_test_ports.rst", chains, modes, loads,
                      sources + [shown(file) for file in files] + [shown(args.limits)])
+    if coverage:
+        with open(out / "porlock_test_ports.rst", "a") as ports:
+            ports.write("\n" + coverage)
+        say(f"added the stuck-at coverage of {args.coverage}")
     for chain in chains:
         say(f"chain {chain['index']}: {counted(len(chain['flops']), 'flop')}, {chain['shift_clocks']} shift clocks, "
             f"{counted(len(chain['latches']), 'lockup latch', 'lockup latches')}, clocks {', '.join(chain['clocks'])}")
