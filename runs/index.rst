@@ -97,3 +97,13 @@ last recording run, against which the record check compares later runs.
      - 0
      - 706,117
      - 56.4%
+   * - `r08 <r08-signoff.rst>`_
+     - 76f8aeb
+     - Sign-off from a clean checkout on the 56% outline, PASS, record written
+     - +0.705 (extracted)
+     - 0
+     - +0.047 (shift and capture)
+     - 15 tracks on 12 edges, over the reserve only
+     - 0
+     - 706,117
+     - 56.4%
