@@ -133,16 +133,16 @@ Plan review
        fixed at RTL freeze from the scan-inserted synthesized area.
      - First synthesis and placement, own floorplan check, target check
        of the routed block
-     - Open: the outline at freeze gives 52.3% routed (run r05), because
-       the tree and repairs added 3.4% of cell area where the rule allows
-       20%
+     - Passes on the outline fixed again from the routed cell area: 56.4%
+       routed (run r08), after the outline of freeze gave 52.3% (run r05),
+       see finding 15
    * - 13
      - Low
      - The IR limit of 1.6% stands for 2% at 1.25 times the densest frame's
        power only if the power run is that frame.
      - The workload run streams a densest-dot frame at 8-pixel pitch.
      - workload, sign-off power and IR
-     - Passes, 0.23% drop at the workload's 40.8 mW (sign-off run r05)
+     - Passes, 0.28% drop at the workload's 41.1 mW (sign-off run r08)
    * - 14
      - Low
      - vb0 facing band A while the vote sits in band B sends 75 nets through
@@ -150,8 +150,8 @@ Plan review
      - The vote buffers sit east of the linker channel, with the linker, vote
        and lookup control on the channel.
      - Floorplan picture and global-route overflow of the first placement
-     - Passes, 5 tracks on 5 edges over the reserve only and no router
-       violation (run r05)
+     - Passes, 15 tracks on 12 edges over the reserve only and no router
+       violation on the 56% outline (runs r07 and r08)
 
 Second review
 -------------
@@ -226,3 +226,63 @@ Second review
        reverse order before it reports full.
      - codebook
      - Passes
+
+First full pass
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 14 14
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - 15
+     - Serious
+     - The outline rule of RTL freeze allowed 20% of cell growth for the
+       clock trees and repairs. The routed layout added 3.4% and landed at
+       52.3% against 56%.
+     - The core is fixed again from the routed cell area, (1,001,461 +
+       702,862) / 0.563 on whole sites and rows, and the locked limits hold
+       the die to 3,121,600 um2.
+     - Clean-checkout sign-off, target check at 56.0% or more
+     - Passes, 56.41% routed and a die of 3,104,398 um2 (run r08)
+   * - 16
+     - Moderate
+     - scan_en is held by case analysis in every mode, so a slow or
+       unbuffered scan enable tree passes sign-off and fails on the tester
+       at the change from shift to capture.
+     - Capture mode leaves scan_en free with the tester's quarter period.
+       The ECO stage reports its capture timing, and the target check
+       requires a buffer tree to every scan flop.
+     - Sign-off slack in capture, target check scan_enable and its tests
+     - Passes, worst arrival at a scan flop 8.482 ns with 12.256 ns of
+       slack, worst slack from scan_en 4.599 ns (run r08); the tests fail
+       the check without the tree
+   * - 17
+     - Moderate
+     - Capture patterns start from functional states with unknown flops
+       loaded as 0 and must run in file order without reset, so a tester
+       that applies a subset or another order sees mismatches.
+     - Each pattern loads every chain in full from defined values, captures
+       and unloads, and carries no state. Bits that depend on memory not
+       written in the pattern are masked.
+     - Netlist capture run in file order, reversed, shuffled with seed 7 and
+       the last pattern alone
+     - Passes on the final netlist of the 56% outline, and a stuck address
+       bit in lb2 or drb3 fails only that macro's pattern
+   * - 18
+     - Moderate
+     - No stuck-at coverage figure exists for the scan test, so production
+       test quality is unknown at hand-off.
+     - Coverage measured with an open ATPG tool (quaigh 0.0.5) on a capture
+       view of the final netlist, macros as black boxes.
+     - ``make atpg``, and the test-port description of the hand-off
+     - Measured: 99.13% of 116,274 collapsed faults detected, 1,009 proven
+       undetectable, 0 aborted; 4,933 instances outside the view are not
+       analysed, and the fault model is on the view's gates, not on cell
+       pins
+

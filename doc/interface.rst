@@ -323,8 +323,8 @@ selects IDCODE.
      - 1111 and every other code
      - 1 bit
 
-The manufacturer field of IDCODE (bits 11:1) is zero and is assigned at chip
-integration.
+The manufacturer field of IDCODE (bits 11:1) is zero in this block. The TAP
+fixes it, so a different value needs a change of the block.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,736 @@
+Porlock-SLD integration
+=======================
+
+Porlock-SLD is delivered as one hardened, flat block in IHP SG13G2. It takes
+pixels from the CSI-2 receiver at one pixel per clk cycle and sends one
+64-bit record per dot to the DMA. The host configures it over APB3, and the
+tester reaches its eight scan chains and its MBIST through dedicated ports
+and an IEEE 1149.1 TAP. There is one instance per chip. What the ports and
+registers do is given in *Porlock-SLD interface*, and the design itself in
+*Porlock-SLD specification*.
+
+The block is released as Porlock-SLD 1.0. The figures measured on a layout
+come from run r08 (commit 76f8aeb), a ``make signoff`` from a clean checkout
+in which the sign-off ended with SIGNOFF PASS (29 checks passed), the four
+netlist simulations passed and the project's target check passed all six
+targets. The release run repeats the layout of run r08. The scan
+simulations and the stuck-at coverage in section Scan were run later with the
+present testbenches and scripts, on a final netlist identical to that of run
+r08.
+
+Outline and neighbours
+----------------------
+
+The block is 1.5 times as wide as it is tall, because the supply enters at
+the north and south edges only and crosses up to half the height on
+TopMetal1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Derivation
+   * - Core
+     - 2,129.76 x 1,421.28 um, 3,026,985 um2
+     - 4,437 sites of 0.48 um by 376 rows of 3.78 um, width over height
+       1.50. The 12 macros (1,001,461 um2) and the routed cell area of run
+       r08 (706,117 um2) fill 56.4% of it (56.41%), against the
+       specification's 56%.
+   * - Margins
+     - 10.08 um east and west, 11.34 um north and south
+     - 21 sites and 3 rows, which keep the tracks on the cells' grid
+   * - Die
+     - 2,149.92 x 1,443.96 um, 3,104,398 um2
+     - Core plus margins, within the specification's die area of
+       3,121,600 um2
+
+Every position in this document counts from the lower-left corner of the
+die. The edges below face their neighbours when you place the block in R0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Neighbour
+     - Ports
+   * - West
+     - CSI-2 receiver
+     - ``pix_tdata[7:0]``, ``pix_tvalid``, ``pix_tuser``, ``pix_tlast``,
+       ``pix_tready``
+   * - East
+     - DMA
+     - ``dot_tdata[63:0]``, ``dot_tvalid``, ``dot_tlast``, ``dot_tready``
+   * - South
+     - APB3 host, TAP, tester, clock and reset generation
+     - ``apb_*``, ``tap_*``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``, ``clk``, ``rst_n``, ``pclk``, ``presetn``,
+       ``tck``, ``trst_n``
+   * - North
+     - Chip grid only
+     - Supply taps
+
+Inside, the line buffers stand along the north core edge and the codebook
+along the south core edge, with the dot-row and vote buffers at mid-height.
+The pixel pins face the detector in the band under the line buffers, the dot
+pins face the dot output in the band above the codebook, and the south pins
+sit below the control corner in the south-west.
+
+The block uses every layer from Metal1 to TopMetal1 inside its outline.
+Signals route on Metal2 to TopMetal1, and the power grid has Metal1 rails,
+Metal5 straps over the macros and TopMetal1 straps from die edge to die edge.
+Route your signals around the block. TopMetal2 over the block is free for
+your grid, because the block has none.
+
+Pins
+----
+
+The tables below are generated from the routed DEF of run r08 by
+``scripts/handoff/pin_table.py``. The centre is the position of a pin along
+its edge, x on the north and south edges and y on the west and east edges,
+and the width is its extent along the edge. Every signal pin reaches 0.72 um
+into the die, on Metal3 on the west and east edges and on Metal2 on the south
+edge, where the pins stand on a pitch of 0.96 um. Each supply tap is 8 um
+long.
+
+``apb_pwdata[31:21]`` are pins of the block, but no register field reads
+them. ``tap_tdo_en`` is high in Shift-IR and Shift-DR, while ``tap_tdo``
+carries data, so use it as the enable of your TDO driver.
+
+.. include:: integration_pins.rst
+
+To list the pins of another layout, run this from the top of the repository
+and name the run that wrote the DEF::
+
+   python3 scripts/handoff/pin_table.py build/porlock/eco/porlock.def \
+     --run RUN --out doc/integration_pins.rst
+
+Supply
+------
+
+Taps
+~~~~
+
+The block has one supply rail pair, VDD and VSS, at the core voltage. Each
+rail has four taps on the north edge and four on the south edge, at the same
+x on both edges. Each tap is a TopMetal1 pin 7.0 um wide and 8 um long at the
+end of a TopMetal1 strap. The layout puts each VSS and VDD pair on the
+straps nearest 1/8, 3/8, 5/8 and 7/8 of the die width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Tap centres, x (um)
+   * - VSS
+     - 249.6, 787.2, 1,324.8, 1,862.4
+   * - VDD
+     - 288.0, 825.6, 1,363.2, 1,900.8
+
+Your grid meets the taps from TopMetal2, with TopVia2 cuts on each tap's
+7.0 x 8 um of TopMetal1. In this kit TopMetal2 runs horizontally, and the
+VSS and VDD taps of a pair stand 38.4 um apart on the same edge, so one
+horizontal TopMetal2 strap across the taps of an edge would join the two
+rails. Land each rail with metal of its own, for example two straps that
+share the 8 um of tap length or a separate stub on each tap. The block has no
+TopMetal2, so your grid may cross the block anywhere on it. The drop analysis
+of the block feeds its grid at the eight taps of each rail and nowhere else,
+so a connection that you make elsewhere on the TopMetal1 straps is outside
+that analysis.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification allows 2% static drop per rail at 1.25 times the power of
+the densest-dot frame, between the chip's supply and any cell of the block.
+The drops of the chip grid and of the block add, so the 2% is shared
+between them. The limit of the block itself is 1.6% at the power of the
+workload run, which is 2% at 1.25 times that power.
+
+The sign-off of run r08 measured the block from ideal sources at the eight
+taps of each rail, with the activity of the workload run (a densest-dot
+frame) at 1.2 V. The block drew 41.06 mW at the typical corner in that run, a
+mean current of 34.2 mA in each rail. The worst drop of both rails lay at
+``clkbuf_2_0__f_clk``, a buffer of the clk tree near the middle of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - VDD
+     - VSS
+   * - Block drop at the workload power (r08)
+     - 3.35 mV, 0.279%
+     - 2.44 mV, 0.203%
+   * - Block drop at 1.25 times that power, scaled
+     - 4.19 mV, 0.35%
+     - 3.05 mV, 0.25%
+   * - Left to the chip grid at 1.25 times the power, of 2% (24 mV)
+     - 19.81 mV, 1.65%
+     - 20.95 mV, 1.75%
+
+The scaled rows multiply the measured drop by 1.25 (3.35 mV x 1.25 =
+4.19 mV for VDD, 2.44 mV x 1.25 = 3.05 mV for VSS), and the last row
+subtracts that from 2% of 1.2 V (24 mV - 4.19 mV = 19.81 mV, 24 mV - 3.05 mV
+= 20.95 mV). This assumes that the drop grows in proportion to the power, as
+it does in a static analysis of a resistive grid. The chip grid must
+therefore keep every tap within 1.65% (VDD) and 1.75% (VSS) of the supply
+while the block draws 1.25 times 34.2 mA, about 42.8 mA per rail, spread over
+the eight taps of the rail.
+
+Clocks
+------
+
+The block has three clock ports. In the functional modes the three clocks
+come from separate sources, and in the test modes the tester drives all
+three from one source.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - clk
+     - pclk
+     - tck
+     - Relation
+   * - func
+     - 8.51 ns (117.5 MHz)
+     - 20 ns (50 MHz)
+     - 50 ns (20 MHz)
+     - Asynchronous
+   * - mbist
+     - 8.51 ns
+     - 20 ns
+     - 50 ns
+     - Asynchronous, as in func
+   * - shift
+     - 40 ns (25 MHz)
+     - 40 ns
+     - 40 ns
+     - One source, in phase
+   * - capture
+     - 20 ns (50 MHz)
+     - 20 ns
+     - 20 ns
+     - One source, in phase
+
+In func and mbist every crossing between the clocks is synchronized inside
+the block and bounded by one clk period, so you need no relation between
+them. clk runs the pixel pipeline, the macros and MBIST, pclk the register
+file and tck the TAP. The setup uncertainty of the constraints is 3% of each
+period, and the hold uncertainty 50 ps.
+
+The port budgets of the constraints count from the mean clock arrival at the
+registers of the block, not from its clock port, so they hold when your
+registers at the other end of a port see the edge at that time too. The
+Liberty models carry the clock tree delay in their arcs, so a chip timing
+run with them accounts for it. If your clock tree treats a clock port of the
+block as a sink, you can give that port a pin insertion delay equal to the
+mean arrival below, which lets the tree align your registers with those of
+the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean register arrival, slow corner (r08)
+     - Mean register arrival, fast corner (r08)
+   * - clk
+     - 1.992 ns
+     - 0.876 ns
+   * - pclk
+     - 1.909 ns
+     - 0.852 ns
+   * - tck
+     - 1.980 ns
+     - 0.848 ns
+
+These are the arrivals of the sign-off of run r08, on the extracted wires.
+The same run gave a clock skew of 0.218 ns over all registers and 0.117 ns
+at the port registers. The layout flow's timer put the twelve macros 0.773 to
+0.882 ns ahead of their registers at the slow corner and 0.326 to 0.383 ns at
+the fast corner, which the block arranges itself.
+
+In shift and capture the three clocks come from one source, so every path
+between their domains, the scan chains' included, is timed for hold, and the
+three ports must see one edge. The block delays the pclk and tck trees so
+that their registers see the edge within 0.05 ns of the clk registers at the
+fast corner. In the sign-off of run r08 the pclk and tck registers saw it
+0.024 ns and 0.028 ns before the clk registers. Any skew that your chip adds
+between the clk, pclk and tck ports in the test modes falls on those paths,
+whose worst hold slack was 0.074 ns at the fast corner in run r08 (from tck
+to clk). Feed the three ports from one point with matched delays in the test
+modes.
+
+Resets
+------
+
+All three resets are active low and come from outside the block. A reset of
+one domain alone has a defined effect on the others, so you may assert and
+release them in any order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Assertion
+     - Release
+     - Effect
+   * - ``rst_n``
+     - clk
+     - Synchronized to clk, so clk must run. Macro accesses stop first, the
+       pixel port accepts no pixel from the fourth rising clk edge after
+       ``rst_n`` falls, and no record leaves from the sixth.
+     - Through a two-flop synchronizer. The dot-row, vote and codebook
+       macros are then cleared (512 clk cycles), during which both streaming
+       ports stay idle and STATUS bit 6 reads 0.
+     - The frame in progress is dropped without a trailer, a load or MBIST
+       run stops, and the committed configuration returns to its reset
+       values. The register file and the TAP are unaffected.
+   * - ``presetn``
+     - pclk
+     - Asynchronous. ``apb_pready`` is low while ``presetn`` is low.
+     - Through a two-flop synchronizer. ``apb_pready`` is high from the
+       third rising pclk edge after ``presetn`` rises.
+     - The register file returns to its reset values. Decoding goes on with
+       the last committed configuration.
+   * - ``trst_n``
+     - tck
+     - Asynchronous.
+     - On a falling edge of tck, so the first rising edge after it is
+       obeyed.
+     - The TAP returns to Test-Logic-Reset with IDCODE selected. An MBIST
+       run goes on and its result stays readable.
+
+At power-up, assert all three resets with clk and pclk running. The
+specification gives no shortest assertion of ``rst_n``, but the block samples
+it on clk like data, so a pulse that spans no rising clk edge may not be seen
+at all. Hold it low for several clk cycles. The netlist reset simulation
+holds it for 16. Release the resets in any order, then read STATUS over APB
+until bit 6 is set before you load the codebook or commit a configuration
+that enables decoding. If your chip has no TAP reset pin, drive ``trst_n``
+from the power-on reset. The TAP then starts in Test-Logic-Reset, and five
+rising tck edges with ``tap_tms`` high return it there at any time.
+
+In run r08 the four-state reset simulation of the final netlist started
+from unknown registers and memories, asserted all three resets together and
+released them. It passed, with ``pix_tready``, ``dot_tvalid``,
+``dot_tlast``, ``apb_pready``, ``apb_pslverr`` and ``tap_tdo_en`` known at
+every edge of their clock after release.
+
+In ``test_mode`` each reset port drives the reset pins of its domain
+directly, bypassing the synchronizers. Keep all three high while you shift
+and capture. After a scan test, assert all three resets before functional
+use, because the registers and macros then hold pattern data.
+
+Port budgets
+------------
+
+The budgets below are those of the mode constraints, which the sign-off
+limits hold as the specification's. An input budget is the time that your
+side takes from the clock edge at the registers of the block to its pin. An
+output budget is the time that your side needs from the pin to the next
+edge. Every minimum delay is 0 ns, so your inputs must not change before the
+edge reaches the registers of the block, and its outputs do not change
+before that either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - func and mbist, in and out
+     - shift, in and out
+     - capture, in and out
+   * - Pixels (``pix_*``)
+     - clk
+     - 3.4 ns
+     - 10 ns
+     - 5 ns
+   * - Dots (``dot_*``)
+     - clk
+     - 4.25 ns
+     - 10 ns
+     - 5 ns
+   * - APB3 (``apb_*``)
+     - pclk
+     - 9.0 ns
+     - 10 ns
+     - 5 ns
+   * - TAP (``tap_*``)
+     - tck
+     - 20 ns
+     - 10 ns
+     - 5 ns
+   * - Scan (``scan_in``, ``scan_out``)
+     - clk
+     - No budget, see below
+     - 10 ns
+     - 5 ns
+   * - ``scan_en``
+     - clk
+     - Held at 0
+     - Held at 1
+     - 5 ns in
+
+In shift and capture every data port has the tester's quarter of the period
+in each direction. In func and mbist the scan ports carry no data, and each
+has only a bound of one clk period (8.51 ns) without a hold check. The resets
+have the same bound of 8.51 ns from their port to their synchronizer or
+reset pins in every mode, with no hold check, because no clock launches
+them. ``test_mode`` is held constant in every mode.
+
+``scan_en`` is held constant in func, mbist and shift, and timed in capture
+with the tester's quarter period (an input delay of 5 ns against clk),
+because it falls before and rises after each capture period. It reaches
+5,976 scan flops through a tree of 1,152 buffers in 17 levels, and the
+project's target check requires that every scan flop gets it through buffers
+only and that no net of the tree drives more than 8 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing of ``scan_en`` in capture, slow corner (r08)
+     - Figure
+   * - Worst arrival at a scan flop, layout flow's timer
+     - 8.482 ns, 3.476 ns after the port, with 12.256 ns of slack there
+   * - Worst slack from ``scan_en``, layout flow's timer
+     - 4.599 ns, at ``u_tap.released_n``
+   * - Worst slack from ``scan_en``, sign-off
+     - 2.609 ns, at ``u_tap.released_n``
+
+``u_tap.released_n`` captures on the falling edge of tck, half a period
+before the other flops, so it sets the worst slack. The layout flow's timer
+counts the 5 ns from the edge at the clock port, while sign-off counts it
+from the clock arrival at the registers, as for every port budget, and so
+finds about one clock latency (2 ns) less slack. The sign-off figure is also
+the worst setup slack of the capture mode.
+
+Every input was timed with an ``sg13g2_buf_4`` driving it and every output
+with a 20 fF load. Drive each input at least as strongly, and buffer each
+output next to the block if your load is larger. Each input has its own
+buffer at the port. ``tap_tms`` and ``tap_tdi`` are sampled on the rising
+edge of tck, and ``tap_tdo`` and ``tap_tdo_en`` change on the falling edge.
+
+Test modes
+----------
+
+The block has four modes, set by ``test_mode``, ``scan_en`` and the clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - func
+     - mbist
+     - shift
+     - capture
+   * - ``test_mode``
+     - 0
+     - 0
+     - 1
+     - 1
+   * - ``scan_en``
+     - 0
+     - 0
+     - 1
+     - 0
+   * - ``clk``, ``pclk``, ``tck``
+     - Functional clocks
+     - Functional clocks
+     - Tester, 40 ns, in phase
+     - Tester, 20 ns, in phase
+   * - ``rst_n``, ``presetn``, ``trst_n``
+     - As needed
+     - As needed
+     - High
+     - High
+   * - ``scan_in[7:0]``
+     - Not read
+     - Not read
+     - Chain data
+     - Not read
+   * - ``scan_out[7:0]``
+     - Not used
+     - Not used
+     - Chain data
+     - Not used
+   * - Other inputs
+     - Functional
+     - Functional, decoding disabled
+     - Free
+     - As the pattern gives
+
+Hold ``test_mode`` and ``scan_en`` low in functional operation. ``test_mode``
+is static. Set it before the first test clock and keep it for the whole test.
+While ``scan_en`` is high the macros' memory enables are forced low, and
+while ``test_mode`` is high their MBIST enables are too, so shifting never
+reads or writes a macro. A capture period can reach the macros' functional
+port, which the capture patterns use to write and read every macro.
+
+Scan
+----
+
+Every flop of the block is in one of eight chains, from ``scan_in[i]`` to
+``scan_out[i]``, stitched in placement order after the first global
+placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Lockup latches
+     - Clocks, in shift order
+     - Shift clocks
+   * - 0
+     - 747
+     - 0
+     - tck falling edge, clk
+     - 746
+   * - 1 to 6
+     - 747 each
+     - 0
+     - clk
+     - 747
+   * - 7
+     - 747
+     - 2
+     - clk, pclk, tck
+     - 747
+
+Run r08 has these chains. A lockup latch sits at each change of clock domain
+along a chain, clocked by the launching flop's clock, so the bit is held for
+half a cycle. From a falling-edge flop to a rising-edge flop no latch is
+needed.
+
+Every period of the tester clock begins with its rising edge. Force the
+inputs in the first quarter of the period after the rising edge and strobe
+the outputs in the last quarter, before the next rising edge. The netlist
+testbenches force at 1/8 of the period and strobe at 7/8. The three
+falling-edge TAP flops stand at the head of chain 0, so the first of them
+takes ``scan_in[0]`` at the falling edge of the period in which you force
+it, and the first rising-edge flop takes the bit half a period after the last
+falling-edge flop. Chain 0 therefore shifts in 746 clocks for its 747 flops,
+and chains 1 to 7 shift in 747. A chain with fewer shift clocks takes fill
+bits first, so a full load takes 747 shift clocks (29.88 us at 40 ns).
+
+The last falling-edge flop of chain 0 (bit 2, ``u_tap.released_n`` on this
+layout) only copies the flop after it during a load. What it captures is
+overwritten at the first falling edge of the unload, before the next flop
+takes it, so its capture never reaches ``scan_out`` and must be masked.
+
+A pattern step loads all chains with ``scan_en`` high on the 40 ns shift
+clock, then runs one or two capture periods, and unloads while the next step
+loads. A
+capture period is a 20 ns period in which ``scan_en`` is forced low at 1/8 of
+the period. The falling-edge flops capture at its falling edge, and the
+rising-edge flops and the macros at the rising edge that ends it.
+``scan_en`` returns high at 1/8 of the next period. The chain list of the
+final layout and the test-port description, with the bit order of each chain
+and the first bit out, are in the hand-off folder
+(``test/porlock_chains.txt`` and ``test/porlock_test_ports.rst``).
+
+The capture patterns write and read every macro through its functional port,
+which MBIST does not reach. There is one pattern for each macro, 12 patterns
+of 126 steps in all. Each pattern writes a word, writes other data at every
+address that differs from it in one bit, and reads the word back, so a stuck
+address bit shows in the unload of the read. A read takes two capture
+periods in a row. Every step loads every chain in full, captures and
+unloads, so no pattern relies on an earlier one and you can apply any subset
+in any order without a reset between them. The steps of one pattern must run
+in their order. The 12 patterns take 94,869 shift and 138 capture clocks,
+about 3.8 ms at these periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Simulation of the final netlist of run r08
+     - Result
+   * - Scan shift through all eight chains
+     - PASS. Chain 0 shows its stream after 746 clocks and chains 1 to 7
+       after 747, with 1,067 bits compared on each chain and no mismatch. No
+       macro is enabled on any of the 1,814 shift clocks.
+   * - Capture patterns in file order, reversed, shuffled (seed 7) and the
+       last pattern alone, each from an unknown start
+     - PASS. The same unloads in all four orders, with 687,828 bits compared
+       in file order and no mismatch.
+   * - Capture patterns with ``lb2`` address bit 4 stuck at 1
+     - Only the ``lb2`` pattern fails.
+   * - Capture patterns with ``drb3`` address bit 0 stuck at 0
+     - Only the ``drb3`` pattern fails.
+
+Stuck-at coverage
+~~~~~~~~~~~~~~~~~
+
+The stuck-at coverage of the scan test was measured with an open ATPG tool
+(quaigh 0.0.5) on a capture view of the final netlist. The view holds
+``test_mode`` at 1, ``scan_en`` at 0 and the three resets high, cuts every
+scan flop into an input and an output, and treats the macros as black boxes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Faults
+     - Share
+   * - Detected
+     - 115,265
+     - 99.13%
+   * - Proven undetectable
+     - 1,009
+     - 0.87%
+   * - Aborted
+     - 0
+     - 0%
+   * - Collapsed faults in the view
+     - 116,274
+     - 100%
+   * - Not analysed
+     - The faults of 4,933 instances outside the view
+     -
+
+The instances outside the view are mostly the scan enable tree, the reset
+logic, the clock network, tie cells and the logic that drives only macro
+inputs. The faults are those of the view's two-input gates, not of the
+cells' pins, so the figure is not comparable with that of a commercial tool.
+The tool wrote no pattern set, and no pattern was simulated. The view does
+not model the three falling-edge flops apart from the others.
+
+MBIST
+-----
+
+MBIST runs March C- on all 12 macros through their BIST ports, on clk, and
+is started and read through the TAP. It starts only while decoding is
+disabled in effect and the loader is idle, and otherwise reports refused.
+While it runs, ``pix_tready`` stays low. Afterwards the codebook is empty, so
+you must load it again before decoding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+   * - MBIST_START
+     - 0100
+     - 1 bit. Update-DR with 1 starts MBIST.
+   * - MBIST_STATUS
+     - 0101
+     - 32 bits: done (31), pass (30), refused (29), running (28), fail map
+       (27:16), clk cycles from start to done (15:0)
+
+In run r08 MBIST on the final netlist took 13,343 clk cycles with fail map
+000, against the specification's limit of 40,000. A second run, with bit 5
+of the read data of ``cb1`` stuck at 0, reported fail map 200, which flags
+``cb1`` alone.
+*Porlock-SLD MBIST access* gives the conditions for a start in section
+Conditions, the tck cycles of each TAP step in section TAP step lengths, and
+a sequence that a tester can apply in section Minimal tester sequence. The
+fail map bits are listed in *Porlock-SLD interface*, section TAP.
+
+Hand-off views
+--------------
+
+``make handoff``, run after ``make signoff``, writes the views of the final
+layout into ``build/porlock/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``porlock.gds``
+     - Layout with the SRAMs merged in
+   * - ``porlock.lef``
+     - Abstract: outline, pins, supply taps and obstructions
+   * - ``porlock.v``
+     - Final netlist
+   * - ``porlock_sim.v``
+     - Final netlist without physical-only cells, for simulation
+   * - ``porlock_slow.spef``, ``porlock_fast.spef``
+     - Parasitics, the same nominal extraction in both files, because the
+       extraction rules have one corner
+   * - ``sdc/porlock_MODE.sdc``
+     - Constraints of each mode, for MODE func, mbist, shift and capture
+   * - ``lib/porlock_MODE_CORNER.lib``
+     - Timing model of each mode at each corner, for CORNER slow and fast
+   * - ``test/porlock_chains.txt``
+     - Chains with their flops in shift order, clocks and lockup latches
+   * - ``test/porlock_test_ports.rst``
+     - Test ports, their values in each mode, tester timing, the shift
+       protocol and the stuck-at coverage
+   * - ``test/porlock_mbist.txt``
+     - The TAP vector sequence that starts MBIST and reads its result
+   * - ``MANIFEST.txt``
+     - Every view with its size and checksum, and the commit and layout it
+       came from
+
+Time the chip with the Liberty model and SDC of each mode at both corners,
+the slow corner at 1.08 V and 125 C and the fast corner at 1.32 V and -40 C.
+Sign-off checks setup and hold at both with 5% OCV derates, and setup binds
+at the slow corner and hold at the fast one. Use func for functional timing
+(mbist has the same constraints) and shift and capture for the test modes
+with the tester clocks above. If your flow applies RC corners, scale the
+nominal parasitics with your own factors for the slow and the fast corner.
+Sign-off of run r08 gave these slacks on the flat block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow (r08)
+     - Hold, fast (r08)
+   * - func
+     - +0.705 ns
+     - +0.080 ns
+   * - mbist
+     - +0.705 ns
+     - +0.080 ns
+   * - shift
+     - +3.347 ns
+     - +0.047 ns
+   * - capture
+     - +2.609 ns
+     - +0.047 ns
+
+Each of the eight Liberty models was compared with the flat block in the
+same mode and corner, port by port, and all eight were within the tolerance
+of 20 ps. The largest difference on this layout was 4.7 ps. Ports bounded
+only by a ``set_max_delay`` (the resets in every mode, and ``scan_in`` and
+``scan_out`` in func and mbist) are listed by the comparison but not held to
+the tolerance, so keep those bounds in your constraints rather than taking
+them from the model.
+
+Open items and estimates
+------------------------
+
+Utilization, the timing of ``scan_en``, the order of the capture patterns
+and the stuck-at coverage figure are settled in run r08 and the sections
+above. These items remain:
+
+- The drop at 1.25 times the workload power, and the share left to the
+  chip grid, are scaled from the analysis at the workload power. The power
+  itself is that of the typical corner with the workload run's activity.
+- ``porlock_slow.spef`` and ``porlock_fast.spef`` hold one nominal
+  extraction. No slow or fast parasitics exist for the block.
+- The capture of the last falling-edge flop of chain 0 (``u_tap.released_n``
+  on this layout) is masked and cannot be observed at ``scan_out``.
+- The stuck-at coverage leaves out the faults of the 4,933 instances outside
+  its view (scan enable tree, resets, clock network, tie cells and macro
+  inputs). Its fault model is that of the view's two-input gates, no pattern
+  set was written or simulated, and the three falling-edge flops are not
+  modelled apart from the others.
+- Three mutants of the sign-off's mutation check survive (29 of 30 were
+  caught overall, 18 of 20 in the control logic), and no better test was
+  written for them in this release: ``drb2.idle_clocks`` never reset
+  (``rtl/porlock_sram.sv``, line 78), the reset value of bit 0 of
+  ``round_robin`` inverted (``rtl/porlock_linker.sv``, line 383), and
+  ``drb0.idle_clocks[1]`` stuck at 0 in the enable of the macro clock gate
+  (``rtl/porlock_sram.sv``, line 88).
+- The manufacturer field of IDCODE (bits 11:1) is zero. It is fixed in the
+  hardened block, so another value needs a change of the block.
+- A stricter antenna check, which gives no credit for a driver that only a
+  higher metal joins, was run once by hand on the GDS of run r05 and found
+  no marker. It is not part of the flow or the sign-off run.
