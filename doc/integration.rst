@@ -9,14 +9,14 @@ and an IEEE 1149.1 TAP. There is one instance per chip. What the ports and
 registers do is given in *Porlock-SLD interface*, and the design itself in
 *Porlock-SLD specification*.
 
-The block is released as Porlock-SLD 1.0. The figures measured on a layout
-come from run r08 (commit 76f8aeb), a ``make signoff`` from a clean checkout
-in which the sign-off ended with SIGNOFF PASS (29 checks passed), the four
-netlist simulations passed and the project's target check passed all six
-targets. The release run repeats the layout of run r08. The scan
-simulations and the stuck-at coverage in section Scan were run later with the
-present testbenches and scripts, on a final netlist identical to that of run
-r08.
+The block is released as Porlock-SLD 1.0, from commit 5bd69d4. The figures
+measured on a layout come from run r08 (commit 76f8aeb) and the release run
+r09 (commit 5bd69d4), both a ``make signoff`` from a clean checkout that
+ended with SIGNOFF PASS, with the four netlist simulations and all six
+targets of the project's check passing. The two runs built the same layout
+(the routed DEF is byte for byte the same) and gave the same figures. The
+scan simulations, the stuck-at coverage and the hand-off views in the
+sections below are those of r09.
 
 Outline and neighbours
 ----------------------
@@ -546,7 +546,7 @@ about 3.8 ms at these periods.
 .. list-table::
    :header-rows: 1
 
-   * - Simulation of the final netlist of run r08
+   * - Simulation of the final netlist of run r09
      - Result
    * - Scan shift through all eight chains
      - PASS. Chain 0 shows its stream after 746 clocks and chains 1 to 7
@@ -707,8 +707,8 @@ Open items and estimates
 ------------------------
 
 Utilization, the timing of ``scan_en``, the order of the capture patterns
-and the stuck-at coverage figure are settled in run r08 and the sections
-above. These items remain:
+and the stuck-at coverage figure are settled in runs r08 and r09 and the
+sections above. These items remain:
 
 - The drop at 1.25 times the workload power, and the share left to the
   chip grid, are scaled from the analysis at the workload power. The power
@@ -722,15 +722,20 @@ above. These items remain:
   inputs). Its fault model is that of the view's two-input gates, no pattern
   set was written or simulated, and the three falling-edge flops are not
   modelled apart from the others.
-- Three mutants of the sign-off's mutation check survive (29 of 30 were
-  caught overall, 18 of 20 in the control logic), and no better test was
-  written for them in this release: ``drb2.idle_clocks`` never reset
-  (``rtl/porlock_sram.sv``, line 78), the reset value of bit 0 of
-  ``round_robin`` inverted (``rtl/porlock_linker.sv``, line 383), and
-  ``drb0.idle_clocks[1]`` stuck at 0 in the enable of the macro clock gate
-  (``rtl/porlock_sram.sv``, line 88).
+- Mutants of the sign-off's mutation check survive, and no better test was
+  written for them in this release. The draw differs from run to run: r09
+  caught 29 of 30 overall and 17 of 20 in the control logic, and left
+  ``drb2.idle_clocks`` never reset (``rtl/porlock_sram.sv``, line 78), the
+  reset value of bit 0 of ``round_robin`` inverted
+  (``rtl/porlock_linker.sv``, line 383), ``drb0.idle_clocks[1]`` stuck at 0
+  in the enable of the macro clock gate (``rtl/porlock_sram.sv``, line 88)
+  and ``u_dot_out.trailer_sent`` inverted in the ``round_robin`` logic
+  (``rtl/porlock_linker.sv``, line 382). r08 caught 18 of 20 in the control
+  logic, and left the first three.
 - The manufacturer field of IDCODE (bits 11:1) is zero. It is fixed in the
   hardened block, so another value needs a change of the block.
 - A stricter antenna check, which gives no credit for a driver that only a
-  higher metal joins, was run once by hand on the GDS of run r05 and found
-  no marker. It is not part of the flow or the sign-off run.
+  higher metal joins, was run by hand on the GDS of run r05 and on that of
+  run r08, which equals the release GDS, and found no marker either time.
+  It is not part of the flow or the sign-off run, and it was not seen to
+  fail on a bad input.

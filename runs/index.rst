@@ -107,3 +107,13 @@ last recording run, against which the record check compares later runs.
      - 0
      - 706,117
      - 56.4%
+   * - `r09 <r09-release.rst>`_
+     - 5bd69d4
+     - Release 1.0: sign-off with the release bars from a clean checkout, PASS with the record compared, then the hand-off views
+     - +0.705 (extracted)
+     - 0
+     - +0.047 (shift and capture)
+     - 15 tracks on 12 edges, over the reserve only
+     - 0
+     - 706,117
+     - 56.4%

@@ -8,56 +8,59 @@ dot with a trailer per frame. It is built flat in IHP SG13G2 at 117.5 MHz with
 12 single-port SRAM macros, an APB3 register file, an IEEE 1149.1 TAP with
 MBIST, and eight scan chains.
 
-![Layout of run r08](runs/r08-layout.png)
+![Layout of run r09](runs/r09-layout.png)
 
-*The GDS of run r08 (commit 76f8aeb): line buffers along the north edge, the
+*The GDS of the release run r09 (commit 5bd69d4): line buffers along the north edge, the
 dot-row buffers with the vote buffers at mid-height, the codebook along the
 south edge, and the control corner in the south-west.*
 
 ## Status
 
-This is release 1.0 of the block. The RTL is frozen (see the
-specification, section RTL freeze), and the block is laid out on a core of
-2,129.76 x 1,421.28 um, sized from the routed cell area for 56% utilization.
-`make signoff` on a clean checkout of commit 76f8aeb rebuilt it from the RTL
-to the GDS, and the sign-off command ended with SIGNOFF PASS in all four
-modes (run r08). The project's own netlist simulations and target checks
-passed, and `make handoff` builds the views for chip integration
-(`doc/integration.rst`).
+This is release 1.0 of the block, and its figures come from commit
+5bd69d4. The RTL is frozen (see the specification, section RTL freeze), and
+the block is laid out on a core of 2,129.76 x 1,421.28 um, sized from the
+routed cell area for 56% utilization. The release run r09 ran `make signoff
+SIGNOFF_ARGS=--release` and then `make handoff` on a clean checkout of
+5bd69d4: it rebuilt the block from the RTL to the GDS, the sign-off command
+ended with SIGNOFF PASS in all four modes with the record of run r08
+compared, the project's own netlist simulations and target checks passed,
+and every hand-off view for chip integration was built and checked
+(`doc/integration.rst`, `runs/r09-release.rst`).
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | r08, 76f8aeb | Met |
-| Setup, slow corner with OCV | 8.51 ns in func and mbist | +0.705 ns slack (+3.347 shift, +2.609 capture) | r08, 76f8aeb | Met |
-| Hold, every mode, fast corner | 0 ns | +0.047 ns slack (shift and capture), +0.080 ns (func) | r08, 76f8aeb | Met |
-| Throughput | 1.0 pixel per cycle | 1.0 (workload bench run) | r08, 76f8aeb | Met |
-| Size | about 31,000 cells | 33,849 cells after synthesis, 32,194 logic cells | r08, 76f8aeb | Met |
-| Utilization | 56.0% or more | 56.41% routed (706,117 um2 of cells, 1,001,461 um2 of macros) | r08, 76f8aeb | Met |
-| Die area | at most 3,121,600 um2 | 3,104,398 um2 (2,149.92 x 1,443.96 um) | r08, 76f8aeb | Met |
-| Static IR drop | 1.6% per rail | 0.279% VDD, 0.203% VSS | r08, 76f8aeb | Met |
-| Power, workload run | | 41.1 mW | r08, 76f8aeb | Measured |
-| Clock trees | macros ahead of their registers | clk insertion 1.896 ns mean at slow; macros 0.773 to 0.882 ns ahead at slow, 0.326 to 0.383 ns at fast | r08, 76f8aeb | Met |
-| Hold buffers | under 8% of cell area | 0.23% | r08, 76f8aeb | Met |
-| Scan | 8 chains within one flop, lockups at clock changes | 8 chains of 747 flops, shift simulation passes on the final netlist | r08, 76f8aeb | Met |
-| Scan enable | timed against the tester period | capture: worst arrival 8.482 ns at a scan flop, slack 12.256 ns; worst slack 4.599 ns | r08, 76f8aeb | Met |
-| MBIST | within 40,000 cycles | 13,343 cycles on the final netlist, fail map 000 | r08, 76f8aeb | Met |
-| Capture | self-contained patterns, every macro written and read | 12 patterns (126 steps), same unloads in four orders, two address faults caught | 67fd95c, r08 layout | Met |
-| Stuck-at coverage | measured | 99.13% of 116,274 collapsed faults, 1,009 undetectable, 4,933 instances outside the view | 1887ea3, r08 layout | Measured |
-| DRC and LVS | clean | 0 violations, LVS matches | r08, 76f8aeb | Met |
-| Electrical | Liberty and SDC limits | 0 pins over | r08, 76f8aeb | Met |
-| Mutants | 85% of all, 70% in control | 29 of 30, 18 of 20 | r08, 76f8aeb | Met, 3 survivors open |
-| Coverage | 90% of lines and branches | 98.6% and 95.1% | r08, 76f8aeb | Met |
-| Timing models | match the flat block | 8 models within 20 ps, largest difference 4.7 ps | fab187c, r08 layout | Met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed with the release bars and the record | r09, 5bd69d4 | Met |
+| Setup, slow corner with OCV | 8.51 ns in func and mbist | +0.705 ns slack (+3.347 shift, +2.609 capture) | r09, 5bd69d4 | Met |
+| Hold, every mode, fast corner | 0 ns | +0.047 ns slack (shift and capture), +0.080 ns (func) | r09, 5bd69d4 | Met |
+| Throughput | 1.0 pixel per cycle | 1.0 (workload bench run) | r09, 5bd69d4 | Met |
+| Size | about 31,000 cells | 33,849 cells after synthesis, 32,194 logic cells | r09, 5bd69d4 | Met |
+| Utilization | 56.0% or more | 56.41% routed (706,117 um2 of cells, 1,001,461 um2 of macros) | r09, 5bd69d4 | Met |
+| Die area | at most 3,121,600 um2 | 3,104,398 um2 (2,149.92 x 1,443.96 um) | r09, 5bd69d4 | Met |
+| Static IR drop | 1.6% per rail | 0.279% VDD, 0.203% VSS | r09, 5bd69d4 | Met |
+| Power, workload run | | 41.1 mW | r09, 5bd69d4 | Measured |
+| Clock trees | macros ahead of their registers | clk insertion 1.896 ns mean at slow; macros 0.773 to 0.882 ns ahead at slow, 0.326 to 0.383 ns at fast | r09, 5bd69d4 | Met |
+| Hold buffers | under 8% of cell area | 0.23% | r09, 5bd69d4 | Met |
+| Scan | 8 chains within one flop, lockups at clock changes | 8 chains of 747 flops, shift simulation passes on the final netlist | r09, 5bd69d4 | Met |
+| Scan enable | timed against the tester period | capture: worst arrival 8.482 ns at a scan flop, slack 12.256 ns; worst slack 4.599 ns | r09, 5bd69d4 | Met |
+| MBIST | within 40,000 cycles | 13,343 cycles on the final netlist, fail map 000 | r09, 5bd69d4 | Met |
+| Capture | self-contained patterns, every macro written and read | 12 patterns (126 steps), same unloads in four orders, two address faults caught | r09, 5bd69d4 | Met |
+| Stuck-at coverage | measured | 99.13% of 116,274 collapsed faults, 1,009 undetectable, 4,933 instances outside the view | r09, 5bd69d4 | Measured |
+| DRC and LVS | clean | 0 violations: 590 rules under the release bars, and all 862 in r08 on the identical layout; LVS matches | r09, 5bd69d4 | Met |
+| Electrical | Liberty and SDC limits | 0 pins over | r09, 5bd69d4 | Met |
+| Mutants | 85% of all, 70% in control | 29 of 30, 17 of 20 | r09, 5bd69d4 | Met, 4 survivors open |
+| Coverage | 90% of lines and branches | 98.6% and 95.1% | r09, 5bd69d4 | Met |
+| Timing models | match the flat block | 8 models within 20 ps, largest difference 4.7 ps | r09, 5bd69d4 | Met |
 
 `signoff/pending` holds no open item. What remains open is listed in the
-integration notes, section Open items and estimates: the three surviving
-mutants of the sign-off's mutation check, for which no test was written;
+integration notes, section Open items and estimates: the surviving mutants
+of the sign-off's mutation check (four in r09), for which no test was
+written;
 one slow and one fast SPEF that hold the same nominal extraction, because
 the extraction rules have one corner; the capture of the last falling-edge
 flop of chain 0, which the shift overwrites under the timed timeplate; the
 limits of the coverage figure (its fault model and the instances outside
-its view); and the stricter antenna deck, which was run by hand on an
-earlier GDS and is not part of the flow.
+its view); and the stricter antenna deck, which was run by hand on the GDS
+of r08 (equal to r09's) with no marker and is not part of the flow.
 
 ## Documents
 
