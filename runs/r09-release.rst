@@ -141,7 +141,14 @@ r08, where the draw differed: ``drb2.idle_clocks`` never reset
 ``drb0.idle_clocks[1]`` stuck at 0 in the macro clock gate's enable
 (``rtl/porlock_sram.sv`` line 88), and ``u_dot_out.trailer_sent`` inverted
 in the linker's ``round_robin`` logic (``rtl/porlock_linker.sv`` line 382).
-No test that catches them was written for this release.
+No test that catches them was written for this release. The two idle-clock
+mutants change only the clock of a macro after reset, which the kit's
+behavioural SRAM model does not read, so nothing at the ports differs. A
+bench checker that watched the twelve macro clocks after each release of the
+core reset, through hierarchical names into the design, passed the bench
+and coverage checks after this run, but the mutation check could not build
+it, because it mutates a flattened netlist in which those names do not
+exist. The checker was not kept.
 
 The stricter antenna deck, which gives no credit for a driver that only a
 higher metal joins, was run by hand on the GDS of r08, which equals this
