@@ -164,9 +164,9 @@ Ports
    * - scan_en
      - in
      - 1
-     - static
+     - test
      - South
-     - Scan shift enable
+     - Scan shift enable, low for each capture period
    * - scan_in
      - in
      - 8

@@ -820,9 +820,15 @@ Modes
      - test_mode 1, scan_en 1
    * - capture
      - clk, pclk and tck at 20 ns, in phase
-     - test_mode 1, scan_en 0
+     - test_mode 1; scan_en is 0 for the capture period and is timed
 
-Setup uncertainty is 3% of each period and hold uncertainty 50 ps.
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps. In shift
+and capture the tester changes every input in the first quarter of the period
+after the rising edge and strobes the outputs in the last quarter. scan_en
+falls before and rises after each capture period, so the capture constraints
+time it like the other inputs. Chain 0 begins with the three falling-edge
+flops of the TAP, so under this timeplate it shifts in one clock fewer than
+its 747 flops.
 
 Macros and their clocks
 ~~~~~~~~~~~~~~~~~~~~~~~
