@@ -128,8 +128,13 @@ the hand-off on the capture view with the macros as black boxes::
 
    atpg-report: 115265 of 116274 collapsed faults detected (99.13%), 1009 undetectable, 0 aborted, 4933 instances outside the view
 
-The test-port description of this run is committed as
-``r09-test-ports.rst``, as the generator wrote it.
+The hand-off views stay in the build folder and none is committed, since
+the sign-off command would then compare each committed view with one built
+before it, and ``make signoff`` runs ahead of ``make handoff``. The
+test-port description of this run gives chain 0 with 746 shift clocks to
+load and unload for its 747 flops (three falling-edge TAP flops first, then
+clk) and chains 1 to 7 with 747; chain 7 carries lockup latches at its
+changes from clk to pclk and from pclk to tck.
 
 Open
 ----
