@@ -731,7 +731,11 @@ sections above. These items remain:
   in the enable of the macro clock gate (``rtl/porlock_sram.sv``, line 88)
   and ``u_dot_out.trailer_sent`` inverted in the ``round_robin`` logic
   (``rtl/porlock_linker.sv``, line 382). r08 caught 18 of 20 in the control
-  logic, and left the first three.
+  logic, and left the first three. The idle-clock mutants change only a
+  macro clock that the behavioural SRAM model does not read, and the two
+  ``round_robin`` mutants only where a rotation starts that the linker reads
+  back by the same pointer, so they look equivalent at the ports; that was
+  not proven.
 - The manufacturer field of IDCODE (bits 11:1) is zero. It is fixed in the
   hardened block, so another value needs a change of the block.
 - A stricter antenna check, which gives no credit for a driver that only a

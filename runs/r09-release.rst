@@ -153,7 +153,11 @@ bench checker that watched the twelve macro clocks after each release of the
 core reset, through hierarchical names into the design, passed the bench
 and coverage checks after this run, but the mutation check could not build
 it, because it mutates a flattened netlist in which those names do not
-exist. The checker was not kept.
+exist. The checker was not kept. The two ``round_robin`` mutants change
+where the rotation over the four dot-row buffers of a bin starts after the
+end of a frame, and the linker's window reads the rows back by the same
+pointer, so by reading the RTL they look equivalent at the ports. That was
+not proven.
 
 The stricter antenna deck, which gives no credit for a driver that only a
 higher metal joins, was run by hand on the GDS of r08, which equals this
