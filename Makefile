@@ -101,7 +101,7 @@ floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
 $(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/cells.txt FORCE
 	@$(PYTHON) scripts/flow/stamp.py $@ $(SYNTH_DIR)/$(TOP).v $(SDC_FILES) $(FLOW_FILES) \
 	  flow/floorplan.py flow/macros.tcl flow/rows.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl \
-	  flow/pdn.tcl flow/supply_pins.tcl flow/report.tcl $(ADDITIONAL_LEFS) --value threads=$(THREADS)
+	  flow/spare_cells.tcl flow/pdn.tcl flow/supply_pins.tcl flow/report.tcl $(ADDITIONAL_LEFS) --value threads=$(THREADS)
 
 $(FLOORPLAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/inputs.sha
 	@echo "floorplan: macro plan"

@@ -683,6 +683,59 @@ the north and south edges, and IR analysis is fed at those points only.
 Signals route on Metal2 to TopMetal1. The sizes, channels and margins are
 derived in *Layout flow*, section Floorplan.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare gates and flops are placed for fixes that change metal only. A cluster
+holds the cells that a typical late fix needs: two inverters, two NAND2, two
+NOR2, an AND-OR-invert, a 2:1 multiplexer and a scan flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Number in a cluster
+     - Width
+   * - ``sg13g2_inv_2``
+     - 2
+     - 1.92 um
+   * - ``sg13g2_nand2_2``
+     - 2
+     - 2.88 um
+   * - ``sg13g2_nor2_2``
+     - 2
+     - 2.88 um
+   * - ``sg13g2_a21oi_2``
+     - 1
+     - 3.84 um
+   * - ``sg13g2_mux2_2``
+     - 1
+     - 5.28 um
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 16.80 um
+   * - ``sg13g2_tielo``
+     - 3
+     - 1.92 um
+
+The 21 inputs of a cluster are tied low, eight to a tie cell (the Liberty's
+fanout limit), so a cluster is 47.04 um long on one row, 177.8 um2. The spare
+cells take about 1% of the standard-cell area. Release 1.0 had 706,117 um2 of
+standard cells, so 1% is 7,061 um2 and 40 clusters (7,112 um2) are placed.
+
+The clusters are spread over the free core: band A, band B, the two halves of
+the linker channel, the control corner and the ends of the north macro row.
+Each area is divided into a grid whose cells are at most 300 um on a side, with
+one cluster at the centre of each cell. A fix therefore finds a cluster within
+half a grid cell in each direction, at most 233 um of Manhattan distance from
+any point of a logic area (band A, 266 x 200 um cells). This
+gives 16 clusters in each band, 2 in each half of the channel, 2 in the
+control corner and 1 at each end of the north row.
+
+The spare cells stand outside the scan chains and the clock trees, and their
+outputs are open. They drive nothing, so the netlist proofs and the sign-off's
+equivalence checks take them as they are.
+
 Budgets
 -------
 
@@ -719,6 +772,9 @@ Budgets
    * - Hold buffers
      - Under 8% of the standard-cell area
      -
+   * - Spare cells
+     - About 1% of the standard-cell area
+     - 40 clusters of 177.8 um2, 7,112 um2 (see `Spare cells`_)
    * - Scan chains
      - 8 chains within one flop of each other
      - 5,976 flops give 747 a chain

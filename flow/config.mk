@@ -62,6 +62,12 @@ export PAIR_OFFSET  = 0
 # put 40 um soft blockages around them and push the pin registers away.
 export MACRO_PLACE_HALO = 0 0
 
+# Spare cells, placed before the power grid so that it connects them. The
+# pitch bounds the distance from any logic row to a cluster, derived in the
+# specification.
+export PRE_PDN_TCL = $(FLOW_SCRIPTS)/spare_cells.tcl
+export SPARE_PITCH = 300
+
 # Power grid
 export PDN_TCL           = $(FLOW_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL      = $(FLOW_SCRIPTS)/supply_pins.tcl

@@ -85,7 +85,7 @@ proc new_net {block name} {
 set flops {}
 array set domain {}
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set domain($inst) [clock_root [$inst findITerm CLK]]
@@ -226,12 +226,10 @@ for {set k 0} {$k < $chains} {incr k} {
   set chain_lockups 0
   foreach inst $chain {
     # Hold the shifted bit for half a cycle where the clock domain or edge
-    # changes. A falling-edge flop followed by a rising-edge one already has
-    # half a cycle, and a latch there would add a whole shift.
-    set lockup 0
-    if {$previous ne {} && $domain($previous) ne $domain($inst)} {
-      set lockup [expr {![string match "* falling" $domain($previous)] || [string match "* falling" $domain($inst)]}]
-    }
+    # changes. From a falling-edge flop to a rising-edge one the latch also
+    # keeps the falling-edge flop's capture, which the first falling edge of
+    # the unload would otherwise overwrite before the next flop takes it.
+    set lockup [expr {$previous ne {} && $domain($previous) ne $domain($inst)}]
     if {$lockup && [info exists first_stage($previous)]} {
       error "Chain $k changes clock right after the synchronizer first stage [$previous getName]."
     }

@@ -24,6 +24,9 @@ TRIAL_TOLERANCE = 1.0
 # core height from the core's centre.
 MID_HEIGHT_SHARE = 0.15
 
+# Spare cells stand outside the scan chains
+SPARE_PREFIX = "spare_"
+
 TOP_SIGNAL_LAYER = "TopMetal1"
 GRID_BARRED_LAYER = "TopMetal2"
 TAPS_PER_EDGE = 4
@@ -543,7 +546,8 @@ def check_scan_chains(report, design, masters):
     if stitched and max(lengths[p] for p in stitched) - min(lengths[p] for p in stitched) > 1:
         problems.append("lengths differ by more than one flop: " + ", ".join(f"{port} {lengths[port]}" for port in stitched))
     chained = {name for elements in chains.values() for kind, name in elements if kind == "flop"}
-    loose = sorted(name for name, part in parts.items() if is_flop(masters.get(part["master"], {"pins": {}})) and name not in chained)
+    loose = sorted(name for name, part in parts.items() if is_flop(masters.get(part["master"], {"pins": {}}))
+                   and name not in chained and not name.startswith(SPARE_PREFIX))
     if loose:
         problems.append(f"{len(loose)} flops are in no chain, such as {', '.join(loose[:3])}")
     summary = f"{len(stitched)} chains of {min(lengths[p] for p in stitched)} to {max(lengths[p] for p in stitched)} flops" if stitched else "no chains"

@@ -166,10 +166,10 @@ def check_scan_chains(report, design, masters):
         if flops and "first_stage" in flops[-1]:
             problems.append(f"chain {index} ends on the synchronizer's first stage {flops[-1]}")
 
-        # Find a lockup latch between flops of different clocks or edges. A
-        # falling-edge flop that feeds a rising-edge one already gives half a
-        # cycle on the in-phase shift clocks, and a latch there would add a
-        # shift stage, so none is required.
+        # Find a lockup latch between flops of different clocks or edges. From
+        # a falling-edge flop to a rising-edge one the latch is needed too,
+        # because without it the unload overwrites the falling-edge flop's
+        # capture before the next flop takes it.
         # A lockup latch right after a synchronizer's first stage gives that
         # stage a second load in another clock's half cycle
         domains, previous, held = [], None, False
@@ -185,8 +185,7 @@ def check_scan_chains(report, design, masters):
             except (ValueError, KeyError) as error:
                 problems.append(str(error))
                 domain = "unknown"
-            half_cycle = previous and previous[1].endswith(" falling") and domain.endswith(" rising")
-            if previous and domain != previous[1] and not held and not half_cycle:
+            if previous and domain != previous[1] and not held:
                 problems.append(f"chain {index} passes from {previous[1]} to {domain} without a lockup latch ({previous[0]} to {name})")
             if not domains or domains[-1] != domain:
                 domains.append(domain)
@@ -210,7 +209,8 @@ def check_scan_enable(report, design, masters, summary):
         return report.broken("scan_enable", f"{len(port_nets)} nets reach the port scan_en")
     parts = design["components"]
     scan_flops = {inst for inst, part in parts.items()
-                  if part["master"] in masters and floorplan.is_flop(masters[part["master"]]) and "SCE" in masters[part["master"]]["pins"]}
+                  if part["master"] in masters and floorplan.is_flop(masters[part["master"]]) and "SCE" in masters[part["master"]]["pins"]
+                  and not inst.startswith(floorplan.SPARE_PREFIX)}
     problems, reached, buffers, depth = [], set(), 0, 0
     net_of_output = {}
     for name, net in design["nets"].items():

@@ -82,6 +82,10 @@ def good_design():
             place[name] = [master, x, y, "N"]
         design["chains"].append(elements)
 
+    # Place a spare scan flop outside the chains
+    x, y = free.pop()
+    place["spare_0_8"] = [SCAN_CELL, x, y, "N"]
+
     # Place the signal pins on their edges
     names = ([f"pix_tdata[{bit}]" for bit in range(8)] + ["pix_tvalid", "pix_tuser", "pix_tlast", "pix_tready"],
              [f"dot_tdata[{bit}]" for bit in range(64)] + ["dot_tvalid", "dot_tlast", "dot_tready"],
@@ -241,6 +245,10 @@ def unstitched(design):
     design["chains"] = []
 
 
+def spare_flop_renamed(design):
+    design["components"]["u_core.extra"] = design["components"].pop("spare_0_8")
+
+
 CASES = [
     ("good placement", None, None),
     ("unstitched chains are skipped", unstitched, None),
@@ -257,6 +265,7 @@ CASES = [
     ("TopMetal2 in the grid", grid_on_top_metal_2, "routing_layers"),
     ("chains of 3 and 5 flops", chains_unbalanced, "scan_chains"),
     ("seven chains", chain_missing, "scan_chains"),
+    ("a flop outside the chains that is no spare", spare_flop_renamed, "scan_chains"),
 ]
 
 
@@ -342,6 +351,9 @@ def routed_design():
         f"scan_en: {len(flops)} scan flops, 1 macro pins timed in capture at the slow corner\n"
         f"scan_en: worst arrival at a scan flop 8.482 ns (3.476 ns from the port), slack 12.256 ns, at {flops[-1]}/SCE\n"
         f"scan_en: worst slack 4.599 ns, arrival 6.179 ns, at {flops[0]}/SCE\n")}
+
+    # Add a spare scan flop, which scan_en does not reach
+    add("spare_0_8", SCAN_CELL)
 
     # Add hold buffers, and fill and decap that must not count
     for index in range(20):
@@ -512,6 +524,10 @@ def scan_enable_without_tree(design):
     design["scan_enable"]["tree"] = False
 
 
+def spare_flop_renamed_routed(design):
+    design["components"]["u_core.extra"] = design["components"].pop("spare_0_8")
+
+
 def scan_enable_late(design):
     design["scan_enable"]["summary"] = design["scan_enable"]["summary"].replace("worst slack 4.599", "worst slack -0.212")
 
@@ -526,11 +542,12 @@ ROUTED_CASES = [
     ("hold buffers at 9% of the cell area", hold_share_of_nine, {"hold_buffers"}),
     ("clk to pclk without a lockup latch", pclk_without_lockup, {"scan_chains"}),
     ("tck rising to tck falling without a lockup latch", falling_edge_without_lockup, {"scan_chains"}),
-    ("tck falling to clk rising needs no lockup latch", rising_after_falling_without_lockup, set()),
+    ("tck falling to clk rising without a lockup latch", rising_after_falling_without_lockup, {"scan_chains"}),
     ("chain 3 ends on a first stage", chain_ends_on_first_stage, {"scan_chains"}),
     ("lockup latch after a first stage", lockup_after_first_stage, {"scan_chains"}),
     ("routed chains of 3 and 5 flops", chains_of_three_and_five, {"scan_chains"}),
     ("scan_en wired to every scan flop without buffers", scan_enable_without_tree, {"scan_enable"}),
+    ("a scan flop without scan_en that is no spare", spare_flop_renamed_routed, {"scan_enable"}),
     ("scan_en late in capture", scan_enable_late, {"scan_enable"}),
     ("scan_en capture timing not written", scan_enable_untimed, {"scan_enable"}),
     ("macro lead of 0.3 ns", macro_lead_short, {"clock_tree"}),
