@@ -124,7 +124,7 @@ place: $(PLACE_DIR)/$(TOP).odb
 
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DIR)/$(TOP).odb FORCE
 	@$(PYTHON) scripts/flow/stamp.py $@ $(FLOORPLAN_DIR)/$(TOP).odb $(FLOORPLAN_DIR)/$(TOP).sdc \
-	  $(FLOW_FILES) flow/pin_bands.tcl flow/pins.tcl flow/scan_stitch.tcl flow/report.tcl flow/clock_arrival.tcl \
+	  $(FLOW_FILES) flow/pin_bands.tcl flow/pins.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/report.tcl flow/clock_arrival.tcl \
 	  --value threads=$(THREADS)
 
 $(PLACE_DIR)/$(TOP).odb: $(PLACE_DIR)/inputs.sha
@@ -138,6 +138,7 @@ $(PLACE_DIR)/$(TOP).odb: $(PLACE_DIR)/inputs.sha
 	@tail -1 $(PLACE_DIR)/flow.log
 	@cp $(RESULTS)/3_place.sdc $(PLACE_DIR)/$(TOP).sdc
 	@cp $(REPORTS)/scan_chains.txt $(PLACE_DIR)/scan_chains.txt
+	@cp $(REPORTS)/scan_enable_tree.txt $(PLACE_DIR)/scan_enable_tree.txt
 	@cp $(RESULTS)/3_place.odb $@
 	$(call on_stage,flow/report.tcl,$(PLACE_DIR),REPORT_STAGE=place)
 	@cat $(PLACE_DIR)/summary.txt

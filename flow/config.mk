@@ -101,6 +101,18 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS                   = 8
 export SCAN_STRIP                    = 37.8
 
+# Scan enable tree
+# The placement repairs buffer scan_en as a ladder of 16 to 17 levels, so
+# the tree is built by region before they run and kept from them. Each
+# buffer drives at most the Liberty's fanout of 8 and is sized up until the
+# slew at its loads is 0.2 ns, or it is the largest buffer. On the placement
+# estimate, aims of 0.5, 0.3, 0.2 and 0.15 ns gave 3.00, 2.61, 2.29 and
+# 2.22 ns from the port to the last scan flop.
+export PRE_RESIZE_TCL      = $(FLOW_SCRIPTS)/scan_enable_tree.tcl
+export SCAN_ENABLE_FANOUT  = 8
+export SCAN_ENABLE_SLEW    = 0.2
+export SCAN_ENABLE_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+
 # Clock trees
 # The Liberty allows a fanout of 8 at most, on clock nets too. Buffers stand
 # up to 1000 um apart because the tree builder, which keeps its own slew aim,
