@@ -79,7 +79,7 @@ define run_orfs
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts grt route eco signoff ci equivalence equivalence-place checks grid pictures congestion-picture layout-picture clean handoff FORCE
+.PHONY: all synth floorplan place cts grt route eco signoff ci formal equivalence equivalence-place checks grid pictures congestion-picture layout-picture clean handoff FORCE
 all: place
 
 # Synthesis
@@ -253,6 +253,15 @@ checks: $(PLACE_DIR)/$(TOP).odb
 grid: $(PLACE_DIR)/$(TOP).odb
 	$(call on_stage,flow/grid_estimate.tcl,$(PLACE_DIR))
 	@grep -h "Total power\|Worstcase IR drop\|Percentage drop" $(PLACE_DIR)/drop_VDD.txt $(PLACE_DIR)/drop_VSS.txt
+
+# Proof that every macro access falls on an open macro clock
+formal:
+	@rm -rf $(BUILD)/formal
+	@mkdir -p $(BUILD)/formal
+	@sby --prefix $(BUILD)/formal/macro_clock -f tb/formal/macro_clock.sby > $(BUILD)/formal/sby.log 2>&1 \
+	  || { tail -20 $(BUILD)/formal/sby.log; echo "formal: FAIL, see $(BUILD)/formal/sby.log"; exit 1; }
+	@grep -h "DONE" $(BUILD)/formal/sby.log
+	@echo "formal: PASS"
 
 # Landing checks: the flow through placement, its checks and the equivalence proof among them
 ci:

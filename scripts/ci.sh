@@ -32,6 +32,7 @@ check() {
 
 check check_tests python3 scripts/checks/test_checks.py
 check signoff_function signoff run signoff/porlock.toml --only lock,design,bench,coverage,mutants -j 6
+check macro_clock_proof make formal
 check flow_to_placement make place
 check flow_checks make checks
 check equivalence make equivalence-place
