@@ -179,7 +179,7 @@ route: $(ROUTE_DIR)/$(TOP).odb
 
 $(ROUTE_DIR)/inputs.sha: $(GRT_DIR)/$(TOP).odb FORCE
 	@$(PYTHON) scripts/flow/stamp.py $@ $(GRT_DIR)/$(TOP).odb $(GRT_DIR)/$(TOP).sdc \
-	  $(FLOW_FILES) flow/clock_arrival.tcl flow/report.tcl --value threads=$(THREADS)
+	  $(FLOW_FILES) flow/decap.tcl flow/clock_arrival.tcl flow/report.tcl --value threads=$(THREADS)
 
 $(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/inputs.sha
 	@echo "route: detailed routing, antennas, fill"

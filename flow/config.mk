@@ -149,5 +149,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 export ECO_MARGIN = 20
 
 # Detailed routing
-# Decap cells break rule M1.b of the kit's deck, so only plain fill is placed.
-export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# Every row gap is filled before detailed routing, decap cells first, so that
+# the router sees their Metal1. The kit's DRC deck found no Metal1 marker with
+# them in run r10.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/decap.tcl
+export FILL_CELLS           = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1

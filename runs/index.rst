@@ -117,3 +117,13 @@ last recording run, against which the record check compares later runs.
      - 0
      - 706,117
      - 56.4%
+   * - `r10 <r10-decap.rst>`_
+     - 3636cd9, dc33ce4
+     - Decap cells against the kit's Metal1 rules, three ECO-stage builds and test layouts
+     - +1.178 (flow, build C)
+     - 0
+     - +0.069 (flow, build C)
+     - not recorded
+     - 0
+     - 706,112 (build C)
+     - 56.4%
