@@ -156,6 +156,18 @@ def compare(listed, layout, netlist):
         latches = [element for element in path["elements"] if element["kind"] == "latch"]
         if len(latches) != chain["latches"]:
             problems.append(f"{name}: the header states {chain['latches']} lockup latches, the layout has {len(latches)}")
+        if chain["lockups"]:
+            placed, bit = [], 0
+            for element in path["elements"]:
+                if element["kind"] == "flop":
+                    bit += 1
+                else:
+                    placed.append((bit, element["name"]))
+            listed_latches = [(lockup["bit"], lockup["name"]) for lockup in chain["lockups"]]
+            if listed_latches != placed:
+                problems.append(f"{name}: the list has the lockup latches "
+                                f"{', '.join(f'{latch} before bit {bit}' for bit, latch in listed_latches)}, the layout "
+                                f"{', '.join(f'{latch} before bit {bit}' for bit, latch in placed) or 'none'}")
         for latch in latches:
             if not latch["name"].startswith(LOCKUP_PREFIX):
                 problems.append(f"{name}: the latch {latch['name']} is no {LOCKUP_PREFIX}* instance")
@@ -197,11 +209,7 @@ def lockup_problems(name, elements):
             continue
         if previous is not None:
             changed = (element["clock"], element["edge"]) != (previous["clock"], previous["edge"])
-
-            # A falling-edge flop already gives a rising-edge one half a cycle,
-            # and a latch there would add a shift stage
-            half_cycle = previous["edge"] == "falling" and element["edge"] == "rising"
-            if changed and latch is None and not half_cycle:
+            if changed and latch is None:
                 problems.append(f"{name}: no lockup latch from {previous['name']} ({previous['clock']} {previous['edge']}) "
                                 f"to {element['name']} ({element['clock']} {element['edge']})")
             if latch is not None and not changed:
@@ -693,11 +701,11 @@ def write_ports_file(path, chains, modes, loads, sources):
 
     # Lockup latches
     lines += ["Lockup latches", "~~~~~~~~~~~~~~", ""]
-    lines += paragraph("A lockup latch stands wherever a chain passes to another clock, or from the rising to the",
-                       "falling edge. It is enabled by the clock of the flop before it and is transparent while",
-                       "that clock is low, so it holds the bit through the high phase and the next flop takes it",
-                       "on its own edge. A falling-edge flop followed by a rising-edge flop already has half a",
-                       "cycle and needs none.")
+    lines += paragraph("A lockup latch stands wherever a chain passes to another clock or edge. It is enabled by",
+                       "the clock pin of the flop before it and is transparent while that pin is low, so it holds",
+                       "the bit while that flop launches and the next flop takes it on its own edge. After a",
+                       "falling-edge flop the latch also keeps that flop's capture through the first falling edge",
+                       "of the unload, which would otherwise replace it before the next flop takes it.")
     rows = []
     for chain in chains:
         for latch in chain["latches"]:

@@ -9,7 +9,7 @@ import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "checks"))
-from scan_chains import check_chains, read_chains  # noqa: E402
+from scan_chains import check_chains, read_chains, shift_clocks  # noqa: E402
 
 MACROS = [
     ("lb0", "g_512x32", 9, 32), ("lb1", "g_512x32", 9, 32), ("lb2", "g_512x32", 9, 32), ("lb3", "g_512x32", 9, 32),
@@ -330,39 +330,62 @@ class Circuit:
         raise PlanError(f"{flop}: clock pin {clock_pin} not traced to a port (stopped at {net})")
 
     def scan_source(self, flop):
-        """Net that drives the scan data pin of a flop, past buffers."""
+        """Net that drives the scan data pin of a flop, past buffers and pairs of inverters."""
         _, pins = self.sequential[flop]
-        net = pins["SCD"][0]
+        return self.past_buffers(pins["SCD"][0])
+
+    def past_buffers(self, net):
+        inverted, last_even = False, net
         while True:
             driver = self.drivers.get(net)
             if driver is None or driver[0] != "gate" or len(driver[3]) != 1:
-                return net
+                return last_even
             (pin, source), = driver[3].items()
-            if (evaluate(driver[2], {pin: 0}), evaluate(driver[2], {pin: 1})) != (0, 1):
-                return net
+            values = (evaluate(driver[2], {pin: 0}), evaluate(driver[2], {pin: 1}))
+            if values not in ((0, 1), (1, 0)):
+                return last_even
+            inverted ^= values == (1, 0)
             net = source
+            if not inverted:
+                last_even = net
+
+    def scan_link(self, chain, position, names):
+        """Lockup latch between a flop and the next one in the chain, or None where the next takes its Q."""
+        source = self.scan_source(names[position + 1])
+        if source == self.flop_nets[names[position]]:
+            return None
+        driver = self.drivers.get(source)
+        if driver is not None and driver[0] == "unknown" and driver[1] in self.sequential:
+            latch = driver[1]
+            _, pins = self.sequential[latch]
+            if "D" in pins and self.past_buffers(pins["D"][0]) == self.flop_nets[names[position]]:
+                return latch
+        raise PlanError(f"chain {chain['index']}: bit {position + 1} ({names[position + 1]}) takes its scan data "
+                        f"from {source}, neither from bit {position} nor from a latch behind it")
 
     def plan_shifts(self, chains):
         """Shift count of each chain and the flops that load a copy of the next.
 
-        A falling-edge flop followed by a rising-edge one hands its bit on in
-        the same period, so both end a load with one bit. It is tied to the
-        next flop here, so that the search gives both the same value."""
+        A falling-edge flop followed by a rising-edge one without a lockup
+        latch hands its bit on in the same period, so both end a load with one
+        bit. It is tied to the next flop here, so that the search gives both
+        the same value. The netlist and the chain list must agree on it."""
         for chain in chains:
             names = [instance_name(flop) for flop in chain["flops"]]
             edges = [self.clock_of(name) for name in names]
             copied = []
+            latches = []
             for position in range(len(names) - 1):
                 falling = edges[position][1]
                 next_falling = edges[position + 1][1]
-                if not falling and next_falling:
+                latch = self.scan_link(chain, position, names)
+                if latch is not None:
+                    latches.append((position + 1, latch))
+                if not falling and next_falling and latch is None:
                     raise PlanError(f"chain {chain['index']}: bit {position + 1} ({names[position + 1]}) captures on "
-                                    f"the falling edge after a rising-edge flop, which the shift count does not cover")
-                if falling and not next_falling:
-                    if self.scan_source(names[position + 1]) != self.flop_nets[names[position]]:
-                        raise PlanError(f"chain {chain['index']}: bit {position + 1} ({names[position + 1]}) takes "
-                                        f"its scan data from {self.scan_source(names[position + 1])}, not from the "
-                                        f"falling-edge flop before it")
+                                    f"the falling edge after a rising-edge flop without a lockup latch, which the "
+                                    f"shift count does not cover")
+                if falling and not next_falling and latch is None:
                     copied.append(position)
                     net = self.flop_nets[names[position]]
                     self.drivers[net] = ("gate", names[position], ("pin", "A"),
@@ -375,8 +398,20 @@ class Circuit:
             if clocks != chain["clocks"]:
                 raise PlanError(f"chain {chain['index']}: the netlist clocks the flops with {', '.join(clocks)}, "
                                 f"the chain list states {', '.join(chain['clocks'])}")
+            if len(latches) != chain["latches"]:
+                raise PlanError(f"chain {chain['index']}: the netlist has {len(latches)} lockup latches in the chain, "
+                                f"the chain list states {chain['latches']}")
+            listed = [(lockup["bit"], lockup["name"]) for lockup in chain["lockups"]]
+            if listed and listed != latches:
+                raise PlanError(f"chain {chain['index']}: the netlist has the lockup latches "
+                                f"{', '.join(f'{name} before bit {bit}' for bit, name in latches)}, the chain list "
+                                f"{', '.join(f'{name} before bit {bit}' for bit, name in listed)}")
+            shifts = shift_clocks(chain)
+            if len(names) - len(copied) != shifts:
+                raise PlanError(f"chain {chain['index']}: {len(copied)} copying flops of {len(names)} leave "
+                                f"{len(names) - len(copied)} bits, the chain list gives {shifts} shift clocks")
             chain["copied"] = copied
-            chain["shifts"] = len(names) - len(copied)
+            chain["shifts"] = shifts
         self.cones = {}
 
     def port_value(self, net, inputs):

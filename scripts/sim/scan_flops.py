@@ -9,12 +9,63 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "checks"))
 from scan_chains import check_chains, read_chains  # noqa: E402
 
+FORCE_TASK_SIZE = 600
 READ_DATA = re.compile(r"^(\w+)\.dout\[(\d+)\]\$_DFF_P_$")
+
+
+def instance_name(flop):
+    """Instance name of a chain list entry, without the escapes."""
+    return flop.replace("\\[", "[").replace("\\]", "]")
 
 
 def netlist_name(flop):
     """Instance name of a chain list entry, as an escaped identifier."""
-    return "\\" + flop.replace("\\[", "[").replace("\\]", "]") + " "
+    return "\\" + instance_name(flop) + " "
+
+
+def observe_lines(chains, source):
+    """Names and capture forces of every scan flop, for the observation run."""
+    lines = [
+        f"// Capture forces of the scan flops of {source}",
+        "",
+        "// Name every scan flop by chain position",
+        "string flop_names [CHAINS][LONGEST];",
+        "",
+        "task automatic name_flops();",
+    ]
+    for chain in chains:
+        for position, flop in enumerate(chain["flops"]):
+            lines.append(f"  flop_names[{chain['index']}][{position}] = \"{instance_name(flop)}\";")
+    lines += [
+        "endtask",
+        "",
+        "// Force the net that every scan flop captures, the output of the scan",
+        "// multiplexer in the kit's cell model, to the code bit of its position",
+        "// that observe_select picks, inverted by observe_invert. Each force takes",
+        "// a constant and the forces are cut into short tasks, because the",
+        "// simulator builds a force of an expression, or a long task of forces,",
+        "// many times slower.",
+        "localparam int CODE_BITS = $clog2(LONGEST);",
+        "logic [CODE_BITS-1:0] observe_select;",
+        "logic                 observe_invert;",
+        "",
+    ]
+    forces = []
+    for chain in chains:
+        for position, flop in enumerate(chain["flops"]):
+            target = f"dut.{netlist_name(flop)}.int_fwire_d"
+            forces.append(f"  if ((^(observe_select & CODE_BITS'({position}))) ^ observe_invert) force {target} = 1'b1;")
+            forces.append(f"  else force {target} = 1'b0;")
+    parts = [forces[start:start + FORCE_TASK_SIZE] for start in range(0, len(forces), FORCE_TASK_SIZE)]
+    for number, part in enumerate(parts):
+        lines += [f"task force_captures_{number}();"] + part + ["endtask", ""]
+    lines += ["task force_captures();"] + [f"  force_captures_{number}();" for number in range(len(parts))]
+    lines += ["endtask", "", "task release_captures();"]
+    for chain in chains:
+        for flop in chain["flops"]:
+            lines.append(f"  release dut.{netlist_name(flop)}.int_fwire_d;")
+    lines += ["endtask", ""]
+    return lines
 
 
 def main():
@@ -22,6 +73,7 @@ def main():
     parser.add_argument("chains", help="scan_chains.txt of the netlist")
     parser.add_argument("output", help="include file to write")
     parser.add_argument("--netlist", help="netlist that must contain every flop of the list")
+    parser.add_argument("--observe", help="include file to write with the names and capture forces of the flops")
     args = parser.parse_args()
 
     try:
@@ -63,7 +115,7 @@ def main():
     for chain in chains:
         for position, flop in enumerate(chain["flops"]):
             lines.append(f"  state[{chain['index']}][{position}] = dut.{netlist_name(flop)}.Q;")
-            match = READ_DATA.match(flop.replace("\\[", "[").replace("\\]", "]"))
+            match = READ_DATA.match(instance_name(flop))
             if match:
                 read_data.append((match.group(1), int(match.group(2)), chain["index"], position))
     lines += [
@@ -75,6 +127,9 @@ def main():
     lines += [f"  read_data_flop(\"{macro}\", {bit}, {chain}, {position});" for macro, bit, chain, position in read_data]
     lines += ["endtask", ""]
     Path(args.output).write_text("\n".join(lines))
+    if args.observe:
+        Path(args.observe).write_text("\n".join(observe_lines(chains, args.chains)))
+        print(f"scan_flops: names and capture forces written to {args.observe}")
     flops = sum(lengths)
     print(f"scan_flops: {len(chains)} chains, {flops} flops, {len(read_data)} read data flops, written to {args.output}")
     return 0

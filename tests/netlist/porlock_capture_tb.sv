@@ -107,6 +107,12 @@ module porlock_capture_tb;
 
   `include "porlock_capture_flops.svh"
 
+  // The capture forces of the observation run take minutes to build, so only
+  // that run includes them
+`ifdef PORLOCK_CAPTURE_OBSERVE
+  `include "porlock_capture_observe.svh"
+`endif
+
   wire [MACROS-1:0] macro_men     = `PORLOCK_MACRO_PIN(A_MEN);
   wire [MACROS-1:0] macro_wen     = `PORLOCK_MACRO_PIN(A_WEN);
   wire [MACROS-1:0] macro_ren     = `PORLOCK_MACRO_PIN(A_REN);
@@ -250,6 +256,8 @@ module porlock_capture_tb;
   // Shift counts
 
   string chain_clocks  [CHAINS];
+  int    chain_latches [CHAINS];
+  string chain_lockups [CHAINS];
   int    listed_shifts [CHAINS];
   int    shift_count   [CHAINS];
   int    chain_lines   [CHAINS];
@@ -257,44 +265,13 @@ module porlock_capture_tb;
   int    shift_order   [CHAINS][$];
   int    longest_shift;
 
-  // Take the clocks after "clocks " in each chain header of the list
-  function automatic bit read_clocks(input string path);
-    int    file;
-    string line;
-    int    index;
-    int    scan_in_index;
-    int    scan_out_index;
-    int    flops;
-    int    latches;
-    int    start;
-    file = $fopen(path, "r");
-    if (file == 0)
-      return 1'b0;
-    while ($fgets(line, file)) begin
-      if ($sscanf(line, "chain %d: scan_in[%d] -> scan_out[%d], %d flops, %d lockup latches, clocks", index,
-                  scan_in_index, scan_out_index, flops, latches) != 5 || index < 0 || index >= CHAINS)
-        continue;
-      start = -1;
-      for (int position = 0; position + 7 <= line.len(); position++)
-        if (line.substr(position, position + 6) == "clocks ") begin
-          start = position + 7;
-          break;
-        end
-      while (line.len() > 0 && (line[line.len() - 1] == "\n" || line[line.len() - 1] == "\r"))
-        line = line.substr(0, line.len() - 2);
-      if (start > 0 && start < line.len())
-        chain_clocks[index] = line.substr(start, line.len() - 1);
-    end
-    $fclose(file);
-    return 1'b1;
-  endfunction
-
   `include "porlock_shift_count.svh"
 
   // Count the shift clocks of a chain, by the rule of the scan shift testbench
-  task automatic count_shift_clocks(input int chain, input int length, input string clocks_text, output int count);
+  task automatic count_shift_clocks(input int chain, output int count);
     string problem;
-    count = chain_shift_count(length, clocks_text, problem);
+    count = chain_shift_count(CHAIN_LENGTH[chain], chain_clocks[chain], chain_latches[chain], chain_lockups[chain],
+                              problem);
     if (count < 0)
       fail($sformatf("chain %0d: %s", chain, problem));
   endtask
@@ -1107,6 +1084,119 @@ module porlock_capture_tb;
     return 1'b0;
   endfunction
 
+`ifdef PORLOCK_CAPTURE_OBSERVE
+  // Observation: give every flop of a chain a code of its position, force
+  // each code bit in turn onto the nets that the flops capture, and find the
+  // code of every flop in the unload. A flop whose code shows at no strobe
+  // never brings its capture to scan_out.
+
+  localparam int OBSERVATIONS   = 2 * CODE_BITS;
+  localparam int OBSERVE_MARGIN = 4;
+  localparam int OBSERVE_SLOTS  = LONGEST + OBSERVE_MARGIN;
+
+  logic [OBSERVATIONS-1:0] observed [CHAINS][OBSERVE_SLOTS];
+
+  // Pick the code bit that every flop captures in one observation. The
+  // second half repeats the first inverted, so every flop captures both values.
+  task automatic set_capture_values(input int observation);
+    observe_select = 1 << (observation % CODE_BITS);
+    observe_invert = observation >= CODE_BITS;
+  endtask
+
+  // Run one capture period with every flop forced, then unload with scan_in
+  // unknown, so that no strobe after the chain's last flop can show a code
+  task automatic observe_once(input int observation);
+    set_capture_values(observation);
+    begin_period(CAPTURE_PERIOD_NS);
+    advance_to_force();
+    scan_en = 1'b0;
+    force_captures();
+    capture_clocks++;
+    for (int clock = 0; clock < OBSERVE_SLOTS; clock++) begin
+      begin_period(SHIFT_PERIOD_NS);
+      advance_to_force();
+      if (clock == 0) begin
+        release_captures();
+        scan_en = 1'b1;
+      end
+      scan_in = 'x;
+      advance_to(STROBE_FRACTION);
+      for (int chain = 0; chain < CHAINS; chain++)
+        observed[chain][clock][observation] = scan_out[chain];
+      shift_clocks++;
+    end
+  endtask
+
+  // Position whose code a strobe shows, or -1
+  function automatic int decoded_position(input int chain, input logic [OBSERVATIONS-1:0] seen);
+    logic [CODE_BITS-1:0] code;
+    if ($isunknown(seen))
+      return -1;
+    code = seen[CODE_BITS-1:0];
+    if (seen[OBSERVATIONS-1:CODE_BITS] !== ~code || code >= CHAIN_LENGTH[chain])
+      return -1;
+    return int'(code);
+  endfunction
+
+  int lost_flops;
+
+  task automatic observe_captures();
+    int strobe_of [LONGEST];
+    int position;
+    int previous;
+    int unloaded;
+    int reported;
+    for (int observation = 0; observation < OBSERVATIONS; observation++) begin
+      observe_once(observation);
+      $display("%10.1f ns  observation %0d of %0d: code bit %0d%s forced", $realtime, observation + 1, OBSERVATIONS,
+               observation % CODE_BITS, observation >= CODE_BITS ? " inverted" : "");
+    end
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      foreach (strobe_of[index])
+        strobe_of[index] = -1;
+      unloaded = 0;
+      previous = CHAIN_LENGTH[chain];
+      reported = 0;
+
+      // Take the codes in strobe order, which must fall from the last flop
+      for (int strobe = 0; strobe < OBSERVE_SLOTS; strobe++) begin
+        position = decoded_position(chain, observed[chain][strobe]);
+        if (position < 0)
+          continue;
+        if (strobe != unloaded)
+          fail($sformatf("chain %0d: strobe %0d shows bit %0d (%s) after a strobe without a code", chain, strobe,
+                         position, flop_names[chain][position]));
+        else if (strobe_of[position] >= 0)
+          fail($sformatf("chain %0d: bit %0d (%s) shows at strobes %0d and %0d", chain, position,
+                         flop_names[chain][position], strobe_of[position], strobe));
+        else if (position >= previous)
+          fail($sformatf("chain %0d: strobe %0d shows bit %0d (%s) after bit %0d", chain, strobe, position,
+                         flop_names[chain][position], previous));
+        strobe_of[position] = strobe;
+        previous            = position;
+        unloaded++;
+      end
+
+      // Name every flop whose capture never came out
+      for (int bit_index = 0; bit_index < CHAIN_LENGTH[chain]; bit_index++)
+        if (strobe_of[bit_index] < 0) begin
+          if (reported < REPORT_LIMIT * 4)
+            fail($sformatf("chain %0d bit %0d (%s): its capture never reaches scan_out", chain, bit_index,
+                           flop_names[chain][bit_index]));
+          else
+            errors++;
+          reported++;
+          lost_flops++;
+        end
+      if (unloaded != listed_shifts[chain])
+        fail($sformatf("chain %0d: the captures unload in %0d shift clocks, the chain list gives %0d", chain,
+                       unloaded, listed_shifts[chain]));
+      $display("%10.1f ns  chain %0d: %0d flops, %0d captures unloaded, %0d lost, %0d shift clocks in the chain list",
+               $realtime, chain, CHAIN_LENGTH[chain], unloaded, reported, listed_shifts[chain]);
+    end
+  endtask
+`endif
+
   // Test sequence
 
   initial begin
@@ -1137,7 +1227,7 @@ module porlock_capture_tb;
         $finish;
       end
     end
-    if (CHAINS != 8 || (mode != "generate" && mode != "apply")) begin
+    if (CHAINS != 8 || (mode != "generate" && mode != "apply" && mode != "observe")) begin
       $error("capture: %0d chains in the flop list, 8 scan ports, mode %s", CHAINS, mode);
       $display("CAPTURE FAIL");
       $finish;
@@ -1149,7 +1239,8 @@ module porlock_capture_tb;
                        DATA_BITS[macro]));
 
     // Count the shifts of each chain from the clocks of the chain list
-    if (!$value$plusargs("chain_list=%s", chain_list) || !read_clocks(chain_list)) begin
+    if (!$value$plusargs("chain_list=%s", chain_list)
+        || !read_chain_list(chain_list, chain_clocks, chain_latches, chain_lockups)) begin
       $error("capture: no chain list to read the clocks from (+chain_list)");
       $display("CAPTURE FAIL");
       $finish;
@@ -1158,7 +1249,37 @@ module porlock_capture_tb;
       if (chain_clocks[chain] == "")
         fail($sformatf("no clocks for chain %0d in %s", chain, chain_list));
       else
-        count_shift_clocks(chain, CHAIN_LENGTH[chain], chain_clocks[chain], listed_shifts[chain]);
+        count_shift_clocks(chain, listed_shifts[chain]);
+    end
+
+    // Observe every capture at scan_out, without patterns
+    if (mode == "observe") begin
+`ifdef PORLOCK_CAPTURE_OBSERVE
+      name_flops();
+      $display("%10.1f ns  observe: %0d chains of up to %0d flops, %0d observations of %0d capture and %0d shift periods",
+               $realtime, CHAINS, LONGEST, OBSERVATIONS, 1, OBSERVE_SLOTS);
+      $display("%10.1f ns  clk, pclk and tck from one source, %0.1f ns shift and %0.1f ns capture periods, inputs forced at %0.3f and scan_out strobed at %0.3f of the period",
+               $realtime, SHIFT_PERIOD_NS, CAPTURE_PERIOD_NS, FORCE_FRACTION, STROBE_FRACTION);
+      for (int chain = 0; chain < CHAINS; chain++)
+        $display("%10.1f ns  chain %0d: %0d flops, clocks %s, lockups %s, %0d shift clocks in the chain list", $realtime,
+                 chain, CHAIN_LENGTH[chain], chain_clocks[chain],
+                 chain_lockups[chain] != "" ? chain_lockups[chain] : $sformatf("%0d counted", chain_latches[chain]),
+                 listed_shifts[chain]);
+      #(SHIFT_PERIOD_NS / 2.0);
+      if (errors == 0)
+        observe_captures();
+      $display("%10.1f ns  %0d shift and %0d capture clocks, %0d flops whose capture never reaches scan_out", $realtime,
+               shift_clocks, capture_clocks, lost_flops);
+`else
+      fail("+mode=observe needs the capture forces (PORLOCK_CAPTURE_OBSERVE)");
+`endif
+      if (errors == 0) begin
+        $display("CAPTURE PASS: the capture of every scan flop reaches scan_out");
+      end else begin
+        $error("capture: %0d errors", errors);
+        $display("CAPTURE FAIL");
+      end
+      $finish;
     end
 
     read_patterns(mode == "apply");

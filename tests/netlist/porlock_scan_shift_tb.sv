@@ -97,6 +97,8 @@ module porlock_scan_shift_tb;
 
   int    chain_length [CHAINS];
   string chain_clocks [CHAINS];
+  int    chain_latches [CHAINS];
+  string chain_lockups [CHAINS];
   int    shift_count  [CHAINS];
   int    longest;
   int    longest_shift;
@@ -171,48 +173,14 @@ module porlock_scan_shift_tb;
     return "random";
   endfunction
 
-  // Take the clocks after "clocks " in each chain header of the list
-  function automatic bit read_clocks(string path);
-    int    file;
-    string line;
-    int    index;
-    int    scan_in_index;
-    int    scan_out_index;
-    int    flops;
-    int    latches;
-    int    start;
-    file = $fopen(path, "r");
-    if (file == 0) begin
-      $error("scan shift: cannot open the chain list %s", path);
-      return 0;
-    end
-    while ($fgets(line, file)) begin
-      if ($sscanf(line, "chain %d: scan_in[%d] -> scan_out[%d], %d flops, %d lockup latches, clocks", index,
-                  scan_in_index, scan_out_index, flops, latches) != 5 || index < 0 || index >= CHAINS)
-        continue;
-      start = -1;
-      for (int position = 0; position + 7 <= line.len(); position++) begin
-        if (line.substr(position, position + 6) == "clocks ") begin
-          start = position + 7;
-          break;
-        end
-      end
-      while (line.len() > 0 && (line[line.len() - 1] == "\n" || line[line.len() - 1] == "\r"))
-        line = line.substr(0, line.len() - 2);
-      if (start > 0 && start < line.len())
-        chain_clocks[index] = line.substr(start, line.len() - 1);
-    end
-    $fclose(file);
-    return 1;
-  endfunction
-
   `include "porlock_shift_count.svh"
 
   // Count the shift clocks of a chain, or stop on a header that cannot be read
-  function automatic int count_shift_clocks(int chain, int length, string clocks_text);
+  function automatic int count_shift_clocks(int chain, int length, string clocks_text, int latches,
+                                           string lockups_text);
     string problem;
     int    count;
-    count = chain_shift_count(length, clocks_text, problem);
+    count = chain_shift_count(length, clocks_text, latches, lockups_text, problem);
     if (count < 0)
       $error("scan shift: chain %0d: %s", chain, problem);
     return count;
@@ -268,7 +236,8 @@ module porlock_scan_shift_tb;
       $display("SCAN SHIFT FAIL");
       $finish;
     end
-    if (!$value$plusargs("chain_list=%s", chain_list) || !read_clocks(chain_list)) begin
+    if (!$value$plusargs("chain_list=%s", chain_list) || !read_chain_list(chain_list, chain_clocks, chain_latches,
+                                                                          chain_lockups)) begin
       $error("scan shift: no chain list to read the clocks from (+chain_list)");
       $display("SCAN SHIFT FAIL");
       $finish;
@@ -286,7 +255,8 @@ module porlock_scan_shift_tb;
         $display("SCAN SHIFT FAIL");
         $finish;
       end
-      shift_count[chain] = count_shift_clocks(chain, chain_length[chain], chain_clocks[chain]);
+      shift_count[chain] = count_shift_clocks(chain, chain_length[chain], chain_clocks[chain], chain_latches[chain],
+                                              chain_lockups[chain]);
       if (shift_count[chain] < 0) begin
         $display("SCAN SHIFT FAIL");
         $finish;
@@ -307,8 +277,10 @@ module porlock_scan_shift_tb;
     $display("%10.1f ns  inputs forced %0.1f ns after each rising edge, scan_out strobed %0.1f ns after it", $realtime,
              SHIFT_PERIOD_NS / 8.0, SHIFT_PERIOD_NS * 7.0 / 8.0);
     for (int chain = 0; chain < CHAINS; chain++)
-      $display("%10.1f ns  chain %0d: %0d flops, clocks %s, %0d shift clocks expected", $realtime, chain,
-               chain_length[chain], chain_clocks[chain], shift_count[chain]);
+      $display("%10.1f ns  chain %0d: %0d flops, clocks %s, lockups %s, %0d shift clocks expected", $realtime, chain,
+               chain_length[chain], chain_clocks[chain],
+               chain_lockups[chain] != "" ? chain_lockups[chain] : $sformatf("%0d counted", chain_latches[chain]),
+               shift_count[chain]);
     $display("%10.1f ns  shifting %0d pattern bits into every chain (%0d alternating, %0d walking one, %0d walking zero, %0d random)",
              $realtime, pattern_bits, WALKING_ONE, WALKING_ZERO - WALKING_ONE, RANDOM - WALKING_ZERO, longest);
 
