@@ -30,8 +30,9 @@ mbist-sim: $(SIM_NETLIST_STAGE)
 xprop-sim: $(SIM_NETLIST_STAGE)
 	@$(call NETSIM,xprop,xprop)
 
-# Generate the capture patterns and apply them in three orders, then apply
-# them to two macros with a stuck address bit that the unload must show
+# Observe the capture of every scan flop, generate the capture patterns and
+# apply them in three orders, then apply them to two macros with a stuck
+# address bit that the unload must show
 CAPTURE_PATTERNS = $(NETSIM_DIR)/capture/capture_patterns.txt
 
 capture-sim: $(SIM_NETLIST_STAGE)

@@ -110,7 +110,7 @@ fi
 # by chain position
 if [ "$test_name" = capture ]; then
   if ! python3 scripts/sim/scan_flops.py "$chains" "$work/porlock_capture_flops.svh" --netlist "$netlist" \
-    > "$work/scan_flops.log"; then
+    --observe "$work/porlock_capture_observe.svh" > "$work/scan_flops.log"; then
     cat "$work/scan_flops.log"
     echo "capture-sim: FAIL, no flop list" >&2
     exit 1
@@ -144,7 +144,7 @@ simulate() {
   start=$SECONDS
   set +e
   poppy sim -f "$work/files.f" -DFUNCTIONAL "${defines[@]}" -nospecify --timescale 1ns/1ps -I tests/netlist \
-    -I "$work" --top "$top" --threads "$threads" --seed 1 "${plusargs[@]}" "$@" 2>&1 | tee "$log"
+    -I "$work" --top "$top" --threads "$threads" --build-threads "$threads" --seed 1 "${plusargs[@]}" "$@" 2>&1 | tee "$log"
   status=${PIPESTATUS[0]}
   set -e
   echo "$test_name-sim: simulator exit $status after $((SECONDS - start)) s"
@@ -161,10 +161,12 @@ if [ "$test_name" != capture ]; then
   exit 1
 fi
 
-# Build the loaded states from the netlist and let the testbench add the
-# expected bits and masks, unless a pattern file is given
+# Check that the capture of every scan flop reaches scan_out, then build the
+# loaded states from the netlist and let the testbench add the expected bits
+# and masks, unless a pattern file is given
 failures=()
 if [ -z "$patterns" ]; then
+  simulate observe -DPORLOCK_CAPTURE_OBSERVE +mode=observe || failures+=("observe")
   liberty=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
   if ! python3 scripts/sim/capture_plan.py "$netlist" "$chains" "$liberty" "$work/capture_plan.txt" --seed "$seed"; then
     echo "capture-sim: FAIL, no pattern plan" >&2
