@@ -743,7 +743,7 @@ def read_coverage(path, netlist):
     except OSError as error:
         raise DescriptionError(f"no coverage report: {error}")
     lines = text.splitlines()
-    if len(lines) < 2 or lines[0] != "Stuck-at coverage" or set(lines[1]) != {"="}:
+    if len(lines) < 2 or not lines[0].startswith("Stuck-at coverage") or set(lines[1]) != {"="}:
         raise DescriptionError(f"{path} does not start with the title Stuck-at coverage")
     if not re.search(r"^   \* - Detected$", text, re.M):
         raise DescriptionError(f"{path} has no Detected row")
@@ -756,6 +756,44 @@ def read_coverage(path, netlist):
     return "\n".join(lines) + "\n"
 
 
+def read_pattern_summary(path):
+    """Pattern count and the shift clocks of each chain from the pattern set's summary."""
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise DescriptionError(f"no pattern summary: {error}")
+    values, chains = {}, {}
+    for number, line in enumerate(text.splitlines(), 1):
+        fields = line.split()
+        if len(fields) == 4 and fields[0] == "chain" and fields[2] == "shift_clocks":
+            chains[int(fields[1])] = int(fields[3])
+        elif len(fields) == 2:
+            values[fields[0]] = fields[1]
+        elif len(fields) == 3 and fields[0] == "masked":
+            continue
+        else:
+            raise DescriptionError(f"{path}, line {number}: cannot read '{line}'")
+    for key in ("patterns", "shift_clocks_per_pattern", "test_time_ns"):
+        if key not in values:
+            raise DescriptionError(f"{path} gives no {key}")
+    return values, chains
+
+
+def pattern_problems(summary, chains):
+    """The pattern set must shift every chain as the layout does."""
+    values, listed = summary
+    problems = []
+    longest = max(chain["shift_clocks"] for chain in chains)
+    if int(values["shift_clocks_per_pattern"]) != longest:
+        problems.append(f"the pattern set shifts {values['shift_clocks_per_pattern']} clocks a pattern, "
+                        f"the chains need {longest}")
+    for chain in chains:
+        if listed.get(chain["index"]) != chain["shift_clocks"]:
+            problems.append(f"chain {chain['index']}: the pattern set gives {listed.get(chain['index'])} shift clocks, "
+                            f"the layout {chain['shift_clocks']}")
+    return problems
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the scan chain and test-port description of a routed block.")
     parser.add_argument("--chains", required=True, help="scan_chains.txt written by the placement stage")
@@ -765,6 +803,7 @@ def main():
     parser.add_argument("--limits", default=str(ROOT / "signoff" / "porlock.limits.toml"), help="locked limits")
     parser.add_argument("--lef", action="append", help="LEF files, technology first (default: the kit's)")
     parser.add_argument("--coverage", help="stuck-at coverage report of the same netlist, added to the test-port description")
+    parser.add_argument("--patterns", help="summary of the pattern set of the same netlist, whose shift clocks must match")
     parser.add_argument("--out", required=True, help="folder to write porlock_chains.txt and porlock_test_ports.rst into")
     args = parser.parse_args()
 
@@ -794,6 +833,8 @@ def main():
             chains, chain_problems = described_chains(listed, layout, plate)
             problems += chain_problems
         coverage = read_coverage(args.coverage, args.netlist) if args.coverage else None
+        if args.patterns and not problems:
+            problems += pattern_problems(read_pattern_summary(args.patterns), chains)
     except DescriptionError as error:
         problems = [str(error)]
 
