@@ -28,7 +28,16 @@ $(QUAIGH):
 	@echo "atpg: installing quaigh $(QUAIGH_VERSION) in $(ATPG_TOOLS)"
 	@cargo install --locked --quiet -j $(THREADS) --root $(ATPG_TOOLS) quaigh --version $(QUAIGH_VERSION)
 
-.PHONY: atpg FORCE
+# Production pattern set, written as STIL, with its masks, grade and summary
+PATTERNS_DIR    ?= $(BUILD)/patterns
+PATTERNS_SEED   ?= 1
+PATTERNS_RANDOM ?= 4096
+PATTERNS_PART   ?= 20000
+ATPG_CELLS      ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+PATTERN_SCRIPTS := scripts/test/scan_patterns.py scripts/test/scan_model.py scripts/test/stil_writer.py \
+                   scripts/test/fault_sim.cpp tools/atpg.mk tools/atpg.sh
+
+.PHONY: atpg patterns FORCE
 
 # Run again when the netlist, the chains, the scripts or the settings change
 $(ATPG_DIR)/inputs.sha: FORCE
@@ -50,5 +59,28 @@ $(ATPG_DIR)/coverage.rst: $(ATPG_DIR)/inputs.sha | $(QUAIGH)
 
 atpg: $(ATPG_DIR)/coverage.rst
 	@grep -h -A2 "^   \* - Detected" $< | tr -s ' ' | paste -sd ' '
+
+$(PATTERNS_DIR)/inputs.sha: FORCE
+	@mkdir -p $(PATTERNS_DIR)
+	@$(PYTHON) scripts/flow/stamp.py $@ $(ATPG_NETLIST) $(ATPG_CHAINS) $(ATPG_CELLS) $(wildcard $(ATPG_SRAMS)/*.v) \
+	  $(PATTERN_SCRIPTS) --value seed=$(PATTERNS_SEED) --value random=$(PATTERNS_RANDOM) --value part=$(PATTERNS_PART) \
+	  --value seconds=$(ATPG_SECONDS) --value memory=$(ATPG_MEMORY)
+
+# The fault simulator is compiled for any x86-64, so that runs repeat on every machine
+$(PATTERNS_DIR)/fault_sim: scripts/test/fault_sim.cpp
+	@mkdir -p $(PATTERNS_DIR)
+	@g++ -O2 -std=c++17 -pthread -o $@ $<
+
+$(PATTERNS_DIR)/$(TOP).stil: $(PATTERNS_DIR)/inputs.sha $(PATTERNS_DIR)/fault_sim | $(QUAIGH)
+	@rm -f $@
+	@echo "patterns: $(ATPG_NETLIST), chains of $(ATPG_CHAINS), $(THREADS) threads"
+	@$(TIME) $(PYTHON) scripts/test/scan_patterns.py --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) \
+	  --cell-verilog $(ATPG_CELLS) --sram-verilog $(ATPG_SRAMS) --simulator $(PATTERNS_DIR)/fault_sim \
+	  --work $(PATTERNS_DIR)/work --out $(PATTERNS_DIR) --threads $(THREADS) --seed $(PATTERNS_SEED) \
+	  --random $(PATTERNS_RANDOM) --part-nodes $(PATTERNS_PART) --atpg-seconds $(ATPG_SECONDS) \
+	  --atpg "tools/atpg.sh --quaigh $(QUAIGH) --memory-limit $(ATPG_MEMORY)"
+
+patterns: $(PATTERNS_DIR)/$(TOP).stil
+	@grep -h "^patterns \|^test_time_ns\|coverage_percent" $(PATTERNS_DIR)/$(TOP)_patterns_summary.txt | paste -sd ' '
 
 FORCE:
