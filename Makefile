@@ -296,5 +296,5 @@ clean:
 
 FORCE:
 include tools/netlist_sim.mk
-include tools/atpg.mk
+include scripts/test/atpg.mk
 include tools/handoff.mk
