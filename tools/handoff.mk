@@ -40,10 +40,25 @@ define handoff_run
 	  || { tail -20 $(3); echo "handoff: $(notdir $(2)) FAIL, see $(3)"; exit 1; }
 endef
 
-.PHONY: handoff-views handoff-check
+.PHONY: handoff-views handoff-check handoff-patterns
 
 handoff: $(HANDOFF_DIR)/MANIFEST.txt
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-check
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-patterns
+
+# Run the pattern set on the simulation netlist of the hand-off, then with each
+# example fault, whatever the first run gives
+handoff-patterns: $(HANDOFF_DIR)/$(TOP)_sim.v $(HANDOFF_DIR)/test/$(TOP).stil
+	@status=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) pattern-sim \
+	  PATTERN_NETLIST=$(HANDOFF_DIR)/$(TOP)_sim.v PATTERN_STIL=$(HANDOFF_DIR)/test/$(TOP).stil \
+	  PATTERN_FAULTS=$(PATTERNS_DIR)/$(TOP)_fault_examples.txt \
+	  PATTERN_DETECTION=$(PATTERNS_DIR)/$(TOP)_fault_detection.txt || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) pattern-faults \
+	  PATTERN_NETLIST=$(HANDOFF_DIR)/$(TOP)_sim.v PATTERN_STIL=$(HANDOFF_DIR)/test/$(TOP).stil \
+	  PATTERN_FAULTS=$(PATTERNS_DIR)/$(TOP)_fault_examples.txt \
+	  PATTERN_DETECTION=$(PATTERNS_DIR)/$(TOP)_fault_detection.txt || status=1; \
+	exit $$status
 
 handoff-views: $(HANDOFF_VIEWS)
 
@@ -116,16 +131,25 @@ $(HANDOFF_DIR)/lib/$(TOP)_%.lib: $(HANDOFF_WORK)/nodrive/strip.log $(HANDOFF_DIR
 # the same netlist, which make signoff leaves in the netlist simulation folder.
 HANDOFF_CHAINS     ?= $(PLACE_DIR)/scan_chains.txt
 HANDOFF_MBIST_LOG  ?= $(NETSIM_DIR)/mbist/sim.log
-HANDOFF_TEST_VIEWS := $(addprefix $(HANDOFF_DIR)/test/,$(TOP)_chains.txt $(TOP)_test_ports.rst $(TOP)_mbist.txt)
+HANDOFF_TEST_VIEWS := $(addprefix $(HANDOFF_DIR)/test/,$(TOP)_chains.txt $(TOP)_test_ports.rst $(TOP)_mbist.txt \
+                        $(TOP).stil $(TOP)_patterns_summary.txt)
 
-# The description carries the stuck-at coverage of the same netlist
+# The pattern set of the final netlist, as the tester program and its summary
+$(HANDOFF_DIR)/test/$(TOP).stil $(HANDOFF_DIR)/test/$(TOP)_patterns_summary.txt &: $(PATTERNS_DIR)/$(TOP).stil
+	@echo "handoff: pattern set"
+	@mkdir -p $(HANDOFF_DIR)/test
+	@cp $(PATTERNS_DIR)/$(TOP).stil $(PATTERNS_DIR)/$(TOP)_patterns_summary.txt $(HANDOFF_DIR)/test/
+
+# The description carries the coverage of the pattern set of the same netlist,
+# whose shift clocks must be those of the chains
 $(HANDOFF_DIR)/test/$(TOP)_chains.txt $(HANDOFF_DIR)/test/$(TOP)_test_ports.rst &: $(HANDOFF_WORK)/inputs.sha $(HANDOFF_CHAINS) \
-                                                                                $(ATPG_DIR)/coverage.rst
+                                                                                $(PATTERNS_DIR)/$(TOP).stil
 	@echo "handoff: chain and test-port description"
 	@mkdir -p $(HANDOFF_DIR)/test
 	@$(PYTHON) scripts/handoff/chain_description.py --chains $(HANDOFF_CHAINS) \
-	  --def $(HANDOFF_SOURCE)/$(TOP).def --netlist $(HANDOFF_SOURCE)/$(TOP).v \
-	  --coverage $(ATPG_DIR)/coverage.rst --out $(HANDOFF_DIR)/test \
+	  --def $(HANDOFF_SOURCE)/$(TOP).def --netlist $(ATPG_NETLIST) \
+	  --coverage $(PATTERNS_DIR)/coverage.rst --patterns $(PATTERNS_DIR)/$(TOP)_patterns_summary.txt \
+	  --out $(HANDOFF_DIR)/test \
 	  > $(HANDOFF_WORK)/chain_description.log 2>&1 || { cat $(HANDOFF_WORK)/chain_description.log; exit 1; }
 	@tail -1 $(HANDOFF_WORK)/chain_description.log
 
