@@ -296,5 +296,6 @@ clean:
 
 FORCE:
 include tools/netlist_sim.mk
+include tools/pattern_sim.mk
 include scripts/test/atpg.mk
 include tools/handoff.mk
