@@ -127,3 +127,33 @@ last recording run, against which the record check compares later runs.
      - 0
      - 706,112 (build C)
      - 56.4%
+   * - `r11 <r11-record.rst>`_
+     - 22bb875
+     - Release 1.1 layout (spare cells, lockup latch, scan_en tree, decap cells), recorded figures written
+     - +0.571 (extracted)
+     - 0
+     - +0.069 (shift and capture)
+     - not recorded
+     - 0
+     - 716,576
+     - 56.8%
+   * - r12
+     - 9e1042e
+     - Release run of 1.1 on a machine that was replaced before its reports were kept, repeated as r13
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+   * - `r13 <r13-release.rst>`_
+     - 53e3494, 9005537
+     - Release 1.1: sign-off with the release bars from a clean checkout, PASS with the record compared, then the hand-off with the pattern set and its simulation
+     - +0.571 (extracted)
+     - 0
+     - +0.069 (shift and capture)
+     - 19 tracks on 15 edges
+     - 0
+     - 716,576
+     - 56.8%
