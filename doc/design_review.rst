@@ -259,9 +259,11 @@ First full pass
        The ECO stage reports its capture timing, and the target check
        requires a buffer tree to every scan flop.
      - Sign-off slack in capture, target check scan_enable and its tests
-     - Passes, worst arrival at a scan flop 8.482 ns with 12.256 ns of
-       slack, worst slack from scan_en 4.599 ns (run r08); the tests fail
-       the check without the tree
+     - Passes. Release 1.1 builds the tree by region, 858 buffers in 5
+       levels against 1,152 in 17, worst arrival at a scan flop 6.672 ns,
+       1.642 ns after the port, and capture setup slack from scan_en
+       +2.363 ns at sign-off (run r13); the tests fail the check without
+       the tree
    * - 17
      - Moderate
      - Capture patterns start from functional states with unknown flops
@@ -278,11 +280,57 @@ First full pass
      - Moderate
      - No stuck-at coverage figure exists for the scan test, so production
        test quality is unknown at hand-off.
-     - Coverage measured with an open ATPG tool (quaigh 0.0.5) on a capture
-       view of the final netlist, macros as black boxes.
-     - ``make atpg``, and the test-port description of the hand-off
-     - Measured: 99.13% of 116,274 collapsed faults detected, 1,009 proven
-       undetectable, 0 aborted; 4,933 instances outside the view are not
-       analysed, and the fault model is on the view's gates, not on cell
-       pins
+     - Release 1.1 writes the stuck-at pattern set of the final netlist as
+       STIL, with every bit that depends on unknown macro read data masked,
+       and grades the written set by fault simulation of every pin fault of
+       every cell.
+     - ``make patterns``, the pattern simulation of the hand-off and its
+       fault injections
+     - Measured: 1,050 patterns, 512 masked bits a pattern, test coverage
+       97.20%, fault coverage 91.46% of 293,384 faults (run r13); the set
+       matches on the final netlist and each injected detected fault fails
+       it
 
+Release 1.1
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 14 14
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - 19
+     - Moderate
+     - On the 1.0 layout the first falling edge of the unload overwrote the
+       capture of ``u_tap.released_n``, the last falling-edge flop of chain
+       0, so one capture was never observed.
+     - A lockup latch after the falling-edge TAP flops at the head of chain
+       0 holds the bit through the falling edge, and chain 0 shifts in 747
+       clocks like the others.
+     - Netlist capture run, first step: a load whose expected unload
+       differs from it at every bit
+     - Passes on the final netlist (run r13), and fails on the 1.0 netlist
+       at ``u_tap.released_n``
+   * - 20
+     - Moderate
+     - The layout had no spare cells, so a late fix needs new masks for
+       every layer.
+     - 40 clusters of inverters, NAND2, NOR2, AND-OR-invert, a multiplexer
+       and a scan flop, inputs tied low, outputs open, 1.0% of the
+       standard-cell area, outside the chains and clock trees.
+     - Sign-off structure and equivalence checks, target check
+     - Passes (run r13), utilization 56.76%
+   * - 21
+     - Minor
+     - The layout had plain fill, because the flow notes said that the
+       kit's decap cells break rule M1.b.
+     - A DRC run of the kit's deck found no Metal1 marker with decap cells
+       placed before detailed routing (run r10), so the rows are filled with
+       decap cells.
+     - Sign-off DRC with the release bars
+     - Passes (run r13), 93,933 decap cells, 3.19 nF

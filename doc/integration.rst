@@ -9,14 +9,17 @@ and an IEEE 1149.1 TAP. There is one instance per chip. What the ports and
 registers do is given in *Porlock-SLD interface*, and the design itself in
 *Porlock-SLD specification*.
 
-The block is released as Porlock-SLD 1.0, from commit 5bd69d4. The figures
-measured on a layout come from run r08 (commit 76f8aeb) and the release run
-r09 (commit 5bd69d4), both a ``make signoff`` from a clean checkout that
-ended with SIGNOFF PASS, with the four netlist simulations and all six
-targets of the project's check passing. The two runs built the same layout
-(the routed DEF is byte for byte the same) and gave the same figures. The
-scan simulations, the stuck-at coverage and the hand-off views in the
-sections below are those of r09.
+The block is released as Porlock-SLD 1.1. Release 1.1 keeps the RTL of
+release 1.0 (commit 5bd69d4) and changes the layout: spare cells, a lockup
+latch after the falling-edge TAP flops of chain 0, a scan enable tree built
+by region and decap cells in the rows. It also adds the production pattern
+set. The figures measured on the layout come from run r11 (commit 22bb875),
+which wrote the sign-off record, and from the release run r13 (commit
+53e3494), a ``make signoff`` with the release bars from a clean checkout
+that ended with SIGNOFF PASS with the record compared, followed by ``make
+handoff``. The scan simulations, the pattern set and the hand-off views in
+the sections below are those of r13. A figure of release 1.0 is marked with
+its run, r08 or r09.
 
 Outline and neighbours
 ----------------------
@@ -35,8 +38,9 @@ TopMetal1.
      - 2,129.76 x 1,421.28 um, 3,026,985 um2
      - 4,437 sites of 0.48 um by 376 rows of 3.78 um, width over height
        1.50. The 12 macros (1,001,461 um2) and the routed cell area of run
-       r08 (706,117 um2) fill 56.4% of it (56.41%), against the
-       specification's 56%.
+       r13 (716,576 um2, the spare cells included) fill 56.8% of it
+       (56.76%), against the specification's 56%. Release 1.0 filled
+       56.41% (run r08).
    * - Margins
      - 10.08 um east and west, 11.34 um north and south
      - 21 sites and 3 rows, which keep the tracks on the cells' grid
@@ -85,13 +89,17 @@ your grid, because the block has none.
 Pins
 ----
 
-The tables below are generated from the routed DEF of run r08 by
+The tables below are generated from the routed DEF of run r13 by
 ``scripts/handoff/pin_table.py``. The centre is the position of a pin along
 its edge, x on the north and south edges and y on the west and east edges,
 and the width is its extent along the edge. Every signal pin reaches 0.72 um
 into the die, on Metal3 on the west and east edges and on Metal2 on the south
 edge, where the pins stand on a pitch of 0.96 um. Each supply tap is 8 um
 long.
+
+The pin order along the edges differs from that of release 1.0, because
+the pins follow the placement of the cells that they drive or load. Take the
+positions of release 1.1 from these tables or from the LEF of its hand-off.
 
 ``apb_pwdata[31:21]`` are pins of the block, but no register field reads
 them. ``tap_tdo_en`` is high in Shift-IR and Shift-DR, while ``tap_tdo``
@@ -147,11 +155,13 @@ The drops of the chip grid and of the block add, so the 2% is shared
 between them. The limit of the block itself is 1.6% at the power of the
 workload run, which is 2% at 1.25 times that power.
 
-The sign-off of run r08 measured the block from ideal sources at the eight
+The sign-off of run r13 measured the block from ideal sources at the eight
 taps of each rail, with the activity of the workload run (a densest-dot
-frame) at 1.2 V. The block drew 41.06 mW at the typical corner in that run, a
-mean current of 34.2 mA in each rail. The worst drop of both rails lay at
-``clkbuf_2_0__f_clk``, a buffer of the clk tree near the middle of the core.
+frame) at 1.2 V. The block drew 41.61 mW at the typical corner in that run, a
+mean current of 34.7 mA in each rail. The worst VDD drop lay at a cell near
+the middle of the core (1,239 um, 620 um), and the worst VSS drop at
+``clkbuf_7_0_0_clk``, a buffer of the clk tree (380 um, 541 um). Release 1.0
+measured 0.279% and 0.203% at 41.06 mW (run r08).
 
 .. list-table::
    :header-rows: 1
@@ -159,24 +169,39 @@ mean current of 34.2 mA in each rail. The worst drop of both rails lay at
    * - Figure
      - VDD
      - VSS
-   * - Block drop at the workload power (r08)
-     - 3.35 mV, 0.279%
-     - 2.44 mV, 0.203%
+   * - Block drop at the workload power (r13)
+     - 3.53 mV, 0.294%
+     - 2.11 mV, 0.176%
    * - Block drop at 1.25 times that power, scaled
-     - 4.19 mV, 0.35%
-     - 3.05 mV, 0.25%
+     - 4.41 mV, 0.37%
+     - 2.64 mV, 0.22%
    * - Left to the chip grid at 1.25 times the power, of 2% (24 mV)
-     - 19.81 mV, 1.65%
-     - 20.95 mV, 1.75%
+     - 19.59 mV, 1.63%
+     - 21.36 mV, 1.78%
 
-The scaled rows multiply the measured drop by 1.25 (3.35 mV x 1.25 =
-4.19 mV for VDD, 2.44 mV x 1.25 = 3.05 mV for VSS), and the last row
-subtracts that from 2% of 1.2 V (24 mV - 4.19 mV = 19.81 mV, 24 mV - 3.05 mV
-= 20.95 mV). This assumes that the drop grows in proportion to the power, as
+The scaled rows multiply the measured drop by 1.25 (3.53 mV x 1.25 =
+4.41 mV for VDD, 2.11 mV x 1.25 = 2.64 mV for VSS), and the last row
+subtracts that from 2% of 1.2 V (24 mV - 4.41 mV = 19.59 mV, 24 mV - 2.64 mV
+= 21.36 mV). This assumes that the drop grows in proportion to the power, as
 it does in a static analysis of a resistive grid. The chip grid must
-therefore keep every tap within 1.65% (VDD) and 1.75% (VSS) of the supply
-while the block draws 1.25 times 34.2 mA, about 42.8 mA per rail, spread over
+therefore keep every tap within 1.63% (VDD) and 1.78% (VSS) of the supply
+while the block draws 1.25 times 34.7 mA, about 43.4 mA per rail, spread over
 the eight taps of the rail.
+
+Decoupling
+~~~~~~~~~~
+
+Every row gap of the block is filled with decap cells before detailed
+routing, ``sg13g2_decap_8`` and ``sg13g2_decap_4`` first and
+``sg13g2_fill_2`` and ``sg13g2_fill_1`` in what is left. The layout of
+release 1.1 holds 93,933 decap cells, 3.19 nF between VDD and VSS at the
+typical corner (1.2 V, 25 C), counted as the gate capacitance of the decap
+transistors alone (17.92 fF for ``sg13g2_decap_4``, 35.47 fF for
+``sg13g2_decap_8``, each simulated in ngspice with the kit's models). The
+n-well junctions, the grid and the logic cells add to it and are not
+counted. Release 1.0 had plain fill only. The kit's DRC deck found no Metal1
+marker with decap cells in run r10, which is why the statement that they
+break rule M1.b was withdrawn.
 
 Clocks
 ------
@@ -233,33 +258,34 @@ the block.
    :header-rows: 1
 
    * - Clock
-     - Mean register arrival, slow corner (r08)
-     - Mean register arrival, fast corner (r08)
+     - Mean arrival at the port registers, slow corner (r13)
+     - Mean arrival at the port registers, fast corner (r13)
    * - clk
-     - 1.992 ns
-     - 0.876 ns
+     - 1.844 ns
+     - 0.807 ns
    * - pclk
-     - 1.909 ns
-     - 0.852 ns
+     - 1.838 ns
+     - 0.787 ns
    * - tck
-     - 1.980 ns
-     - 0.848 ns
+     - 1.813 ns
+     - 0.780 ns
 
-These are the arrivals of the sign-off of run r08, on the extracted wires.
-The same run gave a clock skew of 0.218 ns over all registers and 0.117 ns
-at the port registers. The layout flow's timer put the twelve macros 0.773 to
-0.882 ns ahead of their registers at the slow corner and 0.326 to 0.383 ns at
-the fast corner, which the block arranges itself.
+These are the arrivals of the clock check of the sign-off of run r13, on the
+extracted wires, at the registers that a port reaches in func (169 for clk,
+253 for pclk and 9 for tck). The clk port registers spread over 0.039 ns at
+the slow corner. The layout flow's timer put the twelve macros 0.682 to
+0.888 ns ahead of their registers at the slow corner and 0.292 to 0.378 ns at
+the fast corner on the final layout, which the block arranges itself.
 
 In shift and capture the three clocks come from one source, so every path
 between their domains, the scan chains' included, is timed for hold, and the
 three ports must see one edge. The block delays the pclk and tck trees so
 that their registers see the edge within 0.05 ns of the clk registers at the
-fast corner. In the sign-off of run r08 the pclk and tck registers saw it
-0.024 ns and 0.028 ns before the clk registers. Any skew that your chip adds
-between the clk, pclk and tck ports in the test modes falls on those paths,
-whose worst hold slack was 0.074 ns at the fast corner in run r08 (from tck
-to clk). Feed the three ports from one point with matched delays in the test
+fast corner. In the sign-off of run r13 the pclk and tck port registers saw
+it 0.020 ns and 0.027 ns before the clk port registers. Any skew that your
+chip adds between the clk, pclk and tck ports in the test modes falls on
+those paths, whose worst hold slack was 0.089 ns at the fast corner in shift
+in run r13 (from tck to clk). Feed the three ports from one point with matched delays in the test
 modes.
 
 Resets
@@ -313,7 +339,7 @@ that enables decoding. If your chip has no TAP reset pin, drive ``trst_n``
 from the power-on reset. The TAP then starts in Test-Logic-Reset, and five
 rising tck edges with ``tap_tms`` high return it there at any time.
 
-In run r08 the four-state reset simulation of the final netlist started
+In run r13 the four-state reset simulation of the final netlist started
 from unknown registers and memories, asserted all three resets together and
 released them. It passed, with ``pix_tready``, ``dot_tvalid``,
 ``dot_tlast``, ``apb_pready``, ``apb_pslverr`` and ``tap_tdo_en`` known at
@@ -383,29 +409,37 @@ them. ``test_mode`` is held constant in every mode.
 
 ``scan_en`` is held constant in func, mbist and shift, and timed in capture
 with the tester's quarter period (an input delay of 5 ns against clk),
-because it falls before and rises after each capture period. It reaches
-5,976 scan flops through a tree of 1,152 buffers in 17 levels, and the
-project's target check requires that every scan flop gets it through buffers
-only and that no net of the tree drives more than 8 pins.
+because it falls before and rises after each capture period. It reaches the
+5,976 scan flops and the 12 macro enable gates through a tree of 858 buffers
+in 5 levels, which the layout builds by region before the placement repairs
+(*Layout flow*, section Scan enable tree). Release 1.0 had 1,152 buffers and
+inverters in 17 levels, because the repairs had hung each group of eight
+loads behind a buffer that also drove the next group. The project's target
+check requires that every scan flop gets ``scan_en`` through buffers only and
+that no net of the tree drives more than 8 pins.
 
 .. list-table::
    :header-rows: 1
 
-   * - Timing of ``scan_en`` in capture, slow corner (r08)
-     - Figure
+   * - Timing of ``scan_en`` in capture, slow corner
+     - Release 1.0 (r08)
+     - Release 1.1 (r13)
+   * - Buffers and levels
+     - 1,152 in 17
+     - 858 in 5
    * - Worst arrival at a scan flop, layout flow's timer
-     - 8.482 ns, 3.476 ns after the port, with 12.256 ns of slack there
+     - 8.482 ns, 3.476 ns after the port
+     - 6.672 ns, 1.642 ns after the port
    * - Worst slack from ``scan_en``, layout flow's timer
      - 4.599 ns, at ``u_tap.released_n``
-   * - Worst slack from ``scan_en``, sign-off
-     - 2.609 ns, at ``u_tap.released_n``
+     - 4.305 ns, at ``u_tap.tap_tdo_en``
 
-``u_tap.released_n`` captures on the falling edge of tck, half a period
-before the other flops, so it sets the worst slack. The layout flow's timer
-counts the 5 ns from the edge at the clock port, while sign-off counts it
-from the clock arrival at the registers, as for every port budget, and so
-finds about one clock latency (2 ns) less slack. The sign-off figure is also
-the worst setup slack of the capture mode.
+The falling-edge TAP flops capture half a period before the other flops, so
+one of them sets the worst slack. The layout flow's timer counts the 5 ns
+from the edge at the clock port, while sign-off counts it from the clock
+arrival at the registers, as for every port budget, and so finds about one
+clock latency (2 ns) less slack. The sign-off slacks of each mode are in
+section Hand-off views.
 
 Every input was timed with an ``sg13g2_buf_4`` driving it and every output
 with a 20 fF load. Drive each input at least as strongly, and buffer each
@@ -486,9 +520,9 @@ placement.
      - Shift clocks
    * - 0
      - 747
-     - 0
+     - 1
      - tck falling edge, clk
-     - 746
+     - 747
    * - 1 to 6
      - 747 each
      - 0
@@ -500,26 +534,21 @@ placement.
      - clk, pclk, tck
      - 747
 
-Run r08 has these chains. A lockup latch sits at each change of clock domain
-along a chain, clocked by the launching flop's clock, so the bit is held for
-half a cycle. From a falling-edge flop to a rising-edge flop no latch is
-needed.
+These are the chains of release 1.1. A lockup latch sits at each change of
+clock domain or edge along a chain, clocked by the launching flop's clock, so
+the bit is held for half a cycle.
 
 Every period of the tester clock begins with its rising edge. Force the
 inputs in the first quarter of the period after the rising edge and strobe
 the outputs in the last quarter, before the next rising edge. The netlist
-testbenches force at 1/8 of the period and strobe at 7/8. The three
-falling-edge TAP flops stand at the head of chain 0, so the first of them
-takes ``scan_in[0]`` at the falling edge of the period in which you force
-it, and the first rising-edge flop takes the bit half a period after the last
-falling-edge flop. Chain 0 therefore shifts in 746 clocks for its 747 flops,
-and chains 1 to 7 shift in 747. A chain with fewer shift clocks takes fill
-bits first, so a full load takes 747 shift clocks (29.88 us at 40 ns).
-
-The last falling-edge flop of chain 0 (bit 2, ``u_tap.released_n`` on this
-layout) only copies the flop after it during a load. What it captures is
-overwritten at the first falling edge of the unload, before the next flop
-takes it, so its capture never reaches ``scan_out`` and must be masked.
+testbenches and the pattern set force at 1/8 of the period and strobe at 7/8.
+The three falling-edge TAP flops stand at the head of chain 0, and the lockup
+latch after them holds the last one's bit through its falling edge until the
+first rising-edge flop takes it. Every chain therefore shifts in 747 clocks,
+one for each flop, and a full load takes 747 shift clocks (29.88 us at
+40 ns). The capture of every flop reaches ``scan_out``. In release 1.0 chain 0
+had no latch at that step, shifted in 746 clocks, and the first falling edge
+of the unload overwrote the capture of ``u_tap.released_n``.
 
 A pattern step loads all chains with ``scan_en`` high on the 40 ns shift
 clock, then runs one or two capture periods, and unloads while the next step
@@ -546,57 +575,83 @@ about 3.8 ms at these periods.
 .. list-table::
    :header-rows: 1
 
-   * - Simulation of the final netlist of run r09
+   * - Simulation of the final netlist of run r13
      - Result
    * - Scan shift through all eight chains
-     - PASS. Chain 0 shows its stream after 746 clocks and chains 1 to 7
-       after 747, with 1,067 bits compared on each chain and no mismatch. No
-       macro is enabled on any of the 1,814 shift clocks.
+     - PASS. Every chain shows its stream after 747 clocks, with 1,067 bits
+       compared on each chain and no mismatch. No macro is enabled on any
+       of the 1,814 shift clocks.
+   * - Capture observation, 20 loads whose expected unload differs from
+       the load at every bit
+     - PASS. The capture of each of the 5,976 flops reaches ``scan_out``.
+       On the netlist of release 1.0 the same run fails at
+       ``u_tap.released_n``.
    * - Capture patterns in file order, reversed, shuffled (seed 7) and the
        last pattern alone, each from an unknown start
-     - PASS. The same unloads in all four orders, with 687,828 bits compared
+     - PASS. The same unloads in all four orders, with 687,741 bits compared
        in file order and no mismatch.
    * - Capture patterns with ``lb2`` address bit 4 stuck at 1
      - Only the ``lb2`` pattern fails.
    * - Capture patterns with ``drb3`` address bit 0 stuck at 0
      - Only the ``drb3`` pattern fails.
 
-Stuck-at coverage
-~~~~~~~~~~~~~~~~~
+Production patterns
+~~~~~~~~~~~~~~~~~~~
 
-The stuck-at coverage of the scan test was measured with an open ATPG tool
-(quaigh 0.0.5) on a capture view of the final netlist. The view holds
-``test_mode`` at 1, ``scan_en`` at 0 and the three resets high, cuts every
-scan flop into an input and an output, and treats the macros as black boxes.
+The stuck-at pattern set of the final netlist is delivered as a STIL tester
+program, ``test/porlock.stil`` in the hand-off folder, with its summary
+``test/porlock_patterns_summary.txt``. Each of its 1,050 patterns loads all
+eight chains in 747 shift clocks of 40 ns, forces the primary inputs, runs
+one capture period of 20 ns and unloads while the next pattern loads, on the
+timeplate above (force at 1/8, strobe at 7/8). After one 40 ns period that
+sets the static inputs, the whole set takes 785,097 shift clocks (1,051
+loads and unloads, the last an unload alone) and 1,050 capture clocks,
+31.42 ms at these periods.
+
+The expected responses assume nothing that the block does not guarantee. A
+macro's read data in capture is unknown unless the pattern has written it,
+so every scan bit and output whose good value depends on it is masked, and
+never predicted as 0. Every pattern masks the same 512 unload bits, one for
+each flop that captures a macro's read data, and no output bit.
 
 .. list-table::
    :header-rows: 1
 
-   * - Class
+   * - Class (run r13)
      - Faults
      - Share
    * - Detected
-     - 115,265
-     - 99.13%
+     - 268,339
+     - 91.46%
    * - Proven undetectable
-     - 1,009
-     - 0.87%
-   * - Aborted
-     - 0
-     - 0%
-   * - Collapsed faults in the view
-     - 116,274
-     - 100%
+     - 9,526
+     - 3.25%
+   * - Not detected
+     - 7,716
+     - 2.63%
    * - Not analysed
-     - The faults of 4,933 instances outside the view
-     -
+     - 7,803
+     - 2.66%
+   * - All faults
+     - 293,384
+     - 100%
 
-The instances outside the view are mostly the scan enable tree, the reset
-logic, the clock network, tie cells and the logic that drives only macro
-inputs. The faults are those of the view's two-input gates, not of the
-cells' pins, so the figure is not comparable with that of a commercial tool.
-The tool wrote no pattern set, and no pattern was simulated. The view does
-not model the three falling-edge flops apart from the others.
+The faults are the uncollapsed stuck-at faults of every pin of every
+standard cell, spare cells aside. The test coverage, detected faults over
+the analysed faults less the proven undetectable ones, is 97.20%. The fault
+coverage, detected over all faults with the not analysed ones counted as not
+detected, is 91.46%. Both belong to the written, masked set: they come from
+a fault simulation of every fault against the patterns as written to the
+STIL file, not from a sample. Most of the not detected faults reach only
+macro inputs (5,550) or only masked bits (1,808). Most of the not analysed
+ones are scan enable pins of flops stuck at 0 (5,911), which the set does not
+grade. How the set is made and graded is described in *Stuck-at scan test*.
+
+The set was simulated on the final netlist without physical cells, with the
+kit's cell and SRAM models, and every unmasked bit matched. Stuck-at faults
+injected at cell pins of the detector, linker, codebook lookup, vote, APB,
+TAP and MBIST logic each made it fail, and a proven undetectable one did
+not (*Netlist simulations*, section Pattern set).
 
 MBIST
 -----
@@ -621,7 +676,7 @@ you must load it again before decoding.
      - 32 bits: done (31), pass (30), refused (29), running (28), fail map
        (27:16), clk cycles from start to done (15:0)
 
-In run r08 MBIST on the final netlist took 13,343 clk cycles with fail map
+In run r13 MBIST on the final netlist took 13,343 clk cycles with fail map
 000, against the specification's limit of 40,000. A second run, with bit 5
 of the read data of ``cb1`` stuck at 0, reported fail map 200, which flags
 ``cb1`` alone.
@@ -630,11 +685,53 @@ Conditions, the tck cycles of each TAP step in section TAP step lengths, and
 a sequence that a tester can apply in section Minimal tester sequence. The
 fail map bits are listed in *Porlock-SLD interface*, section TAP.
 
+Spare cells
+-----------
+
+Forty clusters of spare cells are placed for fixes that change metal only,
+7,112 um2 or 1.0% of the standard-cell area. Each cluster stands on one row,
+47.04 um long, and holds, from west to east, two ``sg13g2_inv_2``, two
+``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, an ``sg13g2_a21oi_2``, an
+``sg13g2_mux2_2``, an ``sg13g2_sdfrbpq_1`` and three ``sg13g2_tielo``. Every
+input, the flop's clock and reset among them, is tied low by the cluster's
+own tie cells, and every output is open. To use a cell, cut its inputs from
+the tie net and wire them on the upper metals. The cells are named
+``spare_C_I`` and the tie cells ``spare_C_tie_K``, for cluster C, and the
+final DEF gives their places. The spare flops are in no scan chain and no
+clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Clusters
+     - Every point within
+   * - Band A
+     - 16 (8 x 2)
+     - 233 um
+   * - Band B
+     - 16 (8 x 2)
+     - 232 um
+   * - Linker channel, upper and lower half
+     - 2 and 2
+     - 187 um
+   * - Control corner
+     - 2
+     - 233 um
+   * - West and east ends of the north macro row
+     - 1 and 1
+     - 204 um
+
+The distance is the Manhattan distance from any point of the area to the
+nearest cluster's centre. The spare cells raise the utilization from 56.41%
+to 56.8%.
+
 Hand-off views
 --------------
 
 ``make handoff``, run after ``make signoff``, writes the views of the final
-layout into ``build/porlock/handoff/``.
+layout into ``build/porlock/handoff/``, and simulates the pattern set on its
+simulation netlist.
 
 .. list-table::
    :header-rows: 1
@@ -660,7 +757,13 @@ layout into ``build/porlock/handoff/``.
      - Chains with their flops in shift order, clocks and lockup latches
    * - ``test/porlock_test_ports.rst``
      - Test ports, their values in each mode, tester timing, the shift
-       protocol and the stuck-at coverage
+       protocol, the pattern count and test time, and the coverage of the
+       pattern set
+   * - ``test/porlock.stil``
+     - The stuck-at pattern set as a STIL tester program, with its masks
+   * - ``test/porlock_patterns_summary.txt``
+     - Pattern count, clocks, test time, masked bits and fault classes of
+       the set
    * - ``test/porlock_mbist.txt``
      - The TAP vector sequence that starts MBIST and reads its result
    * - ``MANIFEST.txt``
@@ -674,30 +777,34 @@ at the slow corner and hold at the fast one. Use func for functional timing
 (mbist has the same constraints) and shift and capture for the test modes
 with the tester clocks above. If your flow applies RC corners, scale the
 nominal parasitics with your own factors for the slow and the fast corner.
-Sign-off of run r08 gave these slacks on the flat block.
+Sign-off of run r13 gave these slacks on the flat block.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
-     - Setup, slow (r08)
-     - Hold, fast (r08)
+     - Setup, slow (r13)
+     - Hold, fast (r13)
    * - func
-     - +0.705 ns
-     - +0.080 ns
+     - +0.571 ns
+     - +0.076 ns
    * - mbist
-     - +0.705 ns
-     - +0.080 ns
+     - +0.571 ns
+     - +0.076 ns
    * - shift
-     - +3.347 ns
-     - +0.047 ns
+     - +6.693 ns
+     - +0.069 ns
    * - capture
-     - +2.609 ns
-     - +0.047 ns
+     - +2.363 ns
+     - +0.069 ns
+
+Release 1.0 had +3.347 ns in shift and +2.609 ns in capture (run r08). The
+worst shift path of release 1.1 runs from ``rst_n`` to its synchronizer, and
+the worst capture path from ``scan_en`` to ``u_tap.tap_tdo_en``.
 
 Each of the eight Liberty models was compared with the flat block in the
 same mode and corner, port by port, and all eight were within the tolerance
-of 20 ps. The largest difference on this layout was 4.7 ps. Ports bounded
+of 20 ps. The largest difference on this layout was 6.7 ps (run r13). Ports bounded
 only by a ``set_max_delay`` (the resets in every mode, and ``scan_in`` and
 ``scan_out`` in func and mbist) are listed by the comparison but not held to
 the tolerance, so keep those bounds in your constraints rather than taking
@@ -706,40 +813,38 @@ them from the model.
 Open items and estimates
 ------------------------
 
-Utilization, the timing of ``scan_en``, the order of the capture patterns
-and the stuck-at coverage figure are settled in runs r08 and r09 and the
-sections above. These items remain:
+Utilization, the timing of ``scan_en``, the order of the capture patterns,
+the capture of every scan flop and the production pattern set are settled
+in runs r11 and r13 and the sections above. These items remain:
 
 - The drop at 1.25 times the workload power, and the share left to the
   chip grid, are scaled from the analysis at the workload power. The power
   itself is that of the typical corner with the workload run's activity.
 - ``porlock_slow.spef`` and ``porlock_fast.spef`` hold one nominal
   extraction. No slow or fast parasitics exist for the block.
-- The capture of the last falling-edge flop of chain 0 (``u_tap.released_n``
-  on this layout) is masked and cannot be observed at ``scan_out``.
-- The stuck-at coverage leaves out the faults of the 4,933 instances outside
-  its view (scan enable tree, resets, clock network, tie cells and macro
-  inputs). Its fault model is that of the view's two-input gates, no pattern
-  set was written or simulated, and the three falling-edge flops are not
-  modelled apart from the others.
-- Mutants of the sign-off's mutation check survive, and no better test was
-  written for them in this release. The draw differs from run to run: r09
-  caught 29 of 30 overall and 17 of 20 in the control logic, and left
-  ``drb2.idle_clocks`` never reset (``rtl/porlock_sram.sv``, line 78), the
-  reset value of bit 0 of ``round_robin`` inverted
-  (``rtl/porlock_linker.sv``, line 383), ``drb0.idle_clocks[1]`` stuck at 0
-  in the enable of the macro clock gate (``rtl/porlock_sram.sv``, line 88)
-  and ``u_dot_out.trailer_sent`` inverted in the ``round_robin`` logic
-  (``rtl/porlock_linker.sv``, line 382). r08 caught 18 of 20 in the control
-  logic, and left the first three. The idle-clock mutants change only a
-  macro clock that the behavioural SRAM model does not read, and the two
-  ``round_robin`` mutants only where a rotation starts that the linker reads
-  back by the same pointer, so they look equivalent at the ports; that was
-  not proven.
+- Of the 293,384 stuck-at faults, 7,716 are not detected by the pattern set
+  and 7,803 are not analysed, most of them scan enable pins of flops stuck
+  at 0. Both count against the fault coverage of 91.46%. The faults of the
+  macros themselves are left to MBIST, and those of the spare cells are left
+  out.
+- The kit's extra DRC rules were not run in the release run, as the
+  sign-off command leaves them out for a release of over 10,000 cells. The
+  release 1.1 layout was not checked against them.
+- Four mutants of the sign-off's mutation check survive, the same four in
+  the release runs r09 and r13: ``drb2.idle_clocks`` never reset
+  (``rtl/porlock_sram.sv``, line 78), ``drb0.idle_clocks[1]`` stuck at 0 in
+  the enable of the macro clock gate (line 88), the reset value of bit 0 of
+  ``round_robin`` inverted (``rtl/porlock_linker.sv``, line 383) and
+  ``u_dot_out.trailer_sent`` inverted in the ``round_robin`` logic (line
+  382). None of them can change a port. The kit's SRAM model reads its clock
+  but acts only on enabled edges, and the idle clocks fall on edges where
+  both ports are disabled, which a formal proof on the RTL shows. The two
+  ``round_robin`` mutants only rename the four entries of a bin, an argument
+  that the testbench README gives and that no formal proof covers.
 - The manufacturer field of IDCODE (bits 11:1) is zero. It is fixed in the
   hardened block, so another value needs a change of the block.
 - A stricter antenna check, which gives no credit for a driver that only a
-  higher metal joins, was run by hand on the GDS of run r05 and on that of
-  run r08, which equals the release GDS, and found no marker either time.
-  It is not part of the flow or the sign-off run, and it was not seen to
-  fail on a bad input.
+  higher metal joins, was run by hand on the GDS of runs r05, r08 and r13,
+  the last the release 1.1 GDS, and found no marker any time. It is not
+  part of the flow or the sign-off run, and it was not seen to fail on a
+  bad input.

@@ -764,7 +764,11 @@ Budgets
    * - Utilization
      - 56%
      - Standard cells including clock, repair and ECO buffers, plus macros,
-       over the core, at 56.0% or more when rounded to one decimal
+       over the core, at 56.0% or more when rounded to one decimal. The
+       spare cells, lockup latches and scan enable tree of release 1.1 take
+       the routed cell area from 706,117 to 716,576 um2 on the same core, so
+       utilization rises from 56.41% to 56.76%. Decap and fill cells are not
+       counted.
    * - Static IR drop
      - 1.6% per rail
      - 2% at 1.25 times the power of the workload run, a densest-dot frame at
