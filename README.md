@@ -50,9 +50,9 @@ the pattern set, and the simulation of the set on the final netlist
 | Decoupling | decap cells where the rows allow | 93,933 decap cells, 3.19 nF at the typical corner, DRC clean | r13, 53e3494 | Met |
 | MBIST | within 40,000 cycles | 13,343 cycles on the final netlist, fail map 000 | r13, 53e3494 | Met |
 | Capture | self-contained patterns, every macro written and read | 12 patterns (126 steps), same unloads in four orders, two address faults caught | r13, 53e3494 | Met |
-| Production patterns | STIL, every unknown masked | 1,050 patterns, 785,097 shift and 1,050 capture clocks, 31.42 ms, 512 masked bits a pattern | r13, 53e3494 | Met |
+| Production patterns | STIL, every unknown masked | 1,050 patterns, 785,097 shift and 1,050 capture clocks, 31.42 ms, 512 masked bits a pattern | r13, 9005537 | Met |
 | Pattern simulation | every unmasked bit matches on the final netlist | 5,845,350 bits compared, 0 mismatches (4 parts, 96 s); 30 injected detected faults fail at their listed pattern, 6 proven undetectable pass | r13, 9005537 | Met |
-| Stuck-at coverage | of the written, masked set | test coverage 97.20%, fault coverage 91.46% of 293,384 pin faults | r13, 53e3494 | Measured |
+| Stuck-at coverage | of the written, masked set | test coverage 97.20%, fault coverage 91.46% of 293,384 pin faults | r13, 9005537 | Measured |
 | DRC and LVS | clean | 0 violations in 590 rules under the release bars; LVS matches | r13, 53e3494 | Met |
 | Electrical | Liberty and SDC limits | 0 pins over | r13, 53e3494 | Met |
 | Mutants | 85% of all, 70% in control | 29 of 30, 17 of 20 | r13, 53e3494 | Met, 4 survivors open |
