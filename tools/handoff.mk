@@ -1,8 +1,9 @@
 # Hand-off views
 
 # HANDOFF_SOURCE is the folder of the signed-off database. Left at the ECO
-# stage, make brings that stage up to date first. Set to another folder, it is
-# only read.
+# stage or the metal-only ECO, make brings it up to date first. Set to another
+# folder, it is only read. HANDOFF_TAP names the TAP source of its release,
+# and HANDOFF_SIM_ARGS the netlist simulation settings of its testbenches.
 HANDOFF_SOURCE    ?= $(ECO_DIR)
 HANDOFF_DIR       ?= $(BUILD)/handoff
 HANDOFF_LIB_DIR   ?= $(HANDOFF_DIR)/lib
@@ -14,7 +15,8 @@ HANDOFF_MODELS    := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_
 
 HANDOFF_SCRIPTS := tools/handoff.mk $(wildcard flow/handoff/*.tcl) \
                    $(addprefix scripts/handoff/,check_gds.py check_lef.py compare_model.py manifest.py strip_driving_cell.py)
-HANDOFF_DEPENDS := $(if $(filter $(abspath $(ECO_DIR)),$(abspath $(HANDOFF_SOURCE))),$(ECO_DIR)/$(TOP).gds)
+HANDOFF_DEPENDS := $(if $(filter $(abspath $(ECO_DIR)),$(abspath $(HANDOFF_SOURCE))),$(ECO_DIR)/$(TOP).gds) \
+                   $(if $(filter $(abspath $(METAL_DIR)),$(abspath $(HANDOFF_SOURCE))),$(METAL_DIR)/$(TOP).gds)
 HANDOFF_DATABASE = $(abspath $(HANDOFF_SOURCE))/$(TOP).odb
 
 # Kit and platform views of both corners
@@ -131,6 +133,8 @@ $(HANDOFF_DIR)/lib/$(TOP)_%.lib: $(HANDOFF_WORK)/nodrive/strip.log $(HANDOFF_DIR
 # the same netlist, which make signoff leaves in the netlist simulation folder.
 HANDOFF_CHAINS     ?= $(PLACE_DIR)/scan_chains.txt
 HANDOFF_MBIST_LOG  ?= $(NETSIM_DIR)/mbist/sim.log
+HANDOFF_TAP        ?= rtl/$(TOP)_tap.sv
+HANDOFF_SIM_ARGS   ?=
 HANDOFF_TEST_VIEWS := $(addprefix $(HANDOFF_DIR)/test/,$(TOP)_chains.txt $(TOP)_test_ports.rst $(TOP)_mbist.txt \
                         $(TOP).stil $(TOP)_patterns_summary.txt)
 
@@ -157,9 +161,9 @@ $(HANDOFF_DIR)/test/$(TOP)_mbist.txt: $(HANDOFF_WORK)/inputs.sha
 	@echo "handoff: MBIST access sequence"
 	@mkdir -p $(HANDOFF_DIR)/test
 	@test -f $(HANDOFF_MBIST_LOG) || $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) mbist-sim \
-	  SIM_NETLIST=$(HANDOFF_SOURCE)/$(TOP).v
+	  SIM_NETLIST=$(HANDOFF_SOURCE)/$(TOP).v $(HANDOFF_SIM_ARGS)
 	@$(PYTHON) scripts/handoff/mbist_sequence.py --mbist-log $(HANDOFF_MBIST_LOG) \
-	  --netlist $(HANDOFF_SOURCE)/$(TOP).v --out $(HANDOFF_DIR)/test \
+	  --netlist $(HANDOFF_SOURCE)/$(TOP).v --tap $(HANDOFF_TAP) --out $(HANDOFF_DIR)/test \
 	  > $(HANDOFF_WORK)/mbist_sequence.log 2>&1 || { cat $(HANDOFF_WORK)/mbist_sequence.log; exit 1; }
 	@tail -1 $(HANDOFF_WORK)/mbist_sequence.log
 

@@ -5,8 +5,10 @@ NETSIM_DIR    := $(BUILD)/netsim
 
 # SIM_NETLIST picks another netlist, such as the routed one. Its chain list is
 # the scan_chains.txt beside it, else the placed one, unless SIM_CHAINS is set.
+# SIM_TESTS names the testbench folder, such as a patched copy's.
 SIM_NETLIST ?= $(PLACE_DIR)/$(TOP).v
 SIM_CHAINS  ?=
+SIM_TESTS   ?= tests/netlist
 MBIST_FAULT ?= cb1:5:0
 CAPTURE_FAULT ?= lb2:4:1
 CAPTURE_FAULT2 ?= drb3:0:0
@@ -15,7 +17,8 @@ CAPTURE_SEED ?= 1
 # The placed netlist is written by the placement stage
 SIM_NETLIST_STAGE := $(if $(filter $(PLACE_DIR)/$(TOP).v,$(SIM_NETLIST)),$(PLACE_DIR)/$(TOP).odb)
 
-NETSIM = $(NETSIM_SCRIPT) $(1) --netlist $(SIM_NETLIST) --threads $(THREADS) --work $(NETSIM_DIR)/$(2)
+NETSIM = $(NETSIM_SCRIPT) $(1) --netlist $(SIM_NETLIST) --tests $(SIM_TESTS) --threads $(THREADS) \
+  --work $(NETSIM_DIR)/$(2)
 
 .PHONY: scan-sim mbist-sim xprop-sim capture-sim netlist-sims
 

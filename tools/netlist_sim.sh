@@ -5,6 +5,7 @@ set -euo pipefail
 usage() {
   cat >&2 <<'EOF'
 usage: netlist_sim.sh scan|mbist|xprop|capture [--netlist FILE] [--chains FILE] [--work DIR] [--threads N]
+                      [--tests DIR]
                       [--fault MACRO:BIT:VALUE] [--expect MACRO|none] [--patterns FILE] [--seed N]
                       [+PLUSARG ...]
 EOF
@@ -25,6 +26,7 @@ case "$test_name" in
 esac
 
 netlist=build/porlock/place/porlock.v
+tests=tests/netlist
 chains=
 work=
 threads=${THREADS:-4}
@@ -37,6 +39,7 @@ expect_args=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --netlist) netlist=$2; shift 2 ;;
+    --tests) tests=$2; shift 2 ;;
     --chains) chains=$2; shift 2 ;;
     --work) work=$2; shift 2 ;;
     --threads) threads=$2; shift 2 ;;
@@ -74,7 +77,7 @@ if [ -n "$fault" ]; then
     > "$work/kit/sram_core_kit.v"
   grep -q '^module SRAM_1P_behavioral_bm_bist_kit\b' "$work/kit/sram_core_kit.v" \
     || { echo "$test_name-sim: FAIL, the kit's SRAM core was not renamed" >&2; exit 1; }
-  sram_core="$work/kit/sram_core_kit.v tests/netlist/porlock_sram_fault.sv"
+  sram_core="$work/kit/sram_core_kit.v $tests/porlock_sram_fault.sv"
   if [ "$test_name" = capture ]; then
     plusargs+=("+address_macro=$fault_macro" "+address_bit=$fault_bit" "+address_value=$fault_value")
     defines+=(-DPORLOCK_ADDRESS_FAULT)
@@ -129,7 +132,7 @@ macros=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))[
     echo "$srams/$macro.v"
   done
   echo "$netlist"
-  echo "tests/netlist/$top.sv"
+  echo "$tests/$top.sv"
 } > "$work/files.f"
 
 # Run the testbench once, with a log of its own, and pass on its verdict.
@@ -143,7 +146,7 @@ simulate() {
   echo "$test_name-sim: $top on $netlist, $threads threads, log $log"
   start=$SECONDS
   set +e
-  poppy sim -f "$work/files.f" -DFUNCTIONAL "${defines[@]}" -nospecify --timescale 1ns/1ps -I tests/netlist \
+  poppy sim -f "$work/files.f" -DFUNCTIONAL "${defines[@]}" -nospecify --timescale 1ns/1ps -I "$tests" \
     -I "$work" --top "$top" --threads "$threads" --build-threads "$threads" --seed 1 "${plusargs[@]}" "$@" 2>&1 | tee "$log"
   status=${PIPESTATUS[0]}
   set -e
