@@ -223,18 +223,134 @@ $(ECO_DIR)/$(TOP).gds: $(ECO_DIR)/$(TOP).odb
 	@cp $(RESULTS)/6_final.gds $@
 	@ls -l $@
 
-# Sign-off of the final block in every mode, from a clean checkout to the report
-# Run the sign-off command, then the own netlist simulations and target checks
-# on the final design, whatever the first ones give. SIGNOFF_ARGS passes
-# options such as --record to the command.
-SIGNOFF_ARGS ?=
+# Release 1.2, a metal-only ECO of the 1.1 layout. The patches of eco/ apply
+# to a copy of the sources, whose synthesis is the reference of equivalence,
+# and the ECO script maps the change onto the spare cells of the final 1.1
+# database, which the stages above rebuild unchanged.
+METAL_BUILD   ?= build/$(TOP)-eco
+METAL_SRC     := $(METAL_BUILD)/src
+METAL_DESIGN  := $(METAL_BUILD)/design.json
+METAL_DIR     := $(METAL_BUILD)/layout
+METAL_ORFS    := $(abspath $(METAL_BUILD)/orfs)
+METAL_RESULTS := $(METAL_ORFS)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
+ECO_COPIED    := rtl model tb tests doc constraints design.json
 
-signoff: $(ECO_DIR)/$(TOP).gds
+.PHONY: eco-source eco-synth metal-eco eco-masks eco-masks-test
+
+eco-source: $(METAL_DESIGN)
+
+$(METAL_BUILD)/source.sha: FORCE
+	@mkdir -p $(METAL_BUILD)
+	@$(PYTHON) scripts/flow/stamp.py $@ $(ECO_PATCHES) scripts/eco/eco_design.py \
+	  $(shell git ls-files $(ECO_COPIED))
+
+$(METAL_DESIGN): $(METAL_BUILD)/source.sha
+	@test -n "$(ECO_PATCHES)" || { echo "eco-source: no patch in eco/"; exit 1; }
+	@rm -rf $(METAL_SRC)
+	@mkdir -p $(METAL_SRC)
+	@tar -cf - $(shell git ls-files $(ECO_COPIED)) | tar -xf - -C $(METAL_SRC)
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco-source: $$patch"; \
+	  patch -p1 -s --forward --no-backup-if-mismatch -d $(METAL_SRC) < $$patch \
+	    || { echo "eco-source: $$patch does not apply"; exit 1; }; \
+	done
+	@$(PYTHON) scripts/eco/eco_design.py $(METAL_SRC)/design.json --root $(METAL_SRC) --out $@
+
+eco-synth: $(METAL_DESIGN)
+	@$(MAKE) --no-print-directory synth BUILD=$(METAL_BUILD) DESIGN=$(METAL_SRC)/design.json
+
+metal-eco: $(METAL_DIR)/$(TOP).gds
+
+$(METAL_DIR)/inputs.sha: $(ECO_DIR)/$(TOP).odb FORCE
+	@mkdir -p $(METAL_DIR)
+	@$(PYTHON) scripts/flow/stamp.py $@ $(ECO_DIR)/$(TOP).odb $(ECO_DIR)/$(TOP).sdc $(PLACE_DIR)/scan_chains.txt \
+	  $(FLOW_FILES) flow/metal_eco.tcl flow/metal_eco_avoid.txt flow/metal_eco_route.tcl flow/metal_eco_final.tcl \
+	  scripts/eco/hold_wires.py scripts/eco/check_eco.py flow/report.tcl flow/clock_arrival.tcl flow/scan_enable.tcl \
+	  $(SDC_FILES) --value threads=$(THREADS)
+
+$(METAL_DIR)/$(TOP).odb: $(METAL_DIR)/inputs.sha
+	@echo "metal-eco: spare cells of the 1.1 layout take the 1.2 change"
+	@cp $(ECO_DIR)/$(TOP).odb $(METAL_DIR)/start.odb
+	@cp $(ECO_DIR)/$(TOP).sdc $(METAL_DIR)/start.sdc
+	@rm -f $@ $(METAL_DIR)/$(TOP).sdc
+	$(call on_stage,flow/metal_eco.tcl,$(METAL_DIR),ECO_INPUT=start ECO_CHAINS=$(abspath $(PLACE_DIR)/scan_chains.txt) \
+	  ECO_AVOID=$(abspath flow/metal_eco_avoid.txt))
+	@grep -h "^metal_eco:" $(METAL_DIR)/metal_eco.log | grep -v "^metal_eco: [a-z0-9]* *spare_\|^metal_eco: scan:" || true
+	@echo "metal-eco: route the changed nets around the held wires of all others"
+	@$(PYTHON) scripts/eco/hold_wires.py hold $(METAL_DIR)/edited.def --nets $(METAL_DIR)/route_nets.txt \
+	  --lef $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef --out $(METAL_DIR)/held.def
+	$(call on_stage,flow/metal_eco_route.tcl,$(METAL_DIR))
+	@$(PYTHON) scripts/eco/hold_wires.py splice $(METAL_DIR)/edited.def --nets $(METAL_DIR)/route_nets.txt \
+	  --routed $(METAL_DIR)/held_routed.def --out $(METAL_DIR)/final.def
+	$(call on_stage,flow/metal_eco_final.tcl,$(METAL_DIR))
+	@grep -h "^metal_eco:\|Number of violations" $(METAL_DIR)/metal_eco_final.log
+	@cp $(METAL_DIR)/edited.sdc $(METAL_DIR)/$(TOP).sdc
+	$(call on_stage,flow/report.tcl,$(METAL_DIR),REPORT_STAGE=eco)
+	@cat $(METAL_DIR)/summary.txt
+	$(call on_stage,flow/scan_enable.tcl,$(METAL_DIR),SCAN_ENABLE_DATABASE=$(abspath $(METAL_DIR)/$(TOP).odb) \
+	  SCAN_ENABLE_SPEF=$(abspath $(METAL_DIR)/$(TOP).spef) SCAN_ENABLE_SDC=constraints/porlock_capture.sdc \
+	  SCAN_ENABLE_LIBS="$(STDCELL_SLOW_LIB) $(ADDITIONAL_SLOW_LIBS)" SCAN_ENABLE_DIR=$(abspath $(METAL_DIR)))
+	@cat $(METAL_DIR)/scan_enable.txt
+	@$(PYTHON) scripts/eco/check_eco.py $(ECO_DIR)/$(TOP).def $(METAL_DIR)/$(TOP).def \
+	  --chains $(METAL_DIR)/scan_chains.txt --spares $(METAL_DIR)/spares.txt
+
+$(METAL_DIR)/$(TOP).gds: $(METAL_DIR)/$(TOP).odb
+	@echo "metal-eco: GDS"
+	@mkdir -p $(METAL_RESULTS) $(METAL_ORFS)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+	@cp $(METAL_DIR)/$(TOP).def $(METAL_RESULTS)/6_final.def
+	@rm -f $(METAL_RESULTS)/6_final.gds
+	@$(ORFS) WORK_HOME=$(METAL_ORFS) do-gds > $(METAL_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(METAL_DIR)/gds.log; echo "metal-eco: GDS FAIL, see $(METAL_DIR)/gds.log"; exit 1; }
+	@cp $(METAL_RESULTS)/6_final.gds $@
+	@ls -l $@
+
+# Masks that the ECO changes, from a layer-by-layer comparison of the two
+# GDS files, and the comparison seen to fail on a copy with one moved cell
+MASKS_DIR := $(METAL_BUILD)/masks
+
+eco-masks: $(ECO_DIR)/$(TOP).gds $(METAL_DIR)/$(TOP).gds
+	@echo "eco-masks: masks of the 1.2 layout against the 1.1 layout"
+	@mkdir -p $(MASKS_DIR)
+	@$(KLAYOUT_PYTHON) scripts/eco/compare_masks.py $^ $(TOP) --jobs 4 > $(MASKS_DIR)/masks.txt \
+	  || { tail -5 $(MASKS_DIR)/masks.txt; exit 1; }
+	@tail -1 $(MASKS_DIR)/masks.txt
+
+eco-masks-test: $(ECO_DIR)/$(TOP).gds
+	@mkdir -p $(MASKS_DIR)
+	@$(KLAYOUT_PYTHON) scripts/eco/move_cell.py $< $(MASKS_DIR)/moved.gds
+	@! $(KLAYOUT_PYTHON) scripts/eco/compare_masks.py $< $(MASKS_DIR)/moved.gds $(TOP) --jobs 4 > $(MASKS_DIR)/moved.txt
+	@grep -q "^masks: FAIL .*moved sg13g2_" $(MASKS_DIR)/moved.txt
+	@$(KLAYOUT_PYTHON) scripts/eco/move_cell.py $< $(MASKS_DIR)/metal2.gds --add-rect 10/0 0.5 0.5 0.7 1.5
+	@$(KLAYOUT_PYTHON) scripts/eco/compare_masks.py $< $(MASKS_DIR)/metal2.gds $(TOP) --jobs 4 > $(MASKS_DIR)/metal2.txt
+	@grep -q "^masks: PASS base layers unchanged, 1 metal masks changed: Metal2$$" $(MASKS_DIR)/metal2.txt
+	@echo "eco-masks-test: PASS"
+
+# The hand-off and its tester program come from the ECO's final layout
+HANDOFF_SOURCE    ?= $(METAL_DIR)
+HANDOFF_DIR       ?= $(METAL_BUILD)/handoff
+HANDOFF_CHAINS    ?= $(METAL_DIR)/scan_chains.txt
+HANDOFF_MBIST_LOG ?= $(METAL_BUILD)/netsim/mbist/sim.log
+HANDOFF_TAP       ?= $(METAL_SRC)/rtl/porlock_tap.sv
+HANDOFF_SIM_ARGS  ?= SIM_TESTS=$(METAL_SRC)/tests/netlist NETSIM_DIR=$(METAL_BUILD)/netsim
+
+# Sign-off of releases 1.1 and 1.2, from a clean checkout to the reports. The
+# command runs on both configurations, then the own netlist simulations and
+# target checks run on the ECO's final netlist, whatever the first ones give.
+# SIGNOFF_ARGS passes options such as --release to both runs of the command,
+# ECO_SIGNOFF_ARGS to the second alone, such as --record.
+SIGNOFF_ARGS     ?=
+ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+
+signoff: $(ECO_DIR)/$(TOP).gds $(METAL_DIR)/$(TOP).gds eco-synth
 	@status=0; \
 	signoff run signoff/porlock.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory netlist-sims SIM_NETLIST=$(ECO_DIR)/$(TOP).v || status=1; \
-	$(PYTHON) scripts/checks/check_targets.py $(ECO_DIR)/$(TOP).def \
-	  --mbist-log $(NETSIM_DIR)/mbist/sim.log || status=1; \
+	signoff run signoff/porlock_eco.toml -j $(THREADS) $(ECO_SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory netlist-sims SIM_NETLIST=$(METAL_DIR)/$(TOP).v $(HANDOFF_SIM_ARGS) || status=1; \
+	$(PYTHON) scripts/checks/check_targets.py $(METAL_DIR)/$(TOP).def \
+	  --mbist-log $(METAL_BUILD)/netsim/mbist/sim.log || status=1; \
+	$(PYTHON) scripts/eco/check_eco.py $(ECO_DIR)/$(TOP).def $(METAL_DIR)/$(TOP).def \
+	  --chains $(METAL_DIR)/scan_chains.txt --spares $(METAL_DIR)/spares.txt || status=1; \
 	exit $$status
 
 # Equivalence of the synthesized and the placed netlist with the RTL
