@@ -32,6 +32,9 @@ check() {
 
 check check_tests python3 scripts/checks/test_checks.py
 check signoff_function signoff run signoff/porlock.toml --only lock,design,bench,coverage,mutants -j 6
+check eco_tests python3 scripts/eco/test_eco.py
+check eco_source make eco-source
+check eco_function signoff run signoff/porlock_eco.toml --only lock,design,bench -j 6
 check macro_clock_proof make formal
 check flow_to_placement make place
 check flow_checks make checks
