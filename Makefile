@@ -265,7 +265,7 @@ metal-eco: $(METAL_DIR)/$(TOP).gds
 $(METAL_DIR)/inputs.sha: $(ECO_DIR)/$(TOP).odb FORCE
 	@mkdir -p $(METAL_DIR)
 	@$(PYTHON) scripts/flow/stamp.py $@ $(ECO_DIR)/$(TOP).odb $(ECO_DIR)/$(TOP).sdc $(PLACE_DIR)/scan_chains.txt \
-	  $(FLOW_FILES) flow/metal_eco.tcl flow/metal_eco_avoid.txt flow/metal_eco_route.tcl flow/metal_eco_final.tcl \
+	  $(FLOW_FILES) flow/metal_eco.tcl flow/metal_eco_avoid.txt flow/metal_eco_repeat.txt flow/metal_eco_route.tcl flow/metal_eco_final.tcl \
 	  scripts/eco/hold_wires.py scripts/eco/check_eco.py flow/report.tcl flow/clock_arrival.tcl flow/scan_enable.tcl \
 	  $(SDC_FILES) --value threads=$(THREADS)
 
@@ -275,7 +275,7 @@ $(METAL_DIR)/$(TOP).odb: $(METAL_DIR)/inputs.sha
 	@cp $(ECO_DIR)/$(TOP).sdc $(METAL_DIR)/start.sdc
 	@rm -f $@ $(METAL_DIR)/$(TOP).sdc
 	$(call on_stage,flow/metal_eco.tcl,$(METAL_DIR),ECO_INPUT=start ECO_CHAINS=$(abspath $(PLACE_DIR)/scan_chains.txt) \
-	  ECO_AVOID=$(abspath flow/metal_eco_avoid.txt))
+	  ECO_AVOID=$(abspath flow/metal_eco_avoid.txt) ECO_REPEAT=$(abspath flow/metal_eco_repeat.txt))
 	@grep -h "^metal_eco:" $(METAL_DIR)/metal_eco.log | grep -v "^metal_eco: [a-z0-9]* *spare_\|^metal_eco: scan:" || true
 	@echo "metal-eco: route the changed nets around the held wires of all others"
 	@$(PYTHON) scripts/eco/hold_wires.py hold $(METAL_DIR)/edited.def --nets $(METAL_DIR)/route_nets.txt \

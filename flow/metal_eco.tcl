@@ -683,6 +683,38 @@ foreach bit {1 0} {
   gate mux2 $commit_next($bit) [list A0 $commit_code($bit) A1 $vote_code($bit) S $commit_send] [net_location $commit_code($bit)]
 }
 
+# Ports whose input buffer has no capacitance left for a load pass through a
+# spare inverter pair beside the buffer, which then drives all their loads
+proc repeat_port {net} {
+  set place [net_location $net]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set inverted [gate inv [$net getName]_inverted [list A $net] $place]
+  set repeated [gate inv [$net getName]_repeated [list A $inverted] $place]
+  foreach iterm $loads {
+    connect $iterm $repeated
+  }
+  note "repeat: port net [$net getName] and its [llength $loads] loads behind an inverter pair"
+  return $repeated
+}
+
+if {[info exists ::env(ECO_REPEAT)] && [file exists $::env(ECO_REPEAT)]} {
+  foreach line [split [read [set handle [open $::env(ECO_REPEAT)]]] "\n"] {
+    if {[regexp {^apb_paddr\[(\d+)\]\s} "$line " -> bit]} {
+      set address($bit) [repeat_port $address($bit)]
+    } elseif {[regexp {^apb_pwdata\[(\d+)\]\s} "$line " -> bit]} {
+      set written($bit) [repeat_port $written($bit)]
+    } elseif {[regexp {^\S} $line] && ![string match #* $line]} {
+      fail "unparsed line of $::env(ECO_REPEAT): $line"
+    }
+  }
+  close $handle
+}
+
 # Decode byte addresses 0x030 and 0x000, and word 0x00C for the write, which
 # the RTL takes from paddr[11:2] and the registered error alone. The gates
 # that take a port sit by its input buffer, whose long net has little room.

@@ -54,7 +54,10 @@ flops join the chains beside flops of their own clock, so no lockup latch is
 needed, and the script then moves one flop from the longest chain into each
 chain that is short, choosing the assignment that adds the least shift wire.
 Spares whose output pins the 1.1 wiring covers are listed with their reason
-in ``flow/metal_eco_avoid.txt`` and left alone.
+in ``flow/metal_eco_avoid.txt`` and left alone. APB ports whose input buffer
+has no capacitance left for a load are listed in
+``flow/metal_eco_repeat.txt``, and a spare inverter pair beside the buffer
+then drives all their loads.
 
 The detailed router moves routed neighbours out of the way of new wires, so
 the changed nets are routed in a scratch layout in which every other net is
