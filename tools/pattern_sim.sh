@@ -155,7 +155,7 @@ finish() {
   exit "$status"
 }
 
-trap 'kill $(jobs -p) 2> /dev/null || true' INT TERM
+trap 'kill $(jobs -p) 2> /dev/null; exit 143' INT TERM
 
 # Simulate every part at once, as far as the threads go
 if [ "$mode" = sim ]; then
