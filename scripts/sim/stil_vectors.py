@@ -490,6 +490,8 @@ class Expander:
         self.chain_data = set()
         self.compiled_items = {}
         self.patterns = 0
+        self.captures = {}
+        self.capturing = False
 
     def resolve(self, name, line):
         if name in self.program.groups:
@@ -560,6 +562,8 @@ class Expander:
                    "".join(rendered[self.inputs_start:self.outputs_start]), "".join(rendered[self.outputs_start:]))
 
     def write(self, table, clocks, inputs, outputs):
+        if self.capturing:
+            self.captures[self.response] = self.captures.get(self.response, 0) + 1
         compared = len(outputs) - outputs.count("X")
         self.unmasked[self.response] = self.unmasked.get(self.response, 0) + compared
         record = f"{table} {self.period} {self.response} {clocks} {inputs} "
@@ -588,7 +592,7 @@ class Expander:
                     raise StilError(f"line {line}: a Call inside a procedure is not supported")
                 self.call(argument, context, line, label)
             elif kind == "Ann":
-                found = re.fullmatch(r"pattern (\d+), masked bits (\d+)", argument)
+                found = re.fullmatch(r"pattern (\d+), masked bits (\d+)(?:, .*)?", argument)
                 if found:
                     self.annotated[int(found.group(1))] = int(found.group(2))
 
@@ -644,10 +648,12 @@ class Expander:
             if self.load_calls != self.response + 1:
                 raise StilError(f"line {line}: capture {name} without a load before it")
             self.response = self.load_calls
+        self.capturing = not loading
         try:
             self.run(self.program.procedures[name], local, True)
         except StilError as error:
             raise StilError(f"{error}, in {label or name} called at line {line}") from None
+        self.capturing = False
         for key, (text, position) in local.parameters.items():
             if position != len(text):
                 raise StilError(f"line {line}: {len(text) - position} characters of {key} left after {name}")
@@ -712,6 +718,17 @@ def header(program, expander, source, part):
     return "\n".join(lines) + "\n"
 
 
+def continuing(body):
+    """Patterns whose annotation makes them a later step of a macro pattern."""
+    found = set()
+    for kind, argument, _, _ in body:
+        if kind == "Ann":
+            match = re.fullmatch(r"pattern (\d+), masked bits \d+, .*\bstep (\d+) of \d+.*", argument)
+            if match and int(match.group(2)) > 1:
+                found.add(int(match.group(1)))
+    return found
+
+
 def count_patterns(program, body):
     loads = 0
     for kind, argument, _, _ in body:
@@ -720,15 +737,19 @@ def count_patterns(program, body):
     return loads - 1
 
 
-def split(patterns, parts):
+def split(patterns, parts, continuing=()):
+    """Ranges of about equal size. A pattern that relies on the macro words of the one before it starts
+    no part, so the boundary moves to the next pattern that does not."""
     parts = max(1, min(parts, patterns))
-    ranges = []
-    first = 1
-    for number in range(parts):
-        size = patterns // parts + (1 if number < patterns % parts else 0)
-        ranges.append((first, first + size - 1))
-        first += size
-    return ranges
+    starts = [1]
+    for number in range(1, parts):
+        start = 1 + round(number * patterns / parts)
+        while start in continuing:
+            start += 1
+        if starts[-1] < start <= patterns:
+            starts.append(start)
+    ends = [start - 1 for start in starts[1:]] + [patterns]
+    return list(zip(starts, ends))
 
 
 def read_summary(path):
@@ -752,20 +773,32 @@ def check_summary(path, program, expander, patterns):
         problems.append(f"summary gives {values.get('patterns')} patterns, the program has {patterns}")
     if expander.shifts != {shifts}:
         problems.append(f"summary gives {shifts} shift clocks, the program shifts {sorted(expander.shifts)}")
-    expected_periods = 1 + patterns * (shifts + 1) + shifts
+    captures = int(values.get("capture_clocks_total", patterns))
+    if sum(expander.captures.values()) != captures:
+        problems.append(f"{sum(expander.captures.values())} capture periods, the summary gives {captures}")
+    expected_periods = 1 + patterns * shifts + captures + shifts
     if expander.period != expected_periods:
         problems.append(f"{expander.period} periods, the summary's counts give {expected_periods}")
-    width = len(program.chains) * shifts + len(expander.output_columns) - len(program.chains)
+    total = possible = 0
     for number in range(1, patterns + 1):
+        width = pattern_width(program, expander, shifts, number)
         expected = width - masked.get(number, -width)
         if expander.unmasked.get(number, 0) != expected:
             problems.append(f"pattern {number}: {expander.unmasked.get(number, 0)} bits compared, the summary's "
                             f"masked count gives {expected}")
             break
-    total = sum(expander.unmasked.get(number, 0) for number in range(1, patterns + 1))
-    if int(values.get("masked_bits_total", -1)) != patterns * width - total:
-        problems.append(f"{patterns * width - total} bits masked, the summary gives {values.get('masked_bits_total')}")
+        total += expander.unmasked.get(number, 0)
+        possible += width
+    else:
+        if int(values.get("masked_bits_total", -1)) != possible - total:
+            problems.append(f"{possible - total} bits masked, the summary gives {values.get('masked_bits_total')}")
     return problems
+
+
+def pattern_width(program, expander, shifts, number):
+    """Strobed bits of a pattern: its unload, and the outputs of each of its capture periods."""
+    outputs = len(expander.output_columns) - len(program.chains)
+    return len(program.chains) * shifts + outputs * expander.captures.get(number, 0)
 
 
 def vectors(args):
@@ -795,7 +828,7 @@ def vectors(args):
 
         out = Path(args.out)
         out.mkdir(parents=True, exist_ok=True)
-        ranges = split(patterns, args.parts)
+        ranges = split(patterns, args.parts, continuing(body))
         parts = [Part(number, len(ranges), first, last, out / f"part{number}.vec")
                  for number, (first, last) in enumerate(ranges, 1)]
         expander = Expander(program, parts)
@@ -815,8 +848,9 @@ def vectors(args):
         fail(str(error))
 
     # check the masks against the annotations and the summary
-    width = len(program.chains) * expander.chain_data.pop() + len(expander.output_columns) - len(program.chains)
+    length = expander.chain_data.pop()
     for number, masked in sorted(expander.annotated.items()):
+        width = pattern_width(program, expander, length, number)
         if expander.unmasked.get(number, 0) != width - masked:
             fail(f"pattern {number}: {width - expander.unmasked.get(number, 0)} bits masked, its annotation "
                  f"gives {masked}")

@@ -35,7 +35,16 @@ PATTERNS_RANDOM ?= 4096
 PATTERNS_PART   ?= 20000
 ATPG_CELLS      ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 PATTERN_SCRIPTS := scripts/test/scan_patterns.py scripts/test/scan_model.py scripts/test/stil_writer.py \
-                   scripts/test/fault_sim.cpp scripts/test/atpg.mk scripts/test/atpg.sh
+                   scripts/test/chain_test.py scripts/test/macro_patterns.py scripts/sim/capture_plan.py \
+                   scripts/checks/scan_chains.py scripts/test/fault_sim.cpp scripts/test/atpg.mk scripts/test/atpg.sh
+
+# The macro patterns come from the capture plan of the netlist simulations, with
+# the same seed. PATTERNS_FROM names the grade_patterns.txt of an earlier run of
+# the same netlist, whose scan patterns are then graded and written again
+# instead of a new set.
+CAPTURE_SEED    ?= 1
+PATTERNS_FROM   ?=
+PATTERNS_PLAN   := $(PATTERNS_DIR)/work/capture_plan.txt
 
 .PHONY: atpg patterns FORCE
 
@@ -63,8 +72,9 @@ atpg: $(ATPG_DIR)/coverage.rst
 $(PATTERNS_DIR)/inputs.sha: FORCE
 	@mkdir -p $(PATTERNS_DIR)
 	@$(PYTHON) scripts/flow/stamp.py $@ $(ATPG_NETLIST) $(ATPG_CHAINS) $(ATPG_CELLS) $(wildcard $(ATPG_SRAMS)/*.v) \
-	  $(PATTERN_SCRIPTS) --value seed=$(PATTERNS_SEED) --value random=$(PATTERNS_RANDOM) --value part=$(PATTERNS_PART) \
-	  --value seconds=$(ATPG_SECONDS) --value memory=$(ATPG_MEMORY)
+	  $(PATTERN_SCRIPTS) $(PATTERNS_FROM) --value seed=$(PATTERNS_SEED) --value random=$(PATTERNS_RANDOM) \
+	  --value part=$(PATTERNS_PART) --value seconds=$(ATPG_SECONDS) --value memory=$(ATPG_MEMORY) \
+	  --value capture_seed=$(CAPTURE_SEED) --value from=$(PATTERNS_FROM)
 
 # The fault simulator is compiled for any x86-64, so that runs repeat on every machine
 $(PATTERNS_DIR)/fault_sim: scripts/test/fault_sim.cpp
@@ -74,10 +84,16 @@ $(PATTERNS_DIR)/fault_sim: scripts/test/fault_sim.cpp
 $(PATTERNS_DIR)/$(TOP).stil: $(PATTERNS_DIR)/inputs.sha $(PATTERNS_DIR)/fault_sim | $(QUAIGH)
 	@rm -f $@
 	@echo "patterns: $(ATPG_NETLIST), chains of $(ATPG_CHAINS), $(THREADS) threads"
+	@mkdir -p $(PATTERNS_DIR)/work
+	@$(PYTHON) scripts/sim/capture_plan.py $(ATPG_NETLIST) $(ATPG_CHAINS) $(ATPG_LIBERTY) $(PATTERNS_PLAN) \
+	  --seed $(CAPTURE_SEED) > $(PATTERNS_DIR)/work/capture_plan.log 2>&1 \
+	  || { cat $(PATTERNS_DIR)/work/capture_plan.log; echo "patterns: FAIL, no capture plan"; exit 1; }
+	@tail -1 $(PATTERNS_DIR)/work/capture_plan.log
 	@$(TIME) $(PYTHON) scripts/test/scan_patterns.py --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) \
 	  --cell-verilog $(ATPG_CELLS) --sram-verilog $(ATPG_SRAMS) --simulator $(PATTERNS_DIR)/fault_sim \
 	  --work $(PATTERNS_DIR)/work --out $(PATTERNS_DIR) --threads $(THREADS) --seed $(PATTERNS_SEED) \
 	  --random $(PATTERNS_RANDOM) --part-nodes $(PATTERNS_PART) --atpg-seconds $(ATPG_SECONDS) \
+	  --capture-plan $(PATTERNS_PLAN) $(if $(PATTERNS_FROM),--scan-patterns $(PATTERNS_FROM)) \
 	  --atpg "scripts/test/atpg.sh --quaigh $(QUAIGH) --memory-limit $(ATPG_MEMORY)"
 
 patterns: $(PATTERNS_DIR)/$(TOP).stil

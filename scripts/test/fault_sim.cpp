@@ -39,8 +39,11 @@ struct Network {
   size_t size() const { return ops.size(); }
 };
 
+// A stuck-at fault holds all its nodes at one value. A forced set, read from a line that begins
+// with F, gives each node its own value, 0, 1 or X.
 struct Fault {
   std::vector<uint32_t> nodes;
+  std::vector<Value> values;
   int value;
 };
 
@@ -117,10 +120,25 @@ std::vector<Fault> read_faults(const std::string &path) {
     std::istringstream fields(line);
     Fault fault;
     size_t count;
-    fields >> fault.value >> count;
-    fault.nodes.resize(count);
-    for (auto &node : fault.nodes) fields >> node;
-    if (!fields || (fault.value != 0 && fault.value != 1)) fail(path + ": bad fault line " + line);
+    if (line[0] == 'F') {
+      std::string mark;
+      fields >> mark >> count;
+      fault.value = -1;
+      for (size_t i = 0; i < count; ++i) {
+        uint32_t node;
+        char value;
+        fields >> node >> value;
+        if (!fields || (value != '0' && value != '1' && value != 'X')) fail(path + ": bad forced line " + line);
+        fault.nodes.push_back(node);
+        fault.values.push_back(value == '1' ? Value{~0ULL, 0} : value == '0' ? Value{0, ~0ULL} : Value{0, 0});
+      }
+    } else {
+      fields >> fault.value >> count;
+      fault.nodes.resize(count);
+      for (auto &node : fault.nodes) fields >> node;
+      if (!fields || (fault.value != 0 && fault.value != 1)) fail(path + ": bad fault line " + line);
+      fault.values.assign(count, fault.value ? Value{~0ULL, 0} : Value{0, ~0ULL});
+    }
     faults.push_back(fault);
   }
   return faults;
@@ -214,23 +232,18 @@ struct Scratch {
   explicit Scratch(size_t size) : faulty(size), stamp(size, 0), queued(size, 0) {}
 };
 
-// Event-driven propagation of one fault through one block of patterns. Returns the patterns that
-// detect it and sets point to the observed point that shows the first of them.
-uint64_t propagate(const Network &network, const std::vector<Value> &good, const Fault &fault, uint64_t valid,
-                   Scratch &scratch, int32_t *point) {
+// Event-driven propagation of one fault through one block of patterns. Calls visit with every
+// observed node whose faulty value differs from the good one in a valid pattern.
+template <typename Visit>
+void propagate(const Network &network, const std::vector<Value> &good, const Fault &fault, uint64_t valid,
+               Scratch &scratch, Visit visit) {
   const uint32_t epoch = ++scratch.epoch;
-  const Value stuck = fault.value ? Value{~0ULL, 0} : Value{0, ~0ULL};
   std::vector<Value> &faulty = scratch.faulty;
-  uint64_t detected = 0;
   auto differs = [&](uint32_t node, const Value &value) {
     return ((good[node].one ^ value.one) | (good[node].zero ^ value.zero)) & valid;
   };
-  // keep the observed point that shows the earliest pattern
   auto observe = [&](uint32_t node, const Value &value) {
-    if (network.observed_index[node] < 0) return;
-    const uint64_t seen = ((good[node].one & value.zero) | (good[node].zero & value.one)) & valid;
-    if (seen && (!detected || __builtin_ctzll(seen) < __builtin_ctzll(detected))) *point = network.observed_index[node];
-    detected |= seen;
+    if (network.observed_index[node] >= 0) visit(node, value);
   };
   auto push_fanouts = [&](uint32_t node) {
     for (uint32_t i = network.fanout_first[node]; i < network.fanout_first[node + 1]; ++i) {
@@ -241,15 +254,15 @@ uint64_t propagate(const Network &network, const std::vector<Value> &good, const
       }
     }
   };
-  for (uint32_t node : fault.nodes) {
-    faulty[node] = stuck;
-    scratch.stamp[node] = epoch;
-    scratch.queued[node] = epoch;
+  for (size_t i = 0; i < fault.nodes.size(); ++i) {
+    faulty[fault.nodes[i]] = fault.values[i];
+    scratch.stamp[fault.nodes[i]] = epoch;
+    scratch.queued[fault.nodes[i]] = epoch;
   }
-  for (uint32_t node : fault.nodes) {
-    if (differs(node, stuck)) {
-      observe(node, stuck);
-      push_fanouts(node);
+  for (size_t i = 0; i < fault.nodes.size(); ++i) {
+    if (differs(fault.nodes[i], fault.values[i])) {
+      observe(fault.nodes[i], fault.values[i]);
+      push_fanouts(fault.nodes[i]);
     }
   }
   // values of fanins that the fault did not reach are the good ones
@@ -317,6 +330,17 @@ uint64_t propagate(const Network &network, const std::vector<Value> &good, const
     observe(node, result);
     push_fanouts(node);
   }
+}
+
+// Patterns of a block that detect a fault, with the observed point that shows the first of them
+uint64_t detect(const Network &network, const std::vector<Value> &good, const Fault &fault, uint64_t valid,
+                Scratch &scratch, int32_t *point) {
+  uint64_t detected = 0;
+  propagate(network, good, fault, valid, scratch, [&](uint32_t node, const Value &value) {
+    const uint64_t seen = ((good[node].one & value.zero) | (good[node].zero & value.one)) & valid;
+    if (seen && (!detected || __builtin_ctzll(seen) < __builtin_ctzll(detected))) *point = network.observed_index[node];
+    detected |= seen;
+  });
   return detected;
 }
 
@@ -363,7 +387,7 @@ void grade(const Network &network, const std::vector<std::string> &patterns, con
       for (size_t k = thread; k < active.size(); k += threads) {
         const uint32_t f = active[k];
         int32_t point = -1;
-        const uint64_t detected = propagate(network, good, faults[f], valid, scratch[thread], &point);
+        const uint64_t detected = detect(network, good, faults[f], valid, scratch[thread], &point);
         if (detected) {
           if (first[f] < 0) {
             first[f] = static_cast<int64_t>(start) + __builtin_ctzll(detected);
@@ -393,12 +417,11 @@ void grade(const Network &network, const std::vector<std::string> &patterns, con
 uint64_t detect_at(const Network &network, std::vector<Value> &good, const Fault &fault, uint32_t target,
                    const std::vector<uint32_t> &in_cone, uint32_t cone_mark, Scratch &scratch) {
   const uint32_t epoch = ++scratch.epoch;
-  const Value stuck = fault.value ? Value{~0ULL, 0} : Value{0, ~0ULL};
   auto &faulty = scratch.faulty;
-  for (uint32_t node : fault.nodes) {
-    faulty[node] = stuck;
-    scratch.stamp[node] = epoch;
-    scratch.queued[node] = epoch;
+  for (size_t i = 0; i < fault.nodes.size(); ++i) {
+    faulty[fault.nodes[i]] = fault.values[i];
+    scratch.stamp[fault.nodes[i]] = epoch;
+    scratch.queued[fault.nodes[i]] = epoch;
   }
   auto push_fanouts = [&](uint32_t node) {
     for (uint32_t i = network.fanout_first[node]; i < network.fanout_first[node + 1]; ++i) {
@@ -533,24 +556,267 @@ void reduce(const Network &network, std::vector<std::string> &patterns, const st
   for (auto &thread : pool) thread.join();
 }
 
+
+char value_char(const Value &value, uint64_t bit) {
+  return (value.one & bit) ? '1' : (value.zero & bit) ? '0' : 'X';
+}
+
+// Run every fault on every block of patterns, with visit(fault, block start, good values, node, faulty value)
+// called for each observed node that the fault changes
+template <typename Visit>
+void run_all(const Network &network, const std::vector<std::string> &patterns, const std::vector<Fault> &faults,
+             int threads, Visit visit) {
+  std::vector<Value> good(network.size());
+  std::vector<Scratch> scratch;
+  for (int t = 0; t < threads; ++t) scratch.emplace_back(network.size());
+  for (size_t start = 0; start < patterns.size(); start += 64) {
+    load_block(network, patterns, start, good);
+    simulate(network, good);
+    const size_t end = std::min(patterns.size(), start + 64);
+    const uint64_t valid = end - start == 64 ? ~0ULL : ((1ULL << (end - start)) - 1);
+    auto work = [&](int thread) {
+      for (size_t f = thread; f < faults.size(); f += threads)
+        propagate(network, good, faults[f], valid, scratch[thread], [&](uint32_t node, const Value &value) {
+          visit(f, start, valid, good, node, value);
+        });
+    };
+    std::vector<std::thread> pool;
+    for (int t = 1; t < threads; ++t) pool.emplace_back(work, t);
+    work(0);
+    for (auto &thread : pool) thread.join();
+    if ((start / 64) % 16 == 0)
+      std::fprintf(stderr, "fault_sim: %zu of %zu patterns\n", end, patterns.size());
+  }
+}
+
+// Every observed value that a fault changes, unknown included: fault, pattern, point and faulty value a line
+void effects(const Network &network, const std::vector<std::string> &patterns, const std::vector<Fault> &faults,
+             int threads, const std::string &path) {
+  struct Change {
+    uint32_t pattern;
+    uint32_t point;
+    char value;
+  };
+  std::vector<std::vector<Change>> changes(faults.size());
+  run_all(network, patterns, faults, threads,
+          [&](size_t f, size_t start, uint64_t valid, const std::vector<Value> &good, uint32_t node, const Value &value) {
+            uint64_t differ = ((good[node].one ^ value.one) | (good[node].zero ^ value.zero)) & valid;
+            while (differ) {
+              const int lane = __builtin_ctzll(differ);
+              differ &= differ - 1;
+              changes[f].push_back({static_cast<uint32_t>(start + lane),
+                                    static_cast<uint32_t>(network.observed_index[node]), value_char(value, 1ULL << lane)});
+            }
+          });
+  std::ofstream out(path);
+  if (!out) fail("cannot write " + path);
+  for (size_t f = 0; f < faults.size(); ++f) {
+    std::sort(changes[f].begin(), changes[f].end(), [](const Change &a, const Change &b) {
+      return a.pattern != b.pattern ? a.pattern < b.pattern : a.point < b.point;
+    });
+    for (const auto &change : changes[f]) out << f << ' ' << change.pattern << ' ' << change.point << ' ' << change.value << '\n';
+  }
+}
+
+// For every observed point that a fault changes: the first pattern that changes it, its faulty value
+// there, and the first pattern where good and faulty values are known and differ, or -1
+void first_changes(const Network &network, const std::vector<std::string> &patterns, const std::vector<Fault> &faults,
+                   int threads, const std::string &path) {
+  struct First {
+    int64_t any;
+    char value;
+    int64_t known;
+  };
+  std::vector<std::vector<std::pair<uint32_t, First>>> firsts(faults.size());
+  run_all(network, patterns, faults, threads,
+          [&](size_t f, size_t start, uint64_t valid, const std::vector<Value> &good, uint32_t node, const Value &value) {
+            const uint64_t differ = ((good[node].one ^ value.one) | (good[node].zero ^ value.zero)) & valid;
+            const uint64_t known = ((good[node].one & value.zero) | (good[node].zero & value.one)) & valid;
+            const uint32_t point = static_cast<uint32_t>(network.observed_index[node]);
+            auto &list = firsts[f];
+            auto found = std::find_if(list.begin(), list.end(), [&](const auto &item) { return item.first == point; });
+            if (found == list.end()) {
+              const int lane = __builtin_ctzll(differ);
+              list.push_back({point, {static_cast<int64_t>(start + lane), value_char(value, 1ULL << lane), -1}});
+              found = list.end() - 1;
+            }
+            if (known && found->second.known < 0) found->second.known = static_cast<int64_t>(start + __builtin_ctzll(known));
+          });
+  std::ofstream out(path);
+  if (!out) fail("cannot write " + path);
+  for (size_t f = 0; f < faults.size(); ++f) {
+    std::sort(firsts[f].begin(), firsts[f].end(), [](const auto &a, const auto &b) { return a.first < b.first; });
+    for (const auto &[point, first] : firsts[f])
+      out << f << ' ' << point << ' ' << first.any << ' ' << first.value << ' ' << first.known << '\n';
+  }
+}
+
+// A flop run period by period: its output and the elements after it in its chain hold what it took
+// some periods earlier, and the value that it takes in each period is simulated with these forced
+struct Shadow {
+  uint32_t target;
+  std::vector<std::pair<uint32_t, Value>> fixed;
+  std::vector<uint32_t> nodes;
+  std::vector<uint32_t> lags;
+  std::vector<uint8_t> inversions;
+  char start;
+};
+
+std::vector<Shadow> read_shadows(const std::string &path, const Network &network) {
+  std::vector<Shadow> shadows;
+  for (const auto &line : read_lines(path)) {
+    std::istringstream fields(line);
+    Shadow shadow;
+    size_t point, fixed, lagged;
+    fields >> shadow.start >> point >> fixed;
+    if (!fields || point >= network.observed.size()) fail(path + ": bad shadow line " + line);
+    shadow.target = network.observed[point];
+    for (size_t i = 0; i < fixed; ++i) {
+      uint32_t node;
+      char value;
+      fields >> node >> value;
+      shadow.fixed.emplace_back(node, value == '1' ? Value{~0ULL, 0} : value == '0' ? Value{0, ~0ULL} : Value{0, 0});
+    }
+    fields >> lagged;
+    for (size_t i = 0; i < lagged; ++i) {
+      uint32_t node, lag, inversion;
+      fields >> node >> lag >> inversion;
+      shadow.nodes.push_back(node);
+      shadow.lags.push_back(lag);
+      shadow.inversions.push_back(static_cast<uint8_t>(inversion));
+    }
+    if (!fields) fail(path + ": bad shadow line " + line);
+    for (const auto &item : shadow.fixed)
+      if (item.first >= network.size()) fail(path + ": node outside the network");
+    for (uint32_t node : shadow.nodes)
+      if (node >= network.size()) fail(path + ": node outside the network");
+    shadows.push_back(shadow);
+  }
+  return shadows;
+}
+
+// Value of the target in one pattern with the forced values, following only nodes of its cone
+char forced_value(const Network &network, std::vector<Value> &good, const std::vector<std::pair<uint32_t, Value>> &forced,
+                  uint32_t target, const std::vector<uint32_t> &in_cone, uint32_t mark, Scratch &scratch, uint64_t bit) {
+  const uint32_t epoch = ++scratch.epoch;
+  auto &faulty = scratch.faulty;
+  for (const auto &[node, value] : forced) {
+    faulty[node] = value;
+    scratch.stamp[node] = epoch;
+    scratch.queued[node] = epoch;
+  }
+  auto push_fanouts = [&](uint32_t node) {
+    for (uint32_t i = network.fanout_first[node]; i < network.fanout_first[node + 1]; ++i) {
+      const uint32_t next = network.fanouts[i];
+      if (in_cone[next] == mark && scratch.queued[next] != epoch) {
+        scratch.queued[next] = epoch;
+        scratch.heap.push(next);
+      }
+    }
+  };
+  for (const auto &item : forced)
+    if (in_cone[item.first] == mark) push_fanouts(item.first);
+  while (!scratch.heap.empty()) {
+    const uint32_t node = scratch.heap.top();
+    scratch.heap.pop();
+    const uint32_t begin = network.first[node], count = network.first[node + 1] - begin;
+    Value saved[16];
+    const uint32_t *fanins = &network.fanins[begin];
+    if (count > 16) fail("a node with more than 16 inputs");
+    for (uint32_t i = 0; i < count; ++i) saved[i] = good[fanins[i]];
+    for (uint32_t i = 0; i < count; ++i)
+      if (scratch.stamp[fanins[i]] == epoch) good[fanins[i]] = faulty[fanins[i]];
+    const Value result = evaluate(network, node, good.data());
+    for (uint32_t i = 0; i < count; ++i) good[fanins[i]] = saved[i];
+    faulty[node] = result;
+    scratch.stamp[node] = epoch;
+    push_fanouts(node);
+  }
+  const Value &value = scratch.stamp[target] == epoch ? faulty[target] : good[target];
+  return value_char(value, bit);
+}
+
+// The value that each shadowed flop takes in every pattern, one string a flop
+void shadow(const Network &network, const std::vector<std::string> &patterns, const std::vector<Shadow> &shadows,
+            int threads, const std::string &path) {
+  std::vector<std::string> taken(shadows.size(), std::string(patterns.size(), 'X'));
+  std::vector<Value> good(network.size());
+  for (size_t start = 0; start < patterns.size(); start += 64) {
+    load_block(network, patterns, start, good);
+    simulate(network, good);
+    const size_t end = std::min(patterns.size(), start + 64);
+    auto work = [&](int thread) {
+      Scratch scratch(network.size());
+      std::vector<Value> values(good);
+      std::vector<uint32_t> in_cone(network.size(), 0);
+      uint32_t mark = 0;
+      for (size_t s = thread; s < shadows.size(); s += threads) {
+        const Shadow &item = shadows[s];
+        ++mark;
+        std::vector<uint32_t> pending{item.target};
+        while (!pending.empty()) {
+          const uint32_t node = pending.back();
+          pending.pop_back();
+          if (in_cone[node] == mark) continue;
+          in_cone[node] = mark;
+          for (uint32_t i = network.first[node]; i < network.first[node + 1]; ++i) pending.push_back(network.fanins[i]);
+        }
+        for (size_t p = start; p < end; ++p) {
+          std::vector<std::pair<uint32_t, Value>> forced(item.fixed);
+          for (size_t i = 0; i < item.nodes.size(); ++i) {
+            const long earlier = static_cast<long>(p) - static_cast<long>(item.lags[i]);
+            char held = 'X';
+            if (earlier >= 0)
+              held = taken[s][earlier];
+            else if (item.lags[i] == 1)
+              held = item.start;
+            if (held != 'X' && item.inversions[i]) held = held == '1' ? '0' : '1';
+            forced.emplace_back(item.nodes[i], held == '1' ? Value{~0ULL, 0} : held == '0' ? Value{0, ~0ULL} : Value{0, 0});
+          }
+          taken[s][p] = forced_value(network, values, forced, item.target, in_cone, mark, scratch, 1ULL << (p - start));
+        }
+      }
+    };
+    std::vector<std::thread> pool;
+    for (int t = 1; t < threads; ++t) pool.emplace_back(work, t);
+    work(0);
+    for (auto &thread : pool) thread.join();
+    std::fprintf(stderr, "fault_sim: %zu of %zu patterns\n", end, patterns.size());
+  }
+  std::ofstream out(path);
+  if (!out) fail("cannot write " + path);
+  for (const auto &line : taken) out << line << '\n';
+}
+
 }  // namespace
 
 int main(int argc, char **argv) {
   if (argc < 2)
     fail("usage: fault_sim expected NETWORK PATTERNS OUT | grade NETWORK PATTERNS FAULTS OUT THREADS | "
-         "reduce NETWORK PATTERNS FAULTS TARGETS MASK OUT THREADS");
+         "reduce NETWORK PATTERNS FAULTS TARGETS MASK OUT THREADS | effects NETWORK PATTERNS FAULTS OUT THREADS | "
+         "first NETWORK PATTERNS FAULTS OUT THREADS");
   const std::string command = argv[1];
   if (command == "expected" && argc == 5) {
     const Network network = read_network(argv[2]);
     write_expected(network, read_lines(argv[3]), argv[4]);
-  } else if (command == "grade" && argc == 7) {
+  } else if ((command == "grade" || command == "effects" || command == "first") && argc == 7) {
     const Network network = read_network(argv[2]);
     const auto patterns = read_lines(argv[3]);
     const auto faults = read_faults(argv[4]);
     for (const auto &fault : faults)
       for (uint32_t node : fault.nodes)
         if (node >= network.size()) fail("fault on a node outside the network");
-    grade(network, patterns, faults, std::max(1, std::atoi(argv[6])), argv[5]);
+    const int threads = std::max(1, std::atoi(argv[6]));
+    if (command == "grade")
+      grade(network, patterns, faults, threads, argv[5]);
+    else if (command == "effects")
+      effects(network, patterns, faults, threads, argv[5]);
+    else
+      first_changes(network, patterns, faults, threads, argv[5]);
+  } else if (command == "shadow" && argc == 7) {
+    const Network network = read_network(argv[2]);
+    const auto patterns = read_lines(argv[3]);
+    shadow(network, patterns, read_shadows(argv[4], network), std::max(1, std::atoi(argv[6])), argv[5]);
   } else if (command == "reduce" && argc == 9) {
     const Network network = read_network(argv[2]);
     auto patterns = read_lines(argv[3]);

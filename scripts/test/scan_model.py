@@ -541,6 +541,7 @@ class ScanDesign:
                 net_node[bit] = self.sources[bit] = network.add("INPUT", name=bit)
         # give each load character that reaches a cell one input
         self.load_inputs = {}
+        self.element_load = {}
         for chain, shift in zip(self.chains, self.maps):
             for element, symbol in zip(chain["elements"], shift["loaded"]):
                 name = element["name"]
@@ -551,12 +552,15 @@ class ScanDesign:
                 if key not in self.load_inputs:
                     self.load_inputs[key] = network.add("INPUT", name=f"load {key[0]} {key[1]}")
                 source = self.load_inputs[key]
+                self.element_load[name] = (key, symbol[2])
                 self.sources[name] = network.add("NOT" if symbol[2] else "BUF", [source], f"{name}/Q")
+        self.macro_outputs = []
         for name, kind in self.kind.items():
             if kind == "macro":
                 for bit, net, direction in self.pins[name]:
                     if direction == "output":
                         net_node[net] = network.add("X", name=f"{name}/{bit}")
+                        self.macro_outputs.append(net_node[net])
         self.pin_nodes = {}
         falling = [name for name in self.flops if self.edge[name] == "fall"]
         rising = [name for name in self.flops if self.edge[name] == "rise"]
@@ -627,65 +631,42 @@ class ScanDesign:
         self.shifts = max(self.chain_shifts)
         self.maps = self.shift_maps(self.shifts)
 
+    def shifter(self, chain):
+        """Symbolic shift register of one chain, clocked by the tester's periods."""
+        return ChainShifter(chain, [self.edge.get(element["name"]) for element in chain["elements"]],
+                            [self.open_level.get(element["name"]) for element in chain["elements"]])
+
     def shift_maps(self, shifts):
         """Simulate the tester's periods on each chain with symbols in place of bits. Returns, for each chain,
         the load character and inversion that every element holds at capture, and the source of every
         character of the next unload."""
         maps = []
         for chain in self.chains:
-            elements = chain["elements"]
-            count = len(elements)
-            kinds = [element["kind"] for element in elements]
-            edges = [self.edge.get(element["name"]) for element in elements]
-            opens = [self.open_level.get(element["name"]) for element in elements]
-            parity = [element["parity"] for element in elements]
-            state = [("init", None, 0)] * count
-            level = 0
-            scan_in = ("init", None, 0)
-
-            def flip(symbol, inversion):
-                return symbol if not inversion else (symbol[0], symbol[1], symbol[2] ^ 1)
-
-            def feed(index):
-                return flip(scan_in if index == 0 else state[index - 1], parity[index])
-
-            def settle():
-                for index in range(count):
-                    if kinds[index] == "latch" and opens[index] == level:
-                        state[index] = feed(index)
-
-            def edge(kind, capture):
-                nonlocal level
-                sampled = [feed(index) for index in range(count)]
-                for index in range(count):
-                    if kinds[index] == "flop" and edges[index] == kind:
-                        state[index] = ("captured", index, 0) if capture else sampled[index]
-                level = 1 if kind == "rise" else 0
-                settle()
-
-            def period(character, capture_at_rise=False):
-                nonlocal scan_in
-                edge("rise", capture_at_rise)
-                scan_in = character
-                settle()
-                edge("fall", False)
-                return flip(state[-1], chain["out_parity"])
+            shifter = self.shifter(chain)
 
             # run a load, the capture and the next load with its unload
             for position in range(1, shifts + 1):
-                period(("load", position, 0))
-            edge("rise", False)
-            loaded = list(state)
-            edge("fall", True)
+                shifter.period(("load", position, 0))
+            shifter.edge("rise", False)
+            loaded = list(shifter.state)
+            shifter.edge("fall", True)
             unload = []
             for position in range(1, shifts + 1):
-                rise_capture = position == 1
-                edge("rise", rise_capture)
-                scan_in = ("next", position, 0)
-                settle()
-                unload.append(flip(state[-1], chain["out_parity"]))
-                edge("fall", False)
+                shifter.edge("rise", position == 1)
+                shifter.scan_in = ("next", position, 0)
+                shifter.settle()
+                unload.append(shifter.out())
+                shifter.edge("fall", False)
             maps.append({"loaded": loaded, "unload": unload})
+        return maps
+
+    def flush_maps(self, periods):
+        """Symbols at each scan_out strobe when every period shifts, with scan_in[i] of period k as
+        ("in", k, 0). The strobes of periods before a chain has filled show ("init", ...)."""
+        maps = []
+        for chain in self.chains:
+            shifter = self.shifter(chain)
+            maps.append([shifter.period(("in", position, 0)) for position in range(1, periods + 1)])
         return maps
 
     # Inputs, observed points and faults of the capture
@@ -885,3 +866,51 @@ class ScanDesign:
                     queued.add(user)
                     heapq.heappush(queue, user)
         return [(points[node], faulty.get(node, values[node])) for node in differs if differs[node] and node in points]
+
+
+class ChainShifter:
+    """One chain with symbols in place of bits. A rising edge moves the rising-edge flops, a falling edge
+    the falling-edge ones, and an open lockup latch follows its input."""
+
+    def __init__(self, chain, edges, opens):
+        self.elements = chain["elements"]
+        self.count = len(self.elements)
+        self.kinds = [element["kind"] for element in self.elements]
+        self.edges = edges
+        self.opens = opens
+        self.parity = [element["parity"] for element in self.elements]
+        self.out_parity = chain["out_parity"]
+        self.state = [("init", None, 0)] * self.count
+        self.level = 0
+        self.scan_in = ("init", None, 0)
+
+    @staticmethod
+    def flip(symbol, inversion):
+        return symbol if not inversion else (symbol[0], symbol[1], symbol[2] ^ 1)
+
+    def feed(self, index):
+        return self.flip(self.scan_in if index == 0 else self.state[index - 1], self.parity[index])
+
+    def settle(self):
+        for index in range(self.count):
+            if self.kinds[index] == "latch" and self.opens[index] == self.level:
+                self.state[index] = self.feed(index)
+
+    def edge(self, kind, capture):
+        sampled = [self.feed(index) for index in range(self.count)]
+        for index in range(self.count):
+            if self.kinds[index] == "flop" and self.edges[index] == kind:
+                self.state[index] = ("captured", index, 0) if capture else sampled[index]
+        self.level = 1 if kind == "rise" else 0
+        self.settle()
+
+    def out(self):
+        return self.flip(self.state[-1], self.out_parity)
+
+    def period(self, character):
+        """One shift period: the rising edge, the new scan_in bit, the falling edge and the strobe."""
+        self.edge("rise", False)
+        self.scan_in = character
+        self.settle()
+        self.edge("fall", False)
+        return self.out()

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Stuck-at scan patterns of a netlist: generation, masking, compaction, grading and the STIL program"""
+"""Stuck-at test program of a netlist: the scan patterns, the chain test and the macro capture patterns, with
+their masks, grade and STIL program"""
 
 import argparse
 import collections
@@ -14,6 +15,8 @@ import time
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import scan_model  # noqa: E402
 from atpg_report import table  # noqa: E402
+import chain_test  # noqa: E402
+import macro_patterns  # noqa: E402
 import stil_writer  # noqa: E402
 
 HOLDS = {"test_mode": "1", "rst_n": "1", "presetn": "1", "trst_n": "1", "scan_en": "0"}
@@ -58,8 +61,13 @@ class Engine:
 
     def write_faults(self, faults, name):
         path = self.work / name
-        path.write_text("".join(f"{fault['value']} {len(fault['nodes'])} {' '.join(map(str, fault['nodes']))}\n"
-                                for fault in faults))
+        lines = []
+        for fault in faults:
+            if "forced" in fault:
+                lines.append(f"F {len(fault['forced'])} " + " ".join(f"{node} {value}" for node, value in fault["forced"]))
+            else:
+                lines.append(f"{fault['value']} {len(fault['nodes'])} {' '.join(map(str, fault['nodes']))}")
+        path.write_text("".join(line + "\n" for line in lines))
         return path
 
     def expected(self, patterns):
@@ -89,6 +97,58 @@ class Engine:
         if len(reduced) != len(patterns):
             fail("the simulator wrote a short reduced pattern file")
         return reduced
+
+    def expected_on(self, network, patterns, label):
+        """Good values of the observed points of another network."""
+        source = self.write_patterns(patterns, f"{label}_in.txt")
+        target = self.work / f"{label}_out.txt"
+        run([self.simulator, "expected", network, source, target], self.log)
+        lines = target.read_text().split()
+        if len(lines) != len(patterns):
+            fail(f"the simulator wrote a short file for {label}")
+        return lines
+
+    def effects(self, network, patterns, faults, label):
+        """Every observed value that each fault changes: {fault: {pattern: {point: value}}}."""
+        found = {}
+        if not faults:
+            return found
+        source = self.write_patterns(patterns, f"{label}_patterns.txt")
+        fault_file = self.write_faults(faults, f"{label}_faults.txt")
+        target = self.work / f"{label}_effects.txt"
+        run([self.simulator, "effects", network, source, fault_file, target, self.threads], self.log)
+        for line in target.read_text().splitlines():
+            fault, pattern, point, value = line.split()
+            found.setdefault(int(fault), {}).setdefault(int(pattern), {})[int(point)] = value
+        return found
+
+    def first(self, network, patterns, faults, label):
+        """For each fault and point it changes: the first pattern, the value there and the first known change."""
+        source = self.write_patterns(patterns, f"{label}_patterns.txt")
+        fault_file = self.write_faults(faults, f"{label}_faults.txt")
+        target = self.work / f"{label}_first.txt"
+        run([self.simulator, "first", network, source, fault_file, target, self.threads], self.log)
+        found = {}
+        for line in target.read_text().splitlines():
+            fault, point, first, value, known = line.split()
+            found[(int(fault), int(point))] = (int(first), value, int(known))
+        return found
+
+    def shadow(self, network, patterns, shadows, label):
+        """Values that each shadowed flop takes in every pattern."""
+        source = self.write_patterns(patterns, f"{label}_patterns.txt")
+        job_file = self.work / f"{label}_shadows.txt"
+        job_file.write_text("".join(
+            f"{item['start']} {item['point']} {len(item['fixed'])} "
+            + " ".join(f"{node} {value}" for node, value in item["fixed"])
+            + f" {len(item['lagged'])} " + " ".join(f"{node} {lag} {inversion}" for node, lag, inversion in item["lagged"])
+            + "\n" for item in shadows))
+        target = self.work / f"{label}_taken.txt"
+        run([self.simulator, "shadow", network, source, job_file, target, self.threads], self.log)
+        lines = target.read_text().split()
+        if len(lines) != len(shadows) or any(len(line) != len(patterns) for line in lines):
+            fail(f"the simulator wrote a short file for {label}")
+        return lines
 
     def grade(self, patterns, faults):
         """First detecting pattern of each fault, its detection count and the point that shows it."""
@@ -123,11 +183,17 @@ def main():
     parser.add_argument("--atpg", help="command that runs the ATPG tool on a bench view, with its options")
     parser.add_argument("--atpg-seconds", type=int, default=900, help="time limit of one tool run")
     parser.add_argument("--part-nodes", type=int, default=20000, help="largest network part given to the tool")
+    parser.add_argument("--capture-plan", type=pathlib.Path,
+                        help="capture plan of the macro patterns, written by scripts/sim/capture_plan.py")
+    parser.add_argument("--scan-patterns", type=pathlib.Path,
+                        help="scan patterns of an earlier run of the same netlist (work/grade_patterns.txt), "
+                             "graded and written again in place of a new set")
     parser.add_argument("--top", default="porlock")
     args = parser.parse_args()
 
-    for path in (args.netlist, args.chains, args.cell_verilog, args.sram_verilog, args.simulator):
-        if not path.exists():
+    for path in (args.netlist, args.chains, args.cell_verilog, args.sram_verilog, args.simulator, args.capture_plan,
+                 args.scan_patterns):
+        if path is not None and not path.exists():
             fail(f"missing {path}")
     args.work.mkdir(parents=True, exist_ok=True)
     args.out.mkdir(parents=True, exist_ok=True)
@@ -155,6 +221,114 @@ def main():
 
     args.tool_runs = {"parts": 0, "failed": []}
 
+    if args.scan_patterns:
+        patterns = args.scan_patterns.read_text().split()
+        if not patterns or any(len(pattern) != len(names) for pattern in patterns):
+            fail(f"{args.scan_patterns} holds no patterns of {len(names)} inputs")
+        say(f"{len(patterns)} scan patterns taken from {args.scan_patterns}")
+    else:
+        patterns = generate(args, design, engine, capture, names, free)
+    if args.limit:
+        patterns = patterns[:args.limit]
+
+    # simulate the expected responses and grade the scan patterns alone, as release 1.1 wrote them
+    expected = engine.expected(patterns)
+    scan_entries, view, hold = scan_program(design, names, patterns, expected)
+    graded = engine.grade(patterns, capture)
+    for fault, (first, *_) in zip(capture, graded):
+        fault["first"] = first
+
+    # prove what the set leaves undetected redundant where the tool can
+    if args.atpg:
+        left = [fault for fault in capture if fault["first"] < 0]
+        proven = prove_undetectable(args, design, left, set(engine.observed))
+        say(f"{proven} of the {len(left)} capture faults left are proven undetectable")
+
+    # name the faults that only masked bits could show
+    masked = {engine.observed[index] for index in range(len(engine.observed))
+              if all(response[index] == "X" for response in expected)}
+    fanouts = design.fanouts()
+    observed = set(engine.observed)
+    for fault in capture:
+        if fault["class"] != "capture" or fault["first"] >= 0:
+            continue
+        seen = set(fault["nodes"])
+        pending = list(fault["nodes"])
+        points = set()
+        while pending and len(seen) < 20000:
+            node = pending.pop()
+            if node in observed:
+                points.add(node)
+            for user in fanouts[node]:
+                if user not in seen:
+                    seen.add(user)
+                    pending.append(user)
+        if not pending and points and points <= masked:
+            fault["reason"] = "reaches only masked bits"
+    grade_shift(design, faults, scan_entries)
+    before = tally(faults)
+    say(f"scan patterns alone: {before[0]['detected']:,} of {len(faults):,} faults detected")
+
+    # put the chain test ahead of the scan patterns
+    test = chain_test.ChainTest(design)
+    chain_entries = test.entries(hold)
+    offset = len(chain_entries)
+    for fault in faults:
+        if fault["class"] == "capture" and fault["first"] >= 0:
+            fault["first"] += offset
+
+    # turn the capture plan into macro patterns after the scan patterns
+    macro_entries = []
+    macro = None
+    if args.capture_plan:
+        try:
+            plan = macro_patterns.read_plan(args.capture_plan, design)
+            macro = macro_patterns.MacroPatterns(design, plan)
+            macro_network = args.work / "macro_network.txt"
+            macro.write_network(macro_network)
+            macro.simulate(lambda items, label: engine.expected_on(macro_network, items, label))
+            macro_entries = macro.entries(view["pi"], len(view["po"]))
+        except (macro_patterns.PlanError, OSError) as error:
+            fail(f"macro patterns: {error}")
+        say(f"{len(plan)} macro patterns of {len(macro_entries)} steps from {args.capture_plan}")
+    program = chain_entries + scan_entries + macro_entries
+    write_program(args, view, hold, program)
+
+    # grade the chain breaks on every unload, then the scan enable faults on the chain test
+    for fault in faults:
+        if fault["class"] == "shift":
+            fault.pop("first", None)
+    grade_shift(design, faults, program)
+    try:
+        shown = chain_test.grade_scan_enable(design, test, faults, engine, names)
+    except ValueError as error:
+        fail(f"chain test: {error}")
+    say(f"chain test: {shown:,} scan enable faults detected")
+
+    # grade the faults left on the macro patterns
+    if macro is not None:
+        left = [fault for fault in faults if fault["class"] in ("capture", "macro") and fault.get("first", -1) < 0
+                and fault["nodes"]]
+        certain, possible = macro.grade(left, lambda items, chosen, label: engine.effects(
+            macro_network, items, chosen, label))
+        start = offset + len(scan_entries)
+        for fault, first, seen in zip(left, certain, possible):
+            if first >= 0:
+                fault["first"] = start + first
+                fault["reason"] = ", ".join(item for item in (fault.get("reason"), "shown by a macro capture pattern") if item)
+                fault["exact"] = seen == first
+        say(f"macro patterns: {sum(1 for first in certain if first >= 0):,} of {len(left):,} faults left detected")
+    assign_units(design, faults, set(engine.observed))
+    report(args, design, faults, program, before)
+
+    # publish the program once its grade is written
+    stil = args.out / f"{args.top}.stil"
+    (args.out / f"{args.top}.stil.part").replace(stil)
+    say(f"wrote {stil}")
+
+
+def generate(args, design, engine, capture, names, free):
+    """Random patterns, then the ATPG tool's, merged and compacted."""
     # try random patterns and keep those that detect a new fault
     generator = random.Random(args.seed)
     template = ["X" if name.startswith("scan_in[") else HOLDS.get(name, "0") for name in names]
@@ -196,51 +370,7 @@ def main():
         keep = sorted({len(patterns) - 1 - first for first, *_ in graded if first >= 0})
         patterns = [patterns[index] for index in keep]
         say(f"compaction round {round_number + 1}: {before} to {len(patterns)} patterns")
-    if args.limit:
-        patterns = patterns[:args.limit]
-
-    # simulate the expected responses and grade the written set
-    expected = engine.expected(patterns)
-    program = write_program(args, design, names, patterns, expected)
-    graded = engine.grade(patterns, capture)
-    for fault, (first, *_) in zip(capture, graded):
-        fault["first"] = first
-
-    # prove what the set leaves undetected redundant where the tool can
-    if args.atpg:
-        left = [fault for fault in capture if fault["first"] < 0]
-        proven = prove_undetectable(args, design, left, set(engine.observed))
-        say(f"{proven} of the {len(left)} capture faults left are proven undetectable")
-
-    # name the faults that only masked bits could show
-    masked = {engine.observed[index] for index in range(len(engine.observed))
-              if all(response[index] == "X" for response in expected)}
-    fanouts = design.fanouts()
-    observed = set(engine.observed)
-    for fault in capture:
-        if fault["class"] != "capture" or fault["first"] >= 0:
-            continue
-        seen = set(fault["nodes"])
-        pending = list(fault["nodes"])
-        points = set()
-        while pending and len(seen) < 20000:
-            node = pending.pop()
-            if node in observed:
-                points.add(node)
-            for user in fanouts[node]:
-                if user not in seen:
-                    seen.add(user)
-                    pending.append(user)
-        if not pending and points and points <= masked:
-            fault["reason"] = "reaches only masked bits"
-    grade_shift(design, faults, program)
-    assign_units(design, faults, set(engine.observed))
-    report(args, design, faults, program)
-
-    # publish the program once its grade is written
-    stil = args.out / f"{args.top}.stil"
-    (args.out / f"{args.top}.stil.part").replace(stil)
-    say(f"wrote {stil}")
+    return patterns
 
 
 def counts(items, key):
@@ -430,11 +560,13 @@ def grade_shift(design, faults, program):
         sources.append([symbol[1] if symbol[0] == "captured" else None for symbol in shift["unload"]])
     infinity = 1 << 30
     first_low, first_high, both = [], [], []
-    for chain_index, chain_sources in enumerate(sources):
+    for chain_index, captured_sources in enumerate(sources):
         low = [infinity] * len(program)
         high = [infinity] * len(program)
         for number, pattern in enumerate(program):
             text = pattern["unload"][chain_index]
+            # every strobe of a flush has passed the whole chain
+            chain_sources = [-1] * len(text) if pattern["kind"] == "chain" else captured_sources
             for character, source in zip(text, chain_sources):
                 if source is None:
                     continue
@@ -734,118 +866,163 @@ def verdict(fault):
         return "undetectable"
     if fault["class"] == "unanalysed":
         return "not_analysed"
-    if fault["class"] in ("capture", "shift") and fault.get("first", -1) >= 0:
+    if fault["class"] in ("capture", "shift", "enable", "macro") and fault.get("first", -1) >= 0:
         return "detected"
     return "not_detected"
 
 
-def report(args, design, faults, program):
-    shift_ns = stil_writer.SHIFT_PERIOD_NS
-    capture_ns = stil_writer.CAPTURE_PERIOD_NS
-    count = len(program)
-    total_ns = count * (design.shifts * shift_ns + capture_ns) + design.shifts * shift_ns + shift_ns
-    masked = [pattern["masked"] for pattern in program]
-    classes = {name: 0 for name in ("detected", "undetectable", "not_detected", "not_analysed")}
+CLASS_NAMES = {"detected": "Detected", "undetectable": "Proven undetectable", "not_detected": "Not detected",
+               "not_analysed": "Not analysed"}
+LABELS = {("detected", "capture"): "shown at a capture strobe",
+          ("detected", "shift"): "shown through a chain break",
+          ("not_detected", "capture"): "shown by no pattern",
+          ("not_detected", "shift"): "no unload through the break shows it"}
+DECIDED = {"capture": "fault simulation of the written set", "shift": "unloads of the written set",
+           "undetectable": "structural proof", "macro": "structure", "unanalysed": "none",
+           "enable": "fault simulation of the chain test periods"}
+
+
+def tally(faults):
+    """Faults of each class, and of each class, kind and reason."""
+    classes = {name: 0 for name in CLASS_NAMES}
+    reasons = collections.Counter()
     for fault in faults:
-        fault["verdict"] = verdict(fault)
-        classes[fault["verdict"]] += 1
-    total = len(faults)
+        result = verdict(fault)
+        classes[result] += 1
+        label = fault.get("reason") or LABELS.get((result, fault["class"]), "")
+        reasons[(result, fault["class"], label)] += 1
+    return classes, reasons
+
+
+def coverages(classes):
+    total = sum(classes.values())
     analysed = total - classes["not_analysed"]
     test_coverage = 100.0 * classes["detected"] / max(1, analysed - classes["undetectable"])
     fault_coverage = 100.0 * classes["detected"] / max(1, total)
+    return test_coverage, fault_coverage
+
+
+def report(args, design, faults, program, before):
+    shift_ns = stil_writer.SHIFT_PERIOD_NS
+    capture_ns = stil_writer.CAPTURE_PERIOD_NS
+    count = len(program)
+    kinds = collections.Counter(entry["kind"] for entry in program)
+    captures = sum(entry["captures"] for entry in program)
+    macro_patterns_count = sum(1 for entry in program if entry["kind"] == "macro" and entry["step"] == 1)
+    total_ns = count * design.shifts * shift_ns + captures * capture_ns + design.shifts * shift_ns + shift_ns
+    scan_ns = kinds["scan"] * (design.shifts * shift_ns + capture_ns) + design.shifts * shift_ns + shift_ns
+    masked = [entry["masked"] for entry in program]
+    classes, reasons = tally(faults)
+    for fault in faults:
+        fault["verdict"] = verdict(fault)
+    before_classes, before_reasons = before
+    total = len(faults)
+    test_coverage, fault_coverage = coverages(classes)
+    before_test, before_fault = coverages(before_classes)
     spare_faults = 2 * design.spare_pins
 
     # write the summary for the chain and test-port description
     lines = [f"netlist {args.netlist.resolve()}",
+             f"chains_file {args.chains.resolve()}",
              f"patterns {count}",
+             f"chain_test_patterns {kinds['chain']}",
+             f"scan_patterns {kinds['scan']}",
+             f"macro_capture_patterns {macro_patterns_count}",
+             f"macro_capture_steps {kinds['macro']}",
              f"shift_clocks_per_pattern {design.shifts}",
-             f"capture_clocks_per_pattern 1",
+             f"capture_clocks_total {captures}",
              f"shift_period_ns {shift_ns}",
              f"capture_period_ns {capture_ns}",
              f"test_time_ns {total_ns}",
+             f"scan_patterns_test_time_ns {scan_ns}",
              f"masked_bits_total {sum(masked)}",
              f"masked_bits_per_pattern_min {min(masked) if masked else 0}",
              f"masked_bits_per_pattern_max {max(masked) if masked else 0}",
-             f"faults_total {total}",
-             f"faults_detected {classes['detected']}",
-             f"faults_undetectable {classes['undetectable']}",
-             f"faults_not_detected {classes['not_detected']}",
-             f"faults_not_analysed {classes['not_analysed']}",
-             f"faults_spare_left_out {spare_faults}",
-             f"test_coverage_percent {test_coverage:.2f}",
-             f"fault_coverage_percent {fault_coverage:.2f}",
-             f"atpg_parts {args.tool_runs['parts']}",
-             f"atpg_parts_without_patterns {len(args.tool_runs['failed'])}"]
+             f"faults_total {total}"]
+    for label, tallied in (("", classes), ("scan_patterns_", before_classes)):
+        lines += [f"{label}faults_{name} {tallied[name]}" for name in CLASS_NAMES]
+    lines += [f"faults_spare_left_out {spare_faults}",
+              f"test_coverage_percent {test_coverage:.2f}",
+              f"fault_coverage_percent {fault_coverage:.2f}",
+              f"scan_patterns_test_coverage_percent {before_test:.2f}",
+              f"scan_patterns_fault_coverage_percent {before_fault:.2f}",
+              f"atpg_parts {args.tool_runs['parts']}",
+              f"atpg_parts_without_patterns {len(args.tool_runs['failed'])}"]
     lines += [f"chain {chain['index']} shift_clocks {shifts}" for chain, shifts in zip(design.chains, design.chain_shifts)]
     lines += [f"masked {number} {value}" for number, value in enumerate(masked, 1)]
     summary = args.out / f"{args.top}_patterns_summary.txt"
     summary.write_text("\n".join(lines) + "\n")
     say(f"wrote {summary}")
 
-    # count the fault classes by what decided them
-    labels = {("detected", "capture"): "shown at a capture strobe",
-              ("detected", "shift"): "shown through a chain break",
-              ("not_detected", "capture"): "shown by no pattern",
-              ("not_detected", "shift"): "no unload through the break shows it"}
-    reasons = {}
-    for fault in faults:
-        label = fault.get("reason") or labels.get((fault["verdict"], fault["class"]), "")
-        key = (fault["verdict"], fault["class"], label)
-        reasons[key] = reasons.get(key, 0) + 1
-    names = {"detected": "Detected", "undetectable": "Proven undetectable", "not_detected": "Not detected",
-             "not_analysed": "Not analysed"}
-    how = {"capture": "fault simulation of the written set", "shift": "unloads of the written set",
-           "undetectable": "structural proof", "macro": "structure", "unanalysed": "none"}
+    # count the fault classes by what decided them, with the scan patterns alone and the whole program
     rows = []
-    for (result, kind, reason), number in sorted(reasons.items(),
-                                                 key=lambda item: (list(names).index(item[0][0]), -item[1])):
-        decided = "equivalence check of the ATPG tool" if reason.startswith("redundant") else how[kind]
-        rows.append([names[result], reason, decided, f"{number:,}"])
+    for key in sorted(set(reasons) | set(before_reasons),
+                      key=lambda item: (list(CLASS_NAMES).index(item[0]), -reasons.get(item, 0),
+                                        -before_reasons.get(item, 0))):
+        result, kind, reason = key
+        if reason.startswith("redundant"):
+            decided = "equivalence check of the ATPG tool"
+        elif reason.endswith("shown by a macro capture pattern"):
+            decided = "fault simulation of the macro patterns with a memory model"
+        elif kind == "shift" and result == "detected":
+            decided = "unloads of the written program"
+        else:
+            decided = DECIDED[kind]
+        rows.append([CLASS_NAMES[result], reason, decided, f"{before_reasons.get(key, 0):,}", f"{reasons.get(key, 0):,}"])
     units = {}
     for fault in faults:
         units.setdefault(fault.get("unit") or "other", {key: 0 for key in classes})[fault["verdict"]] += 1
     unit_rows = []
-    for unit, tally in sorted(units.items()):
-        whole = sum(tally.values())
-        unit_rows.append([unit, f"{whole:,}", f"{tally['detected']:,}", f"{tally['undetectable']:,}",
-                          f"{tally['not_detected']:,}", f"{tally['not_analysed']:,}",
-                          f"{100.0 * tally['detected'] / whole:.2f}%"])
-    text = ["Stuck-at coverage of the scan patterns", "=======================================", "",
+    for unit, counted in sorted(units.items()):
+        whole = sum(counted.values())
+        unit_rows.append([unit, f"{whole:,}", f"{counted['detected']:,}", f"{counted['undetectable']:,}",
+                          f"{counted['not_detected']:,}", f"{counted['not_analysed']:,}",
+                          f"{100.0 * counted['detected'] / whole:.2f}%"])
+    reused = f" The scan patterns were taken from ``{args.scan_patterns}``." if args.scan_patterns else ""
+    text = ["Stuck-at coverage of the tester program", "=======================================", "",
             f"Netlist ``{args.netlist.resolve()}``: {len(design.flops):,} scan flops and {len(design.latches)} "
-            f"lockup latches on {len(design.chains)} chains of {design.shifts} shift clocks.", "",
-            f"The written set has {count:,} patterns. Each loads all chains in {design.shifts} shift clocks of "
-            f"{shift_ns} ns and captures once in {capture_ns} ns, and the whole set takes {total_ns / 1e6:.3f} ms "
-            f"with its final unload. {sum(masked):,} expected bits are masked, {min(masked) if masked else 0} to "
-            f"{max(masked) if masked else 0} a pattern.", ""]
-    text += table(["Class", "Faults", "Share"], [
-        ["Detected", f"{classes['detected']:,}", f"{100.0 * classes['detected'] / total:.2f}%"],
-        ["Proven undetectable", f"{classes['undetectable']:,}", f"{100.0 * classes['undetectable'] / total:.2f}%"],
-        ["Not detected", f"{classes['not_detected']:,}", f"{100.0 * classes['not_detected'] / total:.2f}%"],
-        ["Not analysed", f"{classes['not_analysed']:,}", f"{100.0 * classes['not_analysed'] / total:.2f}%"],
-        ["All faults", f"{total:,}", "100.00%"]])
+            f"lockup latches on {len(design.chains)} chains of {design.shifts} shift clocks, chain list "
+            f"``{args.chains.resolve()}``, seed {args.seed}.{reused}", "",
+            f"The written program has {count:,} patterns, each of which loads all chains in {design.shifts} shift "
+            f"clocks of {shift_ns} ns: {kinds['chain']} of the chain test, which shift without a capture, "
+            f"{kinds['scan']:,} scan patterns, which capture once in {capture_ns} ns, and {kinds['macro']} steps of "
+            f"{macro_patterns_count} macro capture patterns, which capture once or, for a read, twice. The "
+            f"program takes {total_ns / 1e6:.3f} ms with its final unload, of which {scan_ns / 1e6:.3f} ms for "
+            f"the scan patterns alone. {sum(masked):,} expected bits are masked, {min(masked) if masked else 0} "
+            f"to {max(masked) if masked else 0} a pattern.", ""]
+
+    def share(number):
+        return f"{100.0 * number / total:.2f}%"
+
+    text += table(["Class", "Scan patterns alone", "Share", "Whole program", "Share"],
+                  [[CLASS_NAMES[name], f"{before_classes[name]:,}", share(before_classes[name]),
+                    f"{classes[name]:,}", share(classes[name])] for name in CLASS_NAMES]
+                  + [["All faults", f"{total:,}", "100.00%", f"{total:,}", "100.00%"],
+                     ["Test coverage", f"{before_test:.2f}%", "", f"{test_coverage:.2f}%", ""],
+                     ["Fault coverage", f"{before_fault:.2f}%", "", f"{fault_coverage:.2f}%", ""]])
     tool = (f"The ATPG tool ran on {args.tool_runs['parts']} parts of the network"
             + (f", and {len(args.tool_runs['failed'])} of them gave no patterns within the limits: "
                f"{', '.join(map(str, args.tool_runs['failed']))}." if args.tool_runs["failed"] else "."))
     text += ["", tool]
-    text += ["", f"Test coverage, detected over analysed faults less the proven undetectable ones: "
-             f"{test_coverage:.2f}%. Fault coverage, detected over all faults: {fault_coverage:.2f}%. "
-             f"The faults are the uncollapsed stuck-at faults of every pin of every standard cell. "
-             f"{spare_faults:,} faults of spare cells are left out.", ""]
-    text += table(["Class", "Reason", "Decided by", "Faults"], rows)
-    text += ["", "By unit, from the instance names of the flops, and for other cells from the one unit of the "
-             "flops nearest to them:", ""]
+    text += ["", "Test coverage is the detected faults over the analysed faults less the proven undetectable ones, "
+             "and fault coverage the detected faults over all faults. The faults are the uncollapsed stuck-at "
+             f"faults of every pin of every standard cell. {spare_faults:,} faults of spare cells are left out.", ""]
+    text += table(["Class", "Reason", "Decided by", "Scan patterns alone", "Whole program"], rows)
+    text += ["", "By unit, for the whole program, from the instance names of the flops, and for other cells from "
+             "the one unit of the flops nearest to them:", ""]
     text += table(["Unit", "Faults", "Detected", "Undetectable", "Not detected", "Not analysed", "Fault coverage"],
                   unit_rows)
     coverage = args.out / "coverage.rst"
     coverage.write_text("\n".join(text) + "\n")
     say(f"wrote {coverage}")
 
-    # pick example faults for the injection runs
+    # pick example faults for the injection runs from the scan patterns, as before
+    scan_range = range(kinds["chain"], kinds["chain"] + kinds["scan"])
     examples = []
     generator = random.Random(args.seed)
     for unit in EXAMPLE_UNITS:
         chosen = [fault for fault in faults if fault.get("unit") == unit and fault["verdict"] == "detected"
-                  and fault["class"] == "capture"]
+                  and fault["class"] == "capture" and fault["first"] in scan_range]
         if len(chosen) < 3:
             fail(f"only {len(chosen)} detected faults in unit {unit}")
         examples += generator.sample(chosen, 3)
@@ -864,15 +1041,30 @@ def report(args, design, faults, program):
         examples += generator.sample(by_reason[reason], min(2, len(by_reason[reason])))
     if sum(1 for fault in examples if fault["verdict"] == "undetectable") < 2:
         fail("fewer than 2 proven undetectable faults")
+
+    # add faults that only the chain test and the macro patterns show, where a simulation must see the same
+    # first pattern: a scan enable pin, a pin that reaches only macro inputs and one that reaches masked bits
+    added = [[fault for fault in faults if fault["class"] == "enable" and fault.get("exact")
+              and fault["pin"] == "SCE"],
+             [fault for fault in faults if fault["class"] == "macro" and fault.get("exact")
+              and fault["direction"] == "output"],
+             [fault for fault in faults if fault["class"] == "capture" and fault.get("exact")
+              and fault.get("reason", "").endswith("shown by a macro capture pattern")]]
+    for pool in added:
+        examples += generator.sample(pool, min(1, len(pool)))
+    if kinds["chain"] and not added[0]:
+        fail("no scan enable fault that the chain test shows")
+    if kinds["macro"] and not added[1]:
+        fail("no fault on a macro input that a macro pattern shows")
     lines = [f"{fault.get('unit') or 'other'} {fault['instance']} {fault['pin']} {fault['value']} {fault['verdict']}"
              for fault in examples]
     (args.out / f"{args.top}_fault_examples.txt").write_text("\n".join(lines) + "\n")
     lines = [f"{fault['instance']} {fault['pin']} {fault['value']} {fault.get('first', -1) + 1 if fault['verdict'] == 'detected' else 0}"
              for fault in examples]
     (args.out / f"{args.top}_fault_detection.txt").write_text("\n".join(lines) + "\n")
+    say(f"scan patterns alone: test coverage {before_test:.2f}%, fault coverage {before_fault:.2f}%")
     say(f"{classes['detected']:,} of {total:,} faults detected, test coverage {test_coverage:.2f}%, "
         f"fault coverage {fault_coverage:.2f}%")
-
 
 def merge(design, engine, patterns, faults, names, free, filled):
     """Merge patterns whose needed inputs agree. A pattern needs the inputs that keep each fault that it
@@ -949,7 +1141,8 @@ def port_order(design, prefixes):
     return bits
 
 
-def write_program(args, design, names, patterns, expected):
+def scan_program(design, names, patterns, expected):
+    """Program entries of the scan patterns, the signals and chains of the program and the held inputs."""
     position = {name: index for index, name in enumerate(names)}
     loads, unloads, outputs = pattern_view(design, names, len(expected[0]) if expected else 0)
     pi = port_order(design, FUNCTIONAL_INPUTS + ["test_mode", "rst_n", "presetn", "trst_n"])
@@ -958,14 +1151,15 @@ def write_program(args, design, names, patterns, expected):
         fail("the functional outputs differ from the netlist's")
     strobe = {"0": "L", "1": "H", "X": "X"}
     output_position = {bit: outputs[index] for index, bit in enumerate(design.primary_outputs)}
-    program = []
+    entries = []
     for pattern, response in zip(patterns, expected):
         load = ["".join(pattern[index] if index is not None else "0" for index in row) for row in loads]
         unload = ["".join(strobe[response[index]] if index is not None else "X" for index in row) for row in unloads]
         outputs_string = "".join(strobe[response[output_position[bit]]] for bit in po)
         pi_string = "".join(pattern[position[bit]] for bit in pi)
         masked = sum(text.count("X") for text in unload) + outputs_string.count("X")
-        program.append({"load": load, "pi": pi_string, "unload": unload, "po": outputs_string, "masked": masked})
+        entries.append({"kind": "scan", "load": load, "pi": pi_string, "unload": unload, "po": outputs_string,
+                        "masked": masked, "captures": 1})
     hold = "".join("1" if bit in ("test_mode", "rst_n", "presetn", "trst_n") else "0" for bit in pi)
     signals = [(bit, "In") for bit in design.inputs] + [(bit, "Out") for bit in design.outputs]
     chains = []
@@ -974,12 +1168,16 @@ def write_program(args, design, names, patterns, expected):
         chains.append({"index": chain["index"], "shifts": shifts, "scan_in": chain["scan_in"],
                        "scan_out": chain["scan_out"], "cells": cells})
     view = {"pi": pi, "po": po, "signals": signals, "chains": chains, "shifts": design.shifts}
+    return entries, view, hold
+
+
+def write_program(args, view, hold, program):
     stil = args.out / f"{args.top}.stil.part"
     stil_writer.write_stil(stil, view, program, hold, hold)
     (args.work / "program.json").write_text(json.dumps({"view": view, "hold": hold, "patterns": program}))
-    say(f"wrote {len(program)} patterns")
-    return program
-
+    kinds = collections.Counter(entry["kind"] for entry in program)
+    say(f"wrote {len(program)} patterns: {kinds['chain']} of the chain test, {kinds['scan']} scan patterns and "
+        f"{kinds['macro']} macro pattern steps")
 
 if __name__ == "__main__":
     main()

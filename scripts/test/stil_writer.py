@@ -31,8 +31,9 @@ def waveform_table(name, period, groups):
 
 
 def write_stil(path, design, patterns, hold_pi, shift_pi):
-    """Write the program. patterns is a list of dictionaries with the load strings of the chains, the
-    input string of the capture, the expected unload strings and output string, and the masked count."""
+    """Write the program. patterns is a list of dictionaries with the kind, the load strings of the chains,
+    the number of captures (0 for the chain test), the input string of the captures, the expected unload
+    strings and output string of every capture, and the masked count."""
     pi, po = design["pi"], design["po"]
     scan_in = [f"scan_in[{index}]" for index in range(len(design["chains"]))]
     scan_out = [f"scan_out[{index}]" for index in range(len(design["chains"]))]
@@ -69,7 +70,7 @@ def write_stil(path, design, patterns, hold_pi, shift_pi):
     lines += waveform_table("_capture_", CAPTURE_PERIOD_NS, groups)
     lines += ["}", ""]
 
-    # define the load and unload, and the capture
+    # define the load and unload, and the captures
     lines.append("Procedures {")
     lines.append('  "load_unload" {')
     lines.append('    W "_shift_";')
@@ -79,6 +80,11 @@ def write_stil(path, design, patterns, hold_pi, shift_pi):
     lines.append('  "capture" {')
     lines.append('    W "_capture_";')
     lines.append(f"    V {{ _pi={'#' * len(pi)}; _po={'#' * len(po)}; scan_en=0; _clocks=PPP; }}")
+    lines.append("  }")
+    lines.append('  "double_capture" {')
+    lines.append('    W "_capture_";')
+    lines.append(f"    V {{ _pi={'#' * len(pi)}; _po={'#' * len(po)}; scan_en=0; _clocks=PPP; }}")
+    lines.append(f"    V {{ _po={'#' * len(po)}; _clocks=PPP; }}")
     lines.append("  }")
     lines += ["}", ""]
 
@@ -93,15 +99,23 @@ def write_stil(path, design, patterns, hold_pi, shift_pi):
     lines.append(f'  "precondition": V {{ _pi={hold_pi}; scan_en=0; _si={"0" * len(scan_in)}; _clocks=000; '
                  f'_so={"X" * len(scan_out)}; _po={"X" * len(po)}; }}')
     previous = ["X" * width] * len(scan_out)
+    procedures = {1: "capture", 2: "double_capture"}
     for number, pattern in enumerate(patterns, 1):
-        lines.append(f"  Ann {{* pattern {number}, masked bits {pattern['masked']} *}}")
+        note = ""
+        if pattern["kind"] == "chain":
+            note = ", chain test"
+        elif pattern["kind"] == "macro":
+            note = f", macro {pattern['macro']} step {pattern['step']} of {pattern['steps']} {pattern['role']}"
+        lines.append(f"  Ann {{* pattern {number}, masked bits {pattern['masked']}{note} *}}")
         lines.append(f'  "pattern {number}": Call "load_unload" {{')
         for name, load in zip(scan_in, pattern["load"]):
             lines.append(f'    "{name}"={load};')
         for name, unload in zip(scan_out, previous):
             lines.append(f'    "{name}"={unload};')
         lines.append("  }")
-        lines.append(f'  Call "capture" {{ "_pi"={pattern["pi"]}; "_po"={pattern["po"]}; }}')
+        if pattern["captures"]:
+            lines.append(f'  Call "{procedures[pattern["captures"]]}" {{ "_pi"={pattern["pi"]}; '
+                         f'"_po"={pattern["po"]}; }}')
         previous = pattern["unload"]
     lines.append('  Call "load_unload" {')
     for name in scan_in:
