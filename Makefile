@@ -293,7 +293,7 @@ $(METAL_DIR)/$(TOP).odb: $(METAL_DIR)/inputs.sha
 	  SCAN_ENABLE_LIBS="$(STDCELL_SLOW_LIB) $(ADDITIONAL_SLOW_LIBS)" SCAN_ENABLE_DIR=$(abspath $(METAL_DIR)))
 	@cat $(METAL_DIR)/scan_enable.txt
 	@$(PYTHON) scripts/eco/check_eco.py $(ECO_DIR)/$(TOP).def $(METAL_DIR)/$(TOP).def \
-	  --chains $(METAL_DIR)/scan_chains.txt --spares $(METAL_DIR)/spares.txt
+	  --chains $(METAL_DIR)/scan_chains.txt --spares $(METAL_DIR)/spares.txt --used $(METAL_DIR)/spares_used.txt
 
 $(METAL_DIR)/$(TOP).gds: $(METAL_DIR)/$(TOP).odb
 	@echo "metal-eco: GDS"
@@ -333,6 +333,11 @@ HANDOFF_CHAINS    ?= $(METAL_DIR)/scan_chains.txt
 HANDOFF_MBIST_LOG ?= $(METAL_BUILD)/netsim/mbist/sim.log
 HANDOFF_TAP       ?= $(METAL_SRC)/rtl/porlock_tap.sv
 HANDOFF_SIM_ARGS  ?= SIM_TESTS=$(METAL_SRC)/tests/netlist NETSIM_DIR=$(METAL_BUILD)/netsim
+ATPG_NETLIST      ?= $(METAL_DIR)/$(TOP).v
+ATPG_CHAINS       ?= $(METAL_DIR)/scan_chains.txt
+ATPG_DIR          ?= $(METAL_BUILD)/atpg
+PATTERNS_DIR      ?= $(METAL_BUILD)/patterns
+PATTERNS_CHANGED  ?= $(METAL_DIR)/spares_used.txt
 
 # Sign-off of releases 1.1 and 1.2, from a clean checkout to the reports. The
 # command runs on both configurations, then the own netlist simulations and

@@ -59,6 +59,7 @@ def main():
     parser.add_argument("final", help="DEF of the layout after the ECO")
     parser.add_argument("--chains", required=True, help="chain list of the ECO")
     parser.add_argument("--spares", help="write the spare cells used and left by cluster to this file")
+    parser.add_argument("--used", help="write the names of the spare cells used to this file")
     args = parser.parse_args()
 
     problems = []
@@ -108,6 +109,7 @@ def main():
             pins_of[instance][pin] = name
     clusters = defaultdict(lambda: {"used": defaultdict(int), "left": defaultdict(int)})
     used_flops = []
+    used_cells = []
     for name, (master, *_rest) in final_components.items():
         match = SPARE.match(name)
         if not match:
@@ -115,6 +117,8 @@ def main():
         connections = pins_of.get(name, {})
         used = any(not SPARE_TIE.match(net) for net in connections.values())
         clusters[int(match.group(1))]["used" if used else "left"][master] += 1
+        if used:
+            used_cells.append(name)
         if used and master in SCAN_FLOPS:
             used_flops.append(name)
     total_used = sum(sum(entry["used"].values()) for entry in clusters.values())
@@ -140,6 +144,9 @@ def main():
             lines.append(f"{index:7d} " + " ".join(f"{entry['used'][m]}/{entry['left'][m]}" for m in masters))
         Path(args.spares).write_text("\n".join(lines) + "\n")
         print(f"check_eco: spare table in {args.spares}")
+
+    if args.used:
+        Path(args.used).write_text("".join(f"{name}\n" for name in sorted(used_cells)))
 
     for problem in problems:
         print(f"check_eco: {problem}")

@@ -44,6 +44,10 @@ PATTERN_SCRIPTS := scripts/test/scan_patterns.py scripts/test/scan_model.py scri
 # instead of a new set.
 CAPTURE_SEED    ?= 1
 PATTERNS_FROM   ?=
+
+# PATTERNS_CHANGED lists cells of a change, such as the spare cells that an
+# ECO used, whose faults join the example faults of the injection runs
+PATTERNS_CHANGED ?=
 PATTERNS_PLAN   := $(PATTERNS_DIR)/work/capture_plan.txt
 
 .PHONY: atpg patterns FORCE
@@ -72,7 +76,7 @@ atpg: $(ATPG_DIR)/coverage.rst
 $(PATTERNS_DIR)/inputs.sha: FORCE
 	@mkdir -p $(PATTERNS_DIR)
 	@$(PYTHON) scripts/flow/stamp.py $@ $(ATPG_NETLIST) $(ATPG_CHAINS) $(ATPG_CELLS) $(wildcard $(ATPG_SRAMS)/*.v) \
-	  $(PATTERN_SCRIPTS) $(PATTERNS_FROM) --value seed=$(PATTERNS_SEED) --value random=$(PATTERNS_RANDOM) \
+	  $(PATTERN_SCRIPTS) $(PATTERNS_FROM) $(PATTERNS_CHANGED) --value seed=$(PATTERNS_SEED) --value random=$(PATTERNS_RANDOM) \
 	  --value part=$(PATTERNS_PART) --value seconds=$(ATPG_SECONDS) --value memory=$(ATPG_MEMORY) \
 	  --value capture_seed=$(CAPTURE_SEED) --value from=$(PATTERNS_FROM)
 
@@ -94,6 +98,7 @@ $(PATTERNS_DIR)/$(TOP).stil: $(PATTERNS_DIR)/inputs.sha $(PATTERNS_DIR)/fault_si
 	  --work $(PATTERNS_DIR)/work --out $(PATTERNS_DIR) --threads $(THREADS) --seed $(PATTERNS_SEED) \
 	  --random $(PATTERNS_RANDOM) --part-nodes $(PATTERNS_PART) --atpg-seconds $(ATPG_SECONDS) \
 	  --capture-plan $(PATTERNS_PLAN) $(if $(PATTERNS_FROM),--scan-patterns $(PATTERNS_FROM)) \
+	  $(if $(PATTERNS_CHANGED),--changed-cells $(PATTERNS_CHANGED)) \
 	  --atpg "scripts/test/atpg.sh --quaigh $(QUAIGH) --memory-limit $(ATPG_MEMORY)"
 
 patterns: $(PATTERNS_DIR)/$(TOP).stil

@@ -188,6 +188,8 @@ def main():
     parser.add_argument("--scan-patterns", type=pathlib.Path,
                         help="scan patterns of an earlier run of the same netlist (work/grade_patterns.txt), "
                              "graded and written again in place of a new set")
+    parser.add_argument("--changed-cells", type=pathlib.Path,
+                        help="file of cell names of a change, whose faults join the example faults")
     parser.add_argument("--top", default="porlock")
     args = parser.parse_args()
 
@@ -1052,6 +1054,19 @@ def report(args, design, faults, program, before):
               and fault.get("reason", "").endswith("shown by a macro capture pattern")]]
     for pool in added:
         examples += generator.sample(pool, min(1, len(pool)))
+
+    # add detected faults in the cells of a change, several of them, so that the injection runs show the
+    # change tested; a change whose cells the set misses fails here
+    if args.changed_cells:
+        changed = set(args.changed_cells.read_text().split())
+        if not changed:
+            fail(f"{args.changed_cells} names no cell")
+        in_change = [fault for fault in faults if fault["instance"] in changed and fault["verdict"] == "detected"
+                     and fault["class"] == "capture" and fault["first"] in scan_range]
+        if len(in_change) < 6:
+            fail(f"only {len(in_change)} detected faults in the {len(changed)} changed cells")
+        examples += generator.sample(in_change, 6)
+        say(f"{len(in_change):,} detected capture faults in the {len(changed)} changed cells, 6 of them examples")
     if kinds["chain"] and not added[0]:
         fail("no scan enable fault that the chain test shows")
     if kinds["macro"] and not added[1]:
