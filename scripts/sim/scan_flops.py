@@ -19,8 +19,12 @@ def instance_name(flop):
 
 
 def netlist_name(flop):
-    """Instance name of a chain list entry, as an escaped identifier."""
-    return "\\" + instance_name(flop) + " "
+    """Instance name of a chain list entry as the netlist writes it: escaped, unless it is a plain identifier
+    such as the name of a spare flop that an ECO joined to a chain."""
+    name = instance_name(flop)
+    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name):
+        return name
+    return "\\" + name + " "
 
 
 def observe_lines(chains, source):
@@ -90,7 +94,8 @@ def main():
     # Check the names against the netlist, so a stale list fails here and not
     # as thousands of unresolved references in the simulator.
     if args.netlist:
-        instances = set(re.findall(r"^\s*\w+\s+(\\\S+ )\s*\(", Path(args.netlist).read_text(), re.MULTILINE))
+        instances = set(re.findall(r"^\s*\w+\s+(\\\S+ |[A-Za-z_][A-Za-z0-9_$]*)\s*\(", Path(args.netlist).read_text(),
+                                   re.MULTILINE))
         missing = [flop for chain in chains for flop in chain["flops"] if netlist_name(flop) not in instances]
         if missing:
             print(f"scan_flops: {len(missing)} flops of the list are not in {args.netlist}, "

@@ -11,6 +11,7 @@ CLOCK_GATE = re.compile(r"^sg13g2_slgcp_\d+$")
 MACRO = re.compile(r"^RM_IHPSG13_\w+$")
 PHYSICAL = re.compile(r"^sg13g2_(fill|decap|antenna|tap)\w*$")
 SPARE_PREFIX = "spare_"
+SPARE_TIE_NET = re.compile(r"spare_\d+_low_\d+$")
 LOCKUP_PREFIX = "scan_lockup_"
 CLOCK_PORTS = ("clk", "pclk", "tck")
 RESET_PORTS = ("rst_n", "presetn", "trst_n")
@@ -211,16 +212,35 @@ class ScanDesign:
 
     # Instances
 
+    def unused_spares(self):
+        """Spare cells that no change uses: every net of a spare gate or flop is a tie net of the spare
+        clusters, and a spare tie cell feeds only such cells. An ECO makes the others logic."""
+        spares = {name for name in self.instances if name.startswith(SPARE_PREFIX)}
+        nets_of = {name: [net for nets in self.instances[name]["pins"].values() for net in nets] for name in spares}
+        ties = {name for name in spares if "tie" in name.split("_")}
+        unused = {name for name in spares - ties if all(SPARE_TIE_NET.match(net) for net in nets_of[name])}
+        users = {}
+        for name, instance in self.instances.items():
+            for nets in instance["pins"].values():
+                for net in nets:
+                    if SPARE_TIE_NET.match(net):
+                        users.setdefault(net, set()).add(name)
+        for name in ties:
+            if all(user in unused or user == name for net in nets_of[name] for user in users.get(net, ())):
+                unused.add(name)
+        return unused
+
     def classify(self):
         self.kind = {}
         self.spare_pins = 0
         unknown = set()
         self.macro_pins = {}
+        unused = self.unused_spares()
         for name, instance in self.instances.items():
             cell = instance["cell"]
             if PHYSICAL.match(cell):
                 kind = "physical"
-            elif name.startswith(SPARE_PREFIX):
+            elif name in unused:
                 kind = "spare"
                 self.spare_pins += sum(len(nets) for nets in instance["pins"].values())
             elif SCAN_FLOP.match(cell):
