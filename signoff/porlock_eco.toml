@@ -22,7 +22,8 @@ gds = "build/porlock-eco/layout/porlock.gds"
 [frozen]
 start = "build/porlock/eco/porlock.def"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
-reason = "Release 1.2 is a metal-only revision of 1.1. The netlist, logic and clock_tree items are left out because the change connects spare cells, adds eight spare flops to clock leaves and reconnects the old D inputs of five registers"
+layers = ["TopVia2", "TopMetal2"]
+reason = "Release 1.2 is a metal-only revision of 1.1. The netlist, logic and clock_tree items are left out because the change connects spare cells, adds eight spare flops to clock leaves and reconnects the old D inputs of five registers. The ECO routes on Metal2 to TopMetal1, so TopVia2 and TopMetal2 keep their wires"
 
 # Modes
 [[mode]]
