@@ -120,7 +120,7 @@ max = 40000
 # north and south edges. The points lie on the supply pins that the flow puts
 # on the TopMetal1 straps, and the floorplan check holds them there.
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 sources.VDD = [["TopMetal1", 288.0, 4.0], ["TopMetal1", 825.6, 4.0], ["TopMetal1", 1363.2, 4.0], ["TopMetal1", 1900.8, 4.0],
