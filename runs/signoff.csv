@@ -17,3 +17,21 @@ porlock,setup_slack_ns,0.570605
 porlock,synth_cells,33849
 porlock,timed_endpoints,63056
 porlock,wire_length_um,3.06521e+06
+porlock-eco,bench_cycles,334209
+porlock-eco,bench_mbist_cycles,13343
+porlock-eco,bench_pixels_per_cycle,1
+porlock-eco,bench_power_from_ns,537293
+porlock-eco,bench_power_to_ns,2.81811e+06
+porlock-eco,cell_area_um2,716576
+porlock-eco,core_area_um2,3.02699e+06
+porlock-eco,die_area_um2,3.1044e+06
+porlock-eco,excepted_endpoints,5556
+porlock-eco,exceptions,12
+porlock-eco,hold_slack_ns,0.065646
+porlock-eco,max_delays_ns,8.51
+porlock-eco,period_ns,8.51
+porlock-eco,power_mw,41.6794
+porlock-eco,setup_slack_ns,0.546647
+porlock-eco,synth_cells,33972
+porlock-eco,timed_endpoints,63144
+porlock-eco,wire_length_um,3.11331e+06
