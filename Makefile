@@ -79,7 +79,7 @@ define run_orfs
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts grt route eco signoff ci formal equivalence equivalence-place checks grid pictures congestion-picture layout-picture clean handoff FORCE
+.PHONY: all synth floorplan place cts grt route eco signoff ci formal formal-round-robin equivalence equivalence-place checks grid pictures congestion-picture layout-picture clean handoff FORCE
 all: place
 
 # Synthesis
@@ -383,6 +383,27 @@ formal:
 	  || { tail -20 $(BUILD)/formal/sby.log; echo "formal: FAIL, see $(BUILD)/formal/sby.log"; exit 1; }
 	@grep -h "DONE" $(BUILD)/formal/sby.log
 	@echo "formal: PASS"
+
+# Induction of the two round_robin mutants at the linker's ports, and the
+# pointer that steps by two, which must fail
+FORMAL_JOBS  ?= 3
+FORMAL_LIMIT ?= 600
+
+formal-round-robin:
+	@mkdir -p $(BUILD)/formal
+	@for task in reset_value trailer_sent; do \
+	  sby -f --prefix $(BUILD)/formal/rr tb/formal/round_robin.sby $$task \
+	    > $(BUILD)/formal/rr_$$task.log 2>&1 \
+	    || { tail -20 $(BUILD)/formal/rr_$$task.log; echo "formal-round-robin: $$task base case FAIL"; exit 1; }; \
+	  JOBS=$(FORMAL_JOBS) LIMIT=$(FORMAL_LIMIT) python3 tb/formal/round_robin_copy.py step $$task \
+	    $(BUILD)/formal/rr_step_$$task > $(BUILD)/formal/rr_step_$$task.log 2>&1 \
+	    || { tail -20 $(BUILD)/formal/rr_step_$$task.log; echo "formal-round-robin: $$task step FAIL"; exit 1; }; \
+	done
+	@sby -f --prefix $(BUILD)/formal/rr tb/formal/round_robin.sby double_step \
+	  > $(BUILD)/formal/rr_double_step.log 2>&1; \
+	  grep -q "DONE (FAIL" $(BUILD)/formal/rr_double_step.log \
+	  || { tail -20 $(BUILD)/formal/rr_double_step.log; echo "formal-round-robin: double_step did not fail"; exit 1; }
+	@echo "formal-round-robin: PASS"
 
 # Landing checks: the flow through placement, its checks and the equivalence proof among them
 ci:
