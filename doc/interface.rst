@@ -1,8 +1,8 @@
 Porlock-SLD interface
 =====================
 
-This document gives what is seen at the ports and registers of Porlock-SLD.
-The decode itself is described in *Porlock-SLD specification*.
+This document gives what is seen at the ports and registers of Porlock-SLD
+release 1.2. The decode itself is described in *Porlock-SLD specification*.
 
 Ports
 -----
@@ -196,7 +196,8 @@ writes.
    * - 0x000
      - ID
      - RO
-     - 0x504C0100
+     - 0x504C0102, with [31:16] 0x504C ("PL" in ASCII), [15:8] major
+       release 0x01 and [7:0] revision 0x02
    * - 0x004
      - CTRL
      - RW
@@ -244,6 +245,10 @@ writes.
      - LINK_LAG
      - RW
      - [1:0], 0 is written as 1
+   * - 0x030
+     - VOTE
+     - RW
+     - [2:0] MIN_AGREE, 1 to 4, reset 3
    * - 0x040
      - LOAD_CODEWORD
      - RW
@@ -291,12 +296,45 @@ writes.
      - Sticky: [0] early start, [1] long line, [2] long frame, [3] short
        line, [4] dropped peaks
 
+Consistency vote setting
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+MIN_AGREE is the number of linked neighbours that must agree with a dot's
+decoded column. A dot is flagged unless its own codeword was found and at
+least MIN_AGREE of its linked neighbours agree (see *Porlock-SLD
+specification*, section Pass C). The reset value 3 is the fixed rule of
+releases 1.0 and 1.1.
+
+The register file stores a written value as below. Bits 31:3 of a write are
+ignored and read as zero, and a read returns the stored value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits 2:0 written
+     - MIN_AGREE stored and read back
+   * - 0
+     - 1
+   * - 1, 2, 3, 4
+     - As written
+   * - 5, 6, 7
+     - 4
+
+The decoder takes MIN_AGREE at a commit together with the other decode
+settings, and uses it from the next frame start. A write to VOTE without a
+commit changes nothing that the decoder does, although the register reads
+back the new value at once. The agreement count in the dot record does not
+depend on MIN_AGREE.
+
 Register errors
 ~~~~~~~~~~~~~~~
 
 apb_pslverr is set for an access to an offset that is not listed, a write to
 a read-only register, and a write to LOAD_CMD while STATUS shows decoding
 enabled, the loader busy or MBIST running. Such a write changes nothing.
+An access to 0x030 (VOTE) raised apb_pslverr in releases 1.0 and 1.1 and
+no longer does. 0x034 and the other offsets that are not listed still raise
+it.
 
 TAP
 ---
@@ -312,7 +350,7 @@ selects IDCODE.
      - Data register
    * - IDCODE
      - 0001
-     - 32 bits, 0x15D01001
+     - 32 bits, 0x25D01001
    * - MBIST_START
      - 0100
      - 1 bit; Update-DR with 1 starts MBIST
@@ -323,8 +361,27 @@ selects IDCODE.
      - 1111 and every other code
      - 1 bit
 
-The manufacturer field of IDCODE (bits 11:1) is zero in this block. The TAP
-fixes it, so a different value needs a change of the block.
+.. list-table::
+   :header-rows: 1
+
+   * - IDCODE bits
+     - Field
+     - Value
+   * - 31:28
+     - Version
+     - 2
+   * - 27:12
+     - Part number
+     - 0x5D01
+   * - 11:1
+     - Manufacturer
+     - 0
+   * - 0
+     - Fixed by IEEE 1149.1
+     - 1
+
+The manufacturer field is zero in this block. The TAP fixes it, so a
+different value needs a change of the block.
 
 .. list-table::
    :header-rows: 1
@@ -344,6 +401,27 @@ fixes it, so a different value needs a change of the block.
        cb1 (25), vb0 (26), vb1 (27)
    * - 15:0
      - clk cycles from start to done, saturating
+
+Identification
+~~~~~~~~~~~~~~
+
+From release 1.2 on, every revision of the block, metal-only ones included,
+changes the revision field of the ID register and the version field of
+IDCODE, so that software and the tester can tell the releases apart.
+Releases 1.0 and 1.1 read the same values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ID register
+     - IDCODE
+   * - 1.0, 1.1
+     - 0x504C0100
+     - 0x15D01001 (version 1)
+   * - 1.2
+     - 0x504C0102
+     - 0x25D01001 (version 2)
 
 Requests that meet
 ------------------

@@ -25,7 +25,7 @@ bit on TDO.
      - Length
    * - IDCODE (selected by Test-Logic-Reset)
      - 0001
-     - IDCODE, 0x15D01001
+     - IDCODE, 0x25D01001
      - 32
    * - MBIST_START
      - 0100
@@ -172,7 +172,7 @@ shift states, and a dash means no compare.
      - 1 0 0, 31 zeros, 1, 1 0
      - 0
      - 37
-     - 0x15D01001 in cycles 4 to 35, bit 0 first
+     - 0x25D01001 in cycles 4 to 35, bit 0 first
    * - 3 Wait for the clear after ``rst_n``
      - 0
      - 0
@@ -219,7 +219,9 @@ Done and Pass clear.
 
 The sequence was applied from a vector file to the final netlist of run r06,
 in a simulation whose testbench is not kept in the repository, and all 73
-compared TDO bits matched. With the wait of step 7
+compared TDO bits matched. That netlist is of release 1.0, which reads
+IDCODE 0x15D01001, and the sequence has not been applied to a release 1.2
+netlist. With the wait of step 7
 cut to 2,100 TCK cycles the same run failed on the Done bit and the count.
 ``scripts/handoff/mbist_sequence.py`` writes that vector file,
 ``porlock_mbist.txt``, one TCK cycle a line, with the expected count taken

@@ -8,9 +8,11 @@ ends at the dot, and a flag when the dot's neighbours do not confirm that
 column. The block is built flat in IHP SG13G2 at 117.5 MHz with about 31,000
 standard cells and 12 single-port SRAM macros. There is one instance per chip.
 
-This document is the reference for the RTL, the reference model and the
-testbench. Where it gives an arithmetic rule, the model and the RTL follow it
-bit for bit. The ports and registers are described in *Porlock-SLD interface*.
+This document describes release 1.2 and is the reference for the RTL, the
+reference model and the testbench. Where it gives an arithmetic rule, the
+model and the RTL follow it bit for bit. The ports and registers are
+described in *Porlock-SLD interface*, and the changes against release 1.1 in
+`Release 1.2`_.
 
 Units
 -----
@@ -135,10 +137,15 @@ that the units see after the commit.
      - 2
      - 2
      - Pass spacing in lines, 1 to 3 (0 reads as 1)
+   * - MIN_AGREE
+     - 3
+     - 3
+     - Agreeing neighbours that a dot needs to keep its column, 1 to 4
 
 Values outside a range are clamped by the register file when they are written
 (FRAME_LINES to 5..1,024, LINE_PIXELS to 64..1,280 with the low three bits
-cleared, PITCH to 128..511, LINK_LAG 0 to 1), so the units never see them.
+cleared, PITCH to 128..511, LINK_LAG 0 to 1, MIN_AGREE 0 to 1 and 5..7 to 4),
+so the units never see them.
 
 Frames and lines
 ----------------
@@ -418,7 +425,14 @@ d's own vote entry and c its column. Neighbour k agrees when own.found is set,
 k is found, it has a decoded column, and that column equals c - 1 (L, UL), c
 (U) or c + 1 (UR), modulo 4,096. The agreement count is the number of
 neighbours that agree. The dot is flagged unless own.found is set and at least
-three neighbours agree. The record of `Dot record`_ is then sent.
+MIN_AGREE neighbours agree. The record of `Dot record`_ is then sent.
+
+Dots at the image border and beside gaps in the pattern have fewer than four
+linked neighbours. Releases 1.0 and 1.1 used a fixed rule of three, under
+which such a dot with fewer than three neighbours was always flagged.
+MIN_AGREE lets the host lower the rule for such patterns. Its reset value 3
+is the rule of release 1.1, and with it every record is the same as in that
+release.
 
 Frame end
 ~~~~~~~~~
@@ -736,6 +750,12 @@ The spare cells stand outside the scan chains and the clock trees, and their
 outputs are open. They drive nothing, so the netlist proofs and the sign-off's
 equivalence checks take them as they are.
 
+Release 1.2 is made with these cells and changes metal only. It uses 101 of
+the 360 spare cells, eight flops among them, which join the clock trees, the
+scan enable tree and the scan chains, and the tie cells of their clusters.
+The integration notes give the cells used and left by cluster (see
+*Porlock-SLD integration*, section Spare cells).
+
 Budgets
 -------
 
@@ -781,7 +801,8 @@ Budgets
      - 40 clusters of 177.8 um2, 7,112 um2 (see `Spare cells`_)
    * - Scan chains
      - 8 chains within one flop of each other
-     - 5,976 flops give 747 a chain
+     - 5,976 flops give 747 a chain in release 1.1, and the eight spare
+       flops of release 1.2 make 748
    * - MBIST
      - 40,000 clk cycles
      - 12,800 for the three groups (table in `MBIST`_) plus set-up, idle
@@ -947,3 +968,36 @@ was fixed again from the routed cell area, as the budgets give it. The RTL
 did not change. A later change to the RTL needs a reason from a report, a
 review finding or a failing test, and is recorded with that reason in the
 run records.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the MIN_AGREE setting of the consistency vote and new
+identification values. Everything else is as in release 1.1: ports, clocks,
+resets, the other registers and the timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - Flag rule
+     - Fixed, at least three agreeing neighbours
+     - At least MIN_AGREE agreeing neighbours (`Pass C`_)
+   * - Register at 0x030
+     - None, an access raises apb_pslverr
+     - VOTE, holding MIN_AGREE, reset 3
+   * - ID register
+     - 0x504C0100
+     - 0x504C0102
+   * - IDCODE
+     - 0x15D01001
+     - 0x25D01001
+
+The identification values change so that software and the tester can tell
+release 1.2 from release 1.1, which read the same as release 1.0.
+
+The layout of release 1.2 is a metal-only revision of the release 1.1
+layout, made with its spare cells (`Spare cells`_). The layout figures in
+`Budgets`_ are those of release 1.1.
