@@ -260,7 +260,7 @@ $(METAL_DESIGN): $(METAL_BUILD)/source.sha
 eco-synth: $(METAL_DESIGN)
 	@$(MAKE) --no-print-directory synth BUILD=$(METAL_BUILD) DESIGN=$(METAL_SRC)/design.json
 
-metal-eco: $(METAL_DIR)/$(TOP).gds
+metal-eco: eco-synth $(METAL_DIR)/$(TOP).gds
 
 $(METAL_DIR)/inputs.sha: $(ECO_DIR)/$(TOP).odb FORCE
 	@mkdir -p $(METAL_DIR)
