@@ -305,6 +305,17 @@ Release 1.1
      - Covered by
      - Status
    * - 19
+     - Serious
+     - The stuck-at figure came from a test view that held the read data of
+       every macro at 0, and no pattern set was kept, so the figure belonged
+       to no set that a tester applies.
+     - The pattern set is kept, every expected bit whose good value depends
+       on an unknown is masked, the set is written as the tester program,
+       and the written set is graded.
+     - Simulation of the whole program on the final netlist, and injected
+       faults in each unit
+     - Passes on the 1.2 netlist (run r16), see row 25
+   * - 20
      - Moderate
      - On the 1.0 layout the first falling edge of the unload overwrote the
        capture of ``u_tap.released_n``, the last falling-edge flop of chain
@@ -316,7 +327,7 @@ Release 1.1
        differs from it at every bit
      - Passes on the final netlist (run r13), and fails on the 1.0 netlist
        at ``u_tap.released_n``
-   * - 20
+   * - 21
      - Moderate
      - The layout had no spare cells, so a late fix needs new masks for
        every layer.
@@ -325,7 +336,7 @@ Release 1.1
        standard-cell area, outside the chains and clock trees.
      - Sign-off structure and equivalence checks, target check
      - Passes (run r13), utilization 56.76%
-   * - 21
+   * - 22
      - Minor
      - The layout had plain fill, because the flow notes said that the
        kit's decap cells break rule M1.b.
@@ -334,3 +345,76 @@ Release 1.1
        decap cells.
      - Sign-off DRC with the release bars
      - Passes (run r13), 93,933 decap cells, 3.19 nF
+   * - 23
+     - Minor
+     - The scan enable tree had 1,152 buffers in 17 levels to 5,976 flops.
+     - Release 1.1 builds the tree by region, and the ECO of 1.2 joins its
+       eight spare flops to leaf nets with room.
+     - Target check scan_enable, sign-off slack in capture
+     - Passes, 858 buffers in 5 levels (run r13), and every scan flop of the
+       1.2 netlist reached through buffers (run r16)
+
+Release 1.2
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 14 14
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - 24
+     - Moderate
+     - The release bars leave out the kit's extra DRC rules for a block of
+       over 10,000 cells, and no other run checked the 1.1 GDS against
+       them, although release 1.1 changed every row.
+     - The sign-off command's DRC runs without the release bars on every
+       released GDS, and a marker is fixed at its cause or listed.
+     - DRC run record with the rule count, markers and run time
+     - Passes: the command's DRC without the release bars ran 862 rules on
+       the 1.1 GDS and on the 1.2 GDS of run r16 and found no marker in
+       either (run r15, 4,290 s and 9,323 s)
+   * - 25
+     - Moderate
+     - Scan enable pins stuck at 0 were not analysed, and faults that reach
+       only macro inputs were tested by the netlist capture patterns alone,
+       which the tester program did not hold.
+     - The tester program holds a chain test and the self-contained macro
+       capture patterns on the timeplate of the scan patterns, and the
+       project's fault simulator grades them where the ATPG tool can't.
+     - Coverage of the written program by fault class, before and after,
+       and its simulation with injected faults
+     - Measured on the 1.2 netlist (run r16): the program of 1,202 patterns
+       detects 275,724 of 294,024 faults, fault coverage 93.78% and test
+       coverage 97.02%, against 91.47% and 97.22% for its scan patterns
+       alone. Not analysed faults fall from 7,811 to 238. The program
+       matches on the final netlist, and each injected detected fault, six
+       of them in the ECO's spare cells, fails it
+   * - 26
+     - Moderate
+     - The ID register and IDCODE are synthesized constants, so a metal-only
+       revision reads the same as the one before it.
+     - Release 1.2 changes the revision of the ID register to 0x02
+       (0x504C0102) and the version of IDCODE to 2 (0x25D01001) with spare
+       cells, and every later revision changes both.
+     - Bench runs ``vote`` and ``vote_resets`` and every run's ID reads, the
+       four-state netlist run's reads of both registers
+     - Passes: both bench runs and every run's ID reads on the patched RTL,
+       and the four-state run on the 1.2 netlist (run r16), which fails on
+       the 1.1 netlist with both old values
+   * - 27
+     - Minor
+     - The two ``round_robin`` mutants survive on an argument in the
+       testbench README with no proof, while the two idle-clock mutants have
+       one.
+     - A formal check at the linker's ports, with a second copy that holds
+       the mutant, or the mutants stay listed as unproven with the reason.
+     - ``tb/formal/round_robin.sby``
+     - Open: the base case passes for both mutants, and 119 of the 120
+       relations of the induction step, but ``s5_picks_renamed`` gave no
+       answer within 900 s, so both stay listed as unproven. A pointer that
+       steps by two fails the check

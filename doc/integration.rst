@@ -9,17 +9,17 @@ and an IEEE 1149.1 TAP. There is one instance per chip. What the ports and
 registers do is given in *Porlock-SLD interface*, and the design itself in
 *Porlock-SLD specification*.
 
-The block is released as Porlock-SLD 1.1. Release 1.1 keeps the RTL of
-release 1.0 (commit 5bd69d4) and changes the layout: spare cells, a lockup
-latch after the falling-edge TAP flops of chain 0, a scan enable tree built
-by region and decap cells in the rows. It also adds the production pattern
-set. The figures measured on the layout come from run r11 (commit 22bb875),
-which wrote the sign-off record, and from the release run r13 (commit
-53e3494), a ``make signoff`` with the release bars from a clean checkout
-that ended with SIGNOFF PASS with the record compared, followed by ``make
-handoff``. The scan simulations, the pattern set and the hand-off views in
-the sections below are those of r13. A figure of release 1.0 is marked with
-its run, r08 or r09.
+The block is released as Porlock-SLD 1.2, a metal-only revision of release
+1.1. Release 1.2 makes the minimum agreement of the consistency vote a
+setting (register VOTE, *Porlock-SLD interface*) and gives the ID register
+and IDCODE new values. Its layout is that of 1.1 with the change made on
+spare cells: every cell stands where it stood in 1.1, and only metal and via
+masks change (see `Release 1.2 layout`_). Release 1.1 kept the RTL of release
+1.0 and changed the layout: spare cells, a lockup latch after the
+falling-edge TAP flops of chain 0, a scan enable tree built by region and
+decap cells in the rows. The figures of 1.2 come from the release run r16,
+and those of 1.1 from runs r11 and r13 (commit 53e3494), marked with their
+run. A figure of release 1.0 is marked with its run, r08 or r09.
 
 Outline and neighbours
 ----------------------
@@ -519,22 +519,26 @@ placement.
      - Clocks, in shift order
      - Shift clocks
    * - 0
-     - 747
+     - 748
      - 1
      - tck falling edge, clk
-     - 747
+     - 748
    * - 1 to 6
-     - 747 each
+     - 748 each
      - 0
      - clk
-     - 747
+     - 748
    * - 7
-     - 747
+     - 748
      - 2
      - clk, pclk, tck
-     - 747
+     - 748
 
-These are the chains of release 1.1. A lockup latch sits at each change of
+These are the chains of release 1.2. The eight spare flops that the ECO
+takes join a segment of their own clock: the four pclk flops join chain 7,
+and the four clk flops chains 0 to 3. Three clk flops of chain 7 move into
+chains 4 to 6, so that every chain holds 748 flops, one more than in
+release 1.1, and no lockup latch is added. A lockup latch sits at each change of
 clock domain or edge along a chain, clocked by the launching flop's clock, so
 the bit is held for half a cycle.
 
@@ -544,8 +548,8 @@ the outputs in the last quarter, before the next rising edge. The netlist
 testbenches and the pattern set force at 1/8 of the period and strobe at 7/8.
 The three falling-edge TAP flops stand at the head of chain 0, and the lockup
 latch after them holds the last one's bit through its falling edge until the
-first rising-edge flop takes it. Every chain therefore shifts in 747 clocks,
-one for each flop, and a full load takes 747 shift clocks (29.88 us at
+first rising-edge flop takes it. Every chain therefore shifts in 748 clocks,
+one for each flop, and a full load takes 748 shift clocks (29.92 us at
 40 ns). The capture of every flop reaches ``scan_out``. In release 1.0 chain 0
 had no latch at that step, shifted in 746 clocks, and the first falling edge
 of the unload overwrote the capture of ``u_tap.released_n``.
@@ -569,26 +573,26 @@ address bit shows in the unload of the read. A read takes two capture
 periods in a row. Every step loads every chain in full, captures and
 unloads, so no pattern relies on an earlier one and you can apply any subset
 in any order without a reset between them. The steps of one pattern must run
-in their order. The 12 patterns take 94,869 shift and 138 capture clocks,
+in their order. The 12 patterns take 94,996 shift and 138 capture clocks,
 about 3.8 ms at these periods.
 
 .. list-table::
    :header-rows: 1
 
-   * - Simulation of the final netlist of run r13
+   * - Simulation of the 1.2 netlist of run r16
      - Result
    * - Scan shift through all eight chains
-     - PASS. Every chain shows its stream after 747 clocks, with 1,067 bits
+     - PASS. Every chain shows its stream after 748 clocks, with 1,068 bits
        compared on each chain and no mismatch. No macro is enabled on any
-       of the 1,814 shift clocks.
+       of the 1,816 shift clocks.
    * - Capture observation, 20 loads whose expected unload differs from
        the load at every bit
-     - PASS. The capture of each of the 5,976 flops reaches ``scan_out``.
+     - PASS. The capture of each of the 5,984 flops reaches ``scan_out``.
        On the netlist of release 1.0 the same run fails at
        ``u_tap.released_n``.
    * - Capture patterns in file order, reversed, shuffled (seed 7) and the
        last pattern alone, each from an unknown start
-     - PASS. The same unloads in all four orders, with 687,741 bits compared
+     - PASS. The same unloads in all four orders, with 688,911 bits compared
        in file order and no mismatch.
    * - Capture patterns with ``lb2`` address bit 4 stuck at 1
      - Only the ``lb2`` pattern fails.
@@ -598,60 +602,92 @@ about 3.8 ms at these periods.
 Production patterns
 ~~~~~~~~~~~~~~~~~~~
 
-The stuck-at pattern set of the final netlist is delivered as a STIL tester
-program, ``test/porlock.stil`` in the hand-off folder, with its summary
-``test/porlock_patterns_summary.txt``. Each of its 1,050 patterns loads all
-eight chains in 747 shift clocks of 40 ns, forces the primary inputs, runs
-one capture period of 20 ns and unloads while the next pattern loads, on the
-timeplate above (force at 1/8, strobe at 7/8). After one 40 ns period that
-sets the static inputs, the whole set takes 785,097 shift clocks (1,051
-loads and unloads, the last an unload alone) and 1,050 capture clocks,
-31.42 ms at these periods.
-
-The expected responses assume nothing that the block does not guarantee. A
-macro's read data in capture is unknown unless the pattern has written it,
-so every scan bit and output whose good value depends on it is masked, and
-never predicted as 0. Every pattern masks the same 512 unload bits, one for
-each flop that captures a macro's read data, and no output bit.
+The tester program of the final netlist is delivered as STIL,
+``test/porlock.stil`` in the hand-off folder, with its summary
+``test/porlock_patterns_summary.txt``. It holds three parts on the timeplate
+above (force at 1/8, strobe at 7/8):
 
 .. list-table::
    :header-rows: 1
 
-   * - Class (run r13)
-     - Faults
-     - Share
+   * - Part (run r16)
+     - Patterns
+     - What each one does
+   * - Chain test
+     - 2
+     - Loads 0011 into every chain with ``scan_en`` high and unloads it, with
+       no capture
+   * - Scan patterns
+     - 1,074
+     - Loads all chains, forces the primary inputs, captures once in a 20 ns
+       period and unloads while the next pattern loads
+   * - Macro capture patterns
+     - 12 patterns of 126 steps
+     - Writes and reads every macro through its functional port, as in the
+       capture simulations above, a read in two capture periods
+
+Every pattern loads all eight chains in 748 shift clocks of 40 ns. The whole
+program takes 36.02 ms at these periods, of which 32.19 ms for the scan
+patterns.
+
+The expected responses assume nothing that the block does not guarantee. A
+macro's read data in capture is unknown unless the pattern has written it,
+so every scan bit and output whose good value depends on it is masked, and
+never predicted as 0. The program masks 629,175 expected bits, 0 to 954 a
+pattern.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (run r16)
+     - Scan patterns alone
+     - Whole program
    * - Detected
-     - 268,339
-     - 91.46%
+     - 268,934
+     - 275,724
    * - Proven undetectable
-     - 9,526
-     - 3.25%
+     - 9,580
+     - 9,580
    * - Not detected
-     - 7,716
-     - 2.63%
+     - 7,699
+     - 8,482
    * - Not analysed
-     - 7,803
-     - 2.66%
+     - 7,811
+     - 238
    * - All faults
-     - 293,384
-     - 100%
+     - 294,024
+     - 294,024
+   * - Test coverage
+     - 97.22%
+     - 97.02%
+   * - Fault coverage
+     - 91.47%
+     - 93.78%
 
 The faults are the uncollapsed stuck-at faults of every pin of every
-standard cell, spare cells aside. The test coverage, detected faults over
-the analysed faults less the proven undetectable ones, is 97.20%. The fault
-coverage, detected over all faults with the not analysed ones counted as not
-detected, is 91.46%. Both belong to the written, masked set: they come from
-a fault simulation of every fault against the patterns as written to the
-STIL file, not from a sample. Most of the not detected faults reach only
-macro inputs (5,550) or only masked bits (1,808). Most of the not analysed
-ones are scan enable pins of flops stuck at 0 (5,911), which the set does not
-grade. How the set is made and graded is described in *Stuck-at scan test*.
+standard cell, the spare cells that release 1.2 uses among them and the
+unused ones (1,482 faults) left out. The test coverage is detected faults
+over the analysed faults less the proven undetectable ones, and the fault
+coverage detected over all faults. Both belong to the written, masked
+program: they come from a fault simulation of every fault against the
+patterns as written to the STIL file. The project's own fault simulator
+grades the chain test, on which scan enable pins stuck at 0 break the shift,
+and the macro patterns, through the word that a later capture reads back,
+where the ATPG tool can't. Test coverage is lower for the whole program than
+for the scan patterns alone because the faults that the scan patterns leave
+not analysed, and so outside its denominator, are graded on the whole
+program, and some of them stay not detected. On the 1.1 netlist the written
+program of 1.1, 1,050 scan patterns, had 97.20% test and 91.46% fault
+coverage (run r13). How the program is made and graded is described in
+*Stuck-at scan test*.
 
-The set was simulated on the final netlist without physical cells, with the
-kit's cell and SRAM models, and every unmasked bit matched. Stuck-at faults
-injected at cell pins of the detector, linker, codebook lookup, vote, APB,
-TAP and MBIST logic each made it fail, and a proven undetectable one did
-not (*Netlist simulations*, section Pattern set).
+The program was simulated on the final netlist without physical cells, with
+the kit's cell and SRAM models, and every unmasked bit of its 903,304
+periods matched (6,688,429 bits). Stuck-at faults injected at cell pins of
+the detector, linker, codebook lookup, vote, APB, TAP and MBIST logic, and
+six in the spare cells that release 1.2 uses, each made it fail at its
+listed pattern, and six proven undetectable ones did not (*Netlist
+simulations*, section Pattern set).
 
 MBIST
 -----
@@ -676,8 +712,8 @@ you must load it again before decoding.
      - 32 bits: done (31), pass (30), refused (29), running (28), fail map
        (27:16), clk cycles from start to done (15:0)
 
-In run r13 MBIST on the final netlist took 13,343 clk cycles with fail map
-000, against the specification's limit of 40,000. A second run, with bit 5
+In run r16 MBIST on the 1.2 netlist took 13,343 clk cycles with fail map
+000, against the specification's limit of 40,000, as in release 1.1. A second run, with bit 5
 of the read data of ``cb1`` stuck at 0, reported fail map 200, which flags
 ``cb1`` alone.
 *Porlock-SLD MBIST access* gives the conditions for a start in section
@@ -726,12 +762,130 @@ The distance is the Manhattan distance from any point of the area to the
 nearest cluster's centre. The spare cells raise the utilization from 56.41%
 to 56.8%.
 
+Release 1.2 layout
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2 uses 101 of the 360 spare cells: 29 inverters, 20 NAND2, 26
+NOR2, 8 AND-OR-invert, 10 multiplexers and 8 flops. Three tie-low nets of
+the spare clusters also tie the inputs of the old flag logic, which drives
+nothing in 1.2. The table gives every cluster that the change uses, with
+the cells used and the cells left. The other 20 clusters are untouched, and
+each still holds two inverters, two NAND2, two NOR2, an AND-OR-invert, a
+multiplexer and a flop. Start a later fix from the cells left here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Used by release 1.2
+     - Left
+   * - 1
+     - 1 inv, 1 nand2, 2 nor2, 1 a21oi
+     - 1 inv, 1 nand2, 1 mux2, 1 flop
+   * - 4
+     - 1 nor2, 1 a21oi
+     - 2 inv, 2 nand2, 1 nor2, 1 mux2, 1 flop
+   * - 6
+     - 2 inv, 2 nand2, 2 nor2, 1 a21oi
+     - 1 mux2, 1 flop
+   * - 7
+     - 2 inv, 1 nand2, 2 nor2
+     - 1 nand2, 1 a21oi, 1 mux2, 1 flop
+   * - 8
+     - 2 inv
+     - 2 nand2, 2 nor2, 1 a21oi, 1 mux2, 1 flop
+   * - 9
+     - 2 inv, 2 nand2
+     - 2 nor2, 1 a21oi, 1 mux2, 1 flop
+   * - 10
+     - 1 nor2
+     - 2 inv, 2 nand2, 1 nor2, 1 a21oi, 1 mux2, 1 flop
+   * - 11
+     - 2 inv
+     - 2 nand2, 2 nor2, 1 a21oi, 1 mux2, 1 flop
+   * - 13
+     - 2 inv, 2 nand2, 2 nor2, 1 a21oi, 1 mux2, 1 flop
+     - none
+   * - 15
+     - 1 mux2
+     - 2 inv, 2 nand2, 2 nor2, 1 a21oi, 1 flop
+   * - 18
+     - 2 inv, 1 mux2
+     - 2 nand2, 2 nor2, 1 a21oi, 1 flop
+   * - 19
+     - 2 inv, 1 nand2, 2 nor2, 1 mux2, 1 flop
+     - 1 nand2, 1 a21oi
+   * - 20
+     - 1 inv, 2 nand2, 2 nor2, 1 a21oi, 1 mux2, 1 flop
+     - none, 1 inv without pin access
+   * - 21
+     - 2 inv, 2 nand2, 2 nor2, 1 a21oi, 1 mux2, 1 flop
+     - none
+   * - 30
+     - 2 nor2, 1 mux2, 1 flop
+     - 2 inv, 2 nand2, 1 a21oi
+   * - 32
+     - 2 inv, 2 nand2, 2 nor2, 1 a21oi, 1 mux2, 1 flop
+     - none
+   * - 33
+     - 2 inv, 2 nand2, 2 nor2, 1 a21oi, 1 mux2, 1 flop
+     - none
+   * - 34
+     - 2 inv, 1 nand2, 2 nor2, 1 flop
+     - 1 nand2, 1 a21oi, 1 mux2 without pin access
+   * - 35
+     - 2 inv, 2 nand2, 2 nor2
+     - 1 a21oi, 1 flop, 1 mux2 without pin access
+   * - 36
+     - 1 inv, 1 mux2
+     - 1 inv, 2 nand2, 2 nor2, 1 a21oi, 1 flop
+
+Four spare cells are left out of every fix because the 1.1 wiring above
+them leaves no way into their output pin: the multiplexers of clusters 12,
+34 and 35 and one inverter of cluster 20. A fix that needs them must move
+other nets.
+
+The change used no cell beyond the spares within reach, and every part of it
+met timing. The tightest path is the new flag rule, which follows the
+vote's agreement terms by two gates and sits in the cluster beside the
+record register. What the next layout's spare plan needs, from this ECO:
+
+- More multiplexers and AND-OR-invert cells near the register file and the
+  control. The APB decode took the NAND2 and NOR2 of nine clusters and the
+  holding multiplexers of eight.
+- Clusters near the APB ports, whose input buffers drive long nets with
+  little capacitance left, and near the TAP.
+- Routing blockages over the spare outputs, so that the wiring of the
+  layout can't cover them.
+- A spare lockup latch in each cluster that holds a flop, so that a spare
+  flop of one clock can join a chain of another.
+
+The metal that the ECO changes, from a comparison of the 1.1 and 1.2 GDS
+layer by layer (run r16):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Masks
+     - Changed in release 1.2
+   * - Metal2, Metal3, Metal4, Metal5, TopMetal1
+     - Yes
+   * - Via1, Via2, Via3, Via4, TopVia1
+     - Yes
+   * - Metal1, TopVia2, TopMetal2
+     - No
+   * - Every base layer (Activ, GatPoly, Cont, nSD, pSD, NWell and the
+       rest)
+     - No
+
+A new mask set therefore needs ten metal and via masks.
+
 Hand-off views
 --------------
 
-``make handoff``, run after ``make signoff``, writes the views of the final
-layout into ``build/porlock/handoff/``, and simulates the pattern set on its
-simulation netlist.
+``make handoff``, run after ``make signoff``, writes the views of the release
+1.2 layout into ``build/porlock-eco/handoff/``, and simulates the tester
+program on its simulation netlist.
 
 .. list-table::
    :header-rows: 1
@@ -760,10 +914,11 @@ simulation netlist.
        protocol, the pattern count and test time, and the coverage of the
        pattern set
    * - ``test/porlock.stil``
-     - The stuck-at pattern set as a STIL tester program, with its masks
+     - The tester program in STIL: chain test, scan patterns and macro
+       capture patterns, with its masks
    * - ``test/porlock_patterns_summary.txt``
      - Pattern count, clocks, test time, masked bits and fault classes of
-       the set
+       the program
    * - ``test/porlock_mbist.txt``
      - The TAP vector sequence that starts MBIST and reads its result
    * - ``MANIFEST.txt``
@@ -777,34 +932,46 @@ at the slow corner and hold at the fast one. Use func for functional timing
 (mbist has the same constraints) and shift and capture for the test modes
 with the tester clocks above. If your flow applies RC corners, scale the
 nominal parasitics with your own factors for the slow and the fast corner.
-Sign-off of run r13 gave these slacks on the flat block.
+Sign-off of release 1.2 gave these slacks on the flat block (run r16), with
+those of release 1.1 (run r13) beside them.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
-     - Setup, slow (r13)
-     - Hold, fast (r13)
+     - Setup, slow
+     - Hold, fast
+     - Setup, slow, 1.1
+     - Hold, fast, 1.1
    * - func
+     - +0.547 ns
+     - +0.080 ns
      - +0.571 ns
      - +0.076 ns
    * - mbist
+     - +0.547 ns
+     - +0.080 ns
      - +0.571 ns
      - +0.076 ns
    * - shift
+     - +2.986 ns
+     - +0.066 ns
      - +6.693 ns
      - +0.069 ns
    * - capture
+     - +2.348 ns
+     - +0.066 ns
      - +2.363 ns
      - +0.069 ns
 
-Release 1.0 had +3.347 ns in shift and +2.609 ns in capture (run r08). The
-worst shift path of release 1.1 runs from ``rst_n`` to its synchronizer, and
-the worst capture path from ``scan_en`` to ``u_tap.tap_tdo_en``.
+The shift setup slack of 1.2 comes from the scan wires of the eight spare
+flops and the three flops that moved between chains, which are longer than
+the wires of a chain stitched by placement.
 
 Each of the eight Liberty models was compared with the flat block in the
 same mode and corner, port by port, and all eight were within the tolerance
-of 20 ps. The largest difference on this layout was 6.7 ps (run r13). Ports bounded
+of 20 ps. The largest difference on the 1.2 layout was 4.8 ps (run r16), and
+6.7 ps on that of 1.1 (run r13). Ports bounded
 only by a ``set_max_delay`` (the resets in every mode, and ``scan_in`` and
 ``scan_out`` in func and mbist) are listed by the comparison but not held to
 the tolerance, so keep those bounds in your constraints rather than taking
@@ -814,37 +981,46 @@ Open items and estimates
 ------------------------
 
 Utilization, the timing of ``scan_en``, the order of the capture patterns,
-the capture of every scan flop and the production pattern set are settled
-in runs r11 and r13 and the sections above. These items remain:
+the capture of every scan flop, the tester program and the metal-only
+revision are settled in runs r11, r13 and r16 and the sections above. These
+items remain:
 
+- The release run r16 signed release 1.1 off from a clean checkout of
+  1a0d668, but release 1.2 failed there on a wrong use of the record and
+  its capture simulation failed on a name. Release 1.2 was signed off after
+  four fixes pulled into the same clone, on the layout that the clean
+  checkout had built (``runs/r16-release.rst``). One ``make signoff`` from a
+  clean checkout of the final commit, for both releases together, has not
+  been run.
 - The drop at 1.25 times the workload power, and the share left to the
   chip grid, are scaled from the analysis at the workload power. The power
   itself is that of the typical corner with the workload run's activity.
 - ``porlock_slow.spef`` and ``porlock_fast.spef`` hold one nominal
   extraction. No slow or fast parasitics exist for the block.
-- Of the 293,384 stuck-at faults, 7,716 are not detected by the pattern set
-  and 7,803 are not analysed, most of them scan enable pins of flops stuck
-  at 0. Both count against the fault coverage of 91.46%. The faults of the
-  macros themselves are left to MBIST, and those of the spare cells are left
-  out.
-- The kit's extra DRC rules were not run in the release run, as the
-  sign-off command leaves them out for a release of over 10,000 cells. The
-  release 1.1 layout was not checked against them.
-- Four mutants of the sign-off's mutation check survive, the same four in
-  the release runs r09 and r13: ``drb2.idle_clocks`` never reset
-  (``rtl/porlock_sram.sv``, line 78), ``drb0.idle_clocks[1]`` stuck at 0 in
-  the enable of the macro clock gate (line 88), the reset value of bit 0 of
-  ``round_robin`` inverted (``rtl/porlock_linker.sv``, line 383) and
-  ``u_dot_out.trailer_sent`` inverted in the ``round_robin`` logic (line
-  382). None of them can change a port. The kit's SRAM model reads its clock
-  but acts only on enabled edges, and the idle clocks fall on edges where
-  both ports are disabled, which a formal proof on the RTL shows. The two
-  ``round_robin`` mutants only rename the four entries of a bin, an argument
-  that the testbench README gives and that no formal proof covers.
+- Of the 294,024 stuck-at faults of the 1.2 netlist, 8,482 are not
+  detected by the tester program and 238 are not analysed, and both count
+  against the fault coverage of 93.78%. Most of the not detected faults
+  reach only macro inputs, which the word that each macro pattern reads
+  back does not show (3,202), or are scan enable pins stuck at 0 that the
+  chain test does not show, mostly of flops whose input reads later bits of
+  their own chain (2,328) or with several flops held (1,334). The faults of
+  the macros themselves are left to MBIST, and those of the unused spare
+  cells are left out.
+- The mutation check of release 1.2 draws other mutants from the patched
+  RTL than that of 1.1, and two survive, of the same kinds as before:
+  bit 0 of the reset value of ``round_robin`` inverted, and
+  ``drb0.idle_clocks[1]`` stuck at 0 in the enable of the macro clock gate.
+  Neither can change a port. A formal proof on the RTL covers the idle-clock
+  mutants. For the two ``round_robin`` mutants of 1.1 the formal check of
+  the testbench README passes its base case and 119 of the 120 relations of
+  its induction step, but one relation gave no answer within 900 s, so they
+  stay unproven.
+- Four spare cells have no access to their output pin under the 1.1 wiring
+  (see `Release 1.2 layout`_).
 - The manufacturer field of IDCODE (bits 11:1) is zero. It is fixed in the
   hardened block, so another value needs a change of the block.
 - A stricter antenna check, which gives no credit for a driver that only a
   higher metal joins, was run by hand on the GDS of runs r05, r08 and r13,
-  the last the release 1.1 GDS, and found no marker any time. It is not
-  part of the flow or the sign-off run, and it was not seen to fail on a
-  bad input.
+  the last the release 1.1 GDS, and found no marker any time. It was not run
+  on the release 1.2 GDS, is not part of the flow or the sign-off run, and
+  was not seen to fail on a bad input.

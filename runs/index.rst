@@ -12,7 +12,9 @@ trial core of 2,100 x 1,402 um up to r04, the outline first fixed at RTL
 freeze, 2,211.36 x 1,474.20 um, in r05 and r06, and the outline fixed again
 from the routed cell area, 2,129.76 x 1,421.28 um, from r07 on.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote in the
-last recording run, against which the record check compares later runs.
+last recording run of each configuration, ``porlock`` for release 1.1 (run
+r11) and ``porlock-eco`` for release 1.2 (run r16), against which the record
+check compares later runs.
 
 .. list-table::
    :header-rows: 1
@@ -154,6 +156,36 @@ last recording run, against which the record check compares later runs.
      - 0
      - +0.069 (shift and capture)
      - 19 tracks on 15 edges
+     - 0
+     - 716,576
+     - 56.8%
+   * - `r14 <r14-eco.rst>`_
+     - 8b55b85, 2821531
+     - Release 1.2 ECO on the 1.1 database: spare cells, routes around held wires, partial sign-off
+     - +0.372 (stage report)
+     - 0
+     - +0.066
+     - not recorded
+     - 0
+     - 716,576
+     - 56.8%
+   * - `r15 <r15-drc.rst>`_
+     - 53e3494, 1a0d668
+     - Full-deck DRC, extra rules included, of the 1.1 and the 1.2 GDS
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 markers in 862 rules, both
+     - not run
+     - not run
+   * - `r16 <r16-release.rst>`_
+     - 1a0d668, 77d21af
+     - Release 1.2: sign-off of 1.1 from a clean checkout, record, sign-off of 1.2 with the release bars, hand-off with the tester program and its simulation
+     - +0.547 (extracted)
+     - 0
+     - +0.066 (shift and capture)
+     - not recorded
      - 0
      - 716,576
      - 56.8%

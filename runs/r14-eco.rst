@@ -103,10 +103,12 @@ Partial sign-off
 ----------------
 
 ``signoff run signoff/porlock_eco.toml --only function,logic,timing,layout,project``
-on the build before the last step passed every check that it ran but
+on the build before the last step passed every check that it finished but
 electrical, with the 12 bench runs, gate simulation, coverage and mutants
 (30 of 30 and 18 of 20, two survivors) on the patched RTL, equivalence
-with the patched RTL's synthesis, the rtl check, and frozen:
+with the patched RTL's synthesis, the rtl check, and frozen. It was stopped
+after 30 minutes, when the release run started, before the routing, power
+and drop checks had ended:
 
 .. code-block:: text
 

@@ -8,67 +8,75 @@ dot with a trailer per frame. It is built flat in IHP SG13G2 at 117.5 MHz with
 12 single-port SRAM macros, an APB3 register file, an IEEE 1149.1 TAP with
 MBIST, and eight scan chains.
 
-![Layout of run r13](runs/r13-layout.png)
+![Layout of run r16](runs/r16-layout.png)
 
-*The GDS of the release run r13 (commit 53e3494): line buffers along the north edge, the
-dot-row buffers with the vote buffers at mid-height, the codebook along the
-south edge, and the control corner in the south-west.*
+*The GDS of release 1.2 from the release run r16 (commit 1a0d668): line
+buffers along the north edge, the dot-row buffers with the vote buffers at
+mid-height, the codebook along the south edge, and the control corner in the
+south-west.*
+
+![Metal of the ECO, run r16](runs/r16-eco.png)
+
+*The metal and vias that release 1.2 changes against release 1.1 (yellow),
+and the 101 spare cells that it uses (blue), over the outline and the
+macros, drawn from the two GDS files of run r16 by `scripts/eco/eco_picture.py`.*
 
 ## Status
 
-This is release 1.1 of the block. Its RTL is that of release 1.0 (commit
-5bd69d4), which stays buildable from that commit, and is frozen (see the
-specification, section RTL freeze). Release 1.1 changes the layout: 40
-clusters of spare cells, a lockup latch that lets the capture of every scan
-flop reach `scan_out`, a scan enable tree built by region and decap cells in
-the rows. It adds the production stuck-at pattern set as a STIL tester
-program. The block is laid out on the released core of 2,129.76 x 1,421.28
-um. The release run r13 ran `make signoff SIGNOFF_ARGS=--release` and then
-`make handoff` on a clean checkout of 53e3494: it rebuilt the block from
-the RTL to the GDS, the sign-off command ended with SIGNOFF PASS in all four
-modes with the record of run r11 compared, the project's own netlist
-simulations and target checks passed, and the hand-off built every view,
-the pattern set, and the simulation of the set on the final netlist
-(`doc/integration.rst`, `runs/r13-release.rst`).
+This is release 1.2 of the block, a metal-only revision of release 1.1.
+Against 1.1 it changes:
+
+- Function: the minimum number of agreeing neighbours of the consistency
+  vote, fixed at 3 in 1.1, is the new register VOTE at 0x030 (MIN_AGREE, 1
+  to 4, reset 3), taken at a commit like the other decode settings. With
+  VOTE at its reset value every record is that of 1.1.
+- IDs: the ID register reads 0x504C0102 (1.1: 0x504C0100) and IDCODE
+  0x25D01001 (1.1: 0x15D01001).
+- Masks: Metal2 to Metal5, TopMetal1 and Via1 to TopVia1 change, ten masks.
+  Metal1, TopVia2, TopMetal2 and every base layer are those of 1.1.
+- Spare cells: 101 of the 360, eight flops among them, which join the scan
+  chains (now 748 flops each). No cell is added, removed, moved or resized.
+- Timing: setup slack +0.547 ns against +0.571 ns in 1.1, hold +0.066 ns
+  against +0.069 ns, and shift setup +2.986 ns against +6.693 ns, from the
+  longer shift wires of the moved and new chain flops.
+
+The frozen 1.1 sources stay as they are, so that the flow rebuilds the 1.1
+database; the RTL, model and testbench of 1.2 are patches in `eco/`, and
+the ECO is a script on the 1.1 database (`scripts/eco/README.rst`). The
+release run r16 ran `make signoff` with the release bars on a clean checkout
+of 1a0d668: release 1.1 signed off there, while release 1.2 failed on a
+wrong use of the record and its capture simulation on a flop name. Release
+1.2 was then signed off in the same clone after four fixes that change
+neither the RTL, the patches nor the ECO, on the layout that the clean
+checkout built, and its hand-off was made there (`runs/r16-release.rst`).
+One `make signoff` from a clean checkout of the final commit has not been
+run.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed with the release bars and the record | r13, 53e3494 | Met |
-| Setup, slow corner with OCV | 8.51 ns in func and mbist | +0.571 ns slack (+6.693 shift, +2.363 capture) | r13, 53e3494 | Met |
-| Hold, every mode, fast corner | 0 ns | +0.069 ns slack (shift and capture), +0.076 ns (func) | r13, 53e3494 | Met |
-| Throughput | 1.0 pixel per cycle | 1.0 (workload bench run) | r13, 53e3494 | Met |
-| Size | about 31,000 cells | 33,849 cells after synthesis, 32,194 logic cells | r13, 53e3494 | Met |
-| Utilization | 56.0% or more | 56.76% routed (716,576 um2 of cells, spares included, 1,001,461 um2 of macros) | r13, 53e3494 | Met |
-| Die area | at most 3,121,600 um2 | 3,104,398 um2 (2,149.92 x 1,443.96 um) | r13, 53e3494 | Met |
-| Static IR drop | 1.6% per rail | 0.294% VDD, 0.176% VSS | r13, 53e3494 | Met |
-| Power, workload run | | 41.6 mW | r13, 53e3494 | Measured |
-| Clock trees | macros ahead of their registers | macros 0.682 to 0.888 ns ahead at slow, 0.292 to 0.378 ns at fast | r13, 53e3494 | Met |
-| Hold buffers | under 8% of cell area | 0.31% | r13, 53e3494 | Met |
-| Scan | 8 chains within one flop, lockups at clock changes | 8 chains of 747 flops and 747 shift clocks, 3 lockup latches, the capture of every flop reaches `scan_out` on the final netlist | r13, 53e3494 | Met |
-| Scan enable | timed against the tester period | 858 buffers in 5 levels (1,152 in 17 in 1.0), worst arrival 6.672 ns at a scan flop, 1.642 ns after the port; capture setup slack from `scan_en` +2.363 ns | r13, 53e3494 | Met |
-| Spare cells | about 1% of the cell area | 40 clusters of 12 cells, 7,112 um2, 1.0% | r13, 53e3494 | Met |
-| Decoupling | decap cells where the rows allow | 93,933 decap cells, 3.19 nF at the typical corner, DRC clean | r13, 53e3494 | Met |
-| MBIST | within 40,000 cycles | 13,343 cycles on the final netlist, fail map 000 | r13, 53e3494 | Met |
-| Capture | self-contained patterns, every macro written and read | 12 patterns (126 steps), same unloads in four orders, two address faults caught | r13, 53e3494 | Met |
-| Production patterns | STIL, every unknown masked | 1,050 patterns, 785,097 shift and 1,050 capture clocks, 31.42 ms, 512 masked bits a pattern | r13, 9005537 | Met |
-| Pattern simulation | every unmasked bit matches on the final netlist | 5,845,350 bits compared, 0 mismatches (4 parts, 96 s); 30 injected detected faults fail at their listed pattern, 6 proven undetectable pass | r13, 9005537 | Met |
-| Stuck-at coverage | of the written, masked set | test coverage 97.20%, fault coverage 91.46% of 293,384 pin faults | r13, 9005537 | Measured |
-| DRC and LVS | clean | 0 violations in 590 rules under the release bars; LVS matches | r13, 53e3494 | Met |
-| Electrical | Liberty and SDC limits | 0 pins over | r13, 53e3494 | Met |
-| Mutants | 85% of all, 70% in control | 29 of 30, 17 of 20 | r13, 53e3494 | Met, 4 survivors open |
-| Coverage | 90% of lines and branches | 98.6% and 95.1% | r13, 53e3494 | Met |
-| Timing models | match the flat block | 8 models within 20 ps, largest difference 6.7 ps | r13, 9005537 | Met |
+| Sign-off, release 1.1 | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the release bars and the record | r16, 1a0d668 | Met |
+| Sign-off, release 1.2 | SIGNOFF PASS | SIGNOFF PASS, 31 checks with the release bars and the record (20 of 20 figures), on the layout of the clean checkout of 1a0d668 | r16, 77d21af | Met |
+| Metal only | no cell added, removed, moved or resized | 0, 0, 0, 0 (frozen check and own check), base layers unchanged in the GDS comparison | r16, 1a0d668 | Met |
+| Spare cells | the change on spares | 101 used, 255 left and 4 without pin access (per cluster in `doc/integration.rst`) | r16, 1a0d668 | Met |
+| Setup, slow corner with OCV | 8.51 ns in func and mbist | +0.547 ns slack (+2.986 shift, +2.348 capture) | r16, 1a0d668 | Met |
+| Hold, every mode, fast corner | 0 ns | +0.066 ns slack (shift and capture), +0.080 ns (func) | r16, 1a0d668 | Met |
+| Equivalence | the ECO netlist against the patched RTL's synthesis | 6 of 6 items, 5,996 registers, 103 outputs, 2,372 macro inputs | r16, 1a0d668 | Met |
+| Throughput | 1.0 pixel per cycle | 1.0 (workload bench run) | r16, 1a0d668 | Met |
+| Size | about 31,000 cells | 33,972 cells after synthesis of the patched RTL, 32,297 logic cells | r16, 1a0d668 | Met |
+| Utilization | 56.0% or more | 56.76% routed, as in 1.1 | r16, 1a0d668 | Met |
+| Die area | at most 3,121,600 um2 | 3,104,398 um2 (2,149.92 x 1,443.96 um) | r16, 1a0d668 | Met |
+| Static IR drop | 1.6% per rail | 0.294% VDD, 0.176% VSS | r16, 77d21af | Met |
+| Power, workload run | | 41.68 mW (1.1: 41.61 mW) | r16, cb6e4f6 | Measured |
+| Scan | 8 chains within one flop, lockups at clock changes | 8 chains of 748 flops and 748 shift clocks, 3 lockup latches | r16, 1a0d668 | Met |
+| MBIST | within 40,000 cycles | 13,343 cycles on the 1.2 netlist, fail map 000 | r16, 1a0d668 | Met |
+| Tester program | chain test, scan and macro patterns, every unknown masked | 1,202 patterns (2 chain test, 1,074 scan, 126 macro steps), 36.02 ms; 6,688,429 bits matched on the hand-off netlist; 45 example faults, six in the ECO's spare cells, as listed | r16, 085d797 | Met |
+| Stuck-at coverage | of the written program | test coverage 97.02%, fault coverage 93.78% of 294,024 faults (scan patterns alone 97.22% and 91.47%; 1.1 as written 97.20% and 91.46%) | r16, 085d797 | Measured |
+| DRC, full deck | no marker | 0 markers in 862 rules, the kit's extra rules included, on the 1.2 GDS; 0 in 862 on the 1.1 GDS (r15) | r16, 1a0d668 | Met |
+| Mutants | 85% of all, 70% in control | 30 of 30, 18 of 20 on the patched RTL | r16, 1a0d668 | Met, 2 survivors open |
+| Coverage | 90% of lines and branches | 98.6% and 95.1% on the patched RTL | r16, 1a0d668 | Met |
 
 `signoff/pending` holds no open item. What remains open is listed in the
-integration notes, section Open items and estimates: the four surviving
-mutants of the sign-off's mutation check, which cannot reach a port (the
-testbench README gives the argument, and a formal proof covers the two
-idle-clock mutants only); one slow and one fast SPEF that hold the same
-nominal extraction, because the extraction rules have one corner; the
-faults that the pattern set does not detect or does not analyse; the kit's
-extra DRC rules, which the release bars leave out; and the stricter antenna
-deck, which was run by hand on the GDS of r13 with no marker and is not
-part of the flow.
+integration notes, section Open items and estimates.
 
 ## Documents
 
@@ -77,8 +85,10 @@ part of the flow.
 - `doc/interface.rst`: ports, registers, the TAP, and the outcome wherever
   requests meet.
 - `doc/design_review.rst`: the review findings and the runs that cover them.
-- `doc/integration.rst`: the user guide for chip integration, and
-  `doc/mbist_access.rst`: the TAP sequence of MBIST.
+- `doc/integration.rst`: the user guide for chip integration, with the spare
+  cells used and left, and `doc/mbist_access.rst`: the TAP sequence of MBIST.
+- `eco/`: the patches of release 1.2, and `scripts/eco/README.rst`: how the
+  ECO is made and checked.
 - `runs/index.rst`: every flow run with its figures and a record of each.
 - `tb/README.rst`: the testbench runs. `tests/netlist/README.rst`: the
   netlist scan, MBIST, reset and capture simulations.
@@ -93,31 +103,39 @@ part of the flow.
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
 runs the project's own check tests, `signoff run signoff/porlock.toml --only
-lock,design,bench,coverage,mutants`, the flow through placement with its
-checks, the equivalence proof of the placed netlist against the RTL,
-`signoff run --early` on the placed DEF and the floorplan check, and ends with
-a line `N passed, N failed`.
+lock,design,bench,coverage,mutants`, the tests of the ECO scripts, the
+patches of `eco/` on a copy of the sources with `signoff run
+signoff/porlock_eco.toml --only lock,design,bench` on the patched RTL, the
+flow through placement with its checks, the equivalence proof of the placed
+netlist against the RTL, `signoff run --early` on the placed DEF and the
+floorplan check, and ends with a line `N passed, N failed`.
 
-`make signoff` rebuilds from the RTL to the GDS and runs the full sign-off
-command and the project's own checks, and `make signoff
-SIGNOFF_ARGS=--record` also writes the figures to `runs/signoff.csv`.
-`make handoff`, run after it, writes the views for chip integration into
-`build/porlock/handoff/` (`flow/handoff/README.rst`), among them the
-production pattern set, which `make patterns` generates
-(`scripts/test/README.rst`), and simulates the set on the final netlist,
-clean and with injected faults (`make pattern-sim` and `make
-pattern-faults`, `tests/netlist/README.rst`).
+`make signoff` rebuilds release 1.1 from the RTL to the GDS, applies the
+patches, synthesizes the patched RTL, runs the ECO on the 1.1 database, runs
+the sign-off command on both configurations and the project's own netlist
+simulations, target checks and ECO check on the 1.2 netlist. `SIGNOFF_ARGS`
+passes options such as `--release` to both runs of the command. `make
+handoff`, run after it, writes the views of release 1.2 for chip integration
+into `build/porlock-eco/handoff/` (`flow/handoff/README.rst`), among them the
+tester program, which `make patterns` generates (`scripts/test/README.rst`),
+and simulates it on the final netlist, clean and with injected faults (`make
+pattern-sim` and `make pattern-faults`, `tests/netlist/README.rst`).
+`make eco-masks` compares the masks of the two releases and `make
+eco-masks-test` shows that comparison failing on a moved cell.
 Other targets: `make synth`, `make floorplan`, `make place`, `make route`,
-`make eco`, `make pictures`, `make congestion-picture`, `make
-layout-picture`, `make equivalence`, `make netlist-sims`. Each stage reruns only when the
-content of its inputs changes, and saves its database under `build/porlock/`.
-Make `build/` a link to a folder outside the checkout if you want the results
-kept apart.
+`make eco`, `make eco-source`, `make eco-synth`, `make metal-eco`, `make
+pictures`, `make congestion-picture`, `make layout-picture`, `make
+equivalence`, `make netlist-sims`. Each stage reruns only when the content
+of its inputs changes, and saves its database under `build/porlock/` or
+`build/porlock-eco/`. Keep `THREADS` the same for every call, because the
+stamps count it. Make `build/` a link to a folder outside the checkout if
+you want the results kept apart.
 
 ## Tools you need
 
 - `signoff`, the machine's sign-off command, which judges the design. It is
-  configured in `signoff/porlock.toml` with the locked limits in
+  configured in `signoff/porlock.toml` for release 1.1 and
+  `signoff/porlock_eco.toml` for release 1.2, both with the locked limits in
   `signoff/porlock.limits.toml`.
 - The synthesis, layout, simulation and equivalence tools named in
   `tools/README.rst`.
