@@ -387,7 +387,7 @@ formal:
 # Induction of the two round_robin mutants at the linker's ports, and the
 # pointer that steps by two, which must fail
 FORMAL_JOBS  ?= 3
-FORMAL_LIMIT ?= 600
+FORMAL_LIMIT ?= 4800
 
 formal-round-robin:
 	@mkdir -p $(BUILD)/formal

@@ -414,7 +414,7 @@ Release 1.2
      - A formal check at the linker's ports, with a second copy that holds
        the mutant, or the mutants stay listed as unproven with the reason.
      - ``tb/formal/round_robin.sby``
-     - Open: the base case passes for both mutants, and 119 of the 120
-       relations of the induction step, but ``s5_picks_renamed`` gave no
-       answer within 900 s, so both stay listed as unproven. A pointer that
-       steps by two fails the check
+     - Passes: the base case and all 120 relations of the induction step
+       for both mutants, ``s5_picks_renamed`` alone in 2,950 s and
+       4,113 s, so both are proved to change no port under the listed
+       assumptions. A pointer that steps by two fails the check

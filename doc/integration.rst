@@ -1010,17 +1010,19 @@ items remain:
   RTL than that of 1.1, and two survive, of the same kinds as before:
   bit 0 of the reset value of ``round_robin`` inverted, and
   ``drb0.idle_clocks[1]`` stuck at 0 in the enable of the macro clock gate.
-  Neither can change a port. A formal proof on the RTL covers the idle-clock
-  mutants. For the two ``round_robin`` mutants of 1.1 the formal check of
-  the testbench README passes its base case and 119 of the 120 relations of
-  its induction step, but one relation gave no answer within 900 s, so they
-  stay unproven.
+  Neither can change a port. A formal proof on the 1.1 RTL covers the
+  idle-clock mutants, and an induction at the linker's ports, also on the
+  1.1 RTL, proves that the two ``round_robin`` mutants of 1.1 change no
+  output in any state reachable from reset, under the assumptions that the
+  testbench README lists (the scorer's own rule of one due entry a bin among
+  them). The 1.2 patches change neither the idle clocks nor the pointer
+  logic, but the proofs were not run again on the patched RTL.
 - Four spare cells have no access to their output pin under the 1.1 wiring
   (see `Release 1.2 layout`_).
 - The manufacturer field of IDCODE (bits 11:1) is zero. It is fixed in the
   hardened block, so another value needs a change of the block.
 - A stricter antenna check, which gives no credit for a driver that only a
-  higher metal joins, was run by hand on the GDS of runs r05, r08 and r13,
-  the last the release 1.1 GDS, and found no marker any time. It was not run
-  on the release 1.2 GDS, is not part of the flow or the sign-off run, and
-  was not seen to fail on a bad input.
+  higher metal joins, was run by hand on the GDS of runs r05, r08, r13 and
+  r16, the last two the release 1.1 and 1.2 GDS, and found no marker any
+  time (1,694 s on the 1.2 GDS). It is not part of the flow or the sign-off
+  run, and it was not seen to fail on a bad input.

@@ -72,7 +72,7 @@ run.
 | Tester program | chain test, scan and macro patterns, every unknown masked | 1,202 patterns (2 chain test, 1,074 scan, 126 macro steps), 36.02 ms; 6,688,429 bits matched on the hand-off netlist; 45 example faults, six in the ECO's spare cells, as listed | r16, 085d797 | Met |
 | Stuck-at coverage | of the written program | test coverage 97.02%, fault coverage 93.78% of 294,024 faults (scan patterns alone 97.22% and 91.47%; 1.1 as written 97.20% and 91.46%) | r16, 085d797 | Measured |
 | DRC, full deck | no marker | 0 markers in 862 rules, the kit's extra rules included, on the 1.2 GDS; 0 in 862 on the 1.1 GDS (r15) | r16, 1a0d668 | Met |
-| Mutants | 85% of all, 70% in control | 30 of 30, 18 of 20 on the patched RTL | r16, 1a0d668 | Met, 2 survivors open |
+| Mutants | 85% of all, 70% in control | 30 of 30, 18 of 20 on the patched RTL; the two survivors are mutants that formal checks on the 1.1 RTL prove to change no port (the 1.2 patches leave their logic as it is) | r16, 1a0d668 | Met |
 | Coverage | 90% of lines and branches | 98.6% and 95.1% on the patched RTL | r16, 1a0d668 | Met |
 
 `signoff/pending` holds no open item. What remains open is listed in the
