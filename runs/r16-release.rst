@@ -119,6 +119,10 @@ database and did not bring the stages up to date.
    * - Full-deck DRC of the 1.2 GDS (run r15)
      - 1a0d668
      - PASS: 862 rules, 0 markers, 9,323 s
+   * - The stricter antenna deck of the integration notes, by hand on the
+       1.2 GDS
+     - 1a0d668
+     - No marker, 1,694 s
 
 Figures
 -------
