@@ -14,7 +14,7 @@ index ffa6c07..2430016 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/tb/README.rst b/tb/README.rst
-index ece6051..d1220c3 100644
+index 50ac589..0f253a2 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -21,6 +21,15 @@ configuration applies, and the writes follow it in the format of
@@ -445,7 +445,7 @@ index 8ca5126..bb1d5a5 100644
    function automatic logic [31:0] xorshift(logic [31:0] state);
      logic [31:0] value;
 diff --git a/tests/netlist/README.rst b/tests/netlist/README.rst
-index ad56833..f406cd9 100644
+index 8ef12da..204b693 100644
 --- a/tests/netlist/README.rst
 +++ b/tests/netlist/README.rst
 @@ -202,7 +202,7 @@ no known bit before it filled, and no macro enable was high on any of the
@@ -457,7 +457,7 @@ index ad56833..f406cd9 100644
  over APB until the clk domain is ready with decoding disabled. It then loads
  MBIST_START, shifts a 1 through its data register, loads MBIST_STATUS and
  scans the status register again and again until done is set.
-@@ -477,6 +477,9 @@ together and released after 16 ``clk``, 4 ``pclk`` and 2 ``tck`` cycles on a
+@@ -477,9 +477,52 @@ together and released after 16 ``clk``, 4 ``pclk`` and 2 ``tck`` cycles on a
  falling edge of each clock. The testbench then waits for the clear of the
  macros (``pix_tready`` high), reads ID and an unlisted offset over APB and
  scans IDCODE, so that ``apb_pslverr`` and ``tap_tdo_en`` take both values.
@@ -465,8 +465,53 @@ index ad56833..f406cd9 100644
 +0x25D01001, which ``porlock_netlist_host.svh`` holds for every netlist
 +testbench.
  
- Results on the final netlist
- ----------------------------
+-Results on the final netlist
+-----------------------------
++Results on the release 1.2 netlist
++----------------------------------
++
++``make signoff`` of the release run r16 ran all four simulations on the
++netlist of the metal-only ECO (``build/porlock-eco/layout/porlock.v``, the
++same 41,681 standard cells as release 1.1, 101 spare cells of them now in
++use) with its chain list, 8 chains of 748 flops, and ended with
++``netlist-sims: 4 passed, 0 failed``. The run record of each later release
++run gives its own figures.
++
++.. list-table::
++   :header-rows: 1
++
++   * - Run
++     - Result
++     - Figures
++   * - Scan shift
++     - PASS
++     - Every chain shows its stream after 748 clocks, 1,068 bits compared on
++       each with no mismatch, 1,816 shift clocks in all
++   * - MBIST
++     - PASS
++     - IDCODE reads 25D01001, fail map 000, 13,343 cycles
++   * - MBIST with ``cb1`` bit 5 stuck at 0
++     - PASS
++     - Fail map 200 (``cb1``), pass 0, 13,343 cycles
++   * - Four-state reset
++     - PASS
++     - All six outputs known at every edge after release, with the ID and
++       IDCODE values of release 1.2
++   * - Capture observation
++     - PASS
++     - The capture of each of the 5,984 flops unloaded (748 on each chain),
++       0 lost
++   * - Capture, four orders and two faults
++     - PASS
++     - 12 patterns, 688,911 unloaded bits compared with no mismatch in each
++       order; only the ``lb2`` or the ``drb3`` pattern fails with its stuck
++       address bit (16 and 24 mismatches)
++
++Results on the release 1.1 netlist
++----------------------------------
+ 
+ ``make signoff`` of the release run r13 (commit 53e3494) ran all four
+ simulations on the final netlist after the ECO
 diff --git a/tests/netlist/porlock_netlist_host.svh b/tests/netlist/porlock_netlist_host.svh
 index 89e3312..6ba561c 100644
 --- a/tests/netlist/porlock_netlist_host.svh
