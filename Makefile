@@ -326,6 +326,24 @@ eco-masks-test: $(ECO_DIR)/$(TOP).gds
 	@grep -q "^masks: PASS base layers unchanged, 1 metal masks changed: Metal2$$" $(MASKS_DIR)/metal2.txt
 	@echo "eco-masks-test: PASS"
 
+# Strict antenna check of the ECO's final GDS, in which a diode protects a
+# gate only at the layers where it is already joined to the gate's net
+ANTENNA_GDS      ?= $(METAL_DIR)/$(TOP).gds
+ANTENNA_DIR      ?= $(METAL_BUILD)/antenna
+ANTENNA_THREADS  ?= $(THREADS)
+ANTENNA_TEST_DIR := $(BUILD)/antenna-test
+
+.PHONY: antenna-strict antenna-strict-test
+
+antenna-strict: $(ANTENNA_GDS)
+	@echo "antenna-strict: $< with $(ANTENNA_THREADS) threads"
+	@$(PYTHON) scripts/checks/antenna_strict.py $< --top $(TOP) --out $(ANTENNA_DIR) --threads $(ANTENNA_THREADS)
+
+antenna-strict-test:
+	@rm -rf $(ANTENNA_TEST_DIR)
+	@$(KLAYOUT_PYTHON) scripts/checks/antenna_cases.py $(ANTENNA_TEST_DIR)
+	@$(PYTHON) scripts/checks/test_antenna_strict.py $(ANTENNA_TEST_DIR)
+
 # The hand-off and its tester program come from the ECO's final layout
 HANDOFF_SOURCE    ?= $(METAL_DIR)
 HANDOFF_DIR       ?= $(METAL_BUILD)/handoff

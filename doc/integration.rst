@@ -1024,5 +1024,6 @@ items remain:
 - A stricter antenna check, which gives no credit for a driver that only a
   higher metal joins, was run by hand on the GDS of runs r05, r08, r13 and
   r16, the last two the release 1.1 and 1.2 GDS, and found no marker any
-  time (1,694 s on the 1.2 GDS). It is not part of the flow or the sign-off
-  run, and it was not seen to fail on a bad input.
+  time (1,694 s on the 1.2 GDS). It is now ``make antenna-strict``, outside
+  the sign-off run, and ``make antenna-strict-test`` shows it failing on
+  small bad layouts. The make target has not yet been run on the 1.2 GDS.

@@ -31,6 +31,7 @@ check() {
 }
 
 check check_tests python3 scripts/checks/test_checks.py
+check antenna_test make antenna-strict-test
 check signoff_function signoff run signoff/porlock.toml --only lock,design,bench,coverage,mutants -j 6
 check eco_tests python3 scripts/eco/test_eco.py
 check eco_source make eco-source
