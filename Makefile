@@ -236,7 +236,7 @@ METAL_RESULTS := $(METAL_ORFS)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
 ECO_COPIED    := rtl model tb tests doc constraints design.json
 
-.PHONY: eco-source eco-synth metal-eco eco-masks eco-masks-test
+.PHONY: eco-source eco-synth eco-equivalence metal-eco eco-masks eco-masks-test
 
 eco-source: $(METAL_DESIGN)
 
@@ -259,6 +259,11 @@ $(METAL_DESIGN): $(METAL_BUILD)/source.sha
 
 eco-synth: $(METAL_DESIGN)
 	@$(MAKE) --no-print-directory synth BUILD=$(METAL_BUILD) DESIGN=$(METAL_SRC)/design.json
+
+# Prove the patched RTL's synthesis against the patched RTL, the link that
+# the sign-off's own RTL comparison leaves to random runs for a few registers
+eco-equivalence: eco-synth
+	@$(MAKE) --no-print-directory equivalence BUILD=$(METAL_BUILD) DESIGN=$(METAL_SRC)/design.json
 
 metal-eco: eco-synth $(METAL_DIR)/$(TOP).gds
 

@@ -36,6 +36,7 @@ check signoff_function signoff run signoff/porlock.toml --only lock,design,bench
 check eco_tests python3 scripts/eco/test_eco.py
 check eco_source make eco-source
 check eco_function signoff run signoff/porlock_eco.toml --only lock,design,bench -j 6
+check eco_equivalence make eco-equivalence
 check macro_clock_proof make formal
 check flow_to_placement make place
 check flow_checks make checks
