@@ -236,7 +236,7 @@ METAL_RESULTS := $(METAL_ORFS)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
 ECO_COPIED    := rtl model tb tests doc constraints design.json
 
-.PHONY: eco-source eco-synth eco-equivalence metal-eco eco-masks eco-masks-test
+.PHONY: eco-source eco-synth eco-equivalence metal-eco eco-masks eco-masks-test formal-eco formal-round-robin-eco
 
 eco-source: $(METAL_DESIGN)
 
@@ -398,35 +398,54 @@ grid: $(PLACE_DIR)/$(TOP).odb
 	$(call on_stage,flow/grid_estimate.tcl,$(PLACE_DIR))
 	@grep -h "Total power\|Worstcase IR drop\|Percentage drop" $(PLACE_DIR)/drop_VDD.txt $(PLACE_DIR)/drop_VSS.txt
 
-# Proof that every macro access falls on an open macro clock
+# Proof that every macro access falls on an open macro clock, in the tree
+# that the first argument names
+define macro_clock_proof
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@cd $(1) && sby --prefix $(2)/macro_clock -f tb/formal/macro_clock.sby > $(2)/sby.log 2>&1 \
+	  || { tail -20 $(2)/sby.log; echo "$@: FAIL, see $(2)/sby.log"; exit 1; }
+	@grep -h "DONE" $(2)/sby.log
+	@echo "$@: PASS"
+endef
+
 formal:
-	@rm -rf $(BUILD)/formal
-	@mkdir -p $(BUILD)/formal
-	@sby --prefix $(BUILD)/formal/macro_clock -f tb/formal/macro_clock.sby > $(BUILD)/formal/sby.log 2>&1 \
-	  || { tail -20 $(BUILD)/formal/sby.log; echo "formal: FAIL, see $(BUILD)/formal/sby.log"; exit 1; }
-	@grep -h "DONE" $(BUILD)/formal/sby.log
-	@echo "formal: PASS"
+	$(call macro_clock_proof,.,$(abspath $(BUILD)/formal))
+
+# The same proof on the release 1.2 sources
+formal-eco: $(METAL_DESIGN)
+	$(call macro_clock_proof,$(METAL_SRC),$(abspath $(METAL_BUILD)/formal_clock))
 
 # Induction of the two round_robin mutants at the linker's ports, and the
-# pointer that steps by two, which must fail
+# pointer that steps by two, which must fail. The proof reads its sources
+# from the working folder, so the recipe enters the tree that it is given and
+# writes to an absolute output folder.
 FORMAL_JOBS  ?= 3
 FORMAL_LIMIT ?= 4800
 
-formal-round-robin:
-	@mkdir -p $(BUILD)/formal
-	@for task in reset_value trailer_sent; do \
-	  sby -f --prefix $(BUILD)/formal/rr tb/formal/round_robin.sby $$task \
-	    > $(BUILD)/formal/rr_$$task.log 2>&1 \
-	    || { tail -20 $(BUILD)/formal/rr_$$task.log; echo "formal-round-robin: $$task base case FAIL"; exit 1; }; \
+define round_robin_proof
+	@mkdir -p $(2)
+	@cd $(1) && for task in reset_value trailer_sent; do \
+	  sby -f --prefix $(2)/rr tb/formal/round_robin.sby $$task \
+	    > $(2)/rr_$$task.log 2>&1 \
+	    || { tail -20 $(2)/rr_$$task.log; echo "$@: $$task base case FAIL"; exit 1; }; \
 	  JOBS=$(FORMAL_JOBS) LIMIT=$(FORMAL_LIMIT) python3 tb/formal/round_robin_copy.py step $$task \
-	    $(BUILD)/formal/rr_step_$$task > $(BUILD)/formal/rr_step_$$task.log 2>&1 \
-	    || { tail -20 $(BUILD)/formal/rr_step_$$task.log; echo "formal-round-robin: $$task step FAIL"; exit 1; }; \
+	    $(2)/rr_step_$$task > $(2)/rr_step_$$task.log 2>&1 \
+	    || { tail -20 $(2)/rr_step_$$task.log; echo "$@: $$task step FAIL"; exit 1; }; \
 	done
-	@sby -f --prefix $(BUILD)/formal/rr tb/formal/round_robin.sby double_step \
-	  > $(BUILD)/formal/rr_double_step.log 2>&1; \
-	  grep -q "DONE (FAIL" $(BUILD)/formal/rr_double_step.log \
-	  || { tail -20 $(BUILD)/formal/rr_double_step.log; echo "formal-round-robin: double_step did not fail"; exit 1; }
-	@echo "formal-round-robin: PASS"
+	@cd $(1) && sby -f --prefix $(2)/rr tb/formal/round_robin.sby double_step \
+	  > $(2)/rr_double_step.log 2>&1; \
+	  grep -q "DONE (FAIL" $(2)/rr_double_step.log \
+	  || { tail -20 $(2)/rr_double_step.log; echo "$@: double_step did not fail"; exit 1; }
+	@echo "$@: PASS"
+endef
+
+formal-round-robin:
+	$(call round_robin_proof,.,$(abspath $(BUILD)/formal))
+
+# The same proof on the release 1.2 sources
+formal-round-robin-eco: $(METAL_DESIGN)
+	$(call round_robin_proof,$(METAL_SRC),$(abspath $(METAL_BUILD)/formal))
 
 # Landing checks: the flow through placement, its checks and the equivalence proof among them
 ci:

@@ -38,6 +38,7 @@ check eco_source make eco-source
 check eco_function signoff run signoff/porlock_eco.toml --only lock,design,bench -j 6
 check eco_equivalence make eco-equivalence
 check macro_clock_proof make formal
+check macro_clock_proof_eco make formal-eco
 check flow_to_placement make place
 check flow_checks make checks
 check equivalence make equivalence-place
