@@ -351,8 +351,10 @@ Release 1.1
      - Release 1.1 builds the tree by region, and the ECO of 1.2 joins its
        eight spare flops to leaf nets with room.
      - Target check scan_enable, sign-off slack in capture
-     - Passes, 858 buffers in 5 levels (run r13), and every scan flop of the
-       1.2 netlist reached through buffers (run r16)
+     - Passes, 858 buffers in 5 levels (run r13), and the 5,976 scan flops
+       of 1.1 reached through buffers in the 1.2 netlist (runs r16 and
+       r17). The target leaves out the eight spare flops, whose scan enable
+       the shift and capture runs exercise
 
 Release 1.2
 -----------
@@ -417,4 +419,7 @@ Release 1.2
      - Passes: the base case and all 120 relations of the induction step
        for both mutants, ``s5_picks_renamed`` alone in 2,950 s and
        4,113 s, so both are proved to change no port under the listed
-       assumptions. A pointer that steps by two fails the check
+       assumptions. A pointer that steps by two fails the check. On the
+       patched RTL of 1.2 (``make formal-round-robin-eco``) the base case
+       and all 124 relations pass for both mutants, with that relation
+       checked bin by bin

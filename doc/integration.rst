@@ -17,8 +17,8 @@ spare cells: every cell stands where it stood in 1.1, and only metal and via
 masks change (see `Release 1.2 layout`_). Release 1.1 kept the RTL of release
 1.0 and changed the layout: spare cells, a lockup latch after the
 falling-edge TAP flops of chain 0, a scan enable tree built by region and
-decap cells in the rows. The figures of 1.2 come from the release run r16,
-and those of 1.1 from runs r11 and r13 (commit 53e3494), marked with their
+decap cells in the rows. The figures of 1.2 come from the release runs r16
+and r17, which gave the same figures on the same masks, and those of 1.1 from runs r11 and r13 (commit 53e3494), marked with their
 run. A figure of release 1.0 is marked with its run, r08 or r09.
 
 Outline and neighbours
@@ -932,8 +932,8 @@ at the slow corner and hold at the fast one. Use func for functional timing
 (mbist has the same constraints) and shift and capture for the test modes
 with the tester clocks above. If your flow applies RC corners, scale the
 nominal parasitics with your own factors for the slow and the fast corner.
-Sign-off of release 1.2 gave these slacks on the flat block (run r16), with
-those of release 1.1 (run r13) beside them.
+Sign-off of release 1.2 gave these slacks on the flat block (runs r16 and
+r17), with those of release 1.1 (runs r13 and r17) beside them.
 
 .. list-table::
    :header-rows: 1
@@ -954,7 +954,7 @@ those of release 1.1 (run r13) beside them.
      - +0.571 ns
      - +0.076 ns
    * - shift
-     - +2.986 ns
+     - +6.689 ns
      - +0.066 ns
      - +6.693 ns
      - +0.069 ns
@@ -964,9 +964,10 @@ those of release 1.1 (run r13) beside them.
      - +2.363 ns
      - +0.069 ns
 
-The shift setup slack of 1.2 comes from the scan wires of the eight spare
-flops and the three flops that moved between chains, which are longer than
-the wires of a chain stitched by placement.
+In shift and capture the recovery of ``u_tap.tap_tdo_en`` from ``trst_n``
+at the slow corner has +2.986 ns in 1.2 and +3.106 ns in 1.1. The
+sign-off record counts it with the setup figures, so its shift figure is
++2.986 ns.
 
 Each of the eight Liberty models was compared with the flat block in the
 same mode and corner, port by port, and all eight were within the tolerance
@@ -982,16 +983,11 @@ Open items and estimates
 
 Utilization, the timing of ``scan_en``, the order of the capture patterns,
 the capture of every scan flop, the tester program and the metal-only
-revision are settled in runs r11, r13 and r16 and the sections above. These
-items remain:
+revision are settled in runs r11, r13, r16 and r17 and the sections above.
+The release run r17 signed both releases off with the release bars in one
+``make signoff`` from a clean checkout, and made the hand-off after it
+(``runs/r17-release.rst``). These items remain:
 
-- The release run r16 signed release 1.1 off from a clean checkout of
-  1a0d668, but release 1.2 failed there on a wrong use of the record and
-  its capture simulation failed on a name. Release 1.2 was signed off after
-  four fixes pulled into the same clone, on the layout that the clean
-  checkout had built (``runs/r16-release.rst``). One ``make signoff`` from a
-  clean checkout of the final commit, for both releases together, has not
-  been run.
 - The drop at 1.25 times the workload power, and the share left to the
   chip grid, are scaled from the analysis at the workload power. The power
   itself is that of the typical corner with the workload run's activity.
@@ -1007,23 +1003,33 @@ items remain:
   the macros themselves are left to MBIST, and those of the unused spare
   cells are left out.
 - The mutation check of release 1.2 draws other mutants from the patched
-  RTL than that of 1.1, and two survive, of the same kinds as before:
-  bit 0 of the reset value of ``round_robin`` inverted, and
-  ``drb0.idle_clocks[1]`` stuck at 0 in the enable of the macro clock gate.
-  Neither can change a port. A formal proof on the 1.1 RTL covers the
-  idle-clock mutants, and an induction at the linker's ports, also on the
-  1.1 RTL, proves that the two ``round_robin`` mutants of 1.1 change no
-  output in any state reachable from reset, under the assumptions that the
-  testbench README lists (the scorer's own rule of one due entry a bin among
-  them). The 1.2 patches change neither the idle clocks nor the pointer
-  logic, but the proofs were not run again on the patched RTL.
+  RTL than that of 1.1, and two survive: bit 0 of the reset value of
+  ``round_robin`` inverted, and ``drb0.idle_clocks[1]`` stuck at 0 in the
+  enable of the macro clock gate. Neither can change a port. The macro
+  clock proof covers the idle-clock mutants, and an induction at the
+  linker's ports proves that both ``round_robin`` mutants change no output
+  in any state reachable from reset, under the assumptions that the
+  testbench README lists (the scorer's own rule of one due entry a bin
+  among them). Both proofs ran on the 1.1 and on the patched RTL (``make
+  formal-eco`` and ``make formal-round-robin-eco``). On the patched RTL one
+  relation of the induction is checked bin by bin, because as a whole it
+  gave no answer within 4,800 s.
+- The sign-off command's comparison of the netlist with the RTL leaves the
+  next states of four registers, ``u_detector.u_symbol.size[1]`` to
+  ``[4]``, to 64 random runs of 20,000 cycles, in both releases. The
+  project's own proof of the synthesis netlist against the RTL (``make
+  equivalence``, and ``make eco-equivalence`` for 1.2) and the sign-off's
+  full proof of the final netlist against the synthesis netlist cover them.
+- The ``scan_enable`` target of the project's target check walks the scan
+  enable tree to the 5,976 scan flops of release 1.1 and leaves out the 8
+  spare flops that the ECO joined to the chains. Their scan enable is
+  exercised by the shift and capture simulations and timed by sign-off.
 - Four spare cells have no access to their output pin under the 1.1 wiring
   (see `Release 1.2 layout`_).
 - The manufacturer field of IDCODE (bits 11:1) is zero. It is fixed in the
   hardened block, so another value needs a change of the block.
-- A stricter antenna check, which gives no credit for a driver that only a
-  higher metal joins, was run by hand on the GDS of runs r05, r08, r13 and
-  r16, the last two the release 1.1 and 1.2 GDS, and found no marker any
-  time (1,694 s on the 1.2 GDS). It is now ``make antenna-strict``, outside
-  the sign-off run, and ``make antenna-strict-test`` shows it failing on
-  small bad layouts. The make target has not yet been run on the 1.2 GDS.
+- The stricter antenna check, which gives no credit for a diode that only a
+  higher metal joins, is ``make antenna-strict``, outside ``make signoff``
+  because it takes about 25 minutes a GDS. It found no marker on the 1.1
+  and the 1.2 GDS of run r17 (1,476 s and 1,571 s on two threads), and
+  ``make antenna-strict-test`` shows it failing on small bad layouts.

@@ -189,3 +189,13 @@ check compares later runs.
      - 0
      - 716,576
      - 56.8%
+   * - `r17 <r17-release.rst>`_
+     - b443726
+     - Release run of 1.1 and 1.2 from one clean checkout: make signoff with the release bars, both configurations SIGNOFF PASS, then make handoff
+     - +0.547 (extracted)
+     - 0
+     - +0.066 (shift and capture)
+     - not recorded
+     - 0
+     - 716,576
+     - 56.8%

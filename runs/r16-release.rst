@@ -158,6 +158,12 @@ Figures
      - 1,202 patterns, 36.02 ms, test coverage 97.02%, fault coverage 93.78%
      - 1,050 patterns, 31.42 ms, 97.20% and 91.46%
 
+The shift figure of 1.2 above, +2.986 ns, is the recovery of
+``u_tap.tap_tdo_en`` from ``trst_n``, which the record counts with the setup
+figures, while the 1.1 figure beside it is the setup of the shift paths.
+Run r17 gives both for both releases: shift setup +6.689 ns in 1.2 and
++6.693 ns in 1.1, recovery +2.986 ns and +3.106 ns.
+
 The record check compared the 20 main figures of the ECO configuration:
 
 .. code-block:: text

@@ -37,43 +37,44 @@ Against 1.1 it changes:
 - Spare cells: 101 of the 360, eight flops among them, which join the scan
   chains (now 748 flops each). No cell is added, removed, moved or resized.
 - Timing: setup slack +0.547 ns against +0.571 ns in 1.1, hold +0.066 ns
-  against +0.069 ns, and shift setup +2.986 ns against +6.693 ns, from the
-  longer shift wires of the moved and new chain flops.
+  against +0.069 ns, shift setup +6.689 ns against +6.693 ns, and the
+  recovery of `u_tap.tap_tdo_en` from `trst_n` in the test modes
+  +2.986 ns against +3.106 ns.
 
 The frozen 1.1 sources stay as they are, so that the flow rebuilds the 1.1
 database; the RTL, model and testbench of 1.2 are patches in `eco/`, and
 the ECO is a script on the 1.1 database (`scripts/eco/README.rst`). The
-release run r16 ran `make signoff` with the release bars on a clean checkout
-of 1a0d668: release 1.1 signed off there, while release 1.2 failed on a
-wrong use of the record and its capture simulation on a flop name. Release
-1.2 was then signed off in the same clone after four fixes that change
-neither the RTL, the patches nor the ECO, on the layout that the clean
-checkout built, and its hand-off was made there (`runs/r16-release.rst`).
-One `make signoff` from a clean checkout of the final commit has not been
-run.
+release run r17 ran `make signoff THREADS=8 SIGNOFF_ARGS=--release` and then
+`make handoff THREADS=8` on a clean checkout of b443726, with no change
+between them: both releases got SIGNOFF PASS with the release bars, and the
+netlist simulations, targets, ECO check and hand-off of 1.2 passed
+(`runs/r17-release.rst`). The later commits add checks, a patch of the formal
+testbench and documents, and change neither the RTL, the patches 02 to 04,
+the flow, the constraints nor the sign-off configurations. The pictures are those
+of r16, whose 1.2 GDS has the same masks as that of r17.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Sign-off, release 1.1 | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the release bars and the record | r16, 1a0d668 | Met |
-| Sign-off, release 1.2 | SIGNOFF PASS | SIGNOFF PASS, 31 checks with the release bars and the record (20 of 20 figures), on the layout of the clean checkout of 1a0d668 | r16, 77d21af | Met |
-| Metal only | no cell added, removed, moved or resized | 0, 0, 0, 0 (frozen check and own check), base layers unchanged in the GDS comparison | r16, 1a0d668 | Met |
-| Spare cells | the change on spares | 101 used, 255 left and 4 without pin access (per cluster in `doc/integration.rst`) | r16, 1a0d668 | Met |
-| Setup, slow corner with OCV | 8.51 ns in func and mbist | +0.547 ns slack (+2.986 shift, +2.348 capture) | r16, 1a0d668 | Met |
-| Hold, every mode, fast corner | 0 ns | +0.066 ns slack (shift and capture), +0.080 ns (func) | r16, 1a0d668 | Met |
-| Equivalence | the ECO netlist against the patched RTL's synthesis | 6 of 6 items, 5,996 registers, 103 outputs, 2,372 macro inputs | r16, 1a0d668 | Met |
-| Throughput | 1.0 pixel per cycle | 1.0 (workload bench run) | r16, 1a0d668 | Met |
-| Size | about 31,000 cells | 33,972 cells after synthesis of the patched RTL, 32,297 logic cells | r16, 1a0d668 | Met |
-| Utilization | 56.0% or more | 56.76% routed, as in 1.1 | r16, 1a0d668 | Met |
-| Die area | at most 3,121,600 um2 | 3,104,398 um2 (2,149.92 x 1,443.96 um) | r16, 1a0d668 | Met |
-| Static IR drop | 1.6% per rail | 0.294% VDD, 0.176% VSS | r16, 77d21af | Met |
-| Power, workload run | | 41.68 mW (1.1: 41.61 mW) | r16, cb6e4f6 | Measured |
-| Scan | 8 chains within one flop, lockups at clock changes | 8 chains of 748 flops and 748 shift clocks, 3 lockup latches | r16, 1a0d668 | Met |
-| MBIST | within 40,000 cycles | 13,343 cycles on the 1.2 netlist, fail map 000 | r16, 1a0d668 | Met |
-| Tester program | chain test, scan and macro patterns, every unknown masked | 1,202 patterns (2 chain test, 1,074 scan, 126 macro steps), 36.02 ms; 6,688,429 bits matched on the hand-off netlist; 45 example faults, six in the ECO's spare cells, as listed | r16, 085d797 | Met |
-| Stuck-at coverage | of the written program | test coverage 97.02%, fault coverage 93.78% of 294,024 faults (scan patterns alone 97.22% and 91.47%; 1.1 as written 97.20% and 91.46%) | r16, 085d797 | Measured |
-| DRC, full deck | no marker | 0 markers in 862 rules, the kit's extra rules included, on the 1.2 GDS; 0 in 862 on the 1.1 GDS (r15) | r16, 1a0d668 | Met |
-| Mutants | 85% of all, 70% in control | 30 of 30, 18 of 20 on the patched RTL; the two survivors are mutants that formal checks on the 1.1 RTL prove to change no port (the 1.2 patches leave their logic as it is) | r16, 1a0d668 | Met |
-| Coverage | 90% of lines and branches | 98.6% and 95.1% on the patched RTL | r16, 1a0d668 | Met |
+| Sign-off, release 1.1 | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the release bars and the record (20 of 20 figures) | r17, b443726 | Met |
+| Sign-off, release 1.2 | SIGNOFF PASS | SIGNOFF PASS, 31 checks with the release bars and the record (20 of 20 figures), in the same `make signoff` | r17, b443726 | Met |
+| Metal only | no cell added, removed, moved or resized | 0, 0, 0, 0 (frozen check and own check), base layers unchanged in the GDS comparison | r17, b443726 | Met |
+| Spare cells | the change on spares | 101 used, 255 left and 4 without pin access (per cluster in `doc/integration.rst`) | r17, b443726 | Met |
+| Setup, slow corner with OCV | 8.51 ns in func and mbist | +0.547 ns slack (+6.689 shift, +2.348 capture; recovery in the test modes +2.986) | r17, b443726 | Met |
+| Hold, every mode, fast corner | 0 ns | +0.066 ns slack (shift and capture), +0.080 ns (func) | r17, b443726 | Met |
+| Equivalence | the ECO netlist against the patched RTL's synthesis | 6 of 6 items, 5,996 registers, 103 outputs, 2,372 macro inputs; the synthesis against the patched RTL proved equivalent (`make eco-equivalence`) | r17, b443726; 428c20a | Met |
+| Throughput | 1.0 pixel per cycle | 1.0 (workload bench run) | r17, b443726 | Met |
+| Size | about 31,000 cells | 33,972 cells after synthesis of the patched RTL, 32,297 logic cells | r17, b443726 | Met |
+| Utilization | 56.0% or more | 56.76% routed, as in 1.1 | r17, b443726 | Met |
+| Die area | at most 3,121,600 um2 | 3,104,398 um2 (2,149.92 x 1,443.96 um) | r17, b443726 | Met |
+| Static IR drop | 1.6% per rail | 0.294% VDD, 0.176% VSS | r17, b443726 | Met |
+| Power, workload run | | 41.68 mW (1.1: 41.61 mW) | r17, b443726 | Measured |
+| Scan | 8 chains within one flop, lockups at clock changes | 8 chains of 748 flops and 748 shift clocks, 3 lockup latches | r17, b443726 | Met |
+| MBIST | within 40,000 cycles | 13,343 cycles on the 1.2 netlist, fail map 000 | r17, b443726 | Met |
+| Tester program | chain test, scan and macro patterns, every unknown masked | 1,202 patterns (2 chain test, 1,074 scan, 126 macro steps), 36.02 ms; 6,688,429 bits matched on the hand-off netlist; 45 example faults, six in the ECO's spare cells, as listed | r17, b443726 | Met |
+| Stuck-at coverage | of the written program | test coverage 97.02%, fault coverage 93.78% of 294,024 faults (scan patterns alone 97.22% and 91.47%; 1.1 as written 97.20% and 91.46%) | r17, b443726 | Measured |
+| DRC, full deck | no marker | 0 markers in 862 rules, the kit's extra rules included, on the 1.2 GDS and on the 1.1 GDS | r15, 1a0d668 | Met |
+| Mutants | 85% of all, 70% in control | 30 of 30, 18 of 20 on the patched RTL; the two survivors change no port, by the round_robin induction and the macro clock proof run on the patched RTL (`tb/README.rst`) | r17, b443726; proofs 8921987 | Met |
+| Coverage | 90% of lines and branches | 98.6% and 95.1% on the patched RTL | r17, b443726 | Met |
 
 `signoff/pending` holds no open item. What remains open is listed in the
 integration notes, section Open items and estimates.
