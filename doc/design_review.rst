@@ -353,8 +353,8 @@ Release 1.1
      - Target check scan_enable, sign-off slack in capture
      - Passes, 858 buffers in 5 levels (run r13), and the 5,976 scan flops
        of 1.1 reached through buffers in the 1.2 netlist (runs r16 and
-       r17). The target leaves out the eight spare flops, whose scan enable
-       the shift and capture runs exercise
+       r17), and all 5,984 with the eight spare flops once the target
+       counted them, on the 1.2 layout of r17
 
 Release 1.2
 -----------

@@ -1020,10 +1020,11 @@ The release run r17 signed both releases off with the release bars in one
   project's own proof of the synthesis netlist against the RTL (``make
   equivalence``, and ``make eco-equivalence`` for 1.2) and the sign-off's
   full proof of the final netlist against the synthesis netlist cover them.
-- The ``scan_enable`` target of the project's target check walks the scan
-  enable tree to the 5,976 scan flops of release 1.1 and leaves out the 8
-  spare flops that the ECO joined to the chains. Their scan enable is
-  exercised by the shift and capture simulations and timed by sign-off.
+- In run r17 the ``scan_enable`` target still left out the 8 spare flops
+  that the ECO joined to the chains, and counted the 5,976 scan flops of
+  release 1.1. The target now counts every flop in a chain, and on the
+  1.2 layout of r17 it reaches 5,984 of 5,984 through the tree. ``make
+  signoff`` has not been run again with it.
 - Four spare cells have no access to their output pin under the 1.1 wiring
   (see `Release 1.2 layout`_).
 - The manufacturer field of IDCODE (bits 11:1) is zero. It is fixed in the

@@ -157,10 +157,12 @@ copy, which no stage of ``make signoff`` reads.
 Not checked
 -----------
 
-- The ``scan_enable`` target counts the 5,976 scan flops of release 1.1 and
-  leaves out the 8 spare flops that the ECO joined to the chains. Their
-  scan enable is exercised by the shift and capture simulations and timed
-  by sign-off in capture mode, but the target does not walk their tree.
+- The ``scan_enable`` target of this run counted the 5,976 scan flops of
+  release 1.1 and left out the 8 spare flops that the ECO joined to the
+  chains. The target was then changed to count every flop in a chain, and
+  the changed script on this run's 1.2 layout gave ``PASS scan_enable: 5984
+  of 5984 scan flops through 858 buffers in 5 levels`` and 6 of 6 targets,
+  and on the 1.1 layout 5,976 of 5,976.
 - The sign-off DRC of the release run has no extra rules (the command
   leaves them out above 10,000 cells). The full deck ran in r15 on the same
   masks.

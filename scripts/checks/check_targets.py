@@ -211,6 +211,10 @@ def check_scan_enable(report, design, masters, summary):
     scan_flops = {inst for inst, part in parts.items()
                   if part["master"] in masters and floorplan.is_flop(masters[part["master"]]) and "SCE" in masters[part["master"]]["pins"]
                   and not inst.startswith(floorplan.SPARE_PREFIX)}
+
+    # Count the spare flops that a metal revision joined to the chains
+    chains, _ = floorplan.trace_chains(design, masters)
+    scan_flops |= {name for elements in chains.values() for kind, name in elements if kind == "flop"}
     problems, reached, buffers, depth = [], set(), 0, 0
     net_of_output = {}
     for name, net in design["nets"].items():

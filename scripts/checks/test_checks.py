@@ -528,6 +528,21 @@ def spare_flop_renamed_routed(design):
     design["components"]["u_core.extra"] = design["components"].pop("spare_0_8")
 
 
+def spare_flop_joined_without_enable(design):
+    chain = design["chains"][2]
+    chain.insert(1, "spare_0_8")
+    net = next(net for net, inst, pin in design["clock_pins"] if inst == chain[0])
+    design["clock_pins"].append((net, "spare_0_8", "CLK"))
+
+
+def spare_flop_joined_with_enable(design):
+    spare_flop_joined_without_enable(design)
+    groups = design["scan_enable"]["groups"]
+    master, x, y, orient = design["components"]["spare_0_8"]
+    design["components"][f"scan_en_buffer_{len(groups)}"] = ["sg13g2_buf_4", x + 10, y, orient]
+    groups.append(["spare_0_8"])
+
+
 def scan_enable_late(design):
     design["scan_enable"]["summary"] = design["scan_enable"]["summary"].replace("worst slack 4.599", "worst slack -0.212")
 
@@ -548,6 +563,8 @@ ROUTED_CASES = [
     ("routed chains of 3 and 5 flops", chains_of_three_and_five, {"scan_chains"}),
     ("scan_en wired to every scan flop without buffers", scan_enable_without_tree, {"scan_enable"}),
     ("a scan flop without scan_en that is no spare", spare_flop_renamed_routed, {"scan_enable"}),
+    ("a spare flop joined to a chain without scan_en", spare_flop_joined_without_enable, {"scan_enable"}),
+    ("a spare flop joined to a chain with scan_en", spare_flop_joined_with_enable, set()),
     ("scan_en late in capture", scan_enable_late, {"scan_enable"}),
     ("scan_en capture timing not written", scan_enable_untimed, {"scan_enable"}),
     ("macro lead of 0.3 ns", macro_lead_short, {"clock_tree"}),
