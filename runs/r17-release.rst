@@ -152,7 +152,9 @@ their patch ``eco/05-formal.patch``, ``make eco-equivalence``, their CI
 checks and the documents. None of them changes the RTL, the patches 02 to
 04, the constraints, the flow or the sign-off configurations. The new patch
 touches only the formal testbench and the testbench README of the patched
-copy, which no stage of ``make signoff`` reads.
+copy, which no stage of ``make signoff`` reads. The target check, which
+``make signoff`` runs last, changed after this run (see below) and was run
+again on this run's layouts.
 
 Not checked
 -----------

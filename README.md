@@ -50,7 +50,9 @@ between them: both releases got SIGNOFF PASS with the release bars, and the
 netlist simulations, targets, ECO check and hand-off of 1.2 passed
 (`runs/r17-release.rst`). The later commits add checks, a patch of the formal
 testbench and documents, and change neither the RTL, the patches 02 to 04,
-the flow, the constraints nor the sign-off configurations. The pictures are those
+the flow, the constraints nor the sign-off configurations. Among the
+project's own checks that `make signoff` runs, the scan_enable target now
+counts the spare flops in the chains, and gives 6 of 6 on the r17 layout. The pictures are those
 of r16, whose 1.2 GDS has the same masks as that of r17.
 
 | Target | Specification | Measured | Run, commit | State |
