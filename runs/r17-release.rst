@@ -135,9 +135,15 @@ beside it or after it.
        release run's byte for byte
      - b443726, 428c20a
      - Equivalent, 22 s each
-   * - ``make formal-round-robin-eco`` and ``make formal-round-robin``
+   * - ``make formal-round-robin-eco FORMAL_JOBS=4`` in a clean clone
      - 8921987
-     - see the testbench README, section Round-robin pointer
+     - PASS in 1,256 s: base cases of both mutants, all 124 relations of
+       the step (447 s for ``reset_value``, 641 s for ``trailer_sent``,
+       the slowest relation 299 s, each ``s5_picks_renamed_*`` 11 to
+       15 s), and ``double_step`` fails on ``det_entry_renamed`` at step 1
+   * - ``make formal-eco``
+     - 8921987
+     - PASS, the macro clock proof and its cover on the patched RTL
 
 The sign-off command's own comparison with the RTL proves 5,992 of the
 5,996 registers' next states of the 1.2 netlist, and checks the other four
