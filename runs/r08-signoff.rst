@@ -2,7 +2,7 @@ r08: sign-off of the 56% outline, recorded
 ==========================================
 
 ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran on a clean clone of
-commit 76f8aeb, with the shared documents beside it. It rebuilt the block
+commit 76f8aeb, with the project documents beside it. It rebuilt the block
 from the RTL through the ECO stage to the GDS on the outline of run r07, ran
 the sign-off command in all four modes, then the netlist simulations and the
 target check. The whole run took 4,170 s, of which the command's DRC took

@@ -2,7 +2,7 @@ r09: release 1.0
 ================
 
 The release run of Porlock-SLD 1.0 ran on a clean clone of commit 5bd69d4,
-with the shared documents beside it: ``make signoff THREADS=8
+with the project documents beside it: ``make signoff THREADS=8
 SIGNOFF_ARGS=--release``, then ``make handoff THREADS=8``. The first
 rebuilt the block from the RTL through the ECO stage to the GDS, ran the
 sign-off command with the release bars in all four modes, then the netlist

@@ -2,7 +2,7 @@ r13: release 1.1
 ================
 
 The release run of Porlock-SLD 1.1 ran on a clean clone of commit 53e3494,
-with the shared documents beside it, on 8 threads: ``make signoff THREADS=8
+with the project documents beside it, on 8 threads: ``make signoff THREADS=8
 SIGNOFF_ARGS=--release``, then, after a pull of the pattern simulation
 commits 51ffc71 and 9005537, ``make handoff THREADS=8``. The pull changed no
 input of a layout stage or of the sign-off, so the hand-off read the

@@ -1,8 +1,8 @@
 r16: release run of 1.2
 =======================
 
-The run started from a clean clone of commit 1a0d668, with the shared
-folder beside it:
+The run started from a clean clone of commit 1a0d668, with the project
+documents beside it:
 
 .. code-block:: text
 

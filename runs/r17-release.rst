@@ -1,8 +1,8 @@
 r17: release run of 1.1 and 1.2 from one clean checkout
 ========================================================
 
-The run started from a clean clone of commit b443726, with the shared
-folder beside it and an empty build folder, and ran two commands one after
+The run started from a clean clone of commit b443726, with the project
+documents beside it and an empty build folder, and ran two commands one after
 the other with no change to the clone between them:
 
 .. code-block:: text
