@@ -141,6 +141,12 @@ beside it or after it.
        the step (447 s for ``reset_value``, 641 s for ``trailer_sent``,
        the slowest relation 299 s, each ``s5_picks_renamed_*`` 11 to
        15 s), and ``double_step`` fails on ``det_entry_renamed`` at step 1
+   * - ``make formal-round-robin FORMAL_JOBS=6`` on the 1.1 sources, in
+       the same clone, after the recipe took the tree as an argument
+     - 8921987
+     - PASS in 4,452 s: base cases and all 120 relations for both
+       mutants, ``s5_picks_renamed`` in 2,043 s and 1,970 s, and
+       ``double_step`` fails
    * - ``make formal-eco``
      - 8921987
      - PASS, the macro clock proof and its cover on the patched RTL
