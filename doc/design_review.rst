@@ -354,7 +354,7 @@ Release 1.1
      - Passes, 858 buffers in 5 levels (run r13), and the 5,976 scan flops
        of 1.1 reached through buffers in the 1.2 netlist (runs r16 and
        r17), and all 5,984 with the eight spare flops once the target
-       counted them, on the 1.2 layout of r17
+       counted them, on the 1.2 layout of r17 and in the release run r18
 
 Release 1.2
 -----------

@@ -986,7 +986,12 @@ the capture of every scan flop, the tester program and the metal-only
 revision are settled in runs r11, r13, r16 and r17 and the sections above.
 The release run r17 signed both releases off with the release bars in one
 ``make signoff`` from a clean checkout, and made the hand-off after it
-(``runs/r17-release.rst``). These items remain:
+(``runs/r17-release.rst``). Its ``scan_enable`` target still counted the
+5,976 scan flops of release 1.1 and left out the 8 spare flops that the ECO
+joined to the chains; the target now counts every flop in a chain, and the
+release run r18 repeated r17 on a clean checkout of 5a117c4 with it: the
+same results and figures, and 5,984 of 5,984 flops on the scan-enable tree
+(``runs/r18-release.rst``). These items remain:
 
 - The drop at 1.25 times the workload power, and the share left to the
   chip grid, are scaled from the analysis at the workload power. The power
@@ -1020,11 +1025,6 @@ The release run r17 signed both releases off with the release bars in one
   project's own proof of the synthesis netlist against the RTL (``make
   equivalence``, and ``make eco-equivalence`` for 1.2) and the sign-off's
   full proof of the final netlist against the synthesis netlist cover them.
-- In run r17 the ``scan_enable`` target still left out the 8 spare flops
-  that the ECO joined to the chains, and counted the 5,976 scan flops of
-  release 1.1. The target now counts every flop in a chain, and on the
-  1.2 layout of r17 it reaches 5,984 of 5,984 through the tree. ``make
-  signoff`` has not been run again with it.
 - Four spare cells have no access to their output pin under the 1.1 wiring
   (see `Release 1.2 layout`_).
 - The manufacturer field of IDCODE (bits 11:1) is zero. It is fixed in the

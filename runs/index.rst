@@ -199,3 +199,13 @@ check compares later runs.
      - 0
      - 716,576
      - 56.8%
+   * - `r18 <r18-release.rst>`_
+     - 5a117c4
+     - Release run of r17 repeated with the commits after it: both configurations SIGNOFF PASS with the release bars, targets 6 of 6 with the changed scan_enable count, make handoff, same figures as r17
+     - +0.547 (extracted)
+     - 0
+     - +0.066 (shift and capture)
+     - not recorded
+     - 0
+     - 716,576
+     - 56.8%

@@ -176,7 +176,8 @@ Not checked
   chains. The target was then changed to count every flop in a chain, and
   the changed script on this run's 1.2 layout gave ``PASS scan_enable: 5984
   of 5984 scan flops through 858 buffers in 5 levels`` and 6 of 6 targets,
-  and on the 1.1 layout 5,976 of 5,976.
+  and on the 1.1 layout 5,976 of 5,976. Run r18 ran ``make signoff``
+  again with the changed target (``r18-release.rst``).
 - The sign-off DRC of the release run has no extra rules (the command
   leaves them out above 10,000 cells). The full deck ran in r15 on the same
   masks.

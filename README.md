@@ -52,8 +52,12 @@ netlist simulations, targets, ECO check and hand-off of 1.2 passed
 testbench and documents, and change neither the RTL, the patches 02 to 04,
 the flow, the constraints nor the sign-off configurations. Among the
 project's own checks that `make signoff` runs, the scan_enable target now
-counts the spare flops in the chains, and gives 6 of 6 on the r17 layout. The pictures are those
-of r16, whose 1.2 GDS has the same masks as that of r17.
+counts the spare flops in the chains. Run r18 repeated both commands on a
+clean checkout of 5a117c4, which holds those commits: both releases got
+SIGNOFF PASS with the release bars again, the targets gave 6 of 6 with
+5,984 of 5,984 flops on the scan-enable tree, the hand-off passed, and every
+figure of the table came out as in r17 (`runs/r18-release.rst`). The
+pictures are those of r16, whose 1.2 GDS has the same masks as that of r17.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
