@@ -52,7 +52,7 @@ export FLOW_SDC   := $(SDC_FILE)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_DIR) NUM_CORES=$(THREADS)
 
-FLOW_FILES := flow/config.mk tools/tools.mk
+FLOW_FILES := flow/config.mk tools/tools.mk $(if $(GRADE),flow/grade_$(GRADE).mk)
 
 # Run a layout script on the database that a stage saved in its folder
 define on_stage
@@ -90,7 +90,8 @@ $(SYNTH_DIR)/inputs.sha: FORCE
 	@mkdir -p $(SYNTH_DIR)
 	@$(PYTHON) scripts/flow/design_sources.py $(DESIGN) $(SYNTH_DIR)/sources.tcl $(SYNTH_DIR)/sources.txt
 	@$(PYTHON) scripts/flow/stamp.py $@ --list $(SYNTH_DIR)/sources.txt $(SDC_FILES) \
-	  $(SYNTH_FILES) $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS) --value threads=$(THREADS)
+	  $(SYNTH_FILES) $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS) --value threads=$(THREADS) \
+	  --value clk=$(CLK_PERIOD_NS),$(CLK_UNCERTAINTY_NS)
 
 $(SYNTH_DIR)/cells.txt: $(SYNTH_DIR)/$(TOP).v scripts/flow/cell_count.py
 	@$(PYTHON) scripts/flow/cell_count.py $< --out $@
@@ -380,6 +381,34 @@ signoff: $(ECO_DIR)/$(TOP).gds $(METAL_DIR)/$(TOP).gds eco-synth
 	$(PYTHON) scripts/eco/check_eco.py $(ECO_DIR)/$(TOP).def $(METAL_DIR)/$(TOP).def \
 	  --chains $(METAL_DIR)/scan_chains.txt --spares $(METAL_DIR)/spares.txt || status=1; \
 	exit $$status
+
+# The 135 MHz grade: the release 1.2 sources as eco-source makes them,
+# unchanged, laid out anew in a build folder of its own with the settings of
+# flow/grade_135.mk. `make grade-STAGE` runs any stage above on the grade,
+# such as grade-place or grade-eco.
+GRADE_NAME   ?= 135
+GRADE_BUILD  ?= build/$(TOP)-$(GRADE_NAME)
+GRADE_DESIGN := $(GRADE_BUILD)/design.json
+GRADE_FLOW   := $(GRADE_BUILD)/flow_design.json
+GRADE_MAKE    = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN=$(GRADE_FLOW) GRADE=$(GRADE_NAME)
+
+.PHONY: grade-source grade-settings
+
+grade-source: $(GRADE_DESIGN)
+
+grade-settings:
+	@echo "$(CLK_PERIOD_NS)"
+
+$(GRADE_BUILD)/source.sha: $(METAL_DESIGN) FORCE
+	@mkdir -p $(GRADE_BUILD)
+	@$(PYTHON) scripts/flow/stamp.py $@ $(METAL_DESIGN) scripts/flow/grade_design.py flow/grade_$(GRADE_NAME).mk
+
+$(GRADE_DESIGN): $(GRADE_BUILD)/source.sha
+	@$(PYTHON) scripts/flow/grade_design.py $(METAL_DESIGN) \
+	  --period $$($(MAKE) --no-print-directory -s GRADE=$(GRADE_NAME) grade-settings) --out $@ --flow-out $(GRADE_FLOW)
+
+grade-%: $(GRADE_DESIGN)
+	@$(GRADE_MAKE) $*
 
 # Equivalence of the synthesized and the placed netlist with the RTL
 equivalence: $(SYNTH_DIR)/$(TOP).v

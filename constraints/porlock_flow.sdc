@@ -5,10 +5,10 @@ source constraints/porlock_functional.sdc
 # Test inputs
 # test_mode and scan_en are left free so that placement and repair see the
 # shift paths and build a tree for scan_en. Both take the tester's quarter of
-# the clk period. Hold is cut because neither changes while a pattern is
-# clocked.
+# the clk period, to 10 ps. Hold is cut because neither changes while a
+# pattern is clocked.
 set clk_launch [at_mean_arrival clk]
-set_input_delay {*}$clk_launch -max 2.13 [get_ports {test_mode scan_en}]
+set_input_delay {*}$clk_launch -max [expr {round(25.0 * $::env(CLK_PERIOD_NS)) / 100.0}] [get_ports {test_mode scan_en}]
 set_input_delay {*}$clk_launch -min 0.0 [get_ports {test_mode scan_en}]
 set_false_path -hold -from [get_ports {test_mode scan_en}]
 

@@ -1,10 +1,12 @@
 # Porlock-SLD functional clocks and ports
 
 # Clocks
-create_clock -name clk -period 8.51 [get_ports clk]
+# The grade sets the clk period and its setup uncertainty (see
+# constraints/porlock_common.sdc).
+create_clock -name clk -period $::env(CLK_PERIOD_NS) [get_ports clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 create_clock -name tck -period 50.0 [get_ports tck]
-set_clock_uncertainty -setup 0.255 [get_clocks clk]
+set_clock_uncertainty -setup $::env(CLK_UNCERTAINTY_NS) [get_clocks clk]
 set_clock_uncertainty -setup 0.6 [get_clocks pclk]
 set_clock_uncertainty -setup 1.5 [get_clocks tck]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk tck}]
@@ -42,9 +44,9 @@ set_output_delay {*}$tck_ports -min 0.0 [get_ports {tap_tdo tap_tdo_en}]
 # The scan ports carry data only in the test modes. Here scan_in feeds only
 # scan inputs that scan_en deselects, and nothing outside reads scan_out, so
 # both are bounded like the asynchronous ports and have no hold check.
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay $::env(CLK_PERIOD_NS) -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
-set_max_delay 8.51 -ignore_clock_latency -to [get_ports scan_out*]
+set_max_delay $::env(CLK_PERIOD_NS) -ignore_clock_latency -to [get_ports scan_out*]
 
 # Clock crossings
 # clk, pclk and tck are asynchronous here. Each crossing lands on a
@@ -54,7 +56,7 @@ set_max_delay 8.51 -ignore_clock_latency -to [get_ports scan_out*]
 foreach launch {clk pclk tck} {
   foreach capture {clk pclk tck} {
     if {$launch ne $capture} {
-      set_max_delay 8.51 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+      set_max_delay $::env(CLK_PERIOD_NS) -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
       set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
     }
   }

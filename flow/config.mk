@@ -23,6 +23,14 @@ export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_t
 # Corners
 export CORNERS = slow fast
 
+# Grade
+# The clk period and its setup uncertainty, in ns, that the constraints read
+# (3% of the period). These are release 1.1's and 1.2's, at 117.5 MHz. A
+# faster grade of the same RTL names its settings file with GRADE, which
+# overrides these and any layout setting below that it changes.
+export CLK_PERIOD_NS      = 8.51
+export CLK_UNCERTAINTY_NS = 0.255
+
 # Outline
 # The core holds the macros and the routed cell area of the first layout on the
 # frozen RTL, (1,001,461 + 702,862) um2, at 56.3% and a width over height of
@@ -154,3 +162,8 @@ export ECO_MARGIN = 20
 # them in run r10.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/decap.tcl
 export FILL_CELLS           = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Settings of a grade, which override the ones above
+ifneq ($(GRADE),)
+include $(FLOW_SCRIPTS)/grade_$(GRADE).mk
+endif

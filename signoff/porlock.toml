@@ -14,22 +14,26 @@ synth = "build/porlock/synth/porlock.v"
 def = "build/porlock/eco/porlock.def"
 gds = "build/porlock/eco/porlock.gds"
 
-# Modes
+# Modes, with the clk period and setup uncertainty of release 1.1
 [[mode]]
 name = "func"
 sdc = ["constraints/porlock_func.sdc"]
+vars = { CLK_PERIOD_NS = "8.51", CLK_UNCERTAINTY_NS = "0.255" }
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/porlock_mbist.sdc"]
+vars = { CLK_PERIOD_NS = "8.51", CLK_UNCERTAINTY_NS = "0.255" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/porlock_shift.sdc"]
+vars = { CLK_PERIOD_NS = "8.51", CLK_UNCERTAINTY_NS = "0.255" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/porlock_capture.sdc"]
+vars = { CLK_PERIOD_NS = "8.51", CLK_UNCERTAINTY_NS = "0.255" }
 
 # Kit SRAMs
 [[macro]]

@@ -25,22 +25,26 @@ keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
 layers = ["TopVia2", "TopMetal2"]
 reason = "Release 1.2 is a metal-only revision of 1.1. The netlist, logic and clock_tree items are left out because the change connects spare cells, adds eight spare flops to clock leaves and reconnects the old D inputs of five registers. The ECO routes on Metal2 to TopMetal1, so TopVia2 and TopMetal2 keep their wires"
 
-# Modes
+# Modes, with the clk period and setup uncertainty of release 1.1
 [[mode]]
 name = "func"
 sdc = ["constraints/porlock_func.sdc"]
+vars = { CLK_PERIOD_NS = "8.51", CLK_UNCERTAINTY_NS = "0.255" }
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/porlock_mbist.sdc"]
+vars = { CLK_PERIOD_NS = "8.51", CLK_UNCERTAINTY_NS = "0.255" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/porlock_shift.sdc"]
+vars = { CLK_PERIOD_NS = "8.51", CLK_UNCERTAINTY_NS = "0.255" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/porlock_capture.sdc"]
+vars = { CLK_PERIOD_NS = "8.51", CLK_UNCERTAINTY_NS = "0.255" }
 
 # Kit SRAMs
 [[macro]]
