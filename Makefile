@@ -417,6 +417,17 @@ equivalence: $(SYNTH_DIR)/$(TOP).v
 equivalence-place: $(PLACE_DIR)/$(TOP).odb
 	@$(call prove_equal,$(PLACE_DIR)/$(TOP).v,$(EQUIV_DIR)/place,--const scan_en=0 --remove-port scan_out)
 
+# Worst setup path of each group at the slow corner, on the database of a
+# stage, with the func constraints of the period that the call gives
+PATHS_DIR   ?= $(PLACE_DIR)
+PATHS_STAGE ?= $(notdir $(PATHS_DIR))
+PATHS_SPEF  ?=
+
+.PHONY: paths
+paths:
+	$(call on_stage,flow/path_groups.tcl,$(PATHS_DIR),PATHS_STAGE=$(PATHS_STAGE) PATHS_SDC=constraints/$(TOP)_func.sdc PATHS_SPEF=$(PATHS_SPEF))
+	@cat $(PATHS_DIR)/path_groups.txt
+
 # Flow checks on the placed design
 checks: $(PLACE_DIR)/$(TOP).odb
 	$(call on_stage,flow/checks.tcl,$(PLACE_DIR),CHECK_SDC="$(FUNC_SDC)")
