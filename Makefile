@@ -487,6 +487,85 @@ formal-round-robin:
 formal-round-robin-eco: $(METAL_DESIGN)
 	$(call round_robin_proof,$(METAL_SRC),$(abspath $(METAL_BUILD)/formal))
 
+# Drop-in check of the 135 MHz grade: outline, pins, supply taps and abstract
+# against those of release 1.2. Each abstract is written by the hand-off's
+# rule from its own final layout. A DROP_IN_SOURCE other than the 1.2 layout
+# is only read.
+DROP_IN_SOURCE     ?= $(METAL_DIR)
+DROP_IN_REFERENCE  ?= $(METAL_BUILD)/handoff
+DROP_IN_ABSTRACT   ?= $(GRADE_BUILD)/handoff
+DROP_IN_TEST_DIR   := $(GRADE_BUILD)/drop-in-test
+DROP_IN_PIN        ?= apb_paddr[0]
+DROP_IN_GRADE_FILES = --def $(GRADE_BUILD)/eco/$(TOP).def --lef $(DROP_IN_ABSTRACT)/$(TOP).lef
+DROP_IN_SELF        = --reference-def $(GRADE_BUILD)/eco/$(TOP).def --reference-lef $(DROP_IN_ABSTRACT)/$(TOP).lef \
+                      --reference-name 'the original'
+
+.PHONY: drop-in drop-in-test drop-in-reference drop-in-abstract
+
+drop-in-reference:
+	@$(MAKE) --no-print-directory $(DROP_IN_REFERENCE)/$(TOP).lef HANDOFF_SOURCE=$(DROP_IN_SOURCE) \
+	  HANDOFF_DIR=$(DROP_IN_REFERENCE)
+
+drop-in-abstract: $(GRADE_DESIGN)
+	@$(GRADE_MAKE) $(DROP_IN_ABSTRACT)/$(TOP).lef HANDOFF_SOURCE=$(GRADE_BUILD)/eco HANDOFF_DIR=$(DROP_IN_ABSTRACT)
+
+drop-in: drop-in-reference drop-in-abstract
+	@$(PYTHON) scripts/checks/drop_in.py --reference-def $(DROP_IN_SOURCE)/$(TOP).def \
+	  --reference-lef $(DROP_IN_REFERENCE)/$(TOP).lef $(DROP_IN_GRADE_FILES)
+
+# The test reads the grade's DEF and abstract that drop-in leaves, and
+# compares the grade with copies of itself, so that it does not depend on its
+# pins matching release 1.2. The copy with one pin moved by one track must
+# fail on that pin alone, and an abstract with an unparsed line or none at all
+# must fail.
+drop-in-test:
+	@mkdir -p $(DROP_IN_TEST_DIR)
+	@rm -f $(DROP_IN_TEST_DIR)/missing.lef
+	@$(PYTHON) scripts/checks/drop_in.py $(DROP_IN_SELF) $(DROP_IN_GRADE_FILES) > $(DROP_IN_TEST_DIR)/same.txt \
+	  || { cat $(DROP_IN_TEST_DIR)/same.txt; echo "drop-in-test: FAIL, the grade differs from itself"; exit 1; }
+	@echo "drop-in-test: the grade against itself, $$(tail -1 $(DROP_IN_TEST_DIR)/same.txt)"
+	@$(PYTHON) scripts/checks/move_pin.py $(GRADE_BUILD)/eco/$(TOP).def $(DROP_IN_ABSTRACT)/$(TOP).lef \
+	  --pin '$(DROP_IN_PIN)' --out $(DROP_IN_TEST_DIR)
+	@if $(PYTHON) scripts/checks/drop_in.py $(DROP_IN_SELF) --def $(DROP_IN_TEST_DIR)/$(TOP).def \
+	    --lef $(DROP_IN_TEST_DIR)/$(TOP).lef > $(DROP_IN_TEST_DIR)/moved.txt; then \
+	  cat $(DROP_IN_TEST_DIR)/moved.txt; echo "drop-in-test: FAIL, the moved pin passed"; exit 1; fi
+	@test "$$(grep '^FAIL' $(DROP_IN_TEST_DIR)/moved.txt | cut -d: -f1 | tr '\n' ' ')" = "FAIL def_pins FAIL lef_pins " \
+	  -a "$$(grep -c '^     ' $(DROP_IN_TEST_DIR)/moved.txt)" = 2 \
+	  -a "$$(grep -cF '     $(DROP_IN_PIN): ' $(DROP_IN_TEST_DIR)/moved.txt)" = 2 \
+	  || { cat $(DROP_IN_TEST_DIR)/moved.txt; echo "drop-in-test: FAIL, not exactly $(DROP_IN_PIN) failed"; exit 1; }
+	@grep -A1 --no-group-separator '^FAIL' $(DROP_IN_TEST_DIR)/moved.txt | sed 's/^ */drop-in-test: /'
+	@sed '/^  OBS/i\    STRAY ;' $(DROP_IN_ABSTRACT)/$(TOP).lef > $(DROP_IN_TEST_DIR)/stray.lef
+	@for lef in stray missing; do \
+	  if $(PYTHON) scripts/checks/drop_in.py $(DROP_IN_SELF) --def $(GRADE_BUILD)/eco/$(TOP).def \
+	      --lef $(DROP_IN_TEST_DIR)/$$lef.lef > $(DROP_IN_TEST_DIR)/$$lef.txt \
+	    || ! grep -q '^FAIL lef_pins: cannot run' $(DROP_IN_TEST_DIR)/$$lef.txt; then \
+	    cat $(DROP_IN_TEST_DIR)/$$lef.txt; echo "drop-in-test: FAIL, the $$lef abstract did not fail"; exit 1; fi; \
+	  echo "drop-in-test: $$lef abstract fails, $$(grep -m1 '^     ' $(DROP_IN_TEST_DIR)/$$lef.txt | sed 's/^ *//')"; \
+	done
+	@echo "drop-in-test: PASS"
+
+# Spare cells whose pins the routed wiring leaves without a via landing. The
+# test runs the check on the 1.1 layout of BUILD, where it must fail and list
+# the four spares that the 1.2 ECO found without access.
+SPARE_ACCESS_DEF   ?= $(GRADE_BUILD)/eco/$(TOP).def
+SPARE_ACCESS_KNOWN := spare_12_7 spare_20_0 spare_34_7 spare_35_7
+
+.PHONY: spare-access spare-access-test
+
+spare-access:
+	@$(PYTHON) scripts/checks/spare_access.py $(SPARE_ACCESS_DEF)
+
+spare-access-test: $(ECO_DIR)/$(TOP).odb
+	@echo "spare-access-test: $(ECO_DIR)/$(TOP).def must fail on $(SPARE_ACCESS_KNOWN)"
+	@$(PYTHON) scripts/checks/spare_access.py $(ECO_DIR)/$(TOP).def > $(ECO_DIR)/spare_access.txt; \
+	  test $$? -eq 1 || { cat $(ECO_DIR)/spare_access.txt; echo "spare-access-test: FAIL, the check passed"; exit 1; }
+	@grep "^     \|^spare_access:" $(ECO_DIR)/spare_access.txt
+	@for cell in $(SPARE_ACCESS_KNOWN); do \
+	  grep -q "^     $$cell " $(ECO_DIR)/spare_access.txt \
+	    || { echo "spare-access-test: FAIL, $$cell is not listed"; exit 1; }; \
+	done
+	@echo "spare-access-test: PASS"
+
 # Landing checks: the flow through placement, its checks and the equivalence proof among them
 ci:
 	@scripts/ci.sh

@@ -193,9 +193,11 @@ def overlaps(one, other):
 
 # Flow settings
 
-def read_settings(path):
+def read_settings(paths):
     values = {}
-    lines = Path(path).read_text(errors="replace").replace("\\\n", " ").splitlines()
+    lines = []
+    for path in paths:
+        lines += Path(path).read_text(errors="replace").replace("\\\n", " ").splitlines()
     for line in lines:
         line = line.split("#", 1)[0]
         match = re.match(r"\s*(?:export\s+)?([A-Za-z_]\w*)\s*(\?=|:=|\+=|=)\s*(.*)$", line)
@@ -557,7 +559,8 @@ def check_scan_chains(report, design, masters):
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow settings to the floorplan and scan targets.")
     parser.add_argument("def_file", help="placed or routed DEF")
-    parser.add_argument("--settings", default=str(ROOT / "flow" / "config.mk"), help="flow settings (make syntax)")
+    parser.add_argument("--settings", action="append",
+                        help="flow settings (make syntax), later files over earlier ones (default: flow/config.mk)")
     parser.add_argument("--signoff", default=str(ROOT / "signoff" / "porlock.toml"), help="sign-off configuration with power.sources")
     parser.add_argument("--lef", action="append", help="LEF files, technology first (default: the kit's)")
     parser.add_argument("--pending", default=str(ROOT / "signoff" / "pending"), help="open items, one key and reason a row")
@@ -568,7 +571,7 @@ def main():
         print(f"reading {args.def_file}")
         layers, sites, masters = read_lefs(args.lef or default_lefs())
         design = read_def(args.def_file)
-        settings = read_settings(args.settings)
+        settings = read_settings(args.settings or [str(ROOT / "flow" / "config.mk")])
         power = tomllib.loads(Path(args.signoff).read_text()).get("power", {})
         sources = power.get("sources")
     except (OSError, ValueError, TypeError, IndexError, KeyError, tomllib.TOMLDecodeError) as error:
