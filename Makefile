@@ -126,7 +126,7 @@ place: $(PLACE_DIR)/$(TOP).odb
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DIR)/$(TOP).odb FORCE
 	@$(PYTHON) scripts/flow/stamp.py $@ $(FLOORPLAN_DIR)/$(TOP).odb $(FLOORPLAN_DIR)/$(TOP).sdc \
 	  $(FLOW_FILES) flow/pin_bands.tcl flow/pins.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/report.tcl flow/clock_arrival.tcl \
-	  --value threads=$(THREADS)
+	  $(if $(GRADE),flow/grade_pins.tcl flow/grade_pins_status.tcl $(GRADE_PINS_DEF)) --value threads=$(THREADS)
 
 $(PLACE_DIR)/$(TOP).odb: $(PLACE_DIR)/inputs.sha
 	@mkdir -p $(RESULTS)
@@ -195,7 +195,7 @@ eco: $(ECO_DIR)/$(TOP).gds
 
 $(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/$(TOP).odb FORCE
 	@$(PYTHON) scripts/flow/stamp.py $@ $(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).sdc \
-	  $(FLOW_FILES) flow/eco.tcl flow/port_buffers.tcl flow/clock_arrival.tcl flow/report.tcl \
+	  $(FLOW_FILES) flow/eco.tcl flow/eco_steps.tcl flow/eco_hold.tcl flow/port_buffers.tcl flow/clock_arrival.tcl flow/report.tcl \
 	  flow/scan_enable.tcl $(SDC_FILES) --value threads=$(THREADS)
 
 $(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.sha
@@ -206,6 +206,8 @@ $(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.sha
 	@rm -f $@ $(ECO_DIR)/$(TOP).sdc
 	$(call on_stage,flow/eco.tcl,$(ECO_DIR),ECO_INPUT=route)
 	@grep -h "^eco:" $(ECO_DIR)/eco.log
+	$(if $(ECO_HOLD_SDC),$(call on_stage,flow/eco_hold.tcl,$(ECO_DIR)))
+	$(if $(ECO_HOLD_SDC),@grep -h "^eco:" $(ECO_DIR)/eco_hold.log)
 	$(call on_stage,flow/report.tcl,$(ECO_DIR),REPORT_STAGE=eco)
 	@cat $(ECO_DIR)/summary.txt
 	$(call on_stage,flow/scan_enable.tcl,$(ECO_DIR),SCAN_ENABLE_DATABASE=$(abspath $(ECO_DIR)/$(TOP).odb) \
@@ -390,7 +392,9 @@ GRADE_NAME   ?= 135
 GRADE_BUILD  ?= build/$(TOP)-$(GRADE_NAME)
 GRADE_DESIGN := $(GRADE_BUILD)/design.json
 GRADE_FLOW   := $(GRADE_BUILD)/flow_design.json
-GRADE_MAKE    = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN=$(GRADE_FLOW) GRADE=$(GRADE_NAME)
+GRADE_PINS   := $(PLACE_DIR)/$(TOP).def
+GRADE_MAKE    = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN=$(GRADE_FLOW) GRADE=$(GRADE_NAME) \
+                GRADE_PINS_DEF=$(abspath $(GRADE_PINS))
 
 .PHONY: grade-source grade-settings
 
@@ -407,7 +411,8 @@ $(GRADE_DESIGN): $(GRADE_BUILD)/source.sha
 	@$(PYTHON) scripts/flow/grade_design.py $(METAL_DESIGN) \
 	  --period $$($(MAKE) --no-print-directory -s GRADE=$(GRADE_NAME) grade-settings) --out $@ --flow-out $(GRADE_FLOW)
 
-grade-%: $(GRADE_DESIGN)
+# The pins of release 1.2 are those that the release 1.1 placement wrote
+grade-%: $(GRADE_DESIGN) $(PLACE_DIR)/$(TOP).odb
 	@$(GRADE_MAKE) $*
 
 # Equivalence of the synthesized and the placed netlist with the RTL
