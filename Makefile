@@ -126,7 +126,7 @@ place: $(PLACE_DIR)/$(TOP).odb
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DIR)/$(TOP).odb FORCE
 	@$(PYTHON) scripts/flow/stamp.py $@ $(FLOORPLAN_DIR)/$(TOP).odb $(FLOORPLAN_DIR)/$(TOP).sdc \
 	  $(FLOW_FILES) flow/pin_bands.tcl flow/pins.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/report.tcl flow/clock_arrival.tcl \
-	  $(if $(GRADE),flow/grade_pins.tcl flow/grade_pins_status.tcl $(GRADE_PINS_DEF)) --value threads=$(THREADS)
+	  $(if $(GRADE),flow/grade_pins.tcl flow/grade_pins_status.tcl flow/spare_cells.tcl $(GRADE_PINS_DEF)) --value threads=$(THREADS)
 
 $(PLACE_DIR)/$(TOP).odb: $(PLACE_DIR)/inputs.sha
 	@mkdir -p $(RESULTS)

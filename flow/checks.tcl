@@ -40,14 +40,14 @@ if {$warnings > 0} {
   puts $setup_log
 }
 
-# Take out the spare flops, whose clock pins are tied low on purpose. A
-# warning that names nothing else does not count.
-set spare_clocks [regexp -all -line {^  spare_[0-9]+_[0-9]+/CLK$} $setup_log]
-set other_pins [regexp -all -line {^  (?!spare_[0-9]+_[0-9]+/CLK$)\S} $setup_log]
+# Take out the spare flops and lockup latches, whose clock pins are tied
+# low on purpose. A warning that names nothing else does not count.
+set spare_clocks [regexp -all -line {^  spare_[0-9]+_(?:[0-9]+/CLK|lockup/GATE_N)$} $setup_log]
+set other_pins [regexp -all -line {^  (?!spare_[0-9]+_(?:[0-9]+/CLK|lockup/GATE_N)$)\S} $setup_log]
 if {[regexp -line {^Warning: There are ([0-9]+) unclocked register/latch pins\.$} $setup_log -> unclocked]
     && $unclocked == $spare_clocks && $other_pins == 0} {
   incr warnings -1
-  puts "check timing: $spare_clocks spare flops unclocked, not counted"
+  puts "check timing: $spare_clocks spare flops and latches unclocked, not counted"
 }
 result timing $warnings "$warnings check_setup warnings"
 

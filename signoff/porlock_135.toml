@@ -97,8 +97,8 @@ reason = "As IEEE 1149.1 requires, trst_n clears the TAP at once. One flop on th
 # Cells that the RTL does not hold
 [[allow]]
 what = "latch"
-names = ["scan_lockup_*"]
-reason = "Lockup latches hold each scan chain's data for half a cycle where the chain changes clock domain"
+names = ["scan_lockup_*", "spare_*_lockup"]
+reason = "Lockup latches hold each scan chain's data for half a cycle where the chain changes clock domain. Each spare cluster that holds a flop also holds a spare lockup latch, inputs tied and output open, so that a metal-only fix can join a spare flop to a chain of another clock"
 
 [[allow]]
 what = "unread_input"
