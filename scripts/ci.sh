@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 
 logs=build/ci
 placed=build/porlock/place/porlock.def
+grade_placed=build/porlock-135/place/porlock.def
 rm -rf "$logs"
 mkdir -p "$logs"
 
@@ -44,6 +45,14 @@ check flow_checks make checks
 check equivalence make equivalence-place
 check signoff_early signoff run signoff/porlock.toml --early "$placed" -j 4
 check floorplan python3 scripts/checks/check_floorplan.py "$placed"
+
+# The 135 MHz grade, on the release 1.2 sources
+check grade_function signoff run signoff/porlock_135.toml --only lock,design,bench -j 6
+check grade_to_placement make grade-place
+check grade_equivalence make grade-equivalence-place
+check grade_signoff_early signoff run signoff/porlock_135.toml --early "$grade_placed" -j 4
+check grade_floorplan python3 scripts/checks/check_floorplan.py "$grade_placed" \
+  --settings flow/config.mk --settings flow/grade_135.mk --signoff signoff/porlock_135.toml
 
 if ((failed)); then
   echo "failed: ${failures[*]}"
