@@ -423,3 +423,40 @@ Release 1.2
        patched RTL of 1.2 (``make formal-round-robin-eco``) the base case
        and all 124 relations pass for both mutants, with that relation
        checked bin by bin
+
+Release 1.2, for the next layout
+--------------------------------
+
+These findings on release 1.2 are taken up by the 135 MHz grade, which is a
+new layout of the release 1.2 RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 14 14
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - 28
+     - Moderate
+     - Four spare cells had no access to their output pin under the 1.1
+       wiring, so no fix could use them without moving other nets.
+     - The spare plan of the next layout blocks Metal2 and Metal3 over one
+       shape of every spare output, and a fix deletes the blockage over each
+       output that it connects.
+     - The project's spare access check (``make spare-access``, and
+       ``make spare-access-test`` on the 1.1 layout)
+     - Passes on the grade: 0 of 1,590 spare pins without access (run r23).
+       The check fails on the 1.1 layout with 9 output pins, the four known
+       ones among them
+   * - 29
+     - Minor
+     - The ECO changed ten masks, Metal2 to TopMetal1 with their vias,
+       where a metal-only revision is priced by its mask count.
+     - A layer plan that keeps each change on the fewest masks that its
+       distances allow.
+     - ``make eco-masks`` on the next metal-only revision
+     - Open for the next metal-only revision

@@ -21,6 +21,111 @@ decap cells in the rows. The figures of 1.2 come from the release runs r16
 and r17, which gave the same figures on the same masks, and those of 1.1 from runs r11 and r13 (commit 53e3494), marked with their
 run. A figure of release 1.0 is marked with its run, r08 or r09.
 
+135 MHz grade
+-------------
+
+Release 1.3 adds a second grade of release 1.2, signed off with clk at
+135 MHz (7.407 ns) for the camera's 100 fps mode. The grade has the RTL,
+registers, identification values and testbench of release 1.2 and a layout
+of its own on the same outline, with every pin and supply tap where release
+1.2 has it. Everything in this guide holds for both grades except where this
+section says otherwise. The figures of the grade come from run r23 (commit
+d820df4) unless marked otherwise.
+
+Choosing a grade
+~~~~~~~~~~~~~~~~
+
+Both grades read 0x504C0102 from the ID register and 0x25D01001 from IDCODE.
+Tell them apart by the chip's own identification, and load the tester
+program of the grade that the chip holds, because the scan chains of the two
+layouts differ.
+
+Outline, pins and taps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The die (2,149.92 x 1,443.96 um), the core, every signal pin with its layer,
+size and position, and the four TopMetal1 taps per rail on each of the north
+and south edges are those of release 1.2, so the tables in `Pins`_ and
+`Taps`_ hold for both grades. ``make drop-in`` compares the final DEF and
+the abstract of the grade with those of release 1.2 and fails on any
+difference, and the sign-off of the grade holds its ports, pins, pin order
+and outline to the final 1.2 DEF.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+Only clk changes. The budgets of the pixel input and the dot output stay in
+nanoseconds, because the CSI-2 receiver, the DMA and their wires stay where
+they are, so they take a larger share of the shorter period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - 135 MHz grade
+   * - clk in func and mbist
+     - 8.51 ns, setup uncertainty 0.255 ns
+     - 7.407 ns, setup uncertainty 0.222 ns
+   * - Pixel input and pix_tready output
+     - 3.4 ns
+     - 3.4 ns
+   * - Dot output and dot_tready input
+     - 4.25 ns
+     - 4.25 ns
+   * - Crossings, resets and scan ports in func, maximum delay
+     - 8.51 ns
+     - 7.407 ns
+   * - pclk, tck, APB and TAP budgets, shift and capture
+     - As in `Clocks`_ and `Port budgets`_
+     - The same
+
+Power and supply
+~~~~~~~~~~~~~~~~
+
+The workload run at 7.407 ns gives the grade's power, and the static drop at
+that power is held to the same 1.6% at the same taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - 135 MHz grade
+   * - Power of the workload run, typical corner
+     - 41.68 mW
+     - 47.3 mW
+   * - Mean current per rail
+     - 34.7 mA
+     - 39.4 mA
+   * - Block drop at the workload power, VDD and VSS
+     - 0.294%, 0.176%
+     - 0.26% (3.10 mV), 0.22% (2.64 mV)
+   * - Block drop at 1.25 times that power, scaled
+     - 0.37%, 0.22%
+     - 0.32% (3.88 mV), 0.28% (3.30 mV)
+   * - Left to the chip grid at 1.25 times the power, of 2% (24 mV)
+     - 1.63%, 1.78%
+     - 1.68% (20.12 mV), 1.73% (20.70 mV)
+
+At 1.25 times the grade's power each rail carries about 49.3 mA over its
+eight taps, against 43.4 mA for release 1.2.
+
+Spare cells of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade holds the 40 clusters of release 1.1 on the same grid, each with a
+lockup latch beside its flop, and five more clusters with three multiplexers
+and two AND-OR-invert cells each, at the APB pins, the TAP pins and the
+register file, control and TAP logic: 45 clusters, 465 spare gates, flops
+and latches, 9,943 um2 or 1.38% of the cells (*Porlock-SLD specification*,
+section Spare cells of the 135 MHz grade). Metal2 and Metal3 are blocked
+over one shape of every spare output, in the database only, and the
+project's spare access check (``make spare-access``) finds a via landing on
+every one of the 1,590 spare pins. A metal-only fix of the grade must delete
+the blockage over each output that it connects before it routes. The ECO
+script of release 1.2 predates the blockages and does not do that.
+
 Outline and neighbours
 ----------------------
 

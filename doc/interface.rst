@@ -2,7 +2,38 @@ Porlock-SLD interface
 =====================
 
 This document gives what is seen at the ports and registers of Porlock-SLD
-release 1.2. The decode itself is described in *Porlock-SLD specification*.
+release 1.2, which is built in two grades. The decode itself is described in
+*Porlock-SLD specification*.
+
+Grades
+------
+
+Both grades have the ports, registers and behaviour of release 1.2 and the
+same pins in the same places. They differ in the clk frequency that they are
+signed off for and in the layout behind the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - clk
+     - pclk
+     - tck
+     - Scan shift, capture
+   * - Release 1.2
+     - 117.5 MHz (8.51 ns)
+     - 50 MHz
+     - 20 MHz
+     - 25 MHz, 50 MHz
+   * - 135 MHz grade
+     - 135 MHz (7.407 ns)
+     - 50 MHz
+     - 20 MHz
+     - 25 MHz, 50 MHz
+
+The 135 MHz grade carries the 100 fps mode of 1280 x 800 pixels in about 76%
+of its clk cycles. The pixel input and dot output budgets are the same in
+nanoseconds for both grades (see *Porlock-SLD integration*).
 
 Ports
 -----
@@ -21,7 +52,7 @@ Ports
      - 1
      -
      - South
-     - Pixel and core clock, 117.5 MHz
+     - Pixel and core clock, 117.5 MHz (135 MHz in the 135 MHz grade)
    * - rst_n
      - in
      - 1
@@ -419,9 +450,14 @@ Releases 1.0 and 1.1 read the same values.
    * - 1.0, 1.1
      - 0x504C0100
      - 0x15D01001 (version 1)
-   * - 1.2
+   * - 1.2, both grades
      - 0x504C0102
      - 0x25D01001 (version 2)
+
+The 135 MHz grade reads the values of release 1.2, because its function,
+registers and testbench are those of release 1.2. The chip's own
+identification tells the grades apart, and it also selects each grade's
+tester program, because the scan chains of the two layouts differ.
 
 Requests that meet
 ------------------

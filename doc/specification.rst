@@ -1001,3 +1001,444 @@ release 1.2 from release 1.1, which read the same as release 1.0.
 The layout of release 1.2 is a metal-only revision of the release 1.1
 layout, made with its spare cells (`Spare cells`_). The layout figures in
 `Budgets`_ are those of release 1.1.
+
+135 MHz grade
+-------------
+
+The 135 MHz grade is release 1.2 laid out again for a clk of 135 MHz, so
+that the camera's 100 fps mode fits. A 1280 x 800 frame at 100 frames a
+second is 102.4 million pixels a second, which at one pixel per clock takes
+75.9% of the cycles at 135 MHz (87.1% at 117.5 MHz). The grade has the RTL,
+registers and identification values of release 1.2, and the outline, pins and
+supply taps of the release 1.2 layout, so that it drops into the same chip
+floorplan. The chip tells the grades apart by its own identification.
+
+The grade's sources are those that ``make eco-source`` builds from release
+1.1 and the patches of release 1.2. The flow takes the grade as a setting
+(``GRADE=135``), which changes the clk period of the constraints and any
+layout setting that the grade needs, and writes under its own build folder.
+
+Clocks and constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every mode keeps the structure of release 1.2. Only the clk period, its setup
+uncertainty and the bounds that follow the period change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - 135 MHz grade
+     - Derivation
+   * - clk period in func and mbist
+     - 8.51 ns
+     - 7.407 ns
+     - 1 / 135 MHz
+   * - clk setup uncertainty
+     - 0.255 ns
+     - 0.222 ns
+     - 3% of the period
+   * - Crossings, reset and scan ports, maximum delay
+     - 8.51 ns
+     - 7.407 ns
+     - One clk period
+   * - Pixel input and pix_tready output budget
+     - 3.4 ns
+     - 3.4 ns
+     - The CSI-2 receiver and its wires stay where they are, so the budget
+       stays in nanoseconds (46% of the grade's period)
+   * - Dot output and dot_tready input budget
+     - 4.25 ns
+     - 4.25 ns
+     - The DMA stays as far away as before (57% of the period)
+   * - APB and TAP budgets
+     - 9.0 and 20.0 ns
+     - 9.0 and 20.0 ns
+     - pclk and tck are unchanged
+   * - Shift and capture
+     - 40 ns and 20 ns, tester quarter 10 and 5 ns
+     - 40 ns and 20 ns, tester quarter 10 and 5 ns
+     - The tester's timeplates are unchanged
+   * - test_mode and scan_en in the flow's constraints
+     - 2.13 ns
+     - 1.85 ns
+     - A quarter of the clk period, to 10 ps
+
+The constraints read the period and the uncertainty from CLK_PERIOD_NS and
+CLK_UNCERTAINTY_NS, which the flow's settings and the sign-off configuration
+of each grade set. Without them the constraints stop with an error.
+
+Macros at 135 MHz
+~~~~~~~~~~~~~~~~~
+
+The figures below are the macros' Liberty arcs at the slews and loads of the
+release 1.2 layout, with the 5% derates of the constraints, as the timer
+reports them on that layout with the sign-off's slow extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Clock to output, slow
+     - Clock to output, fast
+     - Input hold, slow (address, data)
+     - Input hold, fast (address, data)
+   * - lb0 to lb3 (512 x 32)
+     - 6.806 ns
+     - 2.218 ns
+     - 0.902, 0.850 ns
+     - 0.339, 0.327 ns
+   * - drb0 to drb3 (256 x 48)
+     - 5.710 ns
+     - 1.829 ns
+     - 1.003, 1.123 ns
+     - 0.386, 0.403 ns
+   * - cb0, cb1 (512 x 64)
+     - 6.894 ns
+     - 2.246 ns
+     - 0.971, 1.023 ns
+     - 0.382, 0.390 ns
+   * - vb0, vb1 (256 x 32)
+     - 5.521 ns
+     - 1.783 ns
+     - 0.939, 0.902 ns
+     - 0.366, 0.349 ns
+
+A read leaves the macro 6.9 ns after its clock at worst, which is 93% of
+the grade's period, so every read stays registered at the macro pins and the
+macro clock stays ahead of the registers. The lead L of a macro clock over
+the mean register arrival is bounded on three sides:
+
+- The read registers at the macro pins need L of at least the clock to output
+  plus wire and setup, less the period and its uncertainty. On the 1.2 layout
+  the worst read (lb3) has 0.570 ns of slack at 7.407 ns with L = 0.698 ns,
+  so L must be at least 0.13 ns at the slow corner.
+- The macro inputs lose what L gains. Their worst path (cb1, BIST data) has
+  3.227 ns of slack at 7.407 ns with L = 0.835 ns, so L may reach 4.06 ns.
+- Hold at the macro inputs does not depend on the period and gains from L.
+  At the fast corner, where L is 0.30 to 0.38 ns, the worst hold slack into a
+  macro is 0.130 ns (lb3 data).
+
+The lead of release 1.2, 0.8 ns at the slow corner with a tolerance of
+0.05 ns, leaves 0.57 ns on the read side and 3.2 ns on the input side, so the
+grade keeps it (MACRO_CLOCK_LEAD).
+
+Paths that set the period
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst setup path of each group of the release 1.2 layout, timed with the
+sign-off's slow extraction at 8.51 ns and again against 7.407 ns
+(``make paths`` on the final 1.2 database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Worst path
+     - Slack at 8.51 ns
+     - Slack at 7.407 ns
+   * - Macro reads
+     - lb3 A_DOUT[28] to its read register
+     - +1.640 ns
+     - +0.570 ns
+   * - Macro inputs
+     - cb1 BIST data register to A_BIST_DIN[63]
+     - +4.297 ns
+     - +3.227 ns
+   * - Linker
+     - ``u_linker.u_scorer.s2_half`` to ``s3_current[15]``
+     - +0.545 ns
+     - -0.525 ns
+   * - Codebook way select
+     - cb0 read register to ``u_codebook.u_loader.loader_din[1]``
+     - +1.581 ns
+     - +0.511 ns
+   * - Centroid and detector
+     - ``u_linker.state[1]`` to ``u_detector.u_queue.out_data[12]``
+     - +1.631 ns
+     - +0.561 ns
+   * - MBIST
+     - ``u_mbist.element[2]`` to ``u_mbist.address[6]``
+     - +3.567 ns
+     - +2.497 ns
+   * - Output and control
+     - dot_tready to ``u_dot_out.dot_tdata[54]``
+     - +0.803 ns
+     - -0.267 ns
+   * - Crossings
+     - Between clk, pclk and tck, bounded by one clk period
+     - +6.630 ns
+     - +5.527 ns
+
+Two groups fail on the 1.2 layout at the grade's period, and the plan for
+each group is as follows:
+
+- Linker. s2_half selects which half of the bins the scorer's second stage
+  qualifies, so it drives the bin select, the height subtraction and the
+  reach compare in front of every bit of s3_current. The 1.2 netlist was
+  mapped for 8.51 ns with 0.03 ns of estimated slack. The grade is
+  synthesized for 7.407 ns, which maps this cone for the shorter period, and
+  is then placed with timing-driven placement and repaired at each stage.
+- Output and control. dot_tready arrives 4.25 ns into the period and, through
+  load_output, enables the 64-bit output register and steers its data
+  select, so 2.9 ns remain for the input buffer, the fan-out tree and setup.
+  Synthesis at 7.407 ns and the placement repairs size that tree for the
+  shorter period. The dot_* pins stay on the east edge, next to the output
+  register.
+- Macro reads, codebook way select, centroid and MBIST keep at least
+  0.5 ns at 7.407 ns, and need no change beyond the lead above. MBIST runs at
+  speed, so its paths are timed at 7.407 ns in the mbist mode.
+- Crossings keep more than 5 ns and need no change.
+
+The macros stay where release 1.2 has them, because every group that reads
+or writes them keeps its slack at the grade's period and the drop-in needs
+the same pins, which face the same logic. If a placement shows a macro
+group failing, the macros may move inside the outline.
+
+Spare cells of the 135 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the grid of spare clusters of release 1.1 and adds what the
+metal-only fix of release 1.2 was short of (see *Porlock-SLD integration*,
+section Spare cells). Every cluster holds a lockup latch beside its flop.
+Five more clusters, with more multiplexers and AND-OR-invert cells, stand at
+the APB and TAP pins and at the register file, the control and the TAP
+logic. Routing blockages keep the wiring of the layout off one shape of
+every spare output, so that a later fix can reach it. The spares take
+9,943 um2, 1.38% of the standard-cell area.
+
+Clusters
+^^^^^^^^
+
+Each cluster stands on one row with its cells abutted from west to east in
+the order of the table. A grid cluster is 56.64 um long (214.1 um2) and a
+control cluster 72.96 um long (275.8 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a grid cluster
+     - In a control cluster
+     - Width
+   * - ``sg13g2_inv_2``
+     - 2
+     - 2
+     - 1.92 um
+   * - ``sg13g2_nand2_2``
+     - 2
+     - 2
+     - 2.88 um
+   * - ``sg13g2_nor2_2``
+     - 2
+     - 2
+     - 2.88 um
+   * - ``sg13g2_a21oi_2``
+     - 1
+     - 2
+     - 3.84 um
+   * - ``sg13g2_mux2_2``
+     - 1
+     - 3
+     - 5.28 um
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 1
+     - 16.80 um
+   * - ``sg13g2_dllrq_1``, the lockup latch
+     - 1
+     - 1
+     - 7.68 um
+   * - ``sg13g2_tielo``
+     - 3
+     - 4
+     - 1.92 um
+   * - ``sg13g2_tiehi``
+     - 1
+     - 1
+     - 1.92 um
+
+Every input is tied low, eight to a tie-low cell (the Liberty's fanout
+limit), the flop's clock and reset among them. A grid cluster has 23 such
+inputs and a control cluster 32. The latch's RESET_B is the one input tied
+high, by the cluster's tie-high cell. Every output is open.
+
+The release 1.2 fix built its register decode from NAND2 and NOR2 cells,
+held each new register bit with a multiplexer, and emptied five clusters
+near the register file. The control cluster therefore adds two multiplexers
+and an AND-OR-invert cell to those of a grid cluster. An ``sg13g2_a22oi_1``
+would form a two-term select in one cell, but the script of a metal-only fix
+maps its functions onto the masters of the grid cluster alone, so the
+control cluster adds more of the same masters and the script takes them as
+they are.
+
+Names
+^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Name
+   * - Gate or flop I of cluster C, counted from the west
+     - ``spare_C_I``
+   * - Lockup latch
+     - ``spare_C_lockup``
+   * - Tie-low cell K and its net
+     - ``spare_C_tie_K``, ``spare_C_low_K``
+   * - Tie-high cell and its net
+     - ``spare_C_tie_high``, ``spare_C_high``
+
+The grid clusters are numbered 0 to 39 as in release 1.1, and the control
+clusters 40 to 44. A spare gate or flop is free while every input sits on a
+``spare_C_low_K`` net.
+
+Places
+^^^^^^
+
+The 40 grid clusters stand where release 1.1 has them and are placed with
+the floorplan, so that placement works around them. Each free area of the
+core is divided into grid cells of at most 300 um a side with one cluster at
+the centre of each cell, and every point of a logic area is within 233 um of
+a cluster centre (table in `Spare cells`_).
+
+The control clusters are placed after global placement, just before detailed
+placement, because they are found from placed pins and cells. Each stands on
+the free row nearest the median place of its group, clear of the other
+clusters, and the detailed placer moves the cells that it covers aside. The pins are those of release 1.2, so clusters 40 and
+41 stand at the same places in every layout, and the other three follow the
+placement of their logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Stands at
+     - Found from
+   * - 40
+     - The APB pins
+     - The 81 ports ``apb_*``
+   * - 41
+     - The TAP pins
+     - The 4 ports ``tap_*``
+   * - 42
+     - The register file
+     - The registers ``u_regfile.*``
+   * - 43
+     - The control
+     - The registers ``u_control.*``
+   * - 44
+     - The TAP logic
+     - The registers ``u_tap.*``
+
+Area and spacing
+^^^^^^^^^^^^^^^^
+
+The 40 grid clusters take 8,564 um2 and the five control clusters 1,379 um2,
+9,943 um2 in all. The routed grade of run r23 has 721,059 um2 of standard
+cells, so the spares take 1.38% of it, against 7,112 um2 and 1.0% in release 1.1.
+
+The area share moves and the spacing stays at 300 um. The grade keeps the
+outline of release 1.2, so the spares cost no die area. The 2,831 um2 beyond
+release 1.1 raise utilization by 0.09 points of the 3,026,985 um2 core, and
+the grade lands at 56.9%. Held to 1%, the grid would have to thin out, and
+its steps are coarse, because each area takes a whole number of grid cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid cell
+     - Clusters
+     - Spare area
+     - Share
+     - Every point within
+   * - 300 um (this plan)
+     - 40 and 5
+     - 9,943 um2
+     - 1.38%
+     - 233 um
+   * - 320 to 350 um
+     - 36 and 5
+     - 9,087 um2
+     - 1.27%
+     - 252 um
+   * - 360 to 380 um
+     - 32 and 5
+     - 8,230 um2
+     - 1.15%
+     - 277 um
+   * - 400 um
+     - 20 and 5
+     - 5,661 um2
+     - 0.79%
+     - 377 um
+
+Only the 400 um grid stays within 1%, and a fix would then reach up to 377 um
+for a cluster, 25 fF more wire on each side of a spare at 0.17 fF per um. At
+7.407 ns a fix has 1.1 ns less cycle than at 8.51 ns. The release 1.2 fix
+also took cells from 20 of the 40 clusters and emptied five of them near the
+register file, so fewer clusters would leave it short of cells within reach.
+
+Lockup latch
+^^^^^^^^^^^^
+
+The latch lets a spare flop of one clock join a scan chain of another. It
+has the master of the chains' own lockup latches. Its D
+and GATE_N are tied low and its RESET_B high, so it is transparent and reads
+0. To put it into a chain ahead of a spare flop, connect GATE_N to the clock
+net of the flop before it in the chain, D to the net that this flop drives
+into the chain, and Q to SCD of the spare flop. RESET_B stays on the
+tie-high net. That net has room for seven more loads, such as the reset pin
+of a spare flop that takes a register without reset.
+
+The latch's gate and the flop's clock are tied, so both are unclocked. The
+timing check of the placed block finds 90 such pins in the grade, two in
+each cluster, and no other.
+
+Blockages over the outputs
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The wiring of release 1.1 covered the output pins of four spares, which no
+fix could reach without moving other nets. In the grade, Metal2 and Metal3
+are blocked over one Metal1 shape of each of the 465 spare outputs, 930
+blockages in all. The shape is chosen from those at least one Metal2 wire
+(0.2 um) wide. It is the one farthest from the cell's inputs, and among the
+shapes a micron or more away, the smallest. A blockage has no margin,
+because the router keeps its wires 0.21 um from a blockage, and that room
+takes the overhang of a via pad on the shape. Blockages over every shape
+of each output, 0.1 um wider, took the access of inputs next to the
+outputs and the tie nets' tracks along the row, and left 1,093 router
+violations.
+
+The blockages stand in the database and the DEF only. No mask holds them,
+and the GDS of the grade has no layer that a layout without them lacks.
+
+Before the router runs, a metal-only fix deletes the blockage on each layer
+over every spare output that it connects (``odb::dbObstruction_destroy`` on
+each blockage that overlaps the output pin) and keeps all others. The
+router then lands Via1 and Via2 on the freed shape and leaves on Metal2 or
+Metal3. Deleting a blockage changes no mask.
+
+The project's spare access check finds every pin of every spare with
+access in the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Spare cells
+     - Without access
+     - Pins without access
+   * - Release 1.1
+     - 360
+     - 9
+     - 9 of 1,200
+   * - The grade with the plan of release 1.1 (run r22)
+     - 360
+     - 14
+     - 14 of 1,200
+   * - The grade with this plan (run r23)
+     - 465
+     - 0
+     - 0 of 1,590

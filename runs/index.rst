@@ -209,3 +209,53 @@ check compares later runs.
      - 0
      - 716,576
      - 56.8%
+   * - `r19 <r19-grade-placement.rst>`_
+     - c990a81
+     - 135 MHz grade: first layout through the ECO stage, pins placed for its own netlist, worst paths by group, timing checks of sign-off
+     - +0.301 (extracted)
+     - 0
+     - +0.011 (shift and capture)
+     - 11 tracks on 8 edges
+     - 0
+     - 717,368
+     - 56.8%
+   * - `r20 <r20-grade-pins.rst>`_
+     - c990a81 with the pin scripts of 49f64f4
+     - 135 MHz grade on the pins of release 1.2, timing checks of sign-off
+     - -0.122 (extracted)
+     - -0.204
+     - +0.064
+     - 4 tracks on 4 edges
+     - 0
+     - 718,174
+     - 56.8%
+   * - `r21 <r21-grade-margin.rst>`_
+     - c990a81 with the pins and setup margins of 49f64f4
+     - 135 MHz grade, 0.15 ns setup margin in every repair and in the ECO after routing
+     - +0.316 (extracted)
+     - 0
+     - +0.005 (shift and capture)
+     - 3 tracks on 3 edges
+     - 0
+     - 714,993
+     - 56.7%
+   * - `r22 <r22-grade-test-hold.rst>`_
+     - c990a81 with the flow of 49f64f4
+     - 135 MHz grade, hold repair with the capture constraints in the ECO stage
+     - +0.317 (extracted)
+     - 0
+     - +0.123
+     - 3 tracks on 3 edges
+     - 0
+     - 720,578
+     - 56.9%
+   * - `r23 <r23-grade-spares.rst>`_
+     - d820df4
+     - 135 MHz grade with its spare plan, first whole sign-off: 30 checks pass, the record has no row yet
+     - +0.357 (extracted)
+     - 0
+     - +0.128
+     - 34 tracks on 32 edges
+     - 0
+     - 721,059
+     - 56.9%

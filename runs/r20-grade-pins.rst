@@ -11,6 +11,9 @@ status PLACED of the 1.2 DEF before global placement. Every other setting
 is that of r19. The PINS section of this run's placed DEF is then equal to
 that of the final 1.2 DEF.
 
+The run used commit c990a81 with the pin scripts and settings that commit
+49f64f4 holds, before its repair settings.
+
 Results
 -------
 

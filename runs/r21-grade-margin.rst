@@ -8,6 +8,9 @@ had given +0.017 ns. This run keeps 0.15 ns of setup in hand in every repair
 stage after routing with the same margin (ECO_SETUP_MARGIN), which only the
 grade sets. Everything else is as in r20.
 
+The run used commit c990a81 with the pin scripts and the setup margins that
+commit 49f64f4 holds, before its hold pass.
+
 .. list-table::
    :header-rows: 1
 

@@ -12,6 +12,9 @@ places the new cells around the fixed rest and reroutes their nets. The
 steps that both ECO passes share moved to ``flow/eco_steps.tcl``. The
 layout up to the first ECO pass is that of r21.
 
+The run used commit c990a81 with the flow scripts and settings that commit
+49f64f4 holds, which are those of this run.
+
 From the log of the second pass::
 
    [INFO RSZ-0046] Found 98 endpoints with hold violations.
