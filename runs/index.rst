@@ -13,8 +13,8 @@ freeze, 2,211.36 x 1,474.20 um, in r05 and r06, and the outline fixed again
 from the routed cell area, 2,129.76 x 1,421.28 um, from r07 on.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote in the
 last recording run of each configuration, ``porlock`` for release 1.1 (run
-r11) and ``porlock-eco`` for release 1.2 (run r16), against which the record
-check compares later runs.
+r11), ``porlock-eco`` for release 1.2 (run r16) and ``porlock-135`` for the
+135 MHz grade (run r23), against which the record check compares later runs.
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +251,7 @@ check compares later runs.
      - 56.9%
    * - `r23 <r23-grade-spares.rst>`_
      - d820df4
-     - 135 MHz grade with its spare plan, first whole sign-off: 30 checks pass, the record has no row yet
+     - 135 MHz grade with its spare plan, first whole sign-off: 30 checks pass, the record has no row yet; then SIGNOFF PASS with --record
      - +0.357 (extracted)
      - 0
      - +0.128

@@ -106,4 +106,13 @@ on VDD and 0.220% on VSS against the limit of 1.6%. The goals hold the die
 and core to the 1.2 outline within 5 nm.
 
 The only failure is the record, because the grade had no recorded figures.
-The figures of the same build were then recorded with ``--record``.
+``signoff run signoff/porlock_135.toml -j 8 --record`` then ran every check
+again on the same build and wrote its 18 figures to ``runs/signoff.csv``::
+
+   PASS  drc          3 of 3 items passed
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS porlock-135: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The figures of the second run equal those of the first. The layout picture
+``runs/r23-layout.png`` is drawn from this run's GDS by ``make
+layout-picture`` on the grade.

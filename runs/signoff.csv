@@ -17,6 +17,24 @@ porlock,setup_slack_ns,0.570605
 porlock,synth_cells,33849
 porlock,timed_endpoints,63056
 porlock,wire_length_um,3.06521e+06
+porlock-135,bench_cycles,340230
+porlock-135,bench_mbist_cycles,13343
+porlock-135,bench_pixels_per_cycle,1
+porlock-135,bench_power_from_ns,512268
+porlock-135,bench_power_to_ns,2.49773e+06
+porlock-135,cell_area_um2,721059
+porlock-135,core_area_um2,3.02699e+06
+porlock-135,die_area_um2,3.1044e+06
+porlock-135,excepted_endpoints,5564
+porlock-135,exceptions,12
+porlock-135,hold_slack_ns,0.12837
+porlock-135,max_delays_ns,7.407
+porlock-135,period_ns,7.407
+porlock-135,power_mw,47.3826
+porlock-135,setup_slack_ns,0.357133
+porlock-135,synth_cells,34068
+porlock-135,timed_endpoints,63148
+porlock-135,wire_length_um,3.06036e+06
 porlock-eco,bench_cycles,334209
 porlock-eco,bench_mbist_cycles,13343
 porlock-eco,bench_pixels_per_cycle,1
