@@ -3,9 +3,11 @@
 # HANDOFF_SOURCE is the folder of the signed-off database. Left at the ECO
 # stage or the metal-only ECO, make brings it up to date first. Set to another
 # folder, it is only read. HANDOFF_TAP names the TAP source of its release,
-# and HANDOFF_SIM_ARGS the netlist simulation settings of its testbenches.
+# HANDOFF_SIM_ARGS the netlist simulation settings of its testbenches and
+# HANDOFF_LIMITS the locked limits that give its clk period and budgets.
 HANDOFF_SOURCE    ?= $(ECO_DIR)
 HANDOFF_DIR       ?= $(BUILD)/handoff
+HANDOFF_LIMITS    ?= signoff/$(TOP).limits.toml
 HANDOFF_LIB_DIR   ?= $(HANDOFF_DIR)/lib
 HANDOFF_TOLERANCE ?= 0.020
 HANDOFF_WORK      := $(HANDOFF_DIR)/work
@@ -14,7 +16,8 @@ HANDOFF_CORNERS   := slow fast
 HANDOFF_MODELS    := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 
 HANDOFF_SCRIPTS := tools/handoff.mk $(wildcard flow/handoff/*.tcl) \
-                   $(addprefix scripts/handoff/,check_gds.py check_lef.py compare_model.py manifest.py strip_driving_cell.py)
+                   $(addprefix scripts/handoff/,check_gds.py check_lef.py check_sdc.py compare_model.py manifest.py \
+                     strip_driving_cell.py)
 HANDOFF_DEPENDS := $(if $(filter $(abspath $(ECO_DIR)),$(abspath $(HANDOFF_SOURCE))),$(ECO_DIR)/$(TOP).gds) \
                    $(if $(filter $(abspath $(METAL_DIR)),$(abspath $(HANDOFF_SOURCE))),$(METAL_DIR)/$(TOP).gds)
 HANDOFF_DATABASE = $(abspath $(HANDOFF_SOURCE))/$(TOP).odb
@@ -44,9 +47,25 @@ endef
 
 .PHONY: handoff-views handoff-check handoff-patterns
 
+# A release's hand-off is followed by that of the grade that HANDOFF_GRADE
+# names, in the grade's own folders. The grade is left out when the command
+# line names another source or folder, because the grade would inherit them.
+HANDOFF_GRADE       ?=
+HANDOFF_COMMAND_SET := $(filter command line,$(origin HANDOFF_SOURCE) $(origin HANDOFF_DIR))
+
 handoff: $(HANDOFF_DIR)/MANIFEST.txt
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-check
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-patterns
+ifneq ($(HANDOFF_GRADE),)
+ifeq ($(GRADE),)
+ifeq ($(HANDOFF_COMMAND_SET),)
+	@echo "handoff: the $(HANDOFF_GRADE) grade"
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) grade-handoff GRADE_NAME=$(HANDOFF_GRADE)
+else
+	@echo "handoff: the $(HANDOFF_GRADE) grade is left out, because HANDOFF_SOURCE or HANDOFF_DIR is set"
+endif
+endif
+endif
 
 # Run the pattern set on the simulation netlist of the hand-off, then with each
 # example fault, whatever the first run gives
@@ -69,8 +88,9 @@ $(HANDOFF_WORK)/inputs.sha: $(HANDOFF_DEPENDS) FORCE
 	  || { echo "handoff: no $(TOP).odb and $(TOP).gds in $(HANDOFF_SOURCE)"; exit 1; }
 	@mkdir -p $(HANDOFF_WORK)
 	@$(PYTHON) scripts/flow/stamp.py $@ $(HANDOFF_SOURCE)/$(TOP).odb $(HANDOFF_SOURCE)/$(TOP).gds \
-	  $(SDC_FILES) $(SDC_HELPER_DIR)/sdc.tcl $(HANDOFF_SCRIPTS) \
-	  $(HANDOFF_LIBS_SLOW) $(HANDOFF_LIBS_FAST) $(HANDOFF_RCX_RULES) --value threads=$(THREADS)
+	  $(SDC_FILES) $(SDC_HELPER_DIR)/sdc.tcl $(HANDOFF_SCRIPTS) $(HANDOFF_LIMITS) \
+	  $(HANDOFF_LIBS_SLOW) $(HANDOFF_LIBS_FAST) $(HANDOFF_RCX_RULES) --value threads=$(THREADS) \
+	  --value clk=$(CLK_PERIOD_NS),$(CLK_UNCERTAINTY_NS)
 
 # GDS, with the macros' own layout
 $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_WORK)/inputs.sha
@@ -101,14 +121,18 @@ $(HANDOFF_DIR)/$(TOP)_fast.spef: $(HANDOFF_DIR)/$(TOP)_slow.spef
 	@cp $< $@
 
 # Constraints of each mode, resolved on the final block. They are read from
-# the repository at run time.
+# the repository at run time, with the clk period and uncertainty of the
+# release or grade in the environment. The written file must hold those as
+# numbers, as the limits give them, because the chip reads it without them.
 $(HANDOFF_DIR)/sdc/$(TOP)_%.sdc: $(HANDOFF_WORK)/inputs.sha $(HANDOFF_DIR)/$(TOP)_slow.spef
 	@echo "handoff: constraints of $*"
 	@mkdir -p $(dir $@)
 	$(call handoff_run,.,flow/handoff/sdc.tcl,$(HANDOFF_WORK)/sdc_$*.log,\
 	  HANDOFF_DATABASE=$(HANDOFF_DATABASE) HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/$(TOP)_slow.spef) \
 	  HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_LIBS_SLOW="$(HANDOFF_LIBS_SLOW)" \
-	  HANDOFF_LIBS_FAST="$(HANDOFF_LIBS_FAST)" HANDOFF_SDC=constraints/$(TOP)_$*.sdc HANDOFF_OUT=$(abspath $@))
+	  HANDOFF_LIBS_FAST="$(HANDOFF_LIBS_FAST)" HANDOFF_SDC=constraints/$(TOP)_$*.sdc HANDOFF_OUT=$(abspath $@).tmp)
+	@$(PYTHON) scripts/handoff/check_sdc.py $@.tmp --mode $* --limits $(HANDOFF_LIMITS)
+	@mv $@.tmp $@
 
 # Constraints without the port driver, for the timing models and their check
 $(HANDOFF_WORK)/nodrive/strip.log: $(HANDOFF_WORK)/inputs.sha
@@ -151,7 +175,7 @@ $(HANDOFF_DIR)/test/$(TOP)_chains.txt $(HANDOFF_DIR)/test/$(TOP)_test_ports.rst 
 	@echo "handoff: chain and test-port description"
 	@mkdir -p $(HANDOFF_DIR)/test
 	@$(PYTHON) scripts/handoff/chain_description.py --chains $(HANDOFF_CHAINS) \
-	  --def $(HANDOFF_SOURCE)/$(TOP).def --netlist $(ATPG_NETLIST) \
+	  --def $(HANDOFF_SOURCE)/$(TOP).def --netlist $(ATPG_NETLIST) --limits $(HANDOFF_LIMITS) \
 	  --coverage $(PATTERNS_DIR)/coverage.rst --patterns $(PATTERNS_DIR)/$(TOP)_patterns_summary.txt \
 	  --out $(HANDOFF_DIR)/test \
 	  > $(HANDOFF_WORK)/chain_description.log 2>&1 || { cat $(HANDOFF_WORK)/chain_description.log; exit 1; }
@@ -163,7 +187,7 @@ $(HANDOFF_DIR)/test/$(TOP)_mbist.txt: $(HANDOFF_WORK)/inputs.sha
 	@test -f $(HANDOFF_MBIST_LOG) || $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) mbist-sim \
 	  SIM_NETLIST=$(HANDOFF_SOURCE)/$(TOP).v $(HANDOFF_SIM_ARGS)
 	@$(PYTHON) scripts/handoff/mbist_sequence.py --mbist-log $(HANDOFF_MBIST_LOG) \
-	  --netlist $(HANDOFF_SOURCE)/$(TOP).v --tap $(HANDOFF_TAP) --out $(HANDOFF_DIR)/test \
+	  --netlist $(HANDOFF_SOURCE)/$(TOP).v --tap $(HANDOFF_TAP) --limits $(HANDOFF_LIMITS) --out $(HANDOFF_DIR)/test \
 	  > $(HANDOFF_WORK)/mbist_sequence.log 2>&1 || { cat $(HANDOFF_WORK)/mbist_sequence.log; exit 1; }
 	@tail -1 $(HANDOFF_WORK)/mbist_sequence.log
 

@@ -14,8 +14,9 @@ CAPTURE_FAULT ?= lb2:4:1
 CAPTURE_FAULT2 ?= drb3:0:0
 CAPTURE_SEED ?= 1
 
-# The placed netlist is written by the placement stage
-SIM_NETLIST_STAGE := $(if $(filter $(PLACE_DIR)/$(TOP).v,$(SIM_NETLIST)),$(PLACE_DIR)/$(TOP).odb)
+# The placed and the ECO netlist are written by their stages
+SIM_NETLIST_STAGE := $(if $(filter $(PLACE_DIR)/$(TOP).v,$(SIM_NETLIST)),$(PLACE_DIR)/$(TOP).odb) \
+                     $(if $(filter $(ECO_DIR)/$(TOP).v,$(SIM_NETLIST)),$(ECO_DIR)/$(TOP).odb)
 
 NETSIM = $(NETSIM_SCRIPT) $(1) --netlist $(SIM_NETLIST) --tests $(SIM_TESTS) --threads $(THREADS) \
   --work $(NETSIM_DIR)/$(2)
@@ -25,13 +26,14 @@ NETSIM = $(NETSIM_SCRIPT) $(1) --netlist $(SIM_NETLIST) --tests $(SIM_TESTS) --t
 scan-sim: $(SIM_NETLIST_STAGE)
 	@$(call NETSIM,scan,scan) $(if $(SIM_CHAINS),--chains $(SIM_CHAINS))
 
-# Run March C- clean, then with one stuck bit that must show in the fail map
+# Run March C- clean, then with one stuck bit that must show in the fail map,
+# both at the clk period of the release or grade
 mbist-sim: $(SIM_NETLIST_STAGE)
-	@$(call NETSIM,mbist,mbist)
-	@$(call NETSIM,mbist,mbist_fault) --fault $(MBIST_FAULT)
+	@$(call NETSIM,mbist,mbist) --clk-period $(CLK_PERIOD_NS)
+	@$(call NETSIM,mbist,mbist_fault) --clk-period $(CLK_PERIOD_NS) --fault $(MBIST_FAULT)
 
 xprop-sim: $(SIM_NETLIST_STAGE)
-	@$(call NETSIM,xprop,xprop)
+	@$(call NETSIM,xprop,xprop) --clk-period $(CLK_PERIOD_NS)
 
 # Observe the capture of every scan flop, generate the capture patterns and
 # apply them in three orders, then apply them to two macros with a stuck

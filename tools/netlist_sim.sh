@@ -5,7 +5,7 @@ set -euo pipefail
 usage() {
   cat >&2 <<'EOF'
 usage: netlist_sim.sh scan|mbist|xprop|capture [--netlist FILE] [--chains FILE] [--work DIR] [--threads N]
-                      [--tests DIR]
+                      [--tests DIR] [--clk-period NS]
                       [--fault MACRO:BIT:VALUE] [--expect MACRO|none] [--patterns FILE] [--seed N]
                       [+PLUSARG ...]
 EOF
@@ -34,6 +34,7 @@ fault=
 expect=
 patterns=
 seed=1
+clk_period=
 plusargs=()
 expect_args=()
 while [ $# -gt 0 ]; do
@@ -47,6 +48,7 @@ while [ $# -gt 0 ]; do
     --expect) expect=$2; shift 2 ;;
     --patterns) patterns=$2; shift 2 ;;
     --seed) seed=$2; shift 2 ;;
+    --clk-period) clk_period=$2; shift 2 ;;
     +*) plusargs+=("$1"); shift ;;
     *) usage ;;
   esac
@@ -54,6 +56,14 @@ done
 if [ -n "$fault" ] && [ "$test_name" != mbist ] && [ "$test_name" != capture ]; then
   echo "$test_name-sim: --fault needs the mbist or capture run" >&2
   exit 2
+fi
+if [ -n "$clk_period" ]; then
+  if [ "$test_name" != mbist ] && [ "$test_name" != xprop ]; then
+    echo "$test_name-sim: --clk-period needs the mbist or xprop run" >&2
+    exit 2
+  fi
+  [[ "$clk_period" =~ ^[0-9]+(\.[0-9]+)?$ ]] \
+    || { echo "$test_name-sim: FAIL, clk period '$clk_period' is not a number of ns" >&2; exit 1; }
 fi
 [ -f "$netlist" ] || { echo "$test_name-sim: FAIL, no netlist $netlist" >&2; exit 1; }
 [ -n "$work" ] || work=build/porlock/netsim/$test_name${fault:+_fault}
@@ -88,6 +98,14 @@ if [ -n "$fault" ]; then
 fi
 if [ -n "$expect" ] && [ "$expect" != none ]; then
   expect_args+=("+expect_fail=$expect")
+fi
+
+# Pass the clk period of the release or grade, which the testbench otherwise
+# takes as 8.51 ns
+parameters=()
+if [ -n "$clk_period" ]; then
+  parameters+=("-GCLK_PERIOD_NS=$clk_period")
+  echo "$test_name-sim: clk at $clk_period ns"
 fi
 
 # Take the chains from the list beside the netlist, else from placement
@@ -147,7 +165,8 @@ simulate() {
   start=$SECONDS
   set +e
   poppy sim -f "$work/files.f" -DFUNCTIONAL "${defines[@]}" -nospecify --timescale 1ns/1ps -I "$tests" \
-    -I "$work" --top "$top" --threads "$threads" --build-threads "$threads" --seed 1 "${plusargs[@]}" "$@" 2>&1 | tee "$log"
+    -I "$work" --top "$top" "${parameters[@]}" --threads "$threads" --build-threads "$threads" --seed 1 \
+    "${plusargs[@]}" "$@" 2>&1 | tee "$log"
   status=${PIPESTATUS[0]}
   set -e
   echo "$test_name-sim: simulator exit $status after $((SECONDS - start)) s"
