@@ -352,36 +352,82 @@ antenna-strict-test:
 	@$(KLAYOUT_PYTHON) scripts/checks/antenna_cases.py $(ANTENNA_TEST_DIR)
 	@$(PYTHON) scripts/checks/test_antenna_strict.py $(ANTENNA_TEST_DIR)
 
-# The hand-off and its tester program come from the ECO's final layout
+# The hand-off and its tester program come from the ECO's final layout. For
+# release 1.2 that is the metal-only ECO, whose used spare cells join the
+# example faults of the pattern set, and `make handoff` then also writes the
+# views of the grade that HANDOFF_GRADE names.
+ifeq ($(GRADE),)
 HANDOFF_SOURCE    ?= $(METAL_DIR)
 HANDOFF_DIR       ?= $(METAL_BUILD)/handoff
 HANDOFF_CHAINS    ?= $(METAL_DIR)/scan_chains.txt
 HANDOFF_MBIST_LOG ?= $(METAL_BUILD)/netsim/mbist/sim.log
 HANDOFF_TAP       ?= $(METAL_SRC)/rtl/porlock_tap.sv
 HANDOFF_SIM_ARGS  ?= SIM_TESTS=$(METAL_SRC)/tests/netlist NETSIM_DIR=$(METAL_BUILD)/netsim
+HANDOFF_LIMITS    ?= signoff/$(TOP).limits.toml
+HANDOFF_GRADE     ?= $(GRADE_NAME)
 ATPG_NETLIST      ?= $(METAL_DIR)/$(TOP).v
 ATPG_CHAINS       ?= $(METAL_DIR)/scan_chains.txt
 ATPG_DIR          ?= $(METAL_BUILD)/atpg
 PATTERNS_DIR      ?= $(METAL_BUILD)/patterns
 PATTERNS_CHANGED  ?= $(METAL_DIR)/spares_used.txt
 
-# Sign-off of releases 1.1 and 1.2, from a clean checkout to the reports. The
-# command runs on both configurations, then the own netlist simulations and
-# target checks run on the ECO's final netlist, whatever the first ones give.
-# SIGNOFF_ARGS passes options such as --release to both runs of the command,
-# ECO_SIGNOFF_ARGS to the second alone, such as --record.
-SIGNOFF_ARGS     ?=
-ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+# A grade's final layout is its own ECO stage, with the chains of its
+# placement and the testbenches of the release 1.2 sources. It uses no spare
+# cell, so no change joins the example faults.
+else
+HANDOFF_SOURCE    ?= $(ECO_DIR)
+HANDOFF_DIR       ?= $(BUILD)/handoff
+HANDOFF_CHAINS    ?= $(PLACE_DIR)/scan_chains.txt
+HANDOFF_MBIST_LOG ?= $(BUILD)/netsim/mbist/sim.log
+HANDOFF_TAP       ?= $(METAL_SRC)/rtl/porlock_tap.sv
+HANDOFF_SIM_ARGS  ?= SIM_TESTS=$(METAL_SRC)/tests/netlist NETSIM_DIR=$(BUILD)/netsim
+HANDOFF_LIMITS    ?= signoff/$(TOP)_$(GRADE).limits.toml
+ATPG_NETLIST      ?= $(ECO_DIR)/$(TOP).v
+ATPG_CHAINS       ?= $(PLACE_DIR)/scan_chains.txt
+ATPG_DIR          ?= $(BUILD)/atpg
+PATTERNS_DIR      ?= $(BUILD)/patterns
+PATTERNS_CHANGED  ?=
+SIM_NETLIST       ?= $(ECO_DIR)/$(TOP).v
+SIM_CHAINS        ?= $(PLACE_DIR)/scan_chains.txt
+SIM_TESTS         ?= $(METAL_SRC)/tests/netlist
+endif
 
-signoff: $(ECO_DIR)/$(TOP).gds $(METAL_DIR)/$(TOP).gds eco-synth
-	@status=0; \
-	signoff run signoff/porlock.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/porlock_eco.toml -j $(THREADS) $(ECO_SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory netlist-sims SIM_NETLIST=$(METAL_DIR)/$(TOP).v $(HANDOFF_SIM_ARGS) || status=1; \
+# Targets that the sign-off command does not measure, on the final layout and
+# its MBIST run, which must have run at the clk period of the release or grade
+.PHONY: check-targets
+
+check-targets:
+	@$(PYTHON) scripts/checks/check_targets.py $(HANDOFF_SOURCE)/$(TOP).def --mbist-log $(HANDOFF_MBIST_LOG) \
+	  --clk-period $(CLK_PERIOD_NS)
+
+# Sign-off of releases 1.1 and 1.2 and of the 135 MHz grade, from a clean
+# checkout to the reports. The command runs on the three configurations. Then
+# the own netlist simulations and target checks run on the final netlists of
+# 1.2 and of the grade, with the ECO check of 1.2 and the spare access and
+# drop-in checks of the grade, whatever the first ones give. SIGNOFF_ARGS
+# passes options such as --release to every run of the command,
+# ECO_SIGNOFF_ARGS to that of 1.2 and GRADE_SIGNOFF_ARGS to that of the grade,
+# such as --record.
+SIGNOFF_ARGS       ?=
+ECO_SIGNOFF_ARGS   ?= $(SIGNOFF_ARGS)
+GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+
+signoff: $(ECO_DIR)/$(TOP).gds $(METAL_DIR)/$(TOP).gds eco-synth grade-eco
+	@status=0; failures=; \
+	signoff run signoff/porlock.toml -j $(THREADS) $(SIGNOFF_ARGS) || { status=1; failures="$$failures 1.1"; }; \
+	signoff run signoff/porlock_eco.toml -j $(THREADS) $(ECO_SIGNOFF_ARGS) || { status=1; failures="$$failures 1.2"; }; \
+	signoff run signoff/porlock_135.toml -j $(THREADS) $(GRADE_SIGNOFF_ARGS) || { status=1; failures="$$failures grade"; }; \
+	$(MAKE) --no-print-directory netlist-sims SIM_NETLIST=$(METAL_DIR)/$(TOP).v $(HANDOFF_SIM_ARGS) \
+	  || { status=1; failures="$$failures netlist-sims-1.2"; }; \
 	$(PYTHON) scripts/checks/check_targets.py $(METAL_DIR)/$(TOP).def \
-	  --mbist-log $(METAL_BUILD)/netsim/mbist/sim.log || status=1; \
+	  --mbist-log $(METAL_BUILD)/netsim/mbist/sim.log || { status=1; failures="$$failures targets-1.2"; }; \
 	$(PYTHON) scripts/eco/check_eco.py $(ECO_DIR)/$(TOP).def $(METAL_DIR)/$(TOP).def \
-	  --chains $(METAL_DIR)/scan_chains.txt --spares $(METAL_DIR)/spares.txt || status=1; \
+	  --chains $(METAL_DIR)/scan_chains.txt --spares $(METAL_DIR)/spares.txt || { status=1; failures="$$failures eco-1.2"; }; \
+	$(GRADE_MAKE) netlist-sims || { status=1; failures="$$failures netlist-sims-grade"; }; \
+	$(GRADE_MAKE) check-targets || { status=1; failures="$$failures targets-grade"; }; \
+	$(MAKE) --no-print-directory spare-access || { status=1; failures="$$failures spare-access-grade"; }; \
+	$(MAKE) --no-print-directory drop-in || { status=1; failures="$$failures drop-in-grade"; }; \
+	test -z "$$failures" || echo "signoff: failed:$$failures"; \
 	exit $$status
 
 # The 135 MHz grade: the release 1.2 sources as eco-source makes them,

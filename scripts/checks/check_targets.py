@@ -321,14 +321,18 @@ def simulated_netlist(log, name):
     raise ValueError(f"{files} names no {name}")
 
 
-def check_mbist_cycles(report, log, netlist):
+def check_mbist_cycles(report, log, netlist, clk_period=None):
     try:
         text = Path(log).read_text(errors="replace")
         simulated = simulated_netlist(log, Path(netlist).name)
     except (OSError, ValueError) as error:
         return report.broken("mbist_cycles", str(error))
-    result, verdict = None, None
+    result, verdict, period = None, None, None
     for number, line in enumerate(text.splitlines(), 1):
+        if clk_period is not None and re.search(r"\bns\s+MBIST on the netlist\b", line):
+            period = re.search(rf"with clk at {NUMBER} ns", line)
+            if not period:
+                return report.broken("mbist_cycles", f"{log}:{number}: no clk period in line: {line.strip()}")
         if re.search(r"\bns\s+done\b", line):
             result = re.search(r"done (\S+), pass (\S+), refused (\S+), running (\S+), fail map (\S+) \((.*)\), (\d+) cycles\s*$", line)
             if not result:
@@ -338,6 +342,8 @@ def check_mbist_cycles(report, log, netlist):
             verdict = found[1]
     if result is None or verdict is None:
         return report.broken("mbist_cycles", f"{log} has no {'result' if result is None else 'verdict'} line, so the run did not finish")
+    if clk_period is not None and period is None:
+        return report.broken("mbist_cycles", f"{log} gives no clk period")
 
     done, passed, refused, running, fail_map, names, cycles = result.groups()
     cycles = int(cycles)
@@ -354,9 +360,16 @@ def check_mbist_cycles(report, log, netlist):
         problems.append(f"fail map {fail_map} ({names})")
     if cycles > MBIST_LIMIT:
         problems.append(f"{cycles:,} cycles, over the limit of {MBIST_LIMIT:,}")
+
+    # A grade must run MBIST at its own clk period
+    clock = ""
+    if clk_period is not None:
+        if abs(float(period[1]) - clk_period) > 0.0005:
+            problems.append(f"the run had clk at {period[1]} ns, not {clk_period:g} ns")
+        clock = f", clk at {period[1]} ns"
     shown = Path(netlist).relative_to(ROOT) if Path(netlist).is_relative_to(ROOT) else netlist
     report.result("mbist_cycles", problems,
-                  f"{cycles:,} cycles read through the TAP (limit {MBIST_LIMIT:,}), fail map {fail_map}, testbench {verdict}, netlist {shown}")
+                  f"{cycles:,} cycles read through the TAP (limit {MBIST_LIMIT:,}), fail map {fail_map}, testbench {verdict}{clock}, netlist {shown}")
 
 
 def main():
@@ -365,6 +378,7 @@ def main():
     parser.add_argument("--summary", help="stage summary (default: summary.txt beside the DEF)")
     parser.add_argument("--netlist", help="netlist that MBIST must have run on (default: the .v beside the DEF)")
     parser.add_argument("--mbist-log", default=str(MBIST_LOG), help="log of the netlist MBIST simulation")
+    parser.add_argument("--clk-period", type=float, help="clk period in ns that the MBIST run must state, such as a grade's")
     parser.add_argument("--lef", action="append", help="LEF files, technology first (default: the kit's)")
     parser.add_argument("--scan-enable", help="capture timing of scan_en (default: scan_enable.txt beside the DEF)")
     parser.add_argument("--pending", default=str(ROOT / "signoff" / "pending"), help="open items, one key and reason a row")
@@ -398,7 +412,7 @@ def main():
     print(f"reading {summary}")
     check_clock_tree(report, summary)
     print(f"reading {args.mbist_log}")
-    check_mbist_cycles(report, args.mbist_log, netlist)
+    check_mbist_cycles(report, args.mbist_log, netlist, args.clk_period)
 
     print(f"targets: {len(report.passed)} passed, {len(report.failed)} failed, {len(report.open)} open")
     return 1 if report.failed else 0

@@ -2,6 +2,7 @@
 # Tests of the project's own checks
 
 import copy
+import os
 import subprocess
 import sys
 import tempfile
@@ -621,7 +622,10 @@ def run_description(folder, design, chain_list):
     write_routed_def(design, folder / "porlock.def")
     command = [sys.executable, str(DESCRIPTION), "--chains", str(chain_list), "--def", str(folder / "porlock.def"),
                "--out", str(folder / "handoff")]
-    return subprocess.run(command, capture_output=True, text=True)
+
+    # Read the constraints with the clk of release 1.2, as the hand-off does
+    environment = dict(os.environ, CLK_PERIOD_NS="8.51", CLK_UNCERTAINTY_NS="0.255")
+    return subprocess.run(command, capture_output=True, text=True, env=environment)
 
 
 def main():

@@ -5,6 +5,7 @@ import argparse
 import ast
 import fnmatch
 import math
+import os
 import re
 import sys
 import textwrap
@@ -225,7 +226,22 @@ def substitute(text, variables, where):
         if match[1] not in variables:
             raise DescriptionError(f"{where}: ${match[1]} is not set")
         return variables[match[1]]
+
+    # The clk period and uncertainty of a grade come from the environment, as the timer reads them
+    def setting(match):
+        if match[1] not in os.environ:
+            raise DescriptionError(f"{where}: {match[1]} is not set in the environment")
+        return os.environ[match[1]]
+    text = re.sub(r"\$::env\((\w+)\)", setting, text)
     return re.sub(r"\$\{?(\w+)\}?", value, text)
+
+
+def number_of(text, variables, where):
+    value = substitute(text, variables, where)
+    try:
+        return float(value)
+    except ValueError:
+        raise DescriptionError(f"{where}: {text} is no number ({value})") from None
 
 
 def evaluate(expression, variables, where):
@@ -287,7 +303,7 @@ def read_sdc(path, root, variables=None, seen=None, references=None):
             clock = re.search(r"-name\s+(\S+)\s+-period\s+(\S+)\s+\[get_ports\s+(\S+)\]", line)
             if not clock:
                 raise DescriptionError(f"{where}: unparsed create_clock: {line.strip()}")
-            found["clocks"][clock[1]] = {"period": float(substitute(clock[2], variables, where)), "port": clock[3],
+            found["clocks"][clock[1]] = {"period": number_of(clock[2], variables, where), "port": clock[3],
                                          "waveform": "-waveform" in line}
         elif words[0] == "set_case_analysis":
             case = re.fullmatch(r"\s*set_case_analysis\s+([01])\s+\[get_ports\s+(\S+)\]\s*", line)
@@ -302,7 +318,7 @@ def read_sdc(path, root, variables=None, seen=None, references=None):
             if variable is not None and variable not in references:
                 raise DescriptionError(f"{where}: ${variable} names no clock arrival")
             found["delays"].append({"way": way, "clock": clock or references[variable], "bound": bound,
-                                    "value": float(substitute(amount, variables, where)),
+                                    "value": number_of(amount, variables, where),
                                     "ports": ports.strip("{}").split(), "where": where})
     return found
 

@@ -11,7 +11,8 @@ CLOCK_GATE = re.compile(r"^sg13g2_slgcp_\d+$")
 MACRO = re.compile(r"^RM_IHPSG13_\w+$")
 PHYSICAL = re.compile(r"^sg13g2_(fill|decap|antenna|tap)\w*$")
 SPARE_PREFIX = "spare_"
-SPARE_TIE_NET = re.compile(r"spare_\d+_low_\d+$")
+# A spare lockup latch has its reset on a tie-high net of its own cluster
+SPARE_TIE_NET = re.compile(r"spare_\d+_(low_\d+|high)$")
 LOCKUP_PREFIX = "scan_lockup_"
 CLOCK_PORTS = ("clk", "pclk", "tck")
 RESET_PORTS = ("rst_n", "presetn", "trst_n")

@@ -5,7 +5,7 @@
 
 module porlock_mbist_tb;
 
-  localparam real CLK_PERIOD_NS  = 8.51;
+  parameter  real CLK_PERIOD_NS  = 8.51;
   localparam real PCLK_PERIOD_NS = 20.0;
   localparam real TCK_PERIOD_NS  = 50.0;
   localparam real TCK_DELAY_NS   = 6.1;
@@ -157,7 +157,7 @@ module porlock_mbist_tb;
         $finish;
       end
     end
-    $display("%10.1f ns  MBIST on the netlist, expecting %s", $realtime,
+    $display("%10.1f ns  MBIST on the netlist with clk at %0.3f ns, expecting %s", $realtime, CLK_PERIOD_NS,
              expected_map == '0 ? "a pass with an empty fail map" : $sformatf("a fail of %s alone", expected_name));
 
     // Reset all three domains

@@ -5,7 +5,7 @@
 
 module porlock_xprop_tb;
 
-  localparam real CLK_PERIOD_NS  = 8.51;
+  parameter  real CLK_PERIOD_NS  = 8.51;
   localparam real PCLK_PERIOD_NS = 20.0;
   localparam real TCK_PERIOD_NS  = 50.0;
   localparam int  CLEAR_CYCLES   = 512;
@@ -143,7 +143,7 @@ module porlock_xprop_tb;
       known_at[index] = -1.0;
 
     // Run from the unknown state with the resets released
-    $display("%10.1f ns  four-state start, every register and memory unknown", $realtime);
+    $display("%10.1f ns  four-state start with clk at %0.3f ns, every register and memory unknown", $realtime, CLK_PERIOD_NS);
     repeat (20)
       @(negedge clk);
     $display("%10.1f ns  before reset: pix_tready %b, dot_tvalid %b, dot_tlast %b, apb_pready %b, apb_pslverr %b, tap_tdo_en %b",
