@@ -10,7 +10,8 @@ registers do is given in *Porlock-SLD interface*, and the design itself in
 *Porlock-SLD specification*.
 
 The block is released as Porlock-SLD 1.2, a metal-only revision of release
-1.1. Release 1.2 makes the minimum agreement of the consistency vote a
+1.1, and release 1.3 adds a 135 MHz grade of it on the same outline and pins
+(see `135 MHz grade`_). Release 1.2 makes the minimum agreement of the consistency vote a
 setting (register VOTE, *Porlock-SLD interface*) and gives the ID register
 and IDCODE new values. Its layout is that of 1.1 with the change made on
 spare cells: every cell stands where it stood in 1.1, and only metal and via
@@ -110,6 +111,97 @@ that power is held to the same 1.6% at the same taps.
 
 At 1.25 times the grade's power each rail carries about 49.3 mA over its
 eight taps, against 43.4 mA for release 1.2.
+
+Timing views of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's hand-off holds the same views as that of release 1.2 (see
+`Hand-off views`_), written into ``build/porlock-135/handoff/`` from its own
+final layout. Its SDC files hold clk at 7.407 ns with 0.222 ns of setup
+uncertainty, and every maximum delay at 7.407 ns. Each of its eight Liberty
+models was compared with the grade's own flat block, and the largest
+difference was 4.7 ps at the slow corner and 3.6 ps at the fast corner,
+within the tolerance of 20 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow
+     - Hold, fast
+     - Recovery, slow
+   * - func and mbist
+     - +0.357 ns
+     - +0.128 ns
+     - +2.977 ns
+   * - shift
+     - +5.500 ns
+     - +0.128 ns
+     - +2.901 ns
+   * - capture
+     - +2.135 ns
+     - +0.128 ns
+     - +2.901 ns
+
+Test of the grade
+~~~~~~~~~~~~~~~~~
+
+The grade has eight chains of 748 flops, stitched by its own placement, so
+they hold other flops in another order than those of release 1.2. Each chain
+has a lockup latch where it changes clock, and chain 0 begins with the
+falling-edge flops of the TAP, as in release 1.2. The chain and test-port
+description of the grade is ``test/porlock_chains.txt`` and
+``test/porlock_test_ports.rst`` in its hand-off folder, and its tester
+program is ``test/porlock.stil`` there. The program has the timeplates of
+release 1.2 (shift at 25 MHz, capture at 50 MHz).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - 135 MHz grade
+   * - Patterns (chain test, scan, macro steps)
+     - 1,202 (2, 1,074, 126)
+     - 1,157 (2, 1,029, 126)
+   * - Test time
+     - 36.02 ms
+     - 34.67 ms
+   * - Faults
+     - 294,024
+     - 294,308
+   * - Detected
+     - 275,724
+     - 275,626
+   * - Proven undetectable
+     - 9,580
+     - 9,430
+   * - Not detected
+     - 8,482
+     - 9,032
+   * - Not analysed
+     - 238
+     - 220
+   * - Test coverage
+     - 97.02%
+     - 96.83%
+   * - Fault coverage
+     - 93.78%
+     - 93.65%
+   * - Scan patterns alone, test and fault coverage
+     - 97.22%, 91.47%
+     - 97.08%, 91.40%
+   * - Program on the hand-off netlist
+     - 6,688,429 bits, 0 mismatches
+     - 6,437,838 bits, 0 mismatches
+   * - Listed faults injected, each as listed
+     - 45
+     - 39 (33 detected, 6 undetectable)
+
+On the grade's final netlist the scan shift passed all eight chains, MBIST
+passed in 13,343 clk cycles at 7.407 ns and showed cb1 alone with a stuck
+bit in cb1, the four-state run read both IDs, and the capture run observed
+all 5,984 flops and passed the macro patterns in every order.
 
 Spare cells of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1130,6 +1222,11 @@ same results and figures, and 5,984 of 5,984 flops on the scan-enable tree
   project's own proof of the synthesis netlist against the RTL (``make
   equivalence``, and ``make eco-equivalence`` for 1.2) and the sign-off's
   full proof of the final netlist against the synthesis netlist cover them.
+  In the 135 MHz grade five such points rest on random runs,
+  ``u_detector.u_symbol.size[0]`` to ``[4]``. ``make grade-equivalence``
+  proves the grade's synthesis netlist equal to the release 1.2 RTL (run at
+  commit d820df4, 7 s), and CI proves its placed netlist against the same
+  RTL.
 - Four spare cells have no access to their output pin under the 1.1 wiring
   (see `Release 1.2 layout`_).
 - The manufacturer field of IDCODE (bits 11:1) is zero. It is fixed in the
@@ -1139,3 +1236,18 @@ same results and figures, and 5,984 of 5,984 flops on the scan-enable tree
   because it takes about 25 minutes a GDS. It found no marker on the 1.1
   and the 1.2 GDS of run r17 (1,476 s and 1,571 s on two threads), and
   ``make antenna-strict-test`` shows it failing on small bad layouts.
+- The 135 MHz grade's whole program covers 0.19 points fewer faults than
+  that of release 1.2 (96.83% against 97.02% test coverage). Its faults that
+  no pattern shows rose from 150 to 383 and those that reach only macro
+  inputs from 3,202 to 3,542. The cause was not looked into.
+- The register file, control, TAP and MBIST cells of both releases and of
+  the grade are placed in band A, around the middle of the core, not in the
+  control corner that the specification's floorplan names. Their ports have
+  budgets of 9 ns and more, and every mode meets timing, but the APB and TAP
+  wires cross about 1 mm of the core.
+- The grade's blockages over the spare outputs stand in the database only.
+  The ECO script of release 1.2 does not know them, so a metal-only
+  revision of the grade must delete the blockage over each output that it
+  connects before it routes.
+- Global routing of the grade left 34 tracks of overflow on 32 edges, which
+  detailed routing cleared with no violation.
