@@ -438,8 +438,9 @@ def write_mbist_log(design, folder):
     (folder / "files.f").write_text(f"/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v\n"
                                     f"{folder.parent / run['netlist']}\ntests/netlist/porlock_mbist_tb.sv\n")
     status = f"c000{run['cycles']:04x}" if run["cycles"] < 65536 else "c000ffff"
+    clock = f" with clk at {run['clk']:.3f} ns" if run.get("clk") else ""
     (folder / "sim.log").write_text(
-        "       0.0 ns  MBIST on the netlist, expecting a pass with an empty fail map\n"
+        f"       0.0 ns  MBIST on the netlist{clock}, expecting a pass with an empty fail map\n"
         "    5481.1 ns  MBIST_START updated with 1\n"
         f"  118651.1 ns  MBIST_STATUS {status} after 57 polls, about {run['cycles'] + 22} clk cycles after the start\n"
         f"  118651.1 ns  done 1, pass 1, refused 0, running 0, fail map 000 (none), {run['cycles']} cycles\n"
@@ -577,7 +578,7 @@ ROUTED_CASES = [
 ]
 
 
-def run_targets(folder, design, pending=""):
+def run_targets(folder, design, pending="", clk_period=None):
     folder.mkdir(parents=True, exist_ok=True)
     for old in folder.rglob("*"):
         if old.is_file():
@@ -593,7 +594,42 @@ def run_targets(folder, design, pending=""):
     (folder / "pending").write_text(pending)
     command = [sys.executable, str(HERE / "check_targets.py"), str(folder / "porlock.def"),
                "--mbist-log", str(folder / "mbist" / "sim.log"), "--pending", str(folder / "pending")]
+    if clk_period is not None:
+        command += ["--clk-period", str(clk_period)]
     return subprocess.run(command, capture_output=True, text=True)
+
+
+# MBIST of a grade at its own clk period
+GRADE_MBIST_CASES = [
+    ("grade MBIST at 7.407 ns", 7.407, None),
+    ("grade MBIST at 8.51 ns", 8.51, "not 7.407 ns"),
+    ("grade MBIST log without its clk period", None, "FAIL mbist_cycles: cannot run"),
+]
+
+
+# Hand-off constraints of a grade
+CHECK_SDC = HERE.parent / "handoff" / "check_sdc.py"
+GRADE_LIMITS = HERE.parent.parent / "signoff" / "porlock_135.limits.toml"
+RELEASE_LIMITS = HERE.parent.parent / "signoff" / "porlock.limits.toml"
+GRADE_SDC = """current_design porlock
+create_clock -name clk -period 7.4070 [get_ports {clk}]
+create_clock -name pclk -period 20.0000 [get_ports {pclk}]
+create_clock -name tck -period 50.0000 [get_ports {tck}]
+set_clock_uncertainty -setup 0.2220 [get_clocks {clk}]
+set_clock_uncertainty -setup 0.6000 [get_clocks {pclk}]
+set_clock_uncertainty -setup 1.5000 [get_clocks {tck}]
+set_clock_uncertainty -hold 0.0500 [get_clocks {clk pclk tck}]
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n}] 7.4070
+"""
+SDC_CASES = [
+    ("grade SDC against its limits", GRADE_SDC, GRADE_LIMITS, 0),
+    ("grade SDC against the limits of release 1.2", GRADE_SDC, RELEASE_LIMITS, 1),
+    ("grade SDC with the period from the environment",
+     GRADE_SDC.replace("-period 7.4070", "-period $::env(CLK_PERIOD_NS)"), GRADE_LIMITS, 1),
+    ("grade SDC with a maximum delay of 8.51 ns", GRADE_SDC.replace("] 7.4070", "] 8.5100"), GRADE_LIMITS, 1),
+    ("grade SDC without pclk", GRADE_SDC.replace("create_clock -name pclk -period 20.0000 [get_ports {pclk}]\n", ""),
+     GRADE_LIMITS, 1),
+]
 
 
 # Chain description on the routed model
@@ -742,6 +778,40 @@ def main():
                 print(f"FAIL  {title}: exit {result.returncode}\n{result.stdout}{result.stderr}")
             for old in (described / "handoff").glob("*"):
                 old.unlink()
+
+        # Hold a grade's MBIST log to the grade's clk period
+        for title, clock, wanted in GRADE_MBIST_CASES:
+            design = copy.deepcopy(routed)
+            design["mbist"]["clk"] = clock
+            result = run_targets(folder / "routed", design, clk_period=7.407)
+            good = result.returncode == 0 if wanted is None else result.returncode == 1 and wanted in result.stdout
+            if good:
+                passed += 1
+                print(f"ok    {title}: {'passes' if wanted is None else 'fails'}")
+            else:
+                failed += 1
+                print(f"FAIL  {title}: exit {result.returncode}\n{result.stdout}{result.stderr}")
+
+        # Hold hand-off constraints to the limits of their grade
+        for title, text, limits, wanted_code in SDC_CASES:
+            sdc = Path(folder) / "porlock_func.sdc"
+            sdc.write_text(text)
+            result = subprocess.run([sys.executable, str(CHECK_SDC), str(sdc), "--mode", "func", "--limits", str(limits)],
+                                    capture_output=True, text=True)
+            if result.returncode == wanted_code:
+                passed += 1
+                print(f"ok    {title}: {'passes' if wanted_code == 0 else 'fails'}")
+            else:
+                failed += 1
+                print(f"FAIL  {title}: exit {result.returncode}\n{result.stdout}{result.stderr}")
+        missing = subprocess.run([sys.executable, str(CHECK_SDC), str(Path(folder) / "absent.sdc"), "--mode", "func",
+                                  "--limits", str(GRADE_LIMITS)], capture_output=True, text=True)
+        if missing.returncode == 1:
+            passed += 1
+            print("ok    missing hand-off SDC: fails")
+        else:
+            failed += 1
+            print(f"FAIL  missing hand-off SDC: exit {missing.returncode}\n{missing.stdout}{missing.stderr}")
 
     print(f"test_checks: {passed} passed, {failed} failed")
     return 1 if failed else 0
