@@ -1082,7 +1082,10 @@ Hand-off views
 
 ``make handoff``, run after ``make signoff``, writes the views of the release
 1.2 layout into ``build/porlock-eco/handoff/``, and simulates the tester
-program on its simulation netlist.
+program on its simulation netlist. It then writes the same views of the
+135 MHz grade into ``build/porlock-135/handoff/`` (see `135 MHz grade`_).
+Take the views of the grade that the chip holds, its tester program above
+all, because the two layouts have different scan chains.
 
 .. list-table::
    :header-rows: 1
