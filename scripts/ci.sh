@@ -47,6 +47,7 @@ check signoff_early signoff run signoff/porlock.toml --early "$placed" -j 4
 check floorplan python3 scripts/checks/check_floorplan.py "$placed"
 
 # The 135 MHz grade, on the release 1.2 sources
+check grade_source make grade-source
 check grade_function signoff run signoff/porlock_135.toml --only lock,design,bench -j 6
 check grade_to_placement make grade-place
 check grade_equivalence make grade-equivalence-place
