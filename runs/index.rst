@@ -259,3 +259,13 @@ r11), ``porlock-eco`` for release 1.2 (run r16) and ``porlock-135`` for the
      - 0
      - 721,059
      - 56.9%
+   * - `r24 <r24-release.rst>`_
+     - 015ada3
+     - Release 1.3 from one clean checkout: make signoff with the release bars, 1.1, 1.2 and the 135 MHz grade SIGNOFF PASS, netlist simulations, targets, spare access and drop-in of the grade, then make handoff of 1.2 and the grade
+     - +0.357 (grade, extracted)
+     - 0
+     - +0.128 (grade)
+     - 34 tracks on 32 edges (grade)
+     - 0
+     - 721,059 (grade)
+     - 56.9% (grade)

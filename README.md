@@ -6,7 +6,8 @@ projected dots, links each dot to its neighbours, decodes its projector column
 from the 3x3 symbol window that ends at the dot, and sends one 64-bit record per
 dot with a trailer per frame. It is built flat in IHP SG13G2 at 117.5 MHz with
 12 single-port SRAM macros, an APB3 register file, an IEEE 1149.1 TAP with
-MBIST, and eight scan chains.
+MBIST, and eight scan chains, and in a second grade at 135 MHz on the same
+outline and pins.
 
 ![Layout of run r16](runs/r16-layout.png)
 
@@ -23,8 +24,9 @@ macros, drawn from the two GDS files of run r16 by `scripts/eco/eco_picture.py`.
 
 ## Status
 
-This is release 1.2 of the block, a metal-only revision of release 1.1.
-Against 1.1 it changes:
+This is release 1.3. It holds release 1.2 of the block, a metal-only
+revision of release 1.1, and the 135 MHz grade of release 1.2 (see
+[135 MHz grade](#135-mhz-grade) below). Against 1.1, release 1.2 changes:
 
 - Function: the minimum number of agreeing neighbours of the consistency
   vote, fixed at 3 in 1.1, is the new register VOTE at 0x030 (MIN_AGREE, 1
@@ -56,7 +58,10 @@ counts the spare flops in the chains. Run r18 repeated both commands on a
 clean checkout of 5a117c4, which holds those commits: both releases got
 SIGNOFF PASS with the release bars again, the targets gave 6 of 6 with
 5,984 of 5,984 flops on the scan-enable tree, the hand-off passed, and every
-figure of the table came out as in r17 (`runs/r18-release.rst`). The
+figure of the table came out as in r17 (`runs/r18-release.rst`). The release
+run r24 of release 1.3 (commit 015ada3) signed both releases off once more
+with the release bars, in the same `make signoff` as the 135 MHz grade,
+with the same figures (`runs/r24-release.rst`). The
 pictures are those of r16, whose 1.2 GDS has the same masks as that of r17.
 
 | Target | Specification | Measured | Run, commit | State |
@@ -84,6 +89,51 @@ pictures are those of r16, whose 1.2 GDS has the same masks as that of r17.
 
 `signoff/pending` holds no open item. What remains open is listed in the
 integration notes, section Open items and estimates.
+
+## 135 MHz grade
+
+The 135 MHz grade is release 1.2 laid out again for clk at 7.407 ns, for
+the camera's 100 fps mode (1280 x 800 pixels, about 76% of the cycles). It
+has the RTL, registers, IDs and testbench of release 1.2, the same outline,
+the same pins in the same places and the same supply taps, and a layout of
+its own: the pins of release 1.2 fixed before placement, 0.15 ns of setup
+margin in every repair, hold repaired once more in the capture mode after
+routing, and the spare plan that the 1.2 ECO asked for (runs r19 to r23).
+`make grade-STAGE` runs any stage on it, in `build/porlock-135/`, and its
+sign-off configuration is `signoff/porlock_135.toml` with the locked limits
+in `signoff/porlock_135.limits.toml`.
+
+![Layout of the 135 MHz grade, run r23](runs/r23-layout.png)
+
+*The GDS of the 135 MHz grade from run r23 (commit d820df4), with the macros
+where release 1.2 has them.*
+
+The targets of the grade are those of the locked limits of the grade, with
+release 1.2's figures beside them. The figures come from the release run
+r24 (commit 015ada3), which built and signed off releases 1.1 and 1.2 and
+the grade from one clean checkout (`runs/r24-release.rst`).
+
+| Target | Specification | 135 MHz grade | Release 1.2 | Run, commit | State |
+|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks with the release bars and the record (20 of 20), in the same `make signoff` as releases 1.1 and 1.2 | SIGNOFF PASS, 31 checks | r24, 015ada3 | Met |
+| Drop-in | outline, pins, supply pins and taps of release 1.2 | drop-in check 11 of 11 against the 1.2 DEF and abstract, sign-off frozen 4 of 4 (ports, pins, pin order, outline); the check fails on a copy with one pin moved | | r24, 015ada3 | Met |
+| Setup, slow corner with OCV | clk 7.407 ns in func and mbist (1.2: 8.51 ns) | +0.357 ns (+5.500 shift, +2.135 capture; recovery +2.901) | +0.547 ns | r24, 015ada3 | Met |
+| Hold, every mode, fast corner | 0 ns | +0.128 ns | +0.066 ns | r24, 015ada3 | Met |
+| Hold buffers | under 8% of the cell area | 0.66% | | r24, 015ada3 | Met |
+| Equivalence | final netlist to synthesis, synthesis to the 1.2 RTL | 6 of 6 items; `make grade-equivalence` PASS | 6 of 6 | r24, 015ada3; d820df4 | Met |
+| Bench and throughput | the 1.2 bench unchanged at 7.407 ns, 1.0 pixel per cycle | 17 of 17 runs, 1.0 | 1.0 | r24, 015ada3 | Met |
+| Size | at most 62,000 cells | 34,068 cells after synthesis | 33,972 | r24, 015ada3 | Met |
+| Utilization on the 1.2 core | measured | 56.91% routed (target check) | 56.76% | r24, 015ada3 | Measured |
+| Die and core | those of release 1.2 within 5 nm | 2,149.92 x 1,443.96 um die, 2,129.76 x 1,421.28 um core (goals 10 of 10) | the same | r24, 015ada3 | Met |
+| Static IR drop | 1.6% per rail | 0.258% VDD, 0.220% VSS | 0.294%, 0.176% | r24, 015ada3 | Met |
+| Power, workload run | | 47.38 mW at 7.407 ns | 41.68 mW at 8.51 ns | r24, 015ada3 | Measured |
+| Scan | 8 chains within one flop, lockups at clock changes, scan_en timed in capture | 8 chains of 748 flops; scan_en tree reaches 5,984 of 5,984 flops | 8 of 748 | r24, 015ada3 | Met |
+| MBIST at speed | within 40,000 cycles | 13,343 cycles at 7.407 ns, fail map 000, the cb1 fault seen | 13,343 at 8.51 ns | r24, 015ada3 | Met |
+| Tester program | chain test, scan and macro patterns, every unknown masked | 1,157 patterns (2 chain test, 1,029 scan, 126 macro steps), 34.67 ms, 6,437,838 bits matched on the hand-off netlist, 39 listed faults as listed | 1,202 patterns, 36.02 ms | r24, 015ada3 | Met |
+| Stuck-at coverage | of the written program | test coverage 96.83%, fault coverage 93.65% | 97.02%, 93.78% | r24, 015ada3 | Measured |
+| Timing models | within 20 ps of the flat block | 4.7 ps slow, 3.6 ps fast | 4.8 ps | r24, 015ada3 | Met |
+| Spare cells | the plan that the 1.2 ECO asked for, every pin reachable | 465 cells in 45 clusters, 1.38% of the cells; 0 of 1,590 pins without access | 360 cells, 9 pins without access | r24, 015ada3 | Met |
+| DRC | no marker | 0 markers in 590 rules with the release bars (the full deck with the kit's extra rules ran on the 1.1 and 1.2 GDS only, in r15) | 0 | r24, 015ada3 | Met |
 
 ## Documents
 
@@ -115,26 +165,36 @@ patches of `eco/` on a copy of the sources with `signoff run
 signoff/porlock_eco.toml --only lock,design,bench` on the patched RTL, the
 flow through placement with its checks, the equivalence proof of the placed
 netlist against the RTL, `signoff run --early` on the placed DEF and the
-floorplan check, and ends with a line `N passed, N failed`.
+floorplan check, then the same for the 135 MHz grade on the release 1.2
+sources (lock, design and bench, placement, the proof of its placed netlist
+against the 1.2 RTL, `--early` and the floorplan check with its settings),
+and ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds release 1.1 from the RTL to the GDS, applies the
-patches, synthesizes the patched RTL, runs the ECO on the 1.1 database, runs
-the sign-off command on both configurations and the project's own netlist
-simulations, target checks and ECO check on the 1.2 netlist. `SIGNOFF_ARGS`
-passes options such as `--release` to both runs of the command. `make
+patches, synthesizes the patched RTL, runs the ECO on the 1.1 database,
+builds the 135 MHz grade from the patched RTL, runs the sign-off command on
+the three configurations, and runs the project's own netlist simulations
+and target checks on the 1.2 and the grade's netlists, the ECO check on 1.2
+and the spare access and drop-in checks on the grade. `SIGNOFF_ARGS`
+passes options such as `--release` to every run of the command. `make
 handoff`, run after it, writes the views of release 1.2 for chip integration
-into `build/porlock-eco/handoff/` (`flow/handoff/README.rst`), among them the
+into `build/porlock-eco/handoff/` and those of the grade into
+`build/porlock-135/handoff/` (`flow/handoff/README.rst`), among them the
 tester program, which `make patterns` generates (`scripts/test/README.rst`),
 and simulates it on the final netlist, clean and with injected faults (`make
 pattern-sim` and `make pattern-faults`, `tests/netlist/README.rst`).
 `make eco-masks` compares the masks of the two releases and `make
 eco-masks-test` shows that comparison failing on a moved cell.
+`make grade-STAGE` runs any target on the grade, such as `make grade-eco`
+or `make grade-netlist-sims`, and `make drop-in`, `make spare-access`, their
+`-test` targets and `make paths` run the checks and the path report that
+`scripts/checks/README.rst` and `flow/README.rst` describe.
 Other targets: `make synth`, `make floorplan`, `make place`, `make route`,
 `make eco`, `make eco-source`, `make eco-synth`, `make metal-eco`, `make
 pictures`, `make congestion-picture`, `make layout-picture`, `make
 equivalence`, `make netlist-sims`. Each stage reruns only when the content
-of its inputs changes, and saves its database under `build/porlock/` or
-`build/porlock-eco/`. Keep `THREADS` the same for every call, because the
+of its inputs changes, and saves its database under `build/porlock/`,
+`build/porlock-eco/` or `build/porlock-135/`. Keep `THREADS` the same for every call, because the
 stamps count it. Make `build/` a link to a folder outside the checkout if
 you want the results kept apart.
 
@@ -143,7 +203,8 @@ you want the results kept apart.
 - `signoff`, the machine's sign-off command, which judges the design. It is
   configured in `signoff/porlock.toml` for release 1.1 and
   `signoff/porlock_eco.toml` for release 1.2, both with the locked limits in
-  `signoff/porlock.limits.toml`.
+  `signoff/porlock.limits.toml`, and in `signoff/porlock_135.toml` for the
+  135 MHz grade with those in `signoff/porlock_135.limits.toml`.
 - The synthesis, layout, simulation and equivalence tools named in
   `tools/README.rst`.
 - OpenROAD with OpenROAD-flow-scripts, KLayout and the IHP SG13G2 kit in
