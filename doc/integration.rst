@@ -1239,6 +1239,9 @@ same results and figures, and 5,984 of 5,984 flops on the scan-enable tree
   because it takes about 25 minutes a GDS. It found no marker on the 1.1
   and the 1.2 GDS of run r17 (1,476 s and 1,571 s on two threads), and
   ``make antenna-strict-test`` shows it failing on small bad layouts.
+  On the 135 MHz grade's GDS it found no marker either (run r25, 1,440 s
+  on three threads), and the full DRC deck with the kit's extra rules gave
+  no marker in 862 rules there (run r25); density was not checked.
 - The 135 MHz grade's whole program covers 0.19 points fewer faults than
   that of release 1.2 (96.83% against 97.02% test coverage). Its faults that
   no pattern shows rose from 150 to 383 and those that reach only macro

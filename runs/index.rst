@@ -269,3 +269,13 @@ r11), ``porlock-eco`` for release 1.2 (run r16) and ``porlock-135`` for the
      - 0
      - 721,059 (grade)
      - 56.9% (grade)
+   * - `r25 <r25-release.rst>`_
+     - ad5635c
+     - r24 repeated from a clean checkout on a replaced machine, with the same figures; the full DRC deck (862 rules) and the strict antenna check on the grade's GDS, 0 markers each
+     - +0.357 (grade, extracted)
+     - 0
+     - +0.128 (grade)
+     - 34 tracks on 32 edges (grade)
+     - 0
+     - 721,059 (grade)
+     - 56.9% (grade)

@@ -142,8 +142,8 @@ The checks of the checks, in the same clone::
 What is not checked
 -------------------
 
-The full DRC deck with the kit's extra rules ran on the 1.1 and 1.2 GDS in
-run r15, not on the grade's GDS. The strict antenna check (``make
-antenna-strict``) did not run on the grade's GDS. CI passed at commit
+In this run the full DRC deck with the kit's extra rules and the strict
+antenna check did not run on the grade's GDS; run r25 ran both on it, with
+no marker. CI passed at commit
 b63ccd5 (20 of 20), which adds only the grade-source step of CI to the
 commit of this run.

@@ -133,7 +133,7 @@ the grade from one clean checkout (`runs/r24-release.rst`).
 | Stuck-at coverage | of the written program | test coverage 96.83%, fault coverage 93.65% | 97.02%, 93.78% | r24, 015ada3 | Measured |
 | Timing models | within 20 ps of the flat block | 4.7 ps slow, 3.6 ps fast | 4.8 ps | r24, 015ada3 | Met |
 | Spare cells | the plan that the 1.2 ECO asked for, every pin reachable | 465 cells in 45 clusters, 1.38% of the cells; 0 of 1,590 pins without access | 360 cells, 9 pins without access | r24, 015ada3 | Met |
-| DRC | no marker | 0 markers in 590 rules with the release bars (the full deck with the kit's extra rules ran on the 1.1 and 1.2 GDS only, in r15) | 0 | r24, 015ada3 | Met |
+| DRC | no marker | 0 markers in 590 rules with the release bars; full deck 0 markers in 862 rules and strict antenna check 0 markers (r25, ad5635c) | 0 | r24, 015ada3; r25, ad5635c | Met |
 
 ## Documents
 
