@@ -260,6 +260,20 @@ $(METAL_DESIGN): $(METAL_BUILD)/source.sha
 	done
 	@$(PYTHON) scripts/eco/eco_design.py $(METAL_SRC)/design.json --root $(METAL_SRC) --out $@
 
+# Enable duty of each register bank in the workload run, with the bank
+# monitor bound into the release 1.2 RTL
+.PHONY: bank-duty power-breakdown
+
+bank-duty: $(METAL_DESIGN)
+	@$(PYTHON) scripts/sim/bank_duty.py --design $(METAL_DESIGN) --work $(METAL_BUILD)/bank_duty --threads $(THREADS)
+
+# Power by group and by unit from a sign-off run's power check, such as
+# `signoff run signoff/porlock_eco.toml --only power --out build/breakdown-1.2`
+POWER_RUN ?= build/breakdown-1.2
+
+power-breakdown:
+	@$(PYTHON) scripts/flow/power_breakdown.py $(POWER_RUN)
+
 eco-synth: $(METAL_DESIGN)
 	@$(MAKE) --no-print-directory synth BUILD=$(METAL_BUILD) DESIGN=$(METAL_SRC)/design.json
 

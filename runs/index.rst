@@ -279,3 +279,13 @@ r11), ``porlock-eco`` for release 1.2 (run r16) and ``porlock-135`` for the
      - 0
      - 721,059 (grade)
      - 56.9% (grade)
+   * - `r26 <r26-breakdown.rst>`_
+     - cdbcaf6
+     - Power breakdown of the release 1.2 layout by group and unit (41.68 mW, 61.7% in flops), and the load duty of each register bank in the workload run
+     - as r24 (1.2)
+     - as r24
+     - as r24
+     - as r24
+     - as r24
+     - as r24
+     - as r24
