@@ -131,7 +131,8 @@ fi
 # by chain position
 if [ "$test_name" = capture ]; then
   if ! python3 scripts/sim/scan_flops.py "$chains" "$work/porlock_capture_flops.svh" --netlist "$netlist" \
-    --observe "$work/porlock_capture_observe.svh" > "$work/scan_flops.log"; then
+    --observe "$work/porlock_capture_observe.svh" --cell-verilog "$cells/sg13g2_stdcell.v" \
+    > "$work/scan_flops.log"; then
     cat "$work/scan_flops.log"
     echo "capture-sim: FAIL, no flop list" >&2
     exit 1

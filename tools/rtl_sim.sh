@@ -4,7 +4,7 @@ set -euo pipefail
 
 usage() {
   cat >&2 <<'EOF'
-usage: rtl_sim.sh --design FILE --work DIR [--threads N] [--extra FILE ...] [+PLUSARG ...]
+usage: rtl_sim.sh --design FILE --work DIR [--threads N] [--extra FILE ...] [--top MODULE ...] [+PLUSARG ...]
 EOF
   exit 2
 }
@@ -15,6 +15,7 @@ design=
 work=
 threads=${THREADS:-4}
 extra=()
+tops=()
 plusargs=()
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -22,6 +23,7 @@ while [ $# -gt 0 ]; do
     --work) work=$2; shift 2 ;;
     --threads) threads=$2; shift 2 ;;
     --extra) extra+=("$2"); shift 2 ;;
+    --top) tops+=(--top "$2"); shift 2 ;;
     +*) plusargs+=("$1"); shift ;;
     *) usage ;;
   esac
@@ -61,7 +63,7 @@ log=$work/sim.log
 echo "rtl-sim: $top of $design, $threads threads, log $log"
 start=$SECONDS
 set +e
-poppy sim -f "$work/files.f" -DFUNCTIONAL -nospecify --timescale 1ns/1ps --top "$top" --threads "$threads" \
+poppy sim -f "$work/files.f" -DFUNCTIONAL -nospecify --timescale 1ns/1ps --top "$top" "${tops[@]}" --threads "$threads" \
   --build-threads "$threads" --seed 1 "${plusargs[@]}" > "$log" 2>&1
 status=$?
 set -e
