@@ -7,7 +7,9 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "checks"))
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "test"))
 from scan_chains import check_chains, read_chains  # noqa: E402
+import scan_model  # noqa: E402
 
 FORCE_TASK_SIZE = 600
 READ_DATA = re.compile(r"^(\w+)\.dout\[(\d+)\]\$_DFF_P_$")
@@ -27,8 +29,9 @@ def netlist_name(flop):
     return "\\" + name + " "
 
 
-def observe_lines(chains, source):
-    """Names and capture forces of every scan flop, for the observation run."""
+def observe_lines(chains, source, gates=()):
+    """Names and capture forces of every scan flop, for the observation run, with the clock gates on
+    scan_en held enabled."""
     lines = [
         f"// Capture forces of the scan flops of {source}",
         "",
@@ -60,6 +63,10 @@ def observe_lines(chains, source):
             target = f"dut.{netlist_name(flop)}.int_fwire_d"
             forces.append(f"  if ((^(observe_select & CODE_BITS'({position}))) ^ observe_invert) force {target} = 1'b1;")
             forces.append(f"  else force {target} = 1'b0;")
+    # A gate on scan_en closes in capture when its functional enable is 0, and its flops would then keep
+    # their load. The enable inside the kit's cell model is held at 1 instead, as test_mode holds the others.
+    for gate in sorted(gates):
+        forces.append(f"  force dut.{netlist_name(gate)}.int_fwire_test = 1'b1;")
     parts = [forces[start:start + FORCE_TASK_SIZE] for start in range(0, len(forces), FORCE_TASK_SIZE)]
     for number, part in enumerate(parts):
         lines += [f"task force_captures_{number}();"] + part + ["endtask", ""]
@@ -68,6 +75,8 @@ def observe_lines(chains, source):
     for chain in chains:
         for flop in chain["flops"]:
             lines.append(f"  release dut.{netlist_name(flop)}.int_fwire_d;")
+    for gate in sorted(gates):
+        lines.append(f"  release dut.{netlist_name(gate)}.int_fwire_test;")
     lines += ["endtask", ""]
     return lines
 
@@ -78,7 +87,12 @@ def main():
     parser.add_argument("output", help="include file to write")
     parser.add_argument("--netlist", help="netlist that must contain every flop of the list")
     parser.add_argument("--observe", help="include file to write with the names and capture forces of the flops")
+    parser.add_argument("--cell-verilog", help="the kit's Verilog cell models, with which the clock gates on scan_en "
+                                               "are found in the netlist and held enabled in the observation run")
     args = parser.parse_args()
+    if args.cell_verilog and not args.netlist:
+        print("scan_flops: --cell-verilog needs --netlist", file=sys.stderr)
+        return 1
 
     try:
         chains = read_chains(args.chains)
@@ -133,7 +147,16 @@ def main():
     lines += ["endtask", ""]
     Path(args.output).write_text("\n".join(lines))
     if args.observe:
-        Path(args.observe).write_text("\n".join(observe_lines(chains, args.chains)))
+        gates = set()
+        if args.cell_verilog:
+            try:
+                _, instances = scan_model.read_netlist(args.netlist)
+                gates, _ = scan_model.scan_enable_gates(instances, scan_model.read_cell_models(args.cell_verilog))
+            except (OSError, scan_model.ModelError) as error:
+                print(f"scan_flops: {error}", file=sys.stderr)
+                return 1
+            print(f"scan_flops: {len(gates)} clock gates on scan_en held enabled in the observation run")
+        Path(args.observe).write_text("\n".join(observe_lines(chains, args.chains, gates)))
         print(f"scan_flops: names and capture forces written to {args.observe}")
     flops = sum(lengths)
     print(f"scan_flops: {len(chains)} chains, {flops} flops, {len(read_data)} read data flops, written to {args.output}")

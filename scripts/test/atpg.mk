@@ -56,14 +56,14 @@ PATTERNS_PLAN   := $(PATTERNS_DIR)/work/capture_plan.txt
 $(ATPG_DIR)/inputs.sha: FORCE
 	@mkdir -p $(ATPG_DIR)
 	@$(PYTHON) scripts/flow/stamp.py $@ $(ATPG_NETLIST) $(ATPG_CHAINS) scripts/test/atpg.mk scripts/test/atpg.sh \
-	  scripts/test/atpg_view.py scripts/test/atpg_report.py \
+	  scripts/test/atpg_view.py scripts/test/atpg_report.py scripts/test/scan_model.py $(ATPG_CELLS) \
 	  --value macros=$(ATPG_MACROS) --value "holds=$(ATPG_HOLDS)" --value seconds=$(ATPG_SECONDS) \
 	  --value memory=$(ATPG_MEMORY)
 
 $(ATPG_DIR)/coverage.rst: $(ATPG_DIR)/inputs.sha | $(QUAIGH)
 	@rm -f $@
 	@$(PYTHON) scripts/test/atpg_view.py --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) \
-	  --liberty $(ATPG_LIBERTY) --sram-verilog $(ATPG_SRAMS) --macros $(ATPG_MACROS) \
+	  --liberty $(ATPG_LIBERTY) --cell-verilog $(ATPG_CELLS) --sram-verilog $(ATPG_SRAMS) --macros $(ATPG_MACROS) \
 	  $(addprefix --hold ,$(ATPG_HOLDS)) --work $(ATPG_DIR)/view
 	@scripts/test/atpg.sh --view $(ATPG_DIR)/view/view.bench --work $(ATPG_DIR)/run --quaigh $(QUAIGH) \
 	  --time-limit $(ATPG_SECONDS) --memory-limit $(ATPG_MEMORY)

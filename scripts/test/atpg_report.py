@@ -16,7 +16,7 @@ LOG_LINES = [
 ]
 RUN_KEYS = ("tool", "view", "seed", "time_limit", "memory_limit", "elapsed", "peak_memory_mb", "compaction")
 SUMMARY_KEYS = ("netlist", "instances", "scan_flops", "chains", "lockup_latches", "macros", "macro_model",
-                "holds", "outside_view")
+                "holds", "scan_enable_gates", "held_flops", "outside_view")
 
 
 class ReportError(Exception):
@@ -133,6 +133,9 @@ def main():
     lines += [f"Capture view with {summary['holds']} held, macros as ``{summary['macro_model']}``. "
               f"Run by {run['tool']} (seed {run['seed']}) in {run['elapsed']} s and {run['peak_memory_mb']} MB, "
               f"pattern compaction {run['compaction']}.", ""]
+    if summary["held_flops"] != "0":
+        lines += [f"{summary['held_flops']} flops sit below the {summary['scan_enable_gates']} clock gates whose "
+                  "test enable is scan_en, and load D in the capture only while their gate is enabled.", ""]
     lines += table(["Class", "Faults", "Share"], [
         ["Detected", detected, f"{coverage:.2f}%"],
         ["Undetectable, proven by the solver", undetectable, f"{percent(undetectable, total):.2f}%"],

@@ -9,6 +9,9 @@ import subprocess
 import sys
 import time
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import scan_model  # noqa: E402
+
 SCAN_FLOP = re.compile(r"^sg13g2_sdf\w+$")
 LOCKUP_LATCH = re.compile(r"^sg13g2_dllrq_\d+$")
 CLOCK_GATE = re.compile(r"^sg13g2_slgcp_\d+$")
@@ -31,8 +34,10 @@ REACH = [
 SPARE_PREFIX = "spare_"
 CHAIN_HEADER = re.compile(r"^chain (\d+): (\S+) -> (\S+), (\d+) flops, (\d+) lockup latches, clocks (.+)$")
 
-# Clock gates pass the clock because test_mode drives their SCE pin. The lockup
-# latches sit between two flops of a chain and matter only while shifting.
+# Clock gates pass the clock, which the view does not model. A gate whose SCE
+# pin is test_mode is open in capture, and the flops below a gate on scan_en
+# take the wrapper below instead. The lockup latches sit between two flops of a
+# chain and matter only while shifting.
 CLOCK_GATE_MODEL = """\
 module {name} (GCLK, CLK, GATE, SCE);
   output GCLK;
@@ -45,6 +50,17 @@ module {name} (Q, D, GATE_N, RESET_B);
   output Q;
   input D, GATE_N, RESET_B;
   assign Q = D & RESET_B;
+endmodule
+"""
+
+# A flop below gates on scan_en loads D only while every such gate is enabled
+HELD_FLOP_PREFIX = "porlock_view_held"
+HELD_FLOP_MODEL = """\
+module {name} ({pins}, {enables});
+  output Q;
+  input {inputs}, {enables};
+  wire load = {load};
+  {cell} flop ({connections});
 endmodule
 """
 
@@ -146,6 +162,46 @@ def read_chains(path):
     return chains
 
 
+def netlist_net(raw):
+    """A connection as the netlist writes it, with the space that ends an escaped name."""
+    return raw + " " if raw.startswith("\\") else raw
+
+
+def held_netlist(text, held, models, path):
+    """Copy of the netlist in which every flop below gates on scan_en is an instance of a wrapper that
+    loads D only while those gates are enabled. Returns the wrappers."""
+    raw = {}
+    for cell, name, body in INSTANCE.findall(text):
+        raw[plain(name)] = {pin: nets.strip() for pin, nets in PIN.findall(body)}
+    wrappers = {}
+    pieces = []
+    position = 0
+    for match in INSTANCE.finditer(text):
+        name = plain(match.group(2))
+        if name not in held:
+            continue
+        cell, gates = match.group(1), held[name]
+        model = models.get(cell)
+        if model is None or model["outputs"] != ["Q"] or "D" not in model["inputs"]:
+            fail(f"no pin model of the flop {name} ({cell})")
+        wrapper = f"{HELD_FLOP_PREFIX}_{len(gates)}_{cell}"
+        if wrapper not in wrappers:
+            enables = [f"HOLD_{pin}_{index}" for index in range(len(gates)) for pin in ("GATE", "SCE")]
+            connections = [f".{pin}({'load ? D : Q' if pin == 'D' else pin})" for pin in ["Q"] + model["inputs"]]
+            wrappers[wrapper] = HELD_FLOP_MODEL.format(
+                name=wrapper, pins=", ".join(["Q"] + model["inputs"]), enables=", ".join(enables),
+                inputs=", ".join(model["inputs"]), cell=cell, connections=", ".join(connections),
+                load=" & ".join(f"(HOLD_GATE_{index} | HOLD_SCE_{index})" for index in range(len(gates))))
+        extra = [f".HOLD_{pin}_{index}({netlist_net(raw[gate][pin])})"
+                 for index, gate in enumerate(gates) for pin in ("GATE", "SCE")]
+        pieces += [text[position:match.start(1)], wrapper, text[match.end(1):match.end(3)], ",\n    ",
+                   ",\n    ".join(extra)]
+        position = match.end(3)
+    pieces.append(text[position:])
+    path.write_text("".join(pieces))
+    return list(wrappers.values())
+
+
 def write_bench(design, top, bench_path):
     module = design["modules"][top]
 
@@ -210,6 +266,8 @@ def main():
     parser.add_argument("--netlist", required=True, type=pathlib.Path)
     parser.add_argument("--chains", required=True, type=pathlib.Path)
     parser.add_argument("--liberty", required=True, type=pathlib.Path)
+    parser.add_argument("--cell-verilog", required=True, type=pathlib.Path,
+                        help="the kit's Verilog cell models, which give the buffers of the clock and scan_en trees")
     parser.add_argument("--sram-verilog", required=True, type=pathlib.Path,
                         help="folder with the Verilog view of each SRAM macro")
     parser.add_argument("--macros", choices=["blackbox", "scan"], default="blackbox",
@@ -223,7 +281,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=1200)
     args = parser.parse_args()
 
-    for path in (args.netlist, args.chains, args.liberty, args.sram_verilog):
+    for path in (args.netlist, args.chains, args.liberty, args.cell_verilog, args.sram_verilog):
         if not path.exists():
             fail(f"missing {path}")
     work = args.work.resolve()
@@ -269,6 +327,25 @@ def main():
         fail(f"chain list has {chain_latches} lockup latches, netlist {len(latches - spares)}")
     say(f"{len(chains)} chains hold all {len(on_chains)} flops, {len(spares)} spare flops and latches are off the chains")
 
+    # find the flops below clock gates whose test enable is scan_en
+    cell_models = scan_model.read_cell_models(args.cell_verilog)
+    try:
+        gates, below = scan_model.scan_enable_gates(scan_model.read_netlist(args.netlist, args.top)[1], cell_models)
+    except scan_model.ModelError as error:
+        fail(str(error))
+    held = {}
+    for name, found in sorted(below.items()):
+        if MACRO.match(instances[name]):
+            fail(f"macro {name} is clocked through the scan-enable clock gate {found[0][0]}")
+        if SCAN_FLOP.match(instances[name]):
+            held[name] = sorted({gate for gate, _ in found})
+    netlist = args.netlist.resolve()
+    wrappers = []
+    if held:
+        netlist = work / "held_netlist.v"
+        wrappers = held_netlist(text, held, cell_models, netlist)
+    say(f"{len(gates)} clock gates on scan_en, {len(held)} flops below them load only while their gates are enabled")
+
     # write the capture models and top
     holds = {}
     names = {name for _, name, _ in ports}
@@ -278,6 +355,7 @@ def main():
             fail(f"bad hold {item}")
         holds[port] = f"1'b{value}"
     models = [CLOCK_GATE_MODEL.format(name=cell) for cell in sorted(set(instances.values())) if CLOCK_GATE.match(cell)]
+    models += wrappers
     models += [LOCKUP_LATCH_MODEL.format(name=cell) for cell in sorted(set(instances.values())) if LOCKUP_LATCH.match(cell)]
     for name in macros:
         model = args.sram_verilog / f"{name}.v"
@@ -300,7 +378,7 @@ def main():
     script = "\n".join([
         f"read_liberty -ignore_miss_func {args.liberty.resolve()}",
         f"read_verilog -overwrite {work / 'capture_models.v'}",
-        f"read_verilog {args.netlist.resolve()}",
+        f"read_verilog {netlist}",
         f"read_verilog {work / 'capture_top.v'}",
         f"hierarchy -check -top {top}",
         "proc",
@@ -390,6 +468,8 @@ def main():
         f"macros {sum(1 for cell in instances.values() if MACRO.match(cell))}",
         f"macro_model {args.macros}",
         "holds " + " ".join(f"{port}={value[-1]}" for port, value in sorted(holds.items())),
+        f"scan_enable_gates {len(gates)}",
+        f"held_flops {len(held)}",
     ]
     summary += [f"gates {gate} {count}" for gate, count in sorted(counts.items())]
     summary.append(f"outside_view {sum(outside.values())}")

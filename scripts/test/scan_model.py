@@ -68,6 +68,35 @@ def combinational(model):
         term.startswith("delayed_") for _, _, terms in model["primitives"] for term in terms)
 
 
+def model_function(model, values):
+    """Output values of a combinational cell model for input values given by pin, three-valued."""
+    signals = dict(values)
+    for kind, output, operands in model["primitives"]:
+        inputs = []
+        for operand in operands:
+            if operand in ("1'b1", "1"):
+                inputs.append(1)
+            elif operand in ("1'b0", "0"):
+                inputs.append(0)
+            else:
+                inputs.append(signals[operand])
+        signals[output] = evaluate(OPERATORS[kind], inputs)
+    return {pin: signals[pin] for pin in model["outputs"]}
+
+
+def model_inversion(model):
+    """For a cell with one input and one output, 0 if it passes the value and 1 if it inverts."""
+    if len(model["inputs"]) != 1 or len(model["outputs"]) != 1:
+        return None
+    pin, out = model["inputs"][0], model["outputs"][0]
+    low, high = model_function(model, {pin: 0})[out], model_function(model, {pin: 1})[out]
+    if (low, high) == (0, 1):
+        return 0
+    if (low, high) == (1, 0):
+        return 1
+    return None
+
+
 # Netlist
 
 def read_netlist(path, top="porlock"):
@@ -121,6 +150,67 @@ def read_chains(path):
             raise ModelError(f"chain {chain['index']} lists {len(chain['members'])} flops, "
                              f"header says {chain['flops']}")
     return chains
+
+
+def scan_enable_gates(instances, models, port="scan_en"):
+    """Clock gates whose SCE pin the port drives through buffers and inverters without inversion, and every
+    flop, latch and macro below them, each with the gates above it and the inversion from their GCLK."""
+    drivers, sinks = {}, {}
+    for name, instance in instances.items():
+        model = models.get(instance["cell"])
+        logic = model is not None and combinational(model)
+        for pin, nets in instance["pins"].items():
+            for net in nets:
+                if logic and pin in model["outputs"]:
+                    drivers[net] = name
+                else:
+                    sinks.setdefault(net, []).append((name, pin))
+
+    def inversion(name):
+        model = models.get(instances[name]["cell"])
+        return model_inversion(model) if model is not None and combinational(model) else None
+
+    def pin_net(name, pin):
+        nets = instances[name]["pins"].get(pin, [])
+        return nets[0] if len(nets) == 1 else None
+
+    # trace each test enable back to the port
+    gates = set()
+    for name, instance in instances.items():
+        if not CLOCK_GATE.match(instance["cell"]):
+            continue
+        net, parity, path = pin_net(name, "SCE"), 0, set()
+        while net in drivers and net not in path and inversion(drivers[net]) is not None:
+            path.add(net)
+            source = drivers[net]
+            parity ^= inversion(source)
+            net = pin_net(source, models[instances[source]["cell"]]["inputs"][0])
+        if net == port and parity == 0:
+            gates.add(name)
+
+    # follow each gated clock through buffers, inverters and further gates
+    below = {}
+    for gate in sorted(gates):
+        pending = [(net, 0) for net in instances[gate]["pins"].get("GCLK", [])]
+        seen = set()
+        while pending:
+            net, parity = pending.pop()
+            if (net, parity) in seen:
+                continue
+            seen.add((net, parity))
+            for sink, pin in sinks.get(net, []):
+                cell = instances[sink]["cell"]
+                step = inversion(sink)
+                if step is not None:
+                    output = pin_net(sink, models[cell]["outputs"][0])
+                    if output is not None:
+                        pending.append((output, parity ^ step))
+                elif CLOCK_GATE.match(cell) and pin == "CLK":
+                    pending += [(item, parity) for item in instances[sink]["pins"].get("GCLK", [])]
+                elif (SCAN_FLOP.match(cell) and pin == "CLK") or (LOCKUP_LATCH.match(cell) and pin in LATCH_ENABLES) \
+                        or (MACRO.match(cell) and pin.endswith("CLK")):
+                    below.setdefault(sink, []).append((gate, parity))
+    return gates, below
 
 
 # Network of primitives
@@ -208,6 +298,7 @@ class ScanDesign:
         self.classify()
         self.connect()
         self.trace_clocks()
+        self.find_held_flops()
         self.trace_chains()
         self.measure_shifts()
 
@@ -324,34 +415,13 @@ class ScanDesign:
 
     def cell_function(self, name, values):
         """Output values of a logic cell for input values given by pin, three-valued."""
-        model = self.models[self.instances[name]["cell"]]
-        signals = dict(values)
-        for kind, output, operands in model["primitives"]:
-            inputs = []
-            for operand in operands:
-                if operand in ("1'b1", "1"):
-                    inputs.append(1)
-                elif operand in ("1'b0", "0"):
-                    inputs.append(0)
-                else:
-                    inputs.append(signals[operand])
-            signals[output] = evaluate(OPERATORS[kind], inputs)
-        return {pin: signals[pin] for pin in model["outputs"]}
+        return model_function(self.models[self.instances[name]["cell"]], values)
 
     def single_input(self, name):
         """For a logic cell with one input and one output, 0 if it passes the value and 1 if it inverts."""
         if self.kind.get(name) != "logic":
             return None
-        model = self.models[self.instances[name]["cell"]]
-        if len(model["inputs"]) != 1 or len(model["outputs"]) != 1:
-            return None
-        pin, out = model["inputs"][0], model["outputs"][0]
-        low, high = self.cell_function(name, {pin: 0})[out], self.cell_function(name, {pin: 1})[out]
-        if (low, high) == (0, 1):
-            return 0
-        if (low, high) == (1, 0):
-            return 1
-        return None
+        return model_inversion(self.models[self.instances[name]["cell"]])
 
     def output_net(self, name, pin=None):
         outputs = [net for bit, net, direction in self.pins[name] if direction == "output" and (pin is None or bit == pin)]
@@ -402,6 +472,27 @@ class ScanDesign:
         for name in self.latches:
             active_low = "GATE_N" in self.instances[name]["pins"]
             self.open_level[name] = self.clock_of[name][1] ^ (0 if active_low else 1)
+
+    def find_held_flops(self):
+        """Flops below a clock gate whose test enable is scan_en. In capture such a gate opens only with its
+        functional enable, so the flop loads D when the gate is enabled and keeps Q when it is not."""
+        self.scan_enable_gates, below = scan_enable_gates(self.instances, self.models)
+        self.held = {}
+        for name, found in sorted(below.items()):
+            kind = self.kind.get(name)
+            gates = sorted({gate for gate, _ in found})
+            if kind == "macro":
+                raise ModelError(f"macro {name} is clocked through the scan-enable clock gate {gates[0]}")
+            if kind != "flop":
+                continue
+
+            # The gate latches its enable while its clock is low, so only a rising-edge flop on a gate clocked
+            # by the port's rising edge takes the enable of the phase that ends the capture period.
+            for gate, parity in found:
+                if parity or self.clock_of[gate][1]:
+                    raise ModelError(f"{name} is clocked through the scan-enable clock gate {gate} with an "
+                                     f"inversion, which the capture model does not cover")
+            self.held[name] = gates
 
     # Chains
 
@@ -611,6 +702,16 @@ class ScanDesign:
             self.captured[name] = self.add_sequential(network, name, second, self.pin_nodes)["capture"]
         for name in self.latches + [name for name, kind in self.kind.items() if kind == "gate"]:
             self.add_sequential(network, name, second, self.pin_nodes)
+
+        # keep Q in the flops whose scan-enable gate stays closed. An unknown enable makes the capture unknown
+        # even where D and Q agree, because the kit's flop model turns unknown on any change of its scan
+        # multiplexer's output while its clock is unknown, as it is when scan_en rises for the unload.
+        for name, gates in self.held.items():
+            enables = [self.pin_nodes[gate][-1]["enable"] for gate in gates]
+            enable = enables[0] if len(enables) == 1 else network.add("AND", enables, f"{name}/clock enable")
+            unknown = network.add("AND", [enable, network.add("NOT", [enable])], f"{name}/unknown enable")
+            chosen = network.add("MUX", [self.sources[name], self.captured[name], enable], f"{name}/load or hold")
+            self.captured[name] = network.add("XOR", [chosen, unknown], f"{name}/held capture")
         self.macro_inputs = []
         for name, kind in self.kind.items():
             if kind == "macro":
@@ -727,8 +828,9 @@ class ScanDesign:
                 continue
             copies = self.pin_nodes.get(name, [])
             for bit, net, direction in self.pins[name]:
-                clock = name in self.clock_cells or (kind == "flop" and bit == "CLK") or \
-                    (kind == "latch" and bit in LATCH_ENABLES) or (kind == "gate" and bit in ("CLK", "GCLK"))
+                clock = (name in self.clock_cells and name not in self.scan_enable_gates) or \
+                    (kind == "flop" and bit == "CLK") or (kind == "latch" and bit in LATCH_ENABLES) or \
+                    (kind == "gate" and bit in ("CLK", "GCLK"))
                 if clock:
                     nodes = []
                 elif kind in ("flop", "latch") and bit == "Q":
@@ -758,8 +860,8 @@ class ScanDesign:
         return inputs
 
     def check_modes(self, capture, shift):
-        """The held ports must keep every reset released and every clock gate open in both modes, and
-        scan_en must reach every scan multiplexer."""
+        """The held ports must keep every reset released and every clock gate open in both modes, a gate
+        with scan_en as its test enable in shift alone, and scan_en must reach every scan multiplexer."""
         problems = []
         for label, values, select in (("capture", capture, 0), ("shift", shift, 1)):
             for name in self.flops:
@@ -773,7 +875,9 @@ class ScanDesign:
                 if "RESET_B" in pins and values[pins["RESET_B"]] != 1:
                     problems.append(f"{name} is not out of reset in {label}")
             for name, kind in self.kind.items():
-                if kind == "gate" and values[self.pin_nodes[name][-1]["enable"]] != 1:
+                if kind != "gate" or (label == "capture" and name in self.scan_enable_gates):
+                    continue
+                if values[self.pin_nodes[name][-1]["enable"]] != 1:
                     problems.append(f"clock gate {name} is not open in {label}")
         if problems:
             more = f", and {len(problems) - 3} more" if len(problems) > 3 else ""

@@ -884,6 +884,22 @@ DECIDED = {"capture": "fault simulation of the written set", "shift": "unloads o
            "enable": "fault simulation of the chain test periods"}
 
 
+def subclass(fault):
+    """Subclass of a fault within the class of the written set."""
+    result, kind, reason = fault["verdict"], fault["class"], fault.get("reason") or ""
+    if result in ("undetectable", "not_analysed"):
+        return reason
+    if reason.endswith("shown by a macro capture pattern"):
+        return "macro capture pattern"
+    if kind == "enable":
+        return "chain test, scan enable held at 0" if result == "detected" else "scan enable held at 0"
+    if result == "detected":
+        return {"capture": "capture strobe of a scan pattern", "shift": "unload through a chain break"}.get(kind, kind)
+    if kind == "shift":
+        return "chain break that no unload shows"
+    return reason or "no pattern found"
+
+
 def tally(faults):
     """Faults of each class, and of each class, kind and reason."""
     classes = {name: 0 for name in CLASS_NAMES}
@@ -1010,6 +1026,23 @@ def report(args, design, faults, program, before):
              "and fault coverage the detected faults over all faults. The faults are the uncollapsed stuck-at "
              f"faults of every pin of every standard cell. {spare_faults:,} faults of spare cells are left out.", ""]
     text += table(["Class", "Reason", "Decided by", "Scan patterns alone", "Whole program"], rows)
+
+    # share each class and subclass of the whole program between the two coverages
+    testable = total - classes["undetectable"] - classes["not_analysed"]
+    subclasses = collections.Counter((fault["verdict"], subclass(fault)) for fault in faults)
+    class_rows = []
+    for name in CLASS_NAMES:
+        items = [("all", classes[name])] + sorted(((label, number) for (result, label), number in subclasses.items()
+                                                   if result == name), key=lambda item: -item[1])
+        for label, number in items:
+            tested = f"{100.0 * number / testable:.2f}%" if testable and name in ("detected", "not_detected") \
+                else "outside"
+            class_rows.append([CLASS_NAMES[name] if label == "all" else "", label, f"{number:,}", share(number),
+                               tested])
+    text += ["", "Test and fault coverage by class, for the whole program. The detected faults give each coverage "
+             "and their subclasses add up to it. The proven undetectable and not analysed faults stand outside the "
+             "test coverage:", ""]
+    text += table(["Class", "Subclass", "Faults", "Of all faults", "Of the testable faults"], class_rows)
     text += ["", "By unit, for the whole program, from the instance names of the flops, and for other cells from "
              "the one unit of the flops nearest to them:", ""]
     text += table(["Unit", "Faults", "Detected", "Undetectable", "Not detected", "Not analysed", "Fault coverage"],

@@ -683,18 +683,22 @@ module porlock_capture_tb;
   // periods as the chain of most shifts needs. A chain of fewer shifts takes
   // fill bits first, so every chain ends its load at the same rising edge. The
   // first bit in and the first bit out are those of the flop next to
-  // scan_out. The flops are read at the force time of the first period,
-  // before any shift edge, which gives the captured state that the unload
-  // must show.
+  // scan_out. The flops are read just after scan_en rises in the first
+  // period, before any shift edge, which gives the captured state that the
+  // unload must show. A flop whose clock gate took an unknown enable in the
+  // capture turns unknown in the kit's model when its scan multiplexer
+  // changes at that rise, so it is not read before.
   task automatic shift_chains(input chain_state load, output chain_state captured, output chain_state unload);
     int index;
     unload = '{default: 'x};
     for (int clock = 0; clock < longest_shift; clock++) begin
       begin_period(SHIFT_PERIOD_NS);
       advance_to_force();
-      if (clock == 0)
-        read_flops(captured);
       scan_en = 1'b1;
+      if (clock == 0) begin
+        #0.001;
+        read_flops(captured);
+      end
       for (int chain = 0; chain < CHAINS; chain++) begin
         index          = clock - (longest_shift - shift_count[chain]);
         scan_in[chain] = index >= 0 ? load[chain][shift_order[chain][index]] : 1'b0;
