@@ -17,9 +17,9 @@ Global routing overflow
 
 The first global route, with the reserves of r02 (65% of Metal2, 50% of
 Metal3, 15% above), ended with 250 gcell edges over their reserved capacity
-after repair and 15,916 tracks of overflow in its first routes::
-
-   [INFO GRT-9010] 250 gcell edges exceed the adjusted capacity by 250 tracks; all have free tracks.
+after repair and 15,916 tracks of overflow in its first routes. The router
+reported 250 gcell edges over their adjusted capacity by 250 tracks, each with
+free tracks left.
 
 The congestion report put nearly all of it over the drb pair and at its
 ends: the die margin west of drb0 and drb2, the 9.8 um gap between drb0 and
@@ -82,9 +82,9 @@ Clock trees
 
 With CTS_BUF_DISTANCE at 160 um the clk tree had 36 levels and latencies of
 1.9 to 2.7 ns. At 1,000 um, as with no distance, it has 14 levels and
-latencies of 1.1 to 1.9 ns, the low end on the early macro branches::
-
-   [INFO CTS-0901]  Latency 1064.8 - 1866.3 ps, skew 801.4 ps, largest slew at a register 105.5 ps, wire 125595 um
+latencies of 1.1 to 1.9 ns, the low end on the early macro branches: the tree
+builder reported latencies of 1,064.8 to 1,866.3 ps, a skew of 801.4 ps, a
+largest slew at a register of 105.5 ps and 125,595 um of wire.
 
 The tree builder clocked the macros 0.58 to 0.74 ns ahead of the registers by
 itself. ``flow/macro_clocks.tcl`` removes the two inverters that it put

@@ -61,9 +61,10 @@ because Metal1 to Metal4 are blocked over them. Usage is highest at the mouth
 of the linker channel and along the east half of the drb pair, where the read
 data of all four drb macros meet.*
 
-The layout tool's global router reported, after the last repair::
+After the last repair the global router reported 33 gcell edges over their
+adjusted capacity by 39 tracks, each with free tracks left, and the stage
+summary gave::
 
-   [INFO GRT-9010] 33 gcell edges exceed the adjusted capacity by 39 tracks; all have free tracks.
    overflow               15 tracks on 12 gcell edges
 
 Every such edge lies over the reserve that ``flow/fastroute.tcl`` keeps for

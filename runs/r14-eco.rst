@@ -34,8 +34,8 @@ the cluster beside the flag and ties the old nor3's inputs low.
 The router then routed the changed nets clean, but moved 69 other nets out
 of their way. The changed nets are now routed in a scratch layout where
 every other net is special wiring, and their routes are spliced back. Four
-spare cells had no access to their output pin under the 1.1 wiring (the
-router's DRT-0073), and are listed in ``flow/metal_eco_avoid.txt``.
+spare cells had no access to their output pin under the 1.1 wiring, as the
+router reported, and are listed in ``flow/metal_eco_avoid.txt``.
 
 A partial sign-off run of the ECO configuration then failed equivalence on
 the two VOTE register bits: the write decode used the byte address, while

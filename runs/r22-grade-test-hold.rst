@@ -15,10 +15,9 @@ layout up to the first ECO pass is that of r21.
 The run used commit c990a81 with the flow scripts and settings that commit
 49f64f4 holds, which are those of this run.
 
-From the log of the second pass::
+In the second pass the repair found 98 endpoints with hold violations and
+inserted 634 hold buffers. The ECO stage's own lines::
 
-   [INFO RSZ-0046] Found 98 endpoints with hold violations.
-   [INFO RSZ-0032] Inserted 634 hold buffers.
    eco: 655 new or resized cells
    eco: 1106 nets to route again
    eco: capture hold, after repair: 0 slew, 0 capacitance, 0 fanout
