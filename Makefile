@@ -52,7 +52,8 @@ export FLOW_SDC   := $(SDC_FILE)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_DIR) NUM_CORES=$(THREADS)
 
-FLOW_FILES := flow/config.mk tools/tools.mk $(if $(GRADE),flow/grade_$(GRADE).mk)
+FLOW_FILES := flow/config.mk tools/tools.mk $(if $(GRADE),flow/grade_$(GRADE).mk) $(if $(RELEASE),flow/release_$(RELEASE).mk) \
+              $(if $(GRADE)$(RELEASE),flow/spare_plan.mk)
 
 # Run a layout script on the database that a stage saved in its folder
 define on_stage
@@ -126,7 +127,7 @@ place: $(PLACE_DIR)/$(TOP).odb
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DIR)/$(TOP).odb FORCE
 	@$(PYTHON) scripts/flow/stamp.py $@ $(FLOORPLAN_DIR)/$(TOP).odb $(FLOORPLAN_DIR)/$(TOP).sdc \
 	  $(FLOW_FILES) flow/pin_bands.tcl flow/pins.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/report.tcl flow/clock_arrival.tcl \
-	  $(if $(GRADE),flow/grade_pins.tcl flow/grade_pins_status.tcl flow/spare_cells.tcl $(GRADE_PINS_DEF)) --value threads=$(THREADS)
+	  $(if $(GRADE)$(RELEASE),flow/reference_pins.tcl flow/reference_pins_status.tcl flow/spare_cells.tcl $(REFERENCE_PINS_DEF)) --value threads=$(THREADS)
 
 $(PLACE_DIR)/$(TOP).odb: $(PLACE_DIR)/inputs.sha
 	@mkdir -p $(RESULTS)
@@ -274,6 +275,14 @@ POWER_RUN ?= build/breakdown-1.2
 power-breakdown:
 	@$(PYTHON) scripts/flow/power_breakdown.py $(POWER_RUN)
 
+# Saving of each gated bank of release 2.0, derived from release 1.2's power
+# run, with the banks read from release 2.0's synthesized netlist
+.PHONY: gating-saving
+
+gating-saving:
+	@$(PYTHON) scripts/flow/gating_saving.py --power-run $(POWER_RUN) --release2 build/$(TOP)-2/synth/$(TOP).v \
+	  --out build/gating_saving
+
 eco-synth: $(METAL_DESIGN)
 	@$(MAKE) --no-print-directory synth BUILD=$(METAL_BUILD) DESIGN=$(METAL_SRC)/design.json
 
@@ -370,7 +379,7 @@ antenna-strict-test:
 # release 1.2 that is the metal-only ECO, whose used spare cells join the
 # example faults of the pattern set, and `make handoff` then also writes the
 # views of the grade that HANDOFF_GRADE names.
-ifeq ($(GRADE),)
+ifeq ($(GRADE)$(RELEASE),)
 HANDOFF_SOURCE    ?= $(METAL_DIR)
 HANDOFF_DIR       ?= $(METAL_BUILD)/handoff
 HANDOFF_CHAINS    ?= $(METAL_DIR)/scan_chains.txt
@@ -385,17 +394,17 @@ ATPG_DIR          ?= $(METAL_BUILD)/atpg
 PATTERNS_DIR      ?= $(METAL_BUILD)/patterns
 PATTERNS_CHANGED  ?= $(METAL_DIR)/spares_used.txt
 
-# A grade's final layout is its own ECO stage, with the chains of its
-# placement and the testbenches of the release 1.2 sources. It uses no spare
-# cell, so no change joins the example faults.
+# A grade's or release 2.0's final layout is its own ECO stage, with the
+# chains of its placement and the testbenches of the release 1.2 sources. It
+# uses no spare cell, so no change joins the example faults.
 else
 HANDOFF_SOURCE    ?= $(ECO_DIR)
 HANDOFF_DIR       ?= $(BUILD)/handoff
 HANDOFF_CHAINS    ?= $(PLACE_DIR)/scan_chains.txt
 HANDOFF_MBIST_LOG ?= $(BUILD)/netsim/mbist/sim.log
-HANDOFF_TAP       ?= $(METAL_SRC)/rtl/porlock_tap.sv
+HANDOFF_TAP       ?= $(if $(RELEASE),rtl$(RELEASE)/porlock_tap.sv,$(METAL_SRC)/rtl/porlock_tap.sv)
 HANDOFF_SIM_ARGS  ?= SIM_TESTS=$(METAL_SRC)/tests/netlist NETSIM_DIR=$(BUILD)/netsim
-HANDOFF_LIMITS    ?= signoff/$(TOP)_$(GRADE).limits.toml
+HANDOFF_LIMITS    ?= $(if $(GRADE),signoff/$(TOP)_$(GRADE).limits.toml,signoff/$(TOP).limits.toml)
 ATPG_NETLIST      ?= $(ECO_DIR)/$(TOP).v
 ATPG_CHAINS       ?= $(PLACE_DIR)/scan_chains.txt
 ATPG_DIR          ?= $(BUILD)/atpg
@@ -414,23 +423,26 @@ check-targets:
 	@$(PYTHON) scripts/checks/check_targets.py $(HANDOFF_SOURCE)/$(TOP).def --mbist-log $(HANDOFF_MBIST_LOG) \
 	  --clk-period $(CLK_PERIOD_NS)
 
-# Sign-off of releases 1.1 and 1.2 and of the 135 MHz grade, from a clean
-# checkout to the reports. The command runs on the three configurations. Then
-# the own netlist simulations and target checks run on the final netlists of
-# 1.2 and of the grade, with the ECO check of 1.2 and the spare access and
-# drop-in checks of the grade, whatever the first ones give. SIGNOFF_ARGS
-# passes options such as --release to every run of the command,
-# ECO_SIGNOFF_ARGS to that of 1.2 and GRADE_SIGNOFF_ARGS to that of the grade,
-# such as --record.
+# Sign-off of releases 1.1, 1.2 and 2.0 and of the 135 MHz grade, from a
+# clean checkout to the reports. The command runs on the four
+# configurations. Then the own netlist simulations and target checks run on
+# the final netlists of 1.2, the grade and 2.0, with the ECO check of 1.2, the
+# spare access checks of the grade and 2.0, the drop-in check of the grade and
+# the clock gate test of 2.0, whatever the first ones give. SIGNOFF_ARGS
+# passes options such as --release to every run of the command, and
+# ECO_SIGNOFF_ARGS, GRADE_SIGNOFF_ARGS and RELEASE2_SIGNOFF_ARGS to that of
+# 1.2, the grade and 2.0 alone, such as --record.
 SIGNOFF_ARGS       ?=
 ECO_SIGNOFF_ARGS   ?= $(SIGNOFF_ARGS)
 GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+RELEASE2_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
-signoff: $(ECO_DIR)/$(TOP).gds $(METAL_DIR)/$(TOP).gds eco-synth grade-eco
+signoff: $(ECO_DIR)/$(TOP).gds $(METAL_DIR)/$(TOP).gds eco-synth grade-eco release2-eco
 	@status=0; failures=; \
 	signoff run signoff/porlock.toml -j $(THREADS) $(SIGNOFF_ARGS) || { status=1; failures="$$failures 1.1"; }; \
 	signoff run signoff/porlock_eco.toml -j $(THREADS) $(ECO_SIGNOFF_ARGS) || { status=1; failures="$$failures 1.2"; }; \
 	signoff run signoff/porlock_135.toml -j $(THREADS) $(GRADE_SIGNOFF_ARGS) || { status=1; failures="$$failures grade"; }; \
+	signoff run signoff/porlock_2.toml -j $(THREADS) $(RELEASE2_SIGNOFF_ARGS) || { status=1; failures="$$failures 2.0"; }; \
 	$(MAKE) --no-print-directory netlist-sims SIM_NETLIST=$(METAL_DIR)/$(TOP).v $(HANDOFF_SIM_ARGS) \
 	  || { status=1; failures="$$failures netlist-sims-1.2"; }; \
 	$(PYTHON) scripts/checks/check_targets.py $(METAL_DIR)/$(TOP).def \
@@ -441,6 +453,12 @@ signoff: $(ECO_DIR)/$(TOP).gds $(METAL_DIR)/$(TOP).gds eco-synth grade-eco
 	$(GRADE_MAKE) check-targets || { status=1; failures="$$failures targets-grade"; }; \
 	$(MAKE) --no-print-directory spare-access || { status=1; failures="$$failures spare-access-grade"; }; \
 	$(MAKE) --no-print-directory drop-in || { status=1; failures="$$failures drop-in-grade"; }; \
+	$(RELEASE2_MAKE) netlist-sims || { status=1; failures="$$failures netlist-sims-2.0"; }; \
+	$(RELEASE2_MAKE) check-targets || { status=1; failures="$$failures targets-2.0"; }; \
+	$(MAKE) --no-print-directory spare-access SPARE_ACCESS_DEF=$(RELEASE2_BUILD)/eco/$(TOP).def \
+	  || { status=1; failures="$$failures spare-access-2.0"; }; \
+	$(MAKE) --no-print-directory gate-test || { status=1; failures="$$failures gate-test-2.0"; }; \
+	$(MAKE) --no-print-directory gate-test-fault || { status=1; failures="$$failures gate-test-fault-2.0"; }; \
 	test -z "$$failures" || echo "signoff: failed:$$failures"; \
 	exit $$status
 
@@ -454,7 +472,7 @@ GRADE_DESIGN := $(GRADE_BUILD)/design.json
 GRADE_FLOW   := $(GRADE_BUILD)/flow_design.json
 GRADE_PINS   := $(PLACE_DIR)/$(TOP).def
 GRADE_MAKE    = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN=$(GRADE_FLOW) GRADE=$(GRADE_NAME) \
-                GRADE_PINS_DEF=$(abspath $(GRADE_PINS))
+                REFERENCE_PINS_DEF=$(abspath $(GRADE_PINS))
 
 .PHONY: grade-source grade-settings
 
@@ -474,6 +492,53 @@ $(GRADE_DESIGN): $(GRADE_BUILD)/source.sha
 # The pins of release 1.2 are those that the release 1.1 placement wrote
 grade-%: $(GRADE_DESIGN) $(PLACE_DIR)/$(TOP).odb
 	@$(GRADE_MAKE) $*
+
+# Release 2.0: the release 1.2 function with gated register clocks, on an
+# outline of its own. Its RTL is whole files, those that differ from release
+# 1.1 in rtl2/ and the rest in rtl/, read in the order of rtl2/sources.txt,
+# with the testbench, model and tests of the release 1.2 sources.
+# `make release2-STAGE` runs any stage above on it, in its own build folder,
+# with the settings of flow/release_2.mk.
+RELEASE2_BUILD   ?= build/$(TOP)-2
+RELEASE2_DESIGN  := $(RELEASE2_BUILD)/design.json
+RELEASE2_FLOW    := $(RELEASE2_BUILD)/flow_design.json
+RELEASE2_SOURCES := rtl2/sources.txt
+RELEASE2_SDC     := constraints/porlock_flow_2.sdc
+RELEASE2_MAKE     = $(MAKE) --no-print-directory BUILD=$(RELEASE2_BUILD) DESIGN=$(RELEASE2_FLOW) RELEASE=2 \
+                    REFERENCE_PINS_DEF=$(abspath $(GRADE_PINS))
+
+.PHONY: release2-source
+
+release2-source: $(RELEASE2_DESIGN)
+
+$(RELEASE2_BUILD)/source.sha: $(METAL_DESIGN) FORCE
+	@mkdir -p $(RELEASE2_BUILD)
+	@$(PYTHON) scripts/flow/stamp.py $@ $(METAL_DESIGN) scripts/flow/release_design.py $(RELEASE2_SOURCES) \
+	  $(wildcard rtl2/*.sv) $(RELEASE2_SDC) doc/specification.rst
+
+$(RELEASE2_DESIGN): $(RELEASE2_BUILD)/source.sha
+	@$(PYTHON) scripts/flow/release_design.py $(METAL_DESIGN) --rtl rtl2 --sources $(RELEASE2_SOURCES) \
+	  --flow-sdc $(RELEASE2_SDC) --spec doc/specification.rst --out $@ --flow-out $(RELEASE2_FLOW)
+
+# The pins of release 1.2 are those that the release 1.1 placement wrote
+release2-%: $(RELEASE2_DESIGN) $(PLACE_DIR)/$(TOP).odb
+	@$(RELEASE2_MAKE) $*
+
+# Count the open cycles of every register clock gate in the workload run
+# against its bank's loads, and check the macro clock gates in the workload
+# and MBIST runs. The fault target passes only when the test fails on each
+# of its RTL copies with a gate held open.
+GATE_TEST_DIR := $(RELEASE2_BUILD)/gate_test
+
+.PHONY: gate-test gate-test-fault
+
+gate-test: $(RELEASE2_DESIGN)
+	@$(PYTHON) scripts/checks/gate_test.py check --design $(RELEASE2_DESIGN) --work $(GATE_TEST_DIR) \
+	  --threads $(THREADS)
+
+gate-test-fault: $(RELEASE2_DESIGN)
+	@$(PYTHON) scripts/checks/gate_test.py fault --design $(RELEASE2_DESIGN) --work $(GATE_TEST_DIR)/fault \
+	  --threads $(THREADS)
 
 # Equivalence of the synthesized and the placed netlist with the RTL
 equivalence: $(SYNTH_DIR)/$(TOP).v

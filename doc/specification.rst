@@ -1442,3 +1442,365 @@ access in the grade.
      - 465
      - 0
      - 0 of 1,590
+
+Release 2.0
+-----------
+
+Release 2.0 is a new all-layer revision of release 1.2 that gates the clocks
+of its register banks. It keeps the function, ports, registers, clocks,
+modes, identification values and testbench of release 1.2, the 12 macros
+with their wrappers and macro clock lead, the order and orientation of the
+macro rows, the sides and order of the pins, and the spare plan of the
+135 MHz grade. The ID register still reads 0x504C0102 and IDCODE 0x25D01001,
+because the locked testbench reads them, so the chip's own identification
+tells release 2.0 from release 1.2 and selects its tester program. The cell
+area falls, so release 2.0 has an outline of its own.
+
+Its sources are whole RTL files. ``rtl2/`` holds every file that differs
+from release 1.1 (15 of 27), ``rtl/`` the 12 that release 1.1 already has,
+and ``rtl2/sources.txt`` gives the read order. The testbench, model and
+test cases are those of release 1.2 that ``make eco-source`` builds. The
+flow takes the release as a setting (``RELEASE=2``, ``flow/release_2.mk``),
+``make release2-STAGE`` runs any stage in ``build/porlock-2/``, and
+``signoff/porlock_2.toml`` is its sign-off configuration.
+
+Register clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+The kit has no enable flop, so in release 1.2 every register with an enable
+recirculates its value through logic and is clocked in every cycle. In
+release 2.0 each bank of at least eight flops under one enable is clocked
+through ``porlock_clock_gate``, which holds the kit's latch-based gate
+``sg13g2_slgcp_1``. GATE takes the bank's enable and SCE takes ``scan_en``,
+so that shift clocks every flop and capture runs through the functional
+enables, which tests them. The flops of a gated bank load without an enable
+term. The macro clock gates and the read-data gates of the wrappers keep
+``test_mode`` on SCE, as in release 1.2.
+
+Where the result of a bank is used only when a valid bit is set, the enable
+includes that bit: the scorer stages, the pass results, the commit and
+record registers, the lookup registers and the MBIST collars load only when
+their result is used. These registers hold other values than in release 1.2
+in the cycles where nothing reads them, and the ports see the same values
+in every testbench run.
+
+A gate whose flops have an asynchronous reset also opens while its domain's
+reset is asserted (22 of the 53 gate statements of the RTL). In hardware the
+reset acts without a clock, but a two-state simulation that starts with the
+reset already low gives these flops no reset edge, and they would take the
+reset only on a clock edge.
+
+A collar's idle-clock and clock-request flops stay on the free-running
+clock, and the collar gate also opens on the fail clear that reaches all 12
+collars. No macro clock gate is left open after reset or after an MBIST run.
+
+Banks that stay ungated: the detector window, column sums and dividers, the
+line-buffer words and the pixel input, which load on nearly every pixel;
+the 8 flops that carry each scorer pass's number, which must load on every
+pass; and registers of fewer than eight flops under one enable.
+
+The gated banks and the open cycles of each gate in the power window of the
+workload run (268,016 clk cycles from the first accepted pixel to the last
+record) follow from the run's slots S, dots D, records R and lookups L, and
+from the frames F and lines, all counted at the ports. The workload has
+S = 33,280 (2 frames of 104 sweeps of 160 bins), D = 3,664, R = D + F =
+3,666, L = 2,966 and C = 256 clear cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate (under the top)
+     - Clock
+     - Flops
+     - Loads
+     - Opens in the window
+   * - ``u_linker.u_gate_due_rows``
+     - clk
+     - 48
+     - per slot
+     - S
+   * - ``u_linker.u_gate_read_bin``, ``u_linker.u_window.u_gate_window``
+     - clk
+     - 8, 868
+     - per slot and one priming read a frame
+     - S + F
+   * - ``u_linker.u_gate_round_robin``
+     - clk
+     - 320
+     - per dot and one flush a frame
+     - D + F
+   * - ``u_linker.u_gate_row_address``
+     - clk
+     - 8
+     - per slot, three per dot, clears
+     - S + F + 3D + C
+   * - ``u_linker.u_gate_row_data``
+     - clk
+     - 48
+     - three per dot, clears
+     - 3D + C
+   * - ``u_linker.u_gate_vote_address``
+     - clk
+     - 8
+     - per slot, per dot, clears
+     - S + F + D + C
+   * - ``u_linker.u_gate_vote_data``
+     - clk
+     - 32
+     - per dot, clears
+     - D + C
+   * - ``u_linker.u_gate_line_count``, ``u_gate_last_sweep``, ``u_gate_sweep_count``
+     - clk
+     - 11, 12, 11
+     - per line, per frame, per sweep
+     - 192, F, F x 105
+   * - ``u_linker.u_window.g_commit_entry[0..3]``
+     - clk
+     - 48 each
+     - per slot and per update of the entry
+     - S + F up to S + F + 2D each, 4(S + F) + 2D together
+   * - ``u_linker.u_window.g_commit_vote[0..1]``
+     - clk
+     - 24 each
+     - per slot and per vote into the slot
+     - S + F up to S + F + D each, 2(S + F) + D together
+   * - ``u_linker.u_window.u_gate_window_stale``
+     - clk
+     - 16
+     - per slot and per dot
+     - S + D + 2F
+   * - ``u_linker.u_scorer.u_gate_scorer_select``
+     - clk
+     - 25
+     - three passes a slot
+     - 3S
+   * - ``u_linker.u_scorer.u_gate_scorer_qualify``, ``_fields``, ``_pick``, ``_distance``, ``_tree``
+     - clk
+     - 41, 17, 82, 167, 106
+     - three passes a dot
+     - 3D
+   * - ``u_linker.u_scorer.u_gate_scorer_bins``
+     - clk
+     - 40
+     - six half-passes a dot
+     - 6D
+   * - ``u_linker.u_scorer.u_gate_scorer_pass_a``, ``_pass_b``, ``_pass_c``, ``u_linker.u_commit.u_gate_commit``, ``u_linker.u_vote.u_gate_record``
+     - clk
+     - 8, 14, 26, 29, 60
+     - per dot
+     - D
+   * - ``u_codebook.u_gate_lookup``
+     - clk
+     - 49
+     - three per lookup
+     - 3L
+   * - ``u_dot_out.u_gate_output_data``, ``u_dot_out.g_entry[0]``, ``u_dot_out.u_gate_frame_counts``
+     - clk
+     - 64, 64, 45
+     - per record
+     - R
+   * - ``u_dot_out.g_entry[1..6]``
+     - clk
+     - 64 each
+     - per record that waits behind another
+     - 0 while dot_tready stays high
+   * - ``u_dot_out.u_gate_frame_totals``
+     - clk
+     - 77
+     - per frame
+     - F
+   * - ``u_status_mirror.u_gate_snapshot``, ``u_gate_copy``
+     - clk, pclk
+     - 131, 131
+     - per handshake of the mirror
+     - one per round trip of the handshake
+   * - ``u_mbist_mirror.u_gate_snapshot``, ``u_gate_copy``
+     - clk, tck
+     - 32, 32
+     - per handshake of the mirror
+     - one per round trip of the handshake
+   * - ``u_codebook.u_loader.u_gate_loader``, ``u_control.u_gate_pending_config``, ``u_gate_config``, ``u_gate_load_command``, ``u_gate_load_response``, ``u_gate_dropped_peaks``
+     - clk
+     - 134, 70, 70, 32, 11, 33
+     - loader commands, commits, dropped peaks
+     - 0
+   * - ``u_mbist.u_gate_sequencer`` and the 12 ``u_gate_collar``
+     - clk
+     - 59, 18 or 19 each
+     - MBIST
+     - 0
+   * - The 11 gates of ``u_regfile``
+     - pclk
+     - 8 to 70
+     - host writes
+     - 0
+   * - ``u_tap.u_gate_data_register``
+     - tck
+     - 33
+     - TAP data register accesses
+     - 0
+
+The counts are the test of the gates, since a gate held open changes the
+power and not the function (see the testbench notes, clock gate test).
+
+Enable timing
+~~~~~~~~~~~~~
+
+A gate's clock pin sits ahead of its bank's flops by the insertion delay of
+the subtree below it, so its enable must arrive that much earlier than a
+flop's data would. The latest enables come from ``slot_start`` (the due
+rows and sweep count) and from the dot_tready port (the output data). On the
+first layout of the frozen RTL every clock gating check met its setup at the
+slow corner and its hold at the fast corner in every mode, so no enable is
+registered a cycle earlier.
+
+The smallest bank that a gate pays for in power is one or two flops, since
+a closed gate costs 22 fJ a cycle and a stopped scan flop saves 43 fJ (see
+below). The eight-flop rule comes from the cell area and the clock tree: a
+gate with its own subtree and enable net costs about as much area as the
+enable logic of eight flops, and a smaller bank adds a branch to balance.
+
+Power target
+~~~~~~~~~~~~
+
+The target follows from the measured power of release 1.2 (run r26) and
+from the gated banks above. For each bank, the saving is its flops times
+their closed share in the power window times a flop's clock energy and the
+clock frequency, plus the measured power of the release 1.2 clock buffers
+whose every sink is a flop of the bank, and of the logic that only the bank
+drives, times the closed share, less the gate's own energy.
+``scripts/flow/gating_saving.py`` (``make gating-saving``) makes the
+derivation from the release 1.2 power run and the release 2.0 netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Clock energy of a stopped scan flop
+     - 42.9 fJ a cycle (5.04 uW at 117.5 MHz)
+     - The power check on the idle flops of release 1.2, within 1% on every
+       clock. The Liberty's clock-pin energy is 21.3 fJ, and the check
+       counts it about twice (see the integration notes, Open items)
+   * - Energy of a gate
+     - 22.3 fJ a cycle closed, more when open
+     - Liberty, within 3.9% of the 24 gates of release 1.2
+   * - Clock buffers below a gate
+     - 0.911 mW over every bank
+     - Release 1.2 buffers whose every sink is a flop of the bank. Buffers
+       shared with other banks are left out
+   * - Logic that a bank stops
+     - 0.232 mW over every bank
+     - Nets whose sources all lie in one bank, for the banks whose enable
+       gained a valid bit. Cones fed by several banks are left out
+
+.. list-table::
+   :header-rows: 1
+
+   * - Banks
+     - Flops
+     - Saving (mW)
+   * - Linker window, commit entries and votes, stale flags
+     - 1,124
+     - 4.80
+   * - Linker scorer stages, pass results, commit and record
+     - 615
+     - 3.20
+   * - Round-robin selects, buffer ports, due rows, counters
+     - 506
+     - 2.41
+   * - Dot output entries, output data, frame counts and totals
+     - 634
+     - 3.33
+   * - Codebook lookup and loader
+     - 183
+     - 1.04
+   * - Control copies, dropped peaks
+     - 216
+     - 1.21
+   * - MBIST sequencer and the 12 collars
+     - 281
+     - 1.61
+   * - Status and MBIST mirrors
+     - 326
+     - 1.17
+   * - Register file and TAP
+     - 235
+     - 0.52
+   * - Total, 76 gates
+     - 4,120
+     - 19.29
+
+The goal on power_mw is 41.68 - 19.29 = 22.39 mW, which is lower than the
+35.4 mW that 15% under release 1.2 gives. The derivation leaves out the
+share of clock buffers that a bank has with other banks (2.3 mW if shared
+by sink count), the upper tree and the logic that several banks feed, and
+it does not count the power that a closed flop's D pin now takes when its
+data changes (at most about 1.2 mW), so the saving is a lower bound.
+
+Outline
+~~~~~~~
+
+The outline was fixed at the RTL freeze of release 2.0 from the first
+routed layout of the frozen RTL, whose final cell area after the ECO was
+681,460 um2 on a trial core of 2,096.16 x 1,398.60 um. The macros and the
+routed cells fill 56% of (1,001,461 + 681,460) / 0.56 = 3,005,216 um2, a
+core of 2,117.9 x 1,411.9 um at a width over height of 1.5. On whole sites
+and rows that is 4,418 sites of 0.48 um by 374 rows of 3.78 um, a core of
+2,120.64 x 1,413.72 um (56.1%), and with the margins of release 1.2 a die
+of 2,140.80 x 1,436.40 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 2.0
+   * - Die
+     - 2,149.92 x 1,443.96 um
+     - 2,140.80 x 1,436.40 um
+   * - Core
+     - 2,129.76 x 1,421.28 um
+     - 2,120.64 x 1,413.72 um
+   * - Line buffer row (north)
+     - 1,695.36 um, from x = 227.04 um
+     - 1,695.36 um, from x = 222.72 um
+   * - Dot-row and vote buffer rows
+     - core edge to core edge, linker channel 510.40 um
+     - core edge to core edge, linker channel 501.28 um
+   * - Codebook row (south)
+     - 1,578.88 um, control corner 550.56 um wide
+     - 1,578.88 um, control corner 541.44 um wide
+
+The macro rows keep their order and orientation, and the floorplan script
+places them from the core as before. The pins keep their sides and their
+order along each side: each pin of release 1.2 moves along its side in
+proportion to the new side length, onto the nearest track of its layer,
+and the flow stops if two pins would swap or share a track. The supply taps
+stay four per rail on each of the north and south edges, on the straps
+nearest to the eighths of the die width: VDD at x = 288.0, 825.6, 1,363.2
+and 1,900.8 um, VSS at x = 249.6, 787.2, 1,324.8 and 1,862.4 um. The power
+sources of the sign-off configuration lie on them, and the floorplan check
+holds them there.
+
+Test
+~~~~
+
+Shift opens every new gate through ``scan_en``, so the chains, their
+balance and the lockup latches are those of release 1.2. In capture a flop
+behind a new gate loads D only when its gate's enable or ``scan_en`` is 1,
+holds its value when both are 0, and is unknown with an unknown enable. The
+capture model and the ATPG view of the project's test scripts use that rule,
+and the capture observation run holds the new gates open. The enable logic
+of the new gates is thus in the capture cone, and its faults are graded.
+
+Flow constraints
+~~~~~~~~~~~~~~~~
+
+The flow's constraints of release 2.0 (``constraints/porlock_flow_2.sdc``)
+add one exception to those of release 1.2: no path starts at ``test_mode``,
+which every sign-off mode holds at one value. The one-period bound of the
+shared constraints would otherwise time it into the tck domain's
+asynchronous resets, a path that no mode has, and the flow's worst slack
+would not tell the design's state.

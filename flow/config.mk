@@ -42,10 +42,10 @@ CORE_HEIGHT   = 1421.28
 CORE_MARGIN_X = 10.08
 CORE_MARGIN_Y = 11.34
 sum = $(shell echo "$(1)" | bc)
-DIE_WIDTH   := $(call sum,$(CORE_WIDTH) + 2 * $(CORE_MARGIN_X))
-DIE_HEIGHT  := $(call sum,$(CORE_HEIGHT) + 2 * $(CORE_MARGIN_Y))
-CORE_RIGHT  := $(call sum,$(CORE_WIDTH) + $(CORE_MARGIN_X))
-CORE_TOP    := $(call sum,$(CORE_HEIGHT) + $(CORE_MARGIN_Y))
+DIE_WIDTH    = $(call sum,$(CORE_WIDTH) + 2 * $(CORE_MARGIN_X))
+DIE_HEIGHT   = $(call sum,$(CORE_HEIGHT) + 2 * $(CORE_MARGIN_Y))
+CORE_RIGHT   = $(call sum,$(CORE_WIDTH) + $(CORE_MARGIN_X))
+CORE_TOP     = $(call sum,$(CORE_HEIGHT) + $(CORE_MARGIN_Y))
 export DIE_AREA  = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(CORE_RIGHT) $(CORE_TOP)
 
@@ -134,6 +134,7 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/clock_repair.tcl
 # Macro clocks, in ns ahead of the mean register arrival
 export MACRO_CLOCK_LEAD      = 0.8
 export MACRO_CLOCK_TOLERANCE = 0.05
+export MACRO_CLOCK_ROUNDS    = 6
 export CLOCK_DELAY_BUFFER    = sg13g2_buf_1
 
 # Tree balance for the test modes, and port buffers
@@ -163,7 +164,11 @@ export ECO_MARGIN = 20
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/decap.tcl
 export FILL_CELLS           = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 
-# Settings of a grade, which override the ones above
+# Settings of a grade or a later release, which override the ones above. The
+# outline's derived figures follow a changed core width and height.
 ifneq ($(GRADE),)
 include $(FLOW_SCRIPTS)/grade_$(GRADE).mk
+endif
+ifneq ($(RELEASE),)
+include $(FLOW_SCRIPTS)/release_$(RELEASE).mk
 endif

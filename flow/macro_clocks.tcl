@@ -66,7 +66,7 @@ estimate_parasitics -placement
 # the long wires off any one trunk, and a net at the fanout limit takes no
 # more loads.
 set taken [dict create]
-for {set round 1} {$round <= 6} {incr round} {
+for {set round 1} {$round <= $::env(MACRO_CLOCK_ROUNDS)} {incr round} {
   array unset mean
   set changed 0
   foreach {macro_pin gate_pin} [macro_clock_gates] {

@@ -47,12 +47,36 @@ while {$queue ne {}} {
 if {$ends eq {}} {
   error "scan_en reaches no pin."
 }
+# Give each logic pin that takes scan_en inverted an inverter of its own,
+# which joins the tree as a sink. A scan enable pin must never take it
+# inverted.
+set inverter_master [$db findMaster sg13g2_inv_1]
+set kept_ends {}
+set inverters 0
 foreach end $ends {
   lassign $end iterm inverted
-  if {$inverted} {
-    error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] takes scan_en through an odd number of inverters."
+  if {!$inverted} {
+    lappend kept_ends $end
+    continue
   }
+  set inst [$iterm getInst]
+  set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+  if {[[$iterm getMTerm] getName] in {SCE SE}} {
+    error "$pin_name takes scan_en through an odd number of inverters."
+  }
+  set inverter [odb::dbInst_create $block $inverter_master "scan_en_inverter_$inverters"]
+  set inverted_net [odb::dbNet_create $block "scan_en_inverted_$inverters"]
+  lassign [$inst getLocation] x y
+  $inverter setLocation $x $y
+  $inverter setPlacementStatus PLACED
+  [$inverter findITerm Y] connect $inverted_net
+  $iterm disconnect
+  $iterm connect $inverted_net
+  lappend kept_ends [list [$inverter findITerm A] 0]
+  puts "Scan enable tree: $pin_name takes scan_en through its own inverter"
+  incr inverters
 }
+set ends $kept_ends
 puts "Scan enable tree: [llength $ends] pins, [llength $old_cells] buffers and inverters removed"
 
 # Remove the old cells, keeping their places

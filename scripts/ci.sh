@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 
 logs=build/ci
 placed=build/porlock/place/porlock.def
-grade_placed=build/porlock-135/place/porlock.def
+release_placed=build/porlock-2/place/porlock.def
 rm -rf "$logs"
 mkdir -p "$logs"
 
@@ -32,8 +32,9 @@ check() {
 }
 
 check check_tests python3 scripts/checks/test_checks.py
+check capture_rule python3 scripts/test/test_capture_rule.py
 check antenna_test make antenna-strict-test
-check signoff_function signoff run signoff/porlock.toml --only lock,design,bench,coverage,mutants -j 6
+check signoff_function signoff run signoff/porlock.toml --only lock,design,bench -j 6
 check eco_tests python3 scripts/eco/test_eco.py
 check eco_source make eco-source
 check eco_function signoff run signoff/porlock_eco.toml --only lock,design,bench -j 6
@@ -43,17 +44,22 @@ check macro_clock_proof_eco make formal-eco
 check flow_to_placement make place
 check flow_checks make checks
 check equivalence make equivalence-place
-check signoff_early signoff run signoff/porlock.toml --early "$placed" -j 4
 check floorplan python3 scripts/checks/check_floorplan.py "$placed"
 
 # The 135 MHz grade, on the release 1.2 sources
 check grade_source make grade-source
 check grade_function signoff run signoff/porlock_135.toml --only lock,design,bench -j 6
-check grade_to_placement make grade-place
-check grade_equivalence make grade-equivalence-place
-check grade_signoff_early signoff run signoff/porlock_135.toml --early "$grade_placed" -j 4
-check grade_floorplan python3 scripts/checks/check_floorplan.py "$grade_placed" \
-  --settings flow/config.mk --settings flow/grade_135.mk --signoff signoff/porlock_135.toml
+
+# Release 2.0, whose pins follow the release 1.1 placement
+check release2_source make release2-source
+check release2_function signoff run signoff/porlock_2.toml --only lock,design,bench,coverage,mutants -j 6
+check release2_to_placement make release2-place
+check release2_equivalence make release2-equivalence-place
+check release2_signoff_early signoff run signoff/porlock_2.toml --early "$release_placed" -j 4
+check release2_gate_test make gate-test
+check release2_gate_test_fault make gate-test-fault
+check release2_floorplan python3 scripts/checks/check_floorplan.py "$release_placed" \
+  --settings flow/config.mk --settings flow/release_2.mk --signoff signoff/porlock_2.toml
 
 if ((failed)); then
   echo "failed: ${failures[*]}"

@@ -2,6 +2,7 @@
 # Tests of the project's own checks
 
 import copy
+import json
 import os
 import subprocess
 import sys
@@ -664,6 +665,63 @@ def run_description(folder, design, chain_list):
     return subprocess.run(command, capture_output=True, text=True, env=environment)
 
 
+RELEASE_DESIGN = HERE.parent / "flow" / "release_design.py"
+POWER_SOURCES = HERE.parent / "flow" / "power_sources.py"
+
+# Each case changes a tree of releases 1.1, 1.2 and 2.0 with two files
+RELEASE_DESIGN_CASES = (
+    ("release 2.0 tree with whole files", {}, None),
+    ("file of 1.2 that differs from 1.1 without a 2.0 copy", {"drop": "porlock_top.sv"},
+     "porlock_top.sv differs between releases 1.1 and 1.2"),
+    ("2.0 file missing from the source list", {"extra": "porlock_gate.sv"}, "porlock_gate.sv in"),
+    ("listed file in neither folder", {"list": "porlock_absent.sv"}, "porlock_absent.sv is in neither"),
+)
+
+
+def run_release_design(tree, setup):
+    for folder in ("rtl", "rtl2", "patched", "doc", "constraints", "flow"):
+        (tree / folder).mkdir(parents=True, exist_ok=True)
+    (tree / "rtl" / "porlock_sync.sv").write_text("module porlock_sync; endmodule\n")
+    (tree / "rtl" / "porlock_top.sv").write_text("module porlock_top; endmodule\n")
+    (tree / "patched" / "porlock_sync.sv").write_text("module porlock_sync; endmodule\n")
+    (tree / "patched" / "porlock_top.sv").write_text("module porlock_top; wire vote; endmodule\n")
+    if setup.get("drop") != "porlock_top.sv":
+        (tree / "rtl2" / "porlock_top.sv").write_text("module porlock_top; wire vote, gate; endmodule\n")
+    if setup.get("extra"):
+        (tree / "rtl2" / setup["extra"]).write_text("module porlock_gate; endmodule\n")
+    names = ["porlock_sync.sv", "porlock_top.sv"] + ([setup["list"]] if setup.get("list") else [])
+    (tree / "rtl2" / "sources.txt").write_text("# order\n" + "\n".join(names) + "\n")
+    (tree / "doc" / "specification.rst").write_text("Specification\n")
+    (tree / "constraints" / "flow.sdc").write_text("# flow\n")
+    design = {"top": "porlock_top", "files": ["patched/porlock_sync.sv", "patched/porlock_top.sv"], "inc": [],
+              "flow": {"config": "flow/config.mk", "sdc": ["constraints/other.sdc"]}, "spec": "patched/spec.rst"}
+    (tree / "patched" / "design.json").write_text(json.dumps(design))
+    return subprocess.run([sys.executable, str(RELEASE_DESIGN), "patched/design.json", "--rtl", "rtl2",
+                           "--sources", "rtl2/sources.txt", "--flow-sdc", "constraints/flow.sdc",
+                           "--spec", "doc/specification.rst", "--out", "design.json", "--flow-out", "flow/design.json"],
+                          cwd=tree, capture_output=True, text=True)
+
+
+TAP_PINS = """VERSION 5.8 ;
+UNITS DISTANCE MICRONS 1000 ;
+PINS 2 ;
+    - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
+      + PORT
+        + LAYER TopMetal1 ( -3500 -4000 ) ( 3500 4000 )
+        + FIXED ( 288000 4000 ) N ;
+    - VSS + NET VSS + SPECIAL + DIRECTION INOUT + USE GROUND
+      + PORT
+        + LAYER TopMetal1 ( -3500 -4000 ) ( 3500 4000 )
+        + FIXED ( 249600 4000 ) N ;
+END PINS
+"""
+
+POWER_SOURCE_CASES = (
+    ("supply pins of a DEF", TAP_PINS, 'sources.VDD = [["TopMetal1", 288, 4]]'),
+    ("DEF without a VSS pin", TAP_PINS.split("    - VSS")[0] + "END PINS\n", "no VSS pin"),
+)
+
+
 def main():
     passed, failed = 0, 0
     base = good_design()
@@ -812,6 +870,32 @@ def main():
         else:
             failed += 1
             print(f"FAIL  missing hand-off SDC: exit {missing.returncode}\n{missing.stdout}{missing.stderr}")
+
+        # Build release 2.0's file list from whole files only
+        for title, setup, wanted in RELEASE_DESIGN_CASES:
+            tree = Path(folder) / "release" / title.replace(" ", "_")
+            result = run_release_design(tree, setup)
+            good = result.returncode == 0 if wanted is None else result.returncode == 1 and wanted in result.stderr
+            if good:
+                passed += 1
+                print(f"ok    {title}: {'passes' if wanted is None else 'fails'}")
+            else:
+                failed += 1
+                print(f"FAIL  {title}: exit {result.returncode}\n{result.stdout}{result.stderr}")
+
+        # Read the power sources from the supply pins of a DEF
+        for title, text, wanted in POWER_SOURCE_CASES:
+            def_file = Path(folder) / "taps.def"
+            def_file.write_text(text)
+            result = subprocess.run([sys.executable, str(POWER_SOURCES), str(def_file)], capture_output=True, text=True)
+            good = result.returncode == 0 and wanted in result.stdout if wanted.startswith("sources") else \
+                result.returncode == 1 and wanted in result.stderr
+            if good:
+                passed += 1
+                print(f"ok    {title}: {'passes' if wanted.startswith('sources') else 'fails'}")
+            else:
+                failed += 1
+                print(f"FAIL  {title}: exit {result.returncode}\n{result.stdout}{result.stderr}")
 
     print(f"test_checks: {passed} passed, {failed} failed")
     return 1 if failed else 0
