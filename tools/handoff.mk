@@ -48,9 +48,11 @@ endef
 .PHONY: handoff-views handoff-check handoff-patterns
 
 # A release's hand-off is followed by that of the grade that HANDOFF_GRADE
-# names, in the grade's own folders. The grade is left out when the command
-# line names another source or folder, because the grade would inherit them.
+# names and of the later release that HANDOFF_RELEASE names, each in its own
+# folders. They are left out when the command line names another source or
+# folder, because they would inherit them.
 HANDOFF_GRADE       ?=
+HANDOFF_RELEASE     ?=
 HANDOFF_COMMAND_SET := $(filter command line,$(origin HANDOFF_SOURCE) $(origin HANDOFF_DIR))
 
 handoff: $(HANDOFF_DIR)/MANIFEST.txt
@@ -63,6 +65,16 @@ ifeq ($(HANDOFF_COMMAND_SET),)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) grade-handoff GRADE_NAME=$(HANDOFF_GRADE)
 else
 	@echo "handoff: the $(HANDOFF_GRADE) grade is left out, because HANDOFF_SOURCE or HANDOFF_DIR is set"
+endif
+endif
+endif
+ifneq ($(HANDOFF_RELEASE),)
+ifeq ($(GRADE)$(RELEASE),)
+ifeq ($(HANDOFF_COMMAND_SET),)
+	@echo "handoff: release $(HANDOFF_RELEASE).0"
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) release$(HANDOFF_RELEASE)-handoff
+else
+	@echo "handoff: release $(HANDOFF_RELEASE).0 is left out, because HANDOFF_SOURCE or HANDOFF_DIR is set"
 endif
 endif
 endif
