@@ -388,6 +388,7 @@ HANDOFF_TAP       ?= $(METAL_SRC)/rtl/porlock_tap.sv
 HANDOFF_SIM_ARGS  ?= SIM_TESTS=$(METAL_SRC)/tests/netlist NETSIM_DIR=$(METAL_BUILD)/netsim
 HANDOFF_LIMITS    ?= signoff/$(TOP).limits.toml
 HANDOFF_GRADE     ?= $(GRADE_NAME)
+HANDOFF_RELEASE   ?= 2
 ATPG_NETLIST      ?= $(METAL_DIR)/$(TOP).v
 ATPG_CHAINS       ?= $(METAL_DIR)/scan_chains.txt
 ATPG_DIR          ?= $(METAL_BUILD)/atpg
