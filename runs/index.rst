@@ -13,8 +13,10 @@ freeze, 2,211.36 x 1,474.20 um, in r05 and r06, and the outline fixed again
 from the routed cell area, 2,129.76 x 1,421.28 um, from r07 on.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote in the
 last recording run of each configuration, ``porlock`` for release 1.1 (run
-r11), ``porlock-eco`` for release 1.2 (run r16) and ``porlock-135`` for the
-135 MHz grade (run r23), against which the record check compares later runs.
+r11), ``porlock-eco`` for release 1.2 (run r16), ``porlock-135`` for the
+135 MHz grade (run r23) and ``porlock-2`` for release 2.0 (run r28), against
+which the record check compares later runs. Release 2.0's layouts have a core
+of 2,120.64 x 1,413.72 um, except the trial of run r27.
 
 .. list-table::
    :header-rows: 1
@@ -289,3 +291,23 @@ r11), ``porlock-eco`` for release 1.2 (run r16) and ``porlock-135`` for the
      - as r24
      - as r24
      - as r24
+   * - `r27 <r27-release2-layout.rst>`_
+     - 11af754
+     - Release 2.0: trial core (18.52 mW), outline fixed at 2,120.64 x 1,413.72 um, slew and macro clock lead closed
+     - +0.718 (placement), +1.138 (first layout, extracted)
+     - 0
+     - +0.123 (first layout)
+     - 25 tracks on 23 edges
+     - 0
+     - 685,508
+     - 56.3%
+   * - `r28 <r28-release2-record.rst>`_
+     - 11af754
+     - Release 2.0 sign-off with the record, without the release bars: SIGNOFF PASS, 18.45 mW
+     - +0.265 (extracted)
+     - 0
+     - +0.100
+     - 25 tracks on 23 edges
+     - 0
+     - 685,510
+     - 56.3%

@@ -35,6 +35,24 @@ porlock-135,setup_slack_ns,0.357133
 porlock-135,synth_cells,34068
 porlock-135,timed_endpoints,63148
 porlock-135,wire_length_um,3.06036e+06
+porlock-2,bench_cycles,334209
+porlock-2,bench_mbist_cycles,13343
+porlock-2,bench_pixels_per_cycle,1
+porlock-2,bench_power_from_ns,537293
+porlock-2,bench_power_to_ns,2.81811e+06
+porlock-2,cell_area_um2,685508
+porlock-2,core_area_um2,2.99799e+06
+porlock-2,die_area_um2,3.07505e+06
+porlock-2,excepted_endpoints,5680
+porlock-2,exceptions,12
+porlock-2,hold_slack_ns,0.100319
+porlock-2,max_delays_ns,8.51
+porlock-2,period_ns,8.51
+porlock-2,power_mw,18.4509
+porlock-2,setup_slack_ns,0.265358
+porlock-2,synth_cells,28186
+porlock-2,timed_endpoints,63486
+porlock-2,wire_length_um,2.93294e+06
 porlock-eco,bench_cycles,334209
 porlock-eco,bench_mbist_cycles,13343
 porlock-eco,bench_pixels_per_cycle,1
