@@ -460,3 +460,95 @@ new layout of the release 1.2 RTL.
        distances allow.
      - ``make eco-masks`` on the next metal-only revision
      - Open for the next metal-only revision
+
+Release 2.0
+-----------
+
+Findings 34 to 36 were made on the layouts of release 1.2 and the 135 MHz
+grade, and findings 37 to 40 on the plan of release 2.0, register clock
+gating on an outline of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 14 14
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - 34
+     - Moderate
+     - The flow's constraints left test_mode free and bounded its paths
+       into the tck domain's asynchronous resets by one clk period, so the
+       flow reported -0.909 ns (run r20) on a path that every sign-off mode
+       holds by case analysis.
+     - The flow constraints of release 2.0 start no path at test_mode, with
+       the reason written beside the exception.
+     - The flow's worst slack against sign-off's at placement and after
+       routing (run r27)
+     - Closed for release 2.0: +0.718 ns at placement, +0.826 ns after the
+       ECO, and sign-off setup slack positive. Releases 1.1, 1.2 and the
+       grade keep their constraints, so that their databases rebuild as
+       released
+   * - 35
+     - Low
+     - Three run records quoted the layout tool's own log lines with their
+       message codes.
+     - The lines moved to the tools' log excerpts, and the records give the
+       figures in words.
+     - The records' text
+     - Closed: r03, r07, r14 and r22
+   * - 36
+     - Low
+     - The grade's test coverage is 0.19 points below release 1.2's, and
+       the cause is not given.
+     - Coverage by fault class for every configuration, and the cause of
+       any difference over 0.1 points.
+     - The coverage table by class of the tester program's notes
+     - The coverage report now has a table by fault class. The tables of
+       1.2, the grade and 2.0 and the cause of the difference are open
+   * - 37
+     - Serious
+     - A target of 33.3 mW needed 8.4 mW saved, more than the plan's own
+       figures gave.
+     - A target of at least 15% (35.4 mW or less), and a saving derived
+       bank by bank from the measured breakdown; the lower figure is the
+       goal.
+     - Run r26 (breakdown), ``make gating-saving``, the power_mw goal of
+       ``signoff/porlock_2.toml``
+     - Derived saving 19.29 mW, goal 22.39 mW. Measured 18.45 mW on the
+       first layout on the fixed outline (run r27)
+   * - 38
+     - Serious
+     - With scan_en on the new gates' SCE, a flop behind a closed gate
+       keeps its value in capture, which the pattern generator, the ATPG
+       view and the observation run did not model.
+     - A flop behind a gate on scan_en loads D only when GATE or scan_en is
+       1 (unknown with an unknown GATE), and the observation run holds the
+       new gates open.
+     - ``scripts/test/test_capture_rule.py`` (fails when the gate is taken
+       as a wire); capture and observation runs on the 2.0 netlist
+     - Capture run passes on the 2.0 netlist with the 76 gates held open
+       (run r27). The tester program of release 2.0, its simulation and
+       fault injection are open
+   * - 39
+     - Moderate
+     - A collar's idle-clock and clock-request flops behind its own gate
+       would leave all 12 macro gates open after reset or MBIST.
+     - Those flops stay on the free-running clock.
+     - The clock gate test: every macro gate closed in each cycle without
+       an access, from the third edge after reset and after MBIST
+     - Passes, and fails on a copy with the idle-clock flops moved behind
+       the collar gate (``make gate-test-fault``)
+   * - 40
+     - Moderate
+     - Counting a gate's open cycles against its own enable compares a
+       signal with itself, so a lookup enable tied to 1 passes.
+     - Compare each gate's open cycles with the count that the
+       specification derives for its bank, from what the run shows at the
+       ports.
+     - The clock gate test (``make gate-test``)
+     - Passes on 100 gates, and fails on copies with the lookup gate and
+       the MBIST sequencer gate held open

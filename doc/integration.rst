@@ -11,7 +11,8 @@ registers do is given in *Porlock-SLD interface*, and the design itself in
 
 The block is released as Porlock-SLD 1.2, a metal-only revision of release
 1.1, and release 1.3 adds a 135 MHz grade of it on the same outline and pins
-(see `135 MHz grade`_). Release 1.2 makes the minimum agreement of the consistency vote a
+(see `135 MHz grade`_). Release 2.0, a new all-layer revision with gated
+register clocks on a smaller outline, follows (see `Release 2.0`_). Release 1.2 makes the minimum agreement of the consistency vote a
 setting (register VOTE, *Porlock-SLD interface*) and gives the ID register
 and IDCODE new values. Its layout is that of 1.1 with the change made on
 spare cells: every cell stands where it stood in 1.1, and only metal and via
@@ -217,6 +218,92 @@ project's spare access check (``make spare-access``) finds a via landing on
 every one of the 1,590 spare pins. A metal-only fix of the grade must delete
 the blockage over each output that it connects before it routes. The ECO
 script of release 1.2 predates the blockages and does not do that.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new all-layer revision of release 1.2 for the next
+tape-out. It gates the clocks of the register banks that are idle for most
+cycles, which brings the workload power at 117.5 MHz from 41.68 mW to about
+18.5 mW, and it takes a smaller outline. Its ports, registers, function,
+clocks, modes, budgets and testbench are those of release 1.2, and
+everything in this guide holds for it except where this section says
+otherwise. Its figures come from runs r27 and r28 (commit 11af754).
+
+Telling the revisions apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 reads 0x504C0102 from the ID register and 0x25D01001 from IDCODE,
+as release 1.2 and the 135 MHz grade do. Tell them apart by the chip's own
+identification, and load the tester program of the revision that the chip
+holds, because the scan chains, the capture behaviour and the patterns
+differ.
+
+Outline, pins and taps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 2,140.80 x 1,436.40 um (release 1.2: 2,149.92 x 1,443.96 um),
+with a core of 2,120.64 x 1,413.72 um and the same margins. Every signal
+pin keeps its layer, size, side and its order along the side. Along its side
+each pin moves in proportion to the new side length, to the nearest routing
+track: the pixel pins on the west edge and the dot pins on the east edge
+move by 0.52% of their distance from the south edge, the pins on the south
+edge by 0.42% of their distance from the west edge, each to within half a
+track. Take the positions from the
+release 2.0 abstract and DEF, not from the tables in `Pins`_, which are
+those of release 1.2.
+
+The supply taps stay four per rail on each of the north and south edges, on
+TopMetal1, 7.0 x 8.0 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - x of the tap centres (um)
+     - y (um)
+   * - VDD
+     - 288.0, 825.6, 1,363.2, 1,900.8
+     - 4.0 and 1,432.4
+   * - VSS
+     - 249.6, 787.2, 1,324.8, 1,862.4
+     - 4.0 and 1,432.4
+
+The macro rows keep their order and orientation: the line buffers along the
+north edge, the dot-row and vote buffers at mid-height and the codebook along
+the south edge.
+
+Power
+~~~~~
+
+The sign-off power check gives 18.45 mW on the densest-dot workload at
+117.5 MHz and the typical corner (release 1.2: 41.68 mW). The clock power
+falls from 10.60 to 4.97 mW, the flops from 25.71 to 9.15 mW and the logic
+from 3.46 to 2.43 mW, while the macros stay at 1.91 mW. The detector and
+the pixel input are not gated and take about 6 mW of what is left. At that
+power the static drop is 0.128% on VDD and 0.107% on VSS with the eight taps
+of each rail as sources, against the limit of 1.6%.
+
+Test
+~~~~
+
+The chains, their order by placement, their balance (8 chains of 748 flops)
+and the lockup latches follow the same rules as in release 1.2, and shift
+opens every gate. In capture, the 76 new register clock gates take
+``scan_en`` as test enable, so a flop behind a closed gate holds its value:
+the tester program of release 2.0 expects that, and a program of release
+1.2 fails on a release 2.0 chip. The test modes and timeplates are those of
+release 1.2.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 2.0 has the spare plan of the 135 MHz grade: 465 cells in 45
+clusters, a lockup latch in each cluster with a flop, and routing blockages
+on Metal2 and Metal3 over every spare output, so that all 1,590 spare pins
+have access. As in the grade, the blockages stand in the database only, and
+a metal-only revision must delete the blockage over each output that it
+connects.
 
 Outline and neighbours
 ----------------------
@@ -1257,3 +1344,31 @@ same results and figures, and 5,984 of 5,984 flops on the scan-enable tree
   connects before it routes.
 - Global routing of the grade left 34 tracks of overflow on 32 edges, which
   detailed routing cleared with no violation.
+- The power check counts a scan flop's clock energy at about 43 fJ a cycle,
+  where the kit's Liberty gives about 21 fJ of internal energy on its clock
+  pin. A probe on a one-flop netlist showed that the conditional power
+  groups of the pin and its unconditional group are both counted. Every
+  power figure of releases 1.1, 1.2, 2.0 and the grade is made the same
+  way, so they compare with each other, but the absolute figures of the
+  flops may be high.
+- In release 2.0, 22 of the 53 gate statements open their gate while the
+  domain's reset is asserted, so that a two-state simulation that starts
+  with the reset low resets the flops behind them. The reset nets thus feed
+  gate enables.
+- Release 2.0's tester program, its simulation on the hand-off netlist with
+  injected faults, its coverage by fault class beside those of 1.2 and the
+  grade, and the cause of the grade's 0.19-point difference were not made
+  yet. Its hand-off views (abstract, timing models, SPEF, SDC) were not
+  written either.
+- Two mutants of release 2.0 survive both the sign-off draw and the clock
+  gate test, which lists them: the flush term of the round-robin gate's
+  enable inverted, and the reset of the collars' idle-clock register lost.
+  The first opens the gate a few cycles a frame inside the test's margin,
+  the second changes only the first two edges after reset. Two linker
+  mutants of the control draw also survive (``accept`` inverted as the
+  condition of ``det_entry``, and bit 0 of the clear value of
+  ``round_robin``); the round_robin proofs were run on releases 1.1 and 1.2
+  only.
+- The scan-enable target counts the 5,984 flops on the tree of release
+  2.0. The SCE pins of its 76 new gates are timed in capture by the flow's
+  scan-enable report, and the target does not count them.

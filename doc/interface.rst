@@ -2,8 +2,9 @@ Porlock-SLD interface
 =====================
 
 This document gives what is seen at the ports and registers of Porlock-SLD
-release 1.2, which is built in two grades. The decode itself is described in
-*Porlock-SLD specification*.
+release 1.2, which is built in two grades, and of release 2.0, which gates
+its register clocks and has the same ports, registers and behaviour. The
+decode itself is described in *Porlock-SLD specification*.
 
 Grades
 ------
@@ -30,6 +31,14 @@ signed off for and in the layout behind the pins.
      - 50 MHz
      - 20 MHz
      - 25 MHz, 50 MHz
+   * - Release 2.0
+     - 117.5 MHz (8.51 ns)
+     - 50 MHz
+     - 20 MHz
+     - 25 MHz, 50 MHz
+
+Release 2.0 is laid out on a smaller outline, with every pin on the side and
+in the order of release 1.2 (see *Porlock-SLD integration*, Release 2.0).
 
 The 135 MHz grade carries the 100 fps mode of 1280 x 800 pixels in about 76%
 of its clk cycles. The pixel input and dot output budgets are the same in
@@ -450,14 +459,18 @@ Releases 1.0 and 1.1 read the same values.
    * - 1.0, 1.1
      - 0x504C0100
      - 0x15D01001 (version 1)
-   * - 1.2, both grades
+   * - 1.2, both grades, and 2.0
      - 0x504C0102
      - 0x25D01001 (version 2)
 
 The 135 MHz grade reads the values of release 1.2, because its function,
 registers and testbench are those of release 1.2. The chip's own
 identification tells the grades apart, and it also selects each grade's
-tester program, because the scan chains of the two layouts differ.
+tester program, because the scan chains of the two layouts differ. Release
+2.0 reads the same values as well, because the testbench of release 1.2,
+which it passes unchanged, reads them. The chip's identification tells it
+from release 1.2 and selects its tester program, whose capture responses
+differ because of the gated register clocks.
 
 Requests that meet
 ------------------

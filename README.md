@@ -7,7 +7,59 @@ from the 3x3 symbol window that ends at the dot, and sends one 64-bit record per
 dot with a trailer per frame. It is built flat in IHP SG13G2 at 117.5 MHz with
 12 single-port SRAM macros, an APB3 register file, an IEEE 1149.1 TAP with
 MBIST, and eight scan chains, and in a second grade at 135 MHz on the same
-outline and pins.
+outline and pins. Release 2.0, which gates the clocks of the idle register
+banks and takes a smaller outline, is in this repository beside them (see
+[Release 2.0](#release-20) below).
+
+## Release 2.0
+
+Release 2.0 is the next all-layer revision of the block. It gates the
+clocks of 76 register banks through `porlock_clock_gate` and lays the block
+out on an outline of its own, with the function, ports, registers, ID values
+and testbench of release 1.2, the pins on the same sides in the same order
+and the spare plan of the 135 MHz grade. Its RTL is whole files: `rtl/`
+holds release 1.1, frozen, `eco/` the patches that make release 1.2 from it,
+and `rtl2/` the 15 files of release 2.0 that differ from release 1.1.
+Release 2.0 reads the other 12 from `rtl/`, in the order of
+`rtl2/sources.txt`.
+`make release2-STAGE` runs any stage on release 2.0 in `build/porlock-2/`
+with `flow/release_2.mk`, and `signoff/porlock_2.toml` is its sign-off
+configuration. The specification derives the banks, their saving, the power
+goal and the outline (section Release 2.0).
+
+![Layout of release 2.0, run r27](runs/r27-layout.png)
+
+*The GDS of release 2.0 from run r27 (commit 11af754), on its core of
+2,120.64 x 1,413.72 um with the macro rows of release 1.2.*
+
+Release 2.0 is not signed off yet: its sign-off passed every check on the
+recording run r28, without the release bars, and no release run from a
+clean checkout has been made. Its tester program is open (see the
+integration notes, Open items).
+
+| Target | Specification | Release 2.0 | Release 1.2 | 135 MHz grade | Run, commit | State |
+|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks and 12 of 12 goals, without the release bars | SIGNOFF PASS, 31 checks (release bars) | SIGNOFF PASS, 31 checks (release bars) | r28, 11af754; 1.2 and grade r24, 015ada3 | Met without the release bars |
+| Power, workload at 117.5 MHz | at most 22.39 mW (41.68 mW less the derived saving of 19.29 mW; 15% under would be 35.4 mW) | 18.45 mW | 41.68 mW | 47.38 mW at 135 MHz | r28, 11af754; r26 | Met |
+| Setup, slow corner with OCV | clk 8.51 ns in func and mbist | +0.265 ns | +0.547 ns | +0.357 ns at 7.407 ns | r28, 11af754 | Met |
+| Hold, every mode, fast corner | 0 ns | +0.100 ns | +0.066 ns | +0.128 ns | r28, 11af754 | Met |
+| Clock gating checks | every mode, setup slow and hold fast | met in every mode (slack check) | | | r28, 11af754 | Met |
+| Hold buffers | under 8% of the cell area | 2.28% | | 0.66% | r27, 11af754 | Met |
+| Utilization | 56% or more on its own outline | 56.27% | 56.76% | 56.91% on the 1.2 core | r27, 11af754 | Met |
+| Outline | (macros + routed cells) / 0.56 at 1.5, held to 5 nm | die 2,140.80 x 1,436.40 um, core 2,120.64 x 1,413.72 um | die 2,149.92 x 1,443.96 um | as 1.2 | r28, 11af754 | Met |
+| Static IR drop | 1.6% per rail | 0.128% VDD, 0.107% VSS | 0.294%, 0.176% | 0.258%, 0.220% | r28, 11af754 | Met |
+| Size | at most 62,000 cells | 28,186 cells after synthesis | 33,972 | 34,068 | r28, 11af754 | Met |
+| Bench and throughput | the 1.2 bench unchanged, 1.0 pixel per cycle | 17 of 17 items, 1.0 | 1.0 | 1.0 | r28, 11af754 | Met |
+| Coverage and mutants | 90% of lines and branches; 85% of all, 70% in control | pass; 28 of 30, 16 of 20 (survivors in `tb/README.rst`) | 30 of 30, 18 of 20 | | r28, 11af754 | Met |
+| Clock gate test | each gate's open cycles within its bank's derived count, macro gates closed without an access | 126 of 126; fails on 4 RTL copies with a gate held open or moved, 2 mutants listed as misses | | | CI, 11af754 | Met |
+| Scan | 8 chains within one flop, lockups at clock changes | 8 chains of 748 flops, 3 lockup latches; scan_en tree to 5,984 of 5,984 flops | 8 of 748 | 8 of 748 | r27, 11af754 | Met |
+| Netlist runs | scan shift, MBIST within 40,000 cycles, four-state reset, capture | 4 of 4; MBIST 13,343 cycles at 8.51 ns | 4 of 4 | 4 of 4 | r27, 11af754 | Met |
+| Macro clock lead | 0.6 to 1.0 ns at the slow corner | 0.778 to 0.922 ns | | | r27, 11af754 | Met |
+| Spare cells | the grade's plan, every pin reachable | 465 cells in 45 clusters, 0 of 1,590 pins without access | 9 without access | 0 of 1,590 | r27, 11af754 | Met |
+| Tester program | chain test, scan and macro patterns, simulated clean and failing on each injected fault | not made yet | 1,202 patterns | 1,157 patterns | | Open |
+| Release run | SIGNOFF PASS for 1.1, 1.2, the grade and 2.0 with the release bars from one clean checkout | not run | | | | Open |
+
+## Status
 
 ![Layout of run r16](runs/r16-layout.png)
 
@@ -21,8 +73,6 @@ south-west.*
 *The metal and vias that release 1.2 changes against release 1.1 (yellow),
 and the 101 spare cells that it uses (blue), over the outline and the
 macros, drawn from the two GDS files of run r16 by `scripts/eco/eco_picture.py`.*
-
-## Status
 
 This is release 1.3. It holds release 1.2 of the block, a metal-only
 revision of release 1.1, and the 135 MHz grade of release 1.2 (see
@@ -159,34 +209,41 @@ the grade from one clean checkout (`runs/r24-release.rst`).
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
-runs the project's own check tests, `signoff run signoff/porlock.toml --only
-lock,design,bench,coverage,mutants`, the tests of the ECO scripts, the
-patches of `eco/` on a copy of the sources with `signoff run
+runs the project's own check tests and the test of the capture rule,
+`signoff run signoff/porlock.toml --only lock,design,bench`, the tests of the
+ECO scripts, the patches of `eco/` on a copy of the sources with `signoff run
 signoff/porlock_eco.toml --only lock,design,bench` on the patched RTL, the
-flow through placement with its checks, the equivalence proof of the placed
-netlist against the RTL, `signoff run --early` on the placed DEF and the
-floorplan check, then the same for the 135 MHz grade on the release 1.2
-sources (lock, design and bench, placement, the proof of its placed netlist
-against the 1.2 RTL, `--early` and the floorplan check with its settings),
-and ends with a line `N passed, N failed`.
+proofs of the macro clocks, the release 1.1 flow through placement with its
+checks, the equivalence proof of the placed netlist and the floorplan check,
+lock, design and bench of the 135 MHz grade, and for release 2.0 `signoff
+run signoff/porlock_2.toml --only lock,design,bench,coverage,mutants`, the
+flow through placement, the equivalence proof of its placed netlist against
+its RTL, `signoff run --early` on its placed DEF, the clock gate test and its
+fault runs, and the floorplan check with its settings. It ends with a line
+`N passed, N failed` (24 checks, about 18 minutes).
 
 `make signoff` rebuilds release 1.1 from the RTL to the GDS, applies the
 patches, synthesizes the patched RTL, runs the ECO on the 1.1 database,
-builds the 135 MHz grade from the patched RTL, runs the sign-off command on
-the three configurations, and runs the project's own netlist simulations
-and target checks on the 1.2 and the grade's netlists, the ECO check on 1.2
-and the spare access and drop-in checks on the grade. `SIGNOFF_ARGS`
-passes options such as `--release` to every run of the command. `make
-handoff`, run after it, writes the views of release 1.2 for chip integration
-into `build/porlock-eco/handoff/` and those of the grade into
-`build/porlock-135/handoff/` (`flow/handoff/README.rst`), among them the
+builds the 135 MHz grade from the patched RTL and release 2.0 from its own
+RTL, runs the sign-off command on the four configurations, and runs the
+project's own netlist simulations and target checks on the netlists of 1.2,
+the grade and 2.0, the ECO check on 1.2, the spare access checks on the
+grade and 2.0, the drop-in check on the grade and the clock gate test and
+its fault runs on 2.0. `SIGNOFF_ARGS` passes options such as `--release` to
+every run of the command. `make handoff`, run after it, writes the views of
+release 1.2 for chip integration into `build/porlock-eco/handoff/`, those of
+the grade into `build/porlock-135/handoff/` and those of release 2.0 into
+`build/porlock-2/handoff/` (`flow/handoff/README.rst`), among them the
 tester program, which `make patterns` generates (`scripts/test/README.rst`),
 and simulates it on the final netlist, clean and with injected faults (`make
 pattern-sim` and `make pattern-faults`, `tests/netlist/README.rst`).
 `make eco-masks` compares the masks of the two releases and `make
 eco-masks-test` shows that comparison failing on a moved cell.
-`make grade-STAGE` runs any target on the grade, such as `make grade-eco`
-or `make grade-netlist-sims`, and `make drop-in`, `make spare-access`, their
+`make grade-STAGE` and `make release2-STAGE` run any target on the grade or
+on release 2.0, such as `make grade-eco` or `make release2-netlist-sims`;
+`make gate-test` and `make gate-test-fault` run the clock gate test,
+`make bank-duty`, `make power-breakdown` and `make gating-saving` the power
+measurements of the specification, and `make drop-in`, `make spare-access`, their
 `-test` targets and `make paths` run the checks and the path report that
 `scripts/checks/README.rst` and `flow/README.rst` describe.
 Other targets: `make synth`, `make floorplan`, `make place`, `make route`,
@@ -194,7 +251,7 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make route`,
 pictures`, `make congestion-picture`, `make layout-picture`, `make
 equivalence`, `make netlist-sims`. Each stage reruns only when the content
 of its inputs changes, and saves its database under `build/porlock/`,
-`build/porlock-eco/` or `build/porlock-135/`. Keep `THREADS` the same for every call, because the
+`build/porlock-eco/`, `build/porlock-135/` or `build/porlock-2/`. Keep `THREADS` the same for every call, because the
 stamps count it. Make `build/` a link to a folder outside the checkout if
 you want the results kept apart.
 
