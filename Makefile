@@ -410,11 +410,18 @@ ATPG_NETLIST      ?= $(ECO_DIR)/$(TOP).v
 ATPG_CHAINS       ?= $(PLACE_DIR)/scan_chains.txt
 ATPG_DIR          ?= $(BUILD)/atpg
 PATTERNS_DIR      ?= $(BUILD)/patterns
-PATTERNS_CHANGED  ?=
+PATTERNS_CHANGED  ?= $(if $(RELEASE),$(BUILD)/register_gates.txt)
 SIM_NETLIST       ?= $(ECO_DIR)/$(TOP).v
 SIM_CHAINS        ?= $(PLACE_DIR)/scan_chains.txt
 SIM_TESTS         ?= $(METAL_SRC)/tests/netlist
 endif
+
+# The register clock gates of release 2.0, whose faults join the example
+# faults of the tester program, so that enable faults are injected too
+$(BUILD)/register_gates.txt: $(ECO_DIR)/$(TOP).v
+	@sed -n 's/^ *sg13g2_slgcp_1 \\\([^ ]*u_gate_[^ ]*\) .*/\1/p' $< > $@
+	@test -s $@ || { echo "register_gates: no register clock gate in $<"; rm -f $@; exit 1; }
+	@echo "register_gates: $$(wc -l < $@) register clock gates in $@"
 
 # Targets that the sign-off command does not measure, on the final layout and
 # its MBIST run, which must have run at the clk period of the release or grade
