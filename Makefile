@@ -423,6 +423,10 @@ $(BUILD)/register_gates.txt: $(ECO_DIR)/$(TOP).v
 	@test -s $@ || { echo "register_gates: no register clock gate in $<"; rm -f $@; exit 1; }
 	@echo "register_gates: $$(wc -l < $@) register clock gates in $@"
 
+ifneq ($(RELEASE),)
+$(PATTERNS_DIR)/inputs.sha: $(BUILD)/register_gates.txt
+endif
+
 # Targets that the sign-off command does not measure, on the final layout and
 # its MBIST run, which must have run at the clk period of the release or grade
 .PHONY: check-targets
