@@ -295,6 +295,51 @@ the tester program of release 2.0 expects that, and a program of release
 1.2 fails on a release 2.0 chip. The test modes and timeplates are those of
 release 1.2.
 
+The first tester program of release 2.0 (``make release2-handoff`` on a clean
+clone of commit 11af754) has 1,205 patterns (2 chain test, 1,077 scan, 126
+macro steps), 36.11 ms on the tester, and passed in simulation on the
+hand-off netlist with 6,705,919 bits compared and no mismatch, and with each
+of its 39 example faults as listed (33 detected, 6 undetectable).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 1.2
+   * - Stuck-at faults
+     - 259,822
+     - 294,024
+   * - Detected
+     - 240,854
+     - 275,724
+   * - Proven undetectable (tied, redundant, unobservable)
+     - 9,741
+     - 9,580
+   * - Not detected
+     - 8,696
+     - 8,482
+   * - Not analysed
+     - 531
+     - 238
+   * - Test coverage
+     - 96.52%
+     - 97.02%
+   * - Fault coverage
+     - 92.70%
+     - 93.78%
+
+The test coverage of release 2.0 is 0.50 points below that of release 1.2,
+because its fault list is 12% shorter (the enable multiplexers and their
+easy faults are gone) while about as many faults are left undetected. By
+class, faults shown by no pattern rose from 150 to 471, faults that reach
+only macro inputs from 3,202 to 3,548, and scan enable faults whose
+functional input equals the shifted bit from 88 to 461, while the scan
+enable faults of flops that read later bits of their own chain or hold
+several flops fell from 3,662 to 2,825. Faults that reach clock gate enables
+or resets with an unknown value, which are not analysed, rose from 53 to
+346, because the new gates' enables take part in capture.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -1355,11 +1400,14 @@ same results and figures, and 5,984 of 5,984 flops on the scan-enable tree
   domain's reset is asserted, so that a two-state simulation that starts
   with the reset low resets the flops behind them. The reset nets thus feed
   gate enables.
-- Release 2.0's tester program, its simulation on the hand-off netlist with
-  injected faults, its coverage by fault class beside those of 1.2 and the
-  grade, and the cause of the grade's 0.19-point difference were not made
-  yet. Its hand-off views (abstract, timing models, SPEF, SDC) were not
-  written either.
+- Release 2.0's first tester program and hand-off views were made from a
+  clean clone of commit 11af754 (see `Release 2.0`_), but its 39 example
+  faults held no fault of the new clock gates. The hand-off now makes the
+  76 register clock gates the changed cells, so that six of their faults
+  join the examples; that program and its fault runs were not finished
+  when these notes were written. The coverage table by class of the
+  135 MHz grade, and so the cause of its 0.19-point difference, were not
+  made yet.
 - Two mutants of release 2.0 survive both the sign-off draw and the clock
   gate test, which lists them: the flush term of the round-robin gate's
   enable inverted, and the reset of the collars' idle-clock register lost.
