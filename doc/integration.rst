@@ -1375,9 +1375,15 @@ same results and figures, and 5,984 of 5,984 flops on the scan-enable tree
   on three threads), and the full DRC deck with the kit's extra rules gave
   no marker in 862 rules there (run r25); density was not checked.
 - The 135 MHz grade's whole program covers 0.19 points fewer faults than
-  that of release 1.2 (96.83% against 97.02% test coverage). Its faults that
-  no pattern shows rose from 150 to 383 and those that reach only macro
-  inputs from 3,202 to 3,542. The cause was not looked into.
+  that of release 1.2 (96.83% against 97.02% test coverage, 93.65% against
+  93.78% fault coverage; both regenerated on this machine with the class
+  table). Of 294,308 faults, 9,032 are not detected against 8,482 of
+  294,024. By class, faults that reach only macro inputs rose by 340 (3,202
+  to 3,542), faults that no pattern shows by 233 (150 to 383) and scan
+  enable faults of flops that read later bits of their chain by 119, while
+  those that reach only masked bits fell by 122. The grade's own synthesis
+  and repair at 7.407 ns give a different netlist in front of the macros
+  and at the chain ends; which cells hold the added faults was not traced.
 - The register file, control, TAP and MBIST cells of both releases and of
   the grade are placed in band A, around the middle of the core, not in the
   control corner that the specification's floorplan names. Their ports have
@@ -1404,10 +1410,9 @@ same results and figures, and 5,984 of 5,984 flops on the scan-enable tree
   clean clone of commit 11af754 (see `Release 2.0`_), but its 39 example
   faults held no fault of the new clock gates. The hand-off now makes the
   76 register clock gates the changed cells, so that six of their faults
-  join the examples; that program and its fault runs were not finished
-  when these notes were written. The coverage table by class of the
-  135 MHz grade, and so the cause of its 0.19-point difference, were not
-  made yet.
+  join the examples (224 of their capture faults are detected); that
+  program passed its clean simulation, and its fault runs were not
+  finished when these notes were written.
 - Two mutants of release 2.0 survive both the sign-off draw and the clock
   gate test, which lists them: the flush term of the round-robin gate's
   enable inverted, and the reset of the collars' idle-clock register lost.
