@@ -507,8 +507,10 @@ gating on an outline of its own.
      - Coverage by fault class for every configuration, and the cause of
        any difference over 0.1 points.
      - The coverage table by class of the tester program's notes
-     - The coverage report now has a table by fault class. The tables of
-       1.2, the grade and 2.0 and the cause of the difference are open
+     - The coverage report has a table by fault class. Release 2.0 is 0.50
+       points below 1.2 and the grade 0.19 points, each with the classes
+       that moved in the integration notes. For the grade the cells behind
+       the added faults were not traced
    * - 37
      - Serious
      - A target of 33.3 mW needed 8.4 mW saved, more than the plan's own
