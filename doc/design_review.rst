@@ -533,9 +533,9 @@ gating on an outline of its own.
      - ``scripts/test/test_capture_rule.py`` (fails when the gate is taken
        as a wire); capture and observation runs on the 2.0 netlist
      - Capture run passes on the 2.0 netlist with the 76 gates held open
-       (run r27). The first tester program of release 2.0 passed in
-       simulation and with its 39 example faults; a program with faults of
-       the gates among its examples is open
+       (run r27). The tester program of release 2.0 passed in simulation
+       and failed on each of its 45 example faults as listed, six of them
+       GATE and SCE faults of the new gates
    * - 39
      - Moderate
      - A collar's idle-clock and clock-request flops behind its own gate

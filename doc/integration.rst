@@ -1410,9 +1410,11 @@ same results and figures, and 5,984 of 5,984 flops on the scan-enable tree
   clean clone of commit 11af754 (see `Release 2.0`_), but its 39 example
   faults held no fault of the new clock gates. The hand-off now makes the
   76 register clock gates the changed cells, so that six of their faults
-  join the examples (224 of their capture faults are detected); that
-  program passed its clean simulation, and its fault runs were not
-  finished when these notes were written.
+  join the examples (224 of their capture faults are detected). With the
+  Makefile of commit cbeaa1c on the build of 11af754, the program passed its
+  clean simulation again and failed on each of its 45 example faults as
+  listed (39 detected, 6 undetectable), six of them GATE and SCE faults of
+  new gates. The release run has still to make it from a clean checkout.
 - Two mutants of release 2.0 survive both the sign-off draw and the clock
   gate test, which lists them: the flush term of the round-robin gate's
   enable inverted, and the reset of the collars' idle-clock register lost.

@@ -56,7 +56,7 @@ integration notes, Open items).
 | Netlist runs | scan shift, MBIST within 40,000 cycles, four-state reset, capture | 4 of 4; MBIST 13,343 cycles at 8.51 ns | 4 of 4 | 4 of 4 | r27, 11af754 | Met |
 | Macro clock lead | 0.6 to 1.0 ns at the slow corner | 0.778 to 0.922 ns | | | r27, 11af754 | Met |
 | Spare cells | the grade's plan, every pin reachable | 465 cells in 45 clusters, 0 of 1,590 pins without access | 9 without access | 0 of 1,590 | r27, 11af754 | Met |
-| Tester program | chain test, scan and macro patterns, simulated clean and failing on each injected fault | 1,205 patterns, 36.11 ms, 0 mismatches on the hand-off netlist, 39 example faults as listed; gate faults among the examples not yet run | 1,202 patterns | 1,157 patterns | hand-off of 11af754 | Open |
+| Tester program | chain test, scan and macro patterns, simulated clean and failing on each injected fault | 1,205 patterns, 36.11 ms, 6,705,919 bits with 0 mismatches on the hand-off netlist; 45 example faults as listed, six on GATE and SCE pins of the new gates | 1,202 patterns | 1,157 patterns | hand-off of cbeaa1c (Makefile) on 11af754 | Met |
 | Stuck-at coverage | of the written program, by class (integration notes) | test 96.52%, fault 92.70% | 97.02%, 93.78% | 96.83%, 93.65% | hand-off of 11af754 | Measured |
 | Release run | SIGNOFF PASS for 1.1, 1.2, the grade and 2.0 with the release bars from one clean checkout | not run | | | | Open |
 
