@@ -1360,8 +1360,9 @@ same results and figures, and 5,984 of 5,984 flops on the scan-enable tree
   In the 135 MHz grade five such points rest on random runs,
   ``u_detector.u_symbol.size[0]`` to ``[4]``. ``make grade-equivalence``
   proves the grade's synthesis netlist equal to the release 1.2 RTL (run at
-  commit d820df4, 7 s), and CI proves its placed netlist against the same
-  RTL.
+  commit d820df4, 7 s). CI runs the grade's lock, design and bench checks
+  on the release 1.2 sources, and neither places the grade nor proves a
+  netlist of it.
 - Four spare cells have no access to their output pin under the 1.1 wiring
   (see `Release 1.2 layout`_).
 - The manufacturer field of IDCODE (bits 11:1) is zero. It is fixed in the

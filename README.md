@@ -210,18 +210,27 @@ the grade from one clean checkout (`runs/r24-release.rst`).
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
-runs the project's own check tests and the test of the capture rule,
-`signoff run signoff/porlock.toml --only lock,design,bench`, the tests of the
-ECO scripts, the patches of `eco/` on a copy of the sources with `signoff run
-signoff/porlock_eco.toml --only lock,design,bench` on the patched RTL, the
-proofs of the macro clocks, the release 1.1 flow through placement with its
-checks, the equivalence proof of the placed netlist and the floorplan check,
-lock, design and bench of the 135 MHz grade, and for release 2.0 `signoff
-run signoff/porlock_2.toml --only lock,design,bench,coverage,mutants`, the
-flow through placement, the equivalence proof of its placed netlist against
-its RTL, `signoff run --early` on its placed DEF, the clock gate test and its
-fault runs, and the floorplan check with its settings. It ends with a line
-`N passed, N failed` (24 checks, about 18 minutes).
+makes the sources of release 1.2, the grade and release 2.0, and then runs
+four lanes side by side:
+
+- the project's own check tests, the test of the capture rule, the strict
+  antenna check's test, the tests of the ECO scripts and the proofs of the
+  macro clocks on the 1.1 and the patched RTL,
+- release 1.1: `signoff run signoff/porlock.toml --only lock,design,bench`,
+  the flow through placement with its checks, the equivalence proof of the
+  placed netlist, `signoff run --early` on the placed DEF and the floorplan
+  check,
+- release 1.2 and the 135 MHz grade: lock, design and bench of each on the
+  patched RTL, and the equivalence proof of the patched RTL's synthesis,
+- release 2.0: `signoff run signoff/porlock_2.toml --only
+  lock,design,bench,coverage,mutants`, the clock gate test and its fault
+  runs, and, once the 1.1 placement that gives its pins is built, the flow
+  through placement, the equivalence proof of its placed netlist, `signoff
+  run --early` on its placed DEF and the floorplan check with its settings.
+
+CI neither places the 135 MHz grade nor lays out release 1.2, whose layout is
+the ECO on the 1.1 database: `make signoff` builds both. It ends with a line
+`N passed, N failed` (25 checks).
 
 `make signoff` rebuilds release 1.1 from the RTL to the GDS, applies the
 patches, synthesizes the patched RTL, runs the ECO on the 1.1 database,
