@@ -1,8 +1,8 @@
 # Hand-off views
 
 # HANDOFF_SOURCE is the folder of the signed-off database. Left at the ECO
-# stage or the metal-only ECO, make brings it up to date first. Set to another
-# folder, it is only read. HANDOFF_TAP names the TAP source of its release,
+# stage, release 1.2's or the metal-only ECO, make brings it up to date first.
+# Set to another folder, it is only read. HANDOFF_TAP names the TAP source of its release,
 # HANDOFF_SIM_ARGS the netlist simulation settings of its testbenches and
 # HANDOFF_LIMITS the locked limits that give its clk period and budgets.
 HANDOFF_SOURCE    ?= $(ECO_DIR)
@@ -19,6 +19,7 @@ HANDOFF_SCRIPTS := tools/handoff.mk $(wildcard flow/handoff/*.tcl) \
                    $(addprefix scripts/handoff/,check_gds.py check_lef.py check_sdc.py compare_model.py manifest.py \
                      strip_driving_cell.py)
 HANDOFF_DEPENDS := $(if $(filter $(abspath $(ECO_DIR)),$(abspath $(HANDOFF_SOURCE))),$(ECO_DIR)/$(TOP).gds) \
+                   $(if $(filter $(abspath $(RELEASE12_BUILD)/eco),$(abspath $(HANDOFF_SOURCE))),$(RELEASE12_BUILD)/eco/$(TOP).gds) \
                    $(if $(filter $(abspath $(METAL_DIR)),$(abspath $(HANDOFF_SOURCE))),$(METAL_DIR)/$(TOP).gds)
 HANDOFF_DATABASE = $(abspath $(HANDOFF_SOURCE))/$(TOP).odb
 
