@@ -227,49 +227,45 @@ $(ECO_DIR)/$(TOP).gds: $(ECO_DIR)/$(TOP).odb
 	@cp $(RESULTS)/6_final.gds $@
 	@ls -l $@
 
-# Release 1.2, a metal-only ECO of the 1.1 layout. The patches of eco/ apply
-# to a copy of the sources, whose synthesis is the reference of equivalence,
-# and the ECO script maps the change onto the spare cells of the final 1.1
-# database, which the stages above rebuild unchanged.
-METAL_BUILD   ?= build/$(TOP)-eco
-METAL_SRC     := $(METAL_BUILD)/src
-METAL_DESIGN  := $(METAL_BUILD)/design.json
-METAL_DIR     := $(METAL_BUILD)/layout
-METAL_ORFS    := $(abspath $(METAL_BUILD)/orfs)
-METAL_RESULTS := $(METAL_ORFS)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
-ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
-ECO_COPIED    := rtl model tb tests doc constraints design.json
+# Release 1.2 sources. The patches of eco/ apply to a copy of the sources of
+# release 1.1, which stays frozen. Release 1.2, the 135 MHz grade and release
+# 2.0 start from this copy.
+PATCHED_BUILD  ?= build/$(TOP)-eco
+PATCHED_SRC    := $(PATCHED_BUILD)/src
+PATCHED_DESIGN := $(PATCHED_BUILD)/design.json
+ECO_PATCHES    := $(sort $(wildcard eco/*.patch))
+ECO_COPIED     := rtl model tb tests doc constraints design.json
 
-.PHONY: eco-source eco-synth eco-equivalence metal-eco eco-masks eco-masks-test formal-eco formal-round-robin-eco
+.PHONY: eco-source eco-synth eco-equivalence formal-eco formal-round-robin-eco
 
-eco-source: $(METAL_DESIGN)
+eco-source: $(PATCHED_DESIGN)
 
-$(METAL_BUILD)/source.sha: FORCE
-	@mkdir -p $(METAL_BUILD)
-	@$(PYTHON) scripts/flow/stamp.py $@ $(ECO_PATCHES) scripts/eco/eco_design.py \
+$(PATCHED_BUILD)/source.sha: FORCE
+	@mkdir -p $(PATCHED_BUILD)
+	@$(PYTHON) scripts/flow/stamp.py $@ $(ECO_PATCHES) scripts/flow/eco_design.py \
 	  $(shell git ls-files $(ECO_COPIED))
 
-$(METAL_DESIGN): $(METAL_BUILD)/source.sha
+$(PATCHED_DESIGN): $(PATCHED_BUILD)/source.sha
 	@test -n "$(ECO_PATCHES)" || { echo "eco-source: no patch in eco/"; exit 1; }
-	@rm -rf $(METAL_SRC)
-	@mkdir -p $(METAL_SRC)
-	@tar -cf - $(shell git ls-files $(ECO_COPIED)) | tar -xf - -C $(METAL_SRC)
+	@rm -rf $(PATCHED_SRC)
+	@mkdir -p $(PATCHED_SRC)
+	@tar -cf - $(shell git ls-files $(ECO_COPIED)) | tar -xf - -C $(PATCHED_SRC)
 	@for patch in $(ECO_PATCHES); do \
 	  echo "eco-source: $$patch"; \
-	  patch -p1 -s --forward --no-backup-if-mismatch -d $(METAL_SRC) < $$patch \
+	  patch -p1 -s --forward --no-backup-if-mismatch -d $(PATCHED_SRC) < $$patch \
 	    || { echo "eco-source: $$patch does not apply"; exit 1; }; \
 	done
-	@$(PYTHON) scripts/eco/eco_design.py $(METAL_SRC)/design.json --root $(METAL_SRC) --out $@
+	@$(PYTHON) scripts/flow/eco_design.py $(PATCHED_SRC)/design.json --root $(PATCHED_SRC) --out $@
 
 # Enable duty of each register bank in the workload run, with the bank
 # monitor bound into the release 1.2 RTL
 .PHONY: bank-duty power-breakdown
 
-bank-duty: $(METAL_DESIGN)
-	@$(PYTHON) scripts/sim/bank_duty.py --design $(METAL_DESIGN) --work $(METAL_BUILD)/bank_duty --threads $(THREADS)
+bank-duty: $(PATCHED_DESIGN)
+	@$(PYTHON) scripts/sim/bank_duty.py --design $(PATCHED_DESIGN) --work $(PATCHED_BUILD)/bank_duty --threads $(THREADS)
 
 # Power by group and by unit from a sign-off run's power check, such as
-# `signoff run signoff/porlock_eco.toml --only power --out build/breakdown-1.2`
+# `signoff run signoff/porlock_12.toml --only power --out build/breakdown-1.2`
 POWER_RUN ?= build/breakdown-1.2
 
 power-breakdown:
@@ -283,13 +279,42 @@ gating-saving:
 	@$(PYTHON) scripts/flow/gating_saving.py --power-run $(POWER_RUN) --release2 build/$(TOP)-2/synth/$(TOP).v \
 	  --out build/gating_saving
 
-eco-synth: $(METAL_DESIGN)
-	@$(MAKE) --no-print-directory synth BUILD=$(METAL_BUILD) DESIGN=$(METAL_SRC)/design.json
+eco-synth: $(PATCHED_DESIGN)
+	@$(MAKE) --no-print-directory synth BUILD=$(PATCHED_BUILD) DESIGN=$(PATCHED_SRC)/design.json
 
 # Prove the patched RTL's synthesis against the patched RTL, the link that
 # the sign-off's own RTL comparison leaves to random runs for a few registers
 eco-equivalence: eco-synth
-	@$(MAKE) --no-print-directory equivalence BUILD=$(METAL_BUILD) DESIGN=$(METAL_SRC)/design.json
+	@$(MAKE) --no-print-directory equivalence BUILD=$(PATCHED_BUILD) DESIGN=$(PATCHED_SRC)/design.json
+
+# Release 1.2: the patched sources laid out anew on the outline, pins and
+# supply taps of release 1.1, with the settings of flow/release_12.mk.
+# `make release12-STAGE` runs any stage above on it in its own build folder,
+# such as release12-place or release12-eco.
+RELEASE12_BUILD ?= build/$(TOP)-12
+RELEASE12_MAKE   = $(MAKE) --no-print-directory BUILD=$(RELEASE12_BUILD) DESIGN=$(PATCHED_SRC)/design.json RELEASE=12 \
+                   REFERENCE_PINS_DEF=$(abspath $(PLACE_DIR)/$(TOP).def)
+
+# The pins of release 1.2 are those that the release 1.1 placement wrote
+release12-%: $(PATCHED_DESIGN) $(PLACE_DIR)/$(TOP).odb
+	@$(RELEASE12_MAKE) $*
+
+# The final layout of release 1.2, for the targets of the top level that
+# read it, such as the hand-off and the drop-in check
+ifeq ($(GRADE)$(RELEASE),)
+$(RELEASE12_BUILD)/eco/$(TOP).gds: $(PATCHED_DESIGN) $(PLACE_DIR)/$(TOP).odb FORCE
+	@$(RELEASE12_MAKE) eco
+endif
+
+# Metal-only ECO of release 1.2 on the final 1.1 database, which the stages
+# above rebuild unchanged (scripts/eco/README.rst). The patched RTL's
+# synthesis is its reference of equivalence.
+METAL_BUILD   := $(PATCHED_BUILD)
+METAL_DIR     := $(METAL_BUILD)/layout
+METAL_ORFS    := $(abspath $(METAL_BUILD)/orfs)
+METAL_RESULTS := $(METAL_ORFS)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+
+.PHONY: metal-eco eco-masks eco-masks-test
 
 metal-eco: eco-synth $(METAL_DIR)/$(TOP).gds
 
@@ -384,8 +409,8 @@ HANDOFF_SOURCE    ?= $(METAL_DIR)
 HANDOFF_DIR       ?= $(METAL_BUILD)/handoff
 HANDOFF_CHAINS    ?= $(METAL_DIR)/scan_chains.txt
 HANDOFF_MBIST_LOG ?= $(METAL_BUILD)/netsim/mbist/sim.log
-HANDOFF_TAP       ?= $(METAL_SRC)/rtl/porlock_tap.sv
-HANDOFF_SIM_ARGS  ?= SIM_TESTS=$(METAL_SRC)/tests/netlist NETSIM_DIR=$(METAL_BUILD)/netsim
+HANDOFF_TAP       ?= $(PATCHED_SRC)/rtl/porlock_tap.sv
+HANDOFF_SIM_ARGS  ?= SIM_TESTS=$(PATCHED_SRC)/tests/netlist NETSIM_DIR=$(METAL_BUILD)/netsim
 HANDOFF_LIMITS    ?= signoff/$(TOP).limits.toml
 HANDOFF_GRADE     ?= $(GRADE_NAME)
 HANDOFF_RELEASE   ?= 2
@@ -403,17 +428,17 @@ HANDOFF_SOURCE    ?= $(ECO_DIR)
 HANDOFF_DIR       ?= $(BUILD)/handoff
 HANDOFF_CHAINS    ?= $(PLACE_DIR)/scan_chains.txt
 HANDOFF_MBIST_LOG ?= $(BUILD)/netsim/mbist/sim.log
-HANDOFF_TAP       ?= $(if $(RELEASE),rtl$(RELEASE)/porlock_tap.sv,$(METAL_SRC)/rtl/porlock_tap.sv)
-HANDOFF_SIM_ARGS  ?= SIM_TESTS=$(METAL_SRC)/tests/netlist NETSIM_DIR=$(BUILD)/netsim
+HANDOFF_TAP       ?= $(if $(filter 2,$(RELEASE)),rtl2/porlock_tap.sv,$(PATCHED_SRC)/rtl/porlock_tap.sv)
+HANDOFF_SIM_ARGS  ?= SIM_TESTS=$(PATCHED_SRC)/tests/netlist NETSIM_DIR=$(BUILD)/netsim
 HANDOFF_LIMITS    ?= $(if $(GRADE),signoff/$(TOP)_$(GRADE).limits.toml,signoff/$(TOP).limits.toml)
 ATPG_NETLIST      ?= $(ECO_DIR)/$(TOP).v
 ATPG_CHAINS       ?= $(PLACE_DIR)/scan_chains.txt
 ATPG_DIR          ?= $(BUILD)/atpg
 PATTERNS_DIR      ?= $(BUILD)/patterns
-PATTERNS_CHANGED  ?= $(if $(RELEASE),$(BUILD)/register_gates.txt)
+PATTERNS_CHANGED  ?= $(if $(filter 2,$(RELEASE)),$(BUILD)/register_gates.txt)
 SIM_NETLIST       ?= $(ECO_DIR)/$(TOP).v
 SIM_CHAINS        ?= $(PLACE_DIR)/scan_chains.txt
-SIM_TESTS         ?= $(METAL_SRC)/tests/netlist
+SIM_TESTS         ?= $(PATCHED_SRC)/tests/netlist
 endif
 
 # The register clock gates of release 2.0, whose faults join the example
@@ -423,7 +448,7 @@ $(BUILD)/register_gates.txt: $(ECO_DIR)/$(TOP).v
 	@test -s $@ || { echo "register_gates: no register clock gate in $<"; rm -f $@; exit 1; }
 	@echo "register_gates: $$(wc -l < $@) register clock gates in $@"
 
-ifneq ($(RELEASE),)
+ifeq ($(RELEASE),2)
 $(PATTERNS_DIR)/inputs.sha: $(BUILD)/register_gates.txt
 endif
 
@@ -493,12 +518,12 @@ grade-source: $(GRADE_DESIGN)
 grade-settings:
 	@echo "$(CLK_PERIOD_NS)"
 
-$(GRADE_BUILD)/source.sha: $(METAL_DESIGN) FORCE
+$(GRADE_BUILD)/source.sha: $(PATCHED_DESIGN) FORCE
 	@mkdir -p $(GRADE_BUILD)
-	@$(PYTHON) scripts/flow/stamp.py $@ $(METAL_DESIGN) scripts/flow/grade_design.py flow/grade_$(GRADE_NAME).mk
+	@$(PYTHON) scripts/flow/stamp.py $@ $(PATCHED_DESIGN) scripts/flow/grade_design.py flow/grade_$(GRADE_NAME).mk
 
 $(GRADE_DESIGN): $(GRADE_BUILD)/source.sha
-	@$(PYTHON) scripts/flow/grade_design.py $(METAL_DESIGN) \
+	@$(PYTHON) scripts/flow/grade_design.py $(PATCHED_DESIGN) \
 	  --period $$($(MAKE) --no-print-directory -s GRADE=$(GRADE_NAME) grade-settings) --out $@ --flow-out $(GRADE_FLOW)
 
 # The pins of release 1.2 are those that the release 1.1 placement wrote
@@ -523,13 +548,13 @@ RELEASE2_MAKE     = $(MAKE) --no-print-directory BUILD=$(RELEASE2_BUILD) DESIGN=
 
 release2-source: $(RELEASE2_DESIGN)
 
-$(RELEASE2_BUILD)/source.sha: $(METAL_DESIGN) FORCE
+$(RELEASE2_BUILD)/source.sha: $(PATCHED_DESIGN) FORCE
 	@mkdir -p $(RELEASE2_BUILD)
-	@$(PYTHON) scripts/flow/stamp.py $@ $(METAL_DESIGN) scripts/flow/release_design.py $(RELEASE2_SOURCES) \
+	@$(PYTHON) scripts/flow/stamp.py $@ $(PATCHED_DESIGN) scripts/flow/release_design.py $(RELEASE2_SOURCES) \
 	  $(wildcard rtl2/*.sv) $(RELEASE2_SDC) doc/specification.rst
 
 $(RELEASE2_DESIGN): $(RELEASE2_BUILD)/source.sha
-	@$(PYTHON) scripts/flow/release_design.py $(METAL_DESIGN) --rtl rtl2 --sources $(RELEASE2_SOURCES) \
+	@$(PYTHON) scripts/flow/release_design.py $(PATCHED_DESIGN) --rtl rtl2 --sources $(RELEASE2_SOURCES) \
 	  --flow-sdc $(RELEASE2_SDC) --spec doc/specification.rst --out $@ --flow-out $(RELEASE2_FLOW)
 
 # The pins of release 1.2 are those that the release 1.1 placement wrote
@@ -595,8 +620,8 @@ formal:
 	$(call macro_clock_proof,.,$(abspath $(BUILD)/formal))
 
 # The same proof on the release 1.2 sources
-formal-eco: $(METAL_DESIGN)
-	$(call macro_clock_proof,$(METAL_SRC),$(abspath $(METAL_BUILD)/formal_clock))
+formal-eco: $(PATCHED_DESIGN)
+	$(call macro_clock_proof,$(PATCHED_SRC),$(abspath $(PATCHED_BUILD)/formal_clock))
 
 # Induction of the two round_robin mutants at the linker's ports, and the
 # pointer that steps by two, which must fail. The proof reads its sources
@@ -626,8 +651,8 @@ formal-round-robin:
 	$(call round_robin_proof,.,$(abspath $(BUILD)/formal))
 
 # The same proof on the release 1.2 sources
-formal-round-robin-eco: $(METAL_DESIGN)
-	$(call round_robin_proof,$(METAL_SRC),$(abspath $(METAL_BUILD)/formal))
+formal-round-robin-eco: $(PATCHED_DESIGN)
+	$(call round_robin_proof,$(PATCHED_SRC),$(abspath $(PATCHED_BUILD)/formal))
 
 # Drop-in check of the 135 MHz grade: outline, pins, supply taps and abstract
 # against those of release 1.2. Each abstract is written by the hand-off's
@@ -688,7 +713,7 @@ drop-in-test:
 
 # Spare cells whose pins the routed wiring leaves without a via landing. The
 # test runs the check on the 1.1 layout of BUILD, where it must fail and list
-# the four spares that the 1.2 ECO found without access.
+# the four spares that the metal-only ECO of release 1.2 found without access.
 SPARE_ACCESS_DEF   ?= $(GRADE_BUILD)/eco/$(TOP).def
 SPARE_ACCESS_KNOWN := spare_12_7 spare_20_0 spare_34_7 spare_35_7
 
