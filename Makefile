@@ -306,9 +306,10 @@ $(RELEASE12_BUILD)/eco/$(TOP).gds: $(PATCHED_DESIGN) $(PLACE_DIR)/$(TOP).odb FOR
 	@$(RELEASE12_MAKE) eco
 endif
 
-# Metal-only ECO of release 1.2 on the final 1.1 database, which the stages
-# above rebuild unchanged (scripts/eco/README.rst). The patched RTL's
-# synthesis is its reference of equivalence.
+# Metal-only ECO of the final 1.1 database, which made the layout of release
+# 1.2 up to commit cec4e05 (scripts/eco/README.rst). Neither make signoff,
+# make handoff nor CI runs it. The patched RTL's synthesis is its reference
+# of equivalence.
 METAL_BUILD   := $(PATCHED_BUILD)
 METAL_DIR     := $(METAL_BUILD)/layout
 METAL_ORFS    := $(abspath $(METAL_BUILD)/orfs)
@@ -382,10 +383,10 @@ eco-masks-test: $(ECO_DIR)/$(TOP).gds
 	@grep -q "^masks: PASS base layers unchanged, 1 metal masks changed: Metal2$$" $(MASKS_DIR)/metal2.txt
 	@echo "eco-masks-test: PASS"
 
-# Strict antenna check of the ECO's final GDS, in which a diode protects a
-# gate only at the layers where it is already joined to the gate's net
-ANTENNA_GDS      ?= $(METAL_DIR)/$(TOP).gds
-ANTENNA_DIR      ?= $(METAL_BUILD)/antenna
+# Strict antenna check of release 1.2's final GDS, in which a diode protects
+# a gate only at the layers where it is already joined to the gate's net
+ANTENNA_GDS      ?= $(RELEASE12_BUILD)/eco/$(TOP).gds
+ANTENNA_DIR      ?= $(RELEASE12_BUILD)/antenna
 ANTENNA_THREADS  ?= $(THREADS)
 ANTENNA_TEST_DIR := $(BUILD)/antenna-test
 
@@ -400,29 +401,28 @@ antenna-strict-test:
 	@$(KLAYOUT_PYTHON) scripts/checks/antenna_cases.py $(ANTENNA_TEST_DIR)
 	@$(PYTHON) scripts/checks/test_antenna_strict.py $(ANTENNA_TEST_DIR)
 
-# The hand-off and its tester program come from the ECO's final layout. For
-# release 1.2 that is the metal-only ECO, whose used spare cells join the
-# example faults of the pattern set, and `make handoff` then also writes the
-# views of the grade that HANDOFF_GRADE names.
+# The hand-off and its tester program come from the final layout of a
+# release or grade, its own ECO stage, with the chains of its placement and
+# the testbenches of the release 1.2 sources. At the top level that is
+# release 1.2 in its own build folder, and `make handoff` then also writes
+# the views of the grade that HANDOFF_GRADE names and of release 2.0. No
+# layout uses a spare cell, so no change joins the example faults, except
+# the register clock gates of release 2.0.
 ifeq ($(GRADE)$(RELEASE),)
-HANDOFF_SOURCE    ?= $(METAL_DIR)
-HANDOFF_DIR       ?= $(METAL_BUILD)/handoff
-HANDOFF_CHAINS    ?= $(METAL_DIR)/scan_chains.txt
-HANDOFF_MBIST_LOG ?= $(METAL_BUILD)/netsim/mbist/sim.log
+HANDOFF_SOURCE    ?= $(RELEASE12_BUILD)/eco
+HANDOFF_DIR       ?= $(RELEASE12_BUILD)/handoff
+HANDOFF_CHAINS    ?= $(RELEASE12_BUILD)/place/scan_chains.txt
+HANDOFF_MBIST_LOG ?= $(RELEASE12_BUILD)/netsim/mbist/sim.log
 HANDOFF_TAP       ?= $(PATCHED_SRC)/rtl/porlock_tap.sv
-HANDOFF_SIM_ARGS  ?= SIM_TESTS=$(PATCHED_SRC)/tests/netlist NETSIM_DIR=$(METAL_BUILD)/netsim
+HANDOFF_SIM_ARGS  ?= SIM_TESTS=$(PATCHED_SRC)/tests/netlist NETSIM_DIR=$(RELEASE12_BUILD)/netsim
 HANDOFF_LIMITS    ?= signoff/$(TOP).limits.toml
 HANDOFF_GRADE     ?= $(GRADE_NAME)
 HANDOFF_RELEASE   ?= 2
-ATPG_NETLIST      ?= $(METAL_DIR)/$(TOP).v
-ATPG_CHAINS       ?= $(METAL_DIR)/scan_chains.txt
-ATPG_DIR          ?= $(METAL_BUILD)/atpg
-PATTERNS_DIR      ?= $(METAL_BUILD)/patterns
-PATTERNS_CHANGED  ?= $(METAL_DIR)/spares_used.txt
-
-# A grade's or release 2.0's final layout is its own ECO stage, with the
-# chains of its placement and the testbenches of the release 1.2 sources. It
-# uses no spare cell, so no change joins the example faults.
+ATPG_NETLIST      ?= $(RELEASE12_BUILD)/eco/$(TOP).v
+ATPG_CHAINS       ?= $(RELEASE12_BUILD)/place/scan_chains.txt
+ATPG_DIR          ?= $(RELEASE12_BUILD)/atpg
+PATTERNS_DIR      ?= $(RELEASE12_BUILD)/patterns
+PATTERNS_CHANGED  ?=
 else
 HANDOFF_SOURCE    ?= $(ECO_DIR)
 HANDOFF_DIR       ?= $(BUILD)/handoff
@@ -462,30 +462,28 @@ check-targets:
 
 # Sign-off of releases 1.1, 1.2 and 2.0 and of the 135 MHz grade, from a
 # clean checkout to the reports. The command runs on the four
-# configurations. Then the own netlist simulations and target checks run on
-# the final netlists of 1.2, the grade and 2.0, with the ECO check of 1.2, the
-# spare access checks of the grade and 2.0, the drop-in check of the grade and
-# the clock gate test of 2.0, whatever the first ones give. SIGNOFF_ARGS
-# passes options such as --release to every run of the command, and
-# ECO_SIGNOFF_ARGS, GRADE_SIGNOFF_ARGS and RELEASE2_SIGNOFF_ARGS to that of
-# 1.2, the grade and 2.0 alone, such as --record.
-SIGNOFF_ARGS       ?=
-ECO_SIGNOFF_ARGS   ?= $(SIGNOFF_ARGS)
-GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+# configurations. Then the own netlist simulations, target checks and spare
+# access checks run on the final layouts of 1.2, the grade and 2.0, with the
+# drop-in check of the grade against 1.2 and the clock gate test of 2.0,
+# whatever the first ones give. SIGNOFF_ARGS passes options such as
+# --release to every run of the command, and RELEASE12_SIGNOFF_ARGS,
+# GRADE_SIGNOFF_ARGS and RELEASE2_SIGNOFF_ARGS to that of 1.2, the grade and
+# 2.0 alone, such as --record.
+SIGNOFF_ARGS          ?=
+RELEASE12_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+GRADE_SIGNOFF_ARGS    ?= $(SIGNOFF_ARGS)
 RELEASE2_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
-signoff: $(ECO_DIR)/$(TOP).gds $(METAL_DIR)/$(TOP).gds eco-synth grade-eco release2-eco
+signoff: $(ECO_DIR)/$(TOP).gds release12-eco grade-eco release2-eco
 	@status=0; failures=; \
 	signoff run signoff/porlock.toml -j $(THREADS) $(SIGNOFF_ARGS) || { status=1; failures="$$failures 1.1"; }; \
-	signoff run signoff/porlock_eco.toml -j $(THREADS) $(ECO_SIGNOFF_ARGS) || { status=1; failures="$$failures 1.2"; }; \
+	signoff run signoff/porlock_12.toml -j $(THREADS) $(RELEASE12_SIGNOFF_ARGS) || { status=1; failures="$$failures 1.2"; }; \
 	signoff run signoff/porlock_135.toml -j $(THREADS) $(GRADE_SIGNOFF_ARGS) || { status=1; failures="$$failures grade"; }; \
 	signoff run signoff/porlock_2.toml -j $(THREADS) $(RELEASE2_SIGNOFF_ARGS) || { status=1; failures="$$failures 2.0"; }; \
-	$(MAKE) --no-print-directory netlist-sims SIM_NETLIST=$(METAL_DIR)/$(TOP).v $(HANDOFF_SIM_ARGS) \
-	  || { status=1; failures="$$failures netlist-sims-1.2"; }; \
-	$(PYTHON) scripts/checks/check_targets.py $(METAL_DIR)/$(TOP).def \
-	  --mbist-log $(METAL_BUILD)/netsim/mbist/sim.log || { status=1; failures="$$failures targets-1.2"; }; \
-	$(PYTHON) scripts/eco/check_eco.py $(ECO_DIR)/$(TOP).def $(METAL_DIR)/$(TOP).def \
-	  --chains $(METAL_DIR)/scan_chains.txt --spares $(METAL_DIR)/spares.txt || { status=1; failures="$$failures eco-1.2"; }; \
+	$(RELEASE12_MAKE) netlist-sims || { status=1; failures="$$failures netlist-sims-1.2"; }; \
+	$(RELEASE12_MAKE) check-targets || { status=1; failures="$$failures targets-1.2"; }; \
+	$(MAKE) --no-print-directory spare-access SPARE_ACCESS_DEF=$(RELEASE12_BUILD)/eco/$(TOP).def \
+	  || { status=1; failures="$$failures spare-access-1.2"; }; \
 	$(GRADE_MAKE) netlist-sims || { status=1; failures="$$failures netlist-sims-grade"; }; \
 	$(GRADE_MAKE) check-targets || { status=1; failures="$$failures targets-grade"; }; \
 	$(MAKE) --no-print-directory spare-access || { status=1; failures="$$failures spare-access-grade"; }; \
@@ -658,8 +656,8 @@ formal-round-robin-eco: $(PATCHED_DESIGN)
 # against those of release 1.2. Each abstract is written by the hand-off's
 # rule from its own final layout. A DROP_IN_SOURCE other than the 1.2 layout
 # is only read.
-DROP_IN_SOURCE     ?= $(METAL_DIR)
-DROP_IN_REFERENCE  ?= $(METAL_BUILD)/handoff
+DROP_IN_SOURCE     ?= $(RELEASE12_BUILD)/eco
+DROP_IN_REFERENCE  ?= $(RELEASE12_BUILD)/handoff
 DROP_IN_ABSTRACT   ?= $(GRADE_BUILD)/handoff
 DROP_IN_TEST_DIR   := $(GRADE_BUILD)/drop-in-test
 DROP_IN_PIN        ?= apb_paddr[0]

@@ -19,7 +19,7 @@ gds = "build/porlock-135/eco/porlock.gds"
 # and their order are those of the 1.2 layout. Everything inside is laid out
 # anew.
 [frozen]
-start = "build/porlock-eco/layout/porlock.def"
+start = "build/porlock-12/eco/porlock.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "The grade is a new layout of the release 1.2 RTL on the 1.2 outline. The netlist, logic, clock tree, placement and base layers are new by design, and only the outline, ports and pins must match release 1.2"
 

@@ -12,9 +12,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import check_floorplan as floorplan  # noqa: E402
 
 ROOT = floorplan.ROOT
-REFERENCE_DEF = ROOT / "build" / "porlock-eco" / "layout" / "porlock.def"
-REFERENCE_LEF = ROOT / "build" / "porlock-eco" / "handoff" / "porlock.lef"
-REFERENCE_SIGNOFF = ROOT / "signoff" / "porlock_eco.toml"
+REFERENCE_DEF = ROOT / "build" / "porlock-12" / "eco" / "porlock.def"
+REFERENCE_LEF = ROOT / "build" / "porlock-12" / "handoff" / "porlock.lef"
+REFERENCE_SIGNOFF = ROOT / "signoff" / "porlock_12.toml"
 GRADE_DEF = ROOT / "build" / "porlock-135" / "eco" / "porlock.def"
 GRADE_LEF = ROOT / "build" / "porlock-135" / "handoff" / "porlock.lef"
 GRADE_SIGNOFF = ROOT / "signoff" / "porlock_135.toml"
