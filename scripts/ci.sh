@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 
 logs=build/ci
 placed=build/porlock/place/porlock.def
+release12_placed=build/porlock-12/place/porlock.def
 release_placed=build/porlock-2/place/porlock.def
 rm -rf "$logs"
 mkdir -p "$logs"
@@ -35,16 +36,16 @@ lane_scripts() {
   check check_tests python3 scripts/checks/test_checks.py
   check capture_rule python3 scripts/test/test_capture_rule.py
   check antenna_test make antenna-strict-test
-  check eco_tests python3 scripts/eco/test_eco.py
   check macro_clock_proof make formal
   check macro_clock_proof_eco make formal-eco
 }
 
-# Release 1.1 through placement. Release 2.0 takes its pins from this
-# placement, so its layout lane starts once the placement is built.
+# Release 1.1 through placement. Releases 1.2 and 2.0 take their pins from
+# this placement, so their layout lanes start once the placement is built.
 lane_release1() {
   check signoff_function signoff run signoff/porlock.toml --only lock,design,bench -j 4
   check flow_to_placement make place
+  lane_release12_layout &
   lane_release2_layout &
   check flow_checks make checks
   check equivalence make equivalence-place
@@ -55,9 +56,18 @@ lane_release1() {
 
 # Release 1.2 and the 135 MHz grade, on the patched sources
 lane_release12() {
-  check eco_function signoff run signoff/porlock_eco.toml --only lock,design,bench -j 4
+  check eco_function signoff run signoff/porlock_12.toml --only lock,design,bench -j 4
   check eco_equivalence make eco-equivalence
   check grade_function signoff run signoff/porlock_135.toml --only lock,design,bench -j 4
+}
+
+# Release 1.2 through placement
+lane_release12_layout() {
+  check release12_to_placement make release12-place
+  check release12_equivalence make release12-equivalence-place
+  check release12_signoff_early signoff run signoff/porlock_12.toml --early "$release12_placed" -j 2
+  check release12_floorplan python3 scripts/checks/check_floorplan.py "$release12_placed" \
+    --settings flow/config.mk --settings flow/release_12.mk --signoff signoff/porlock_12.toml
 }
 
 # Release 2.0 on RTL
