@@ -1,32 +1,46 @@
 ECO scripts
 ===========
 
-Release 1.2 is made from the final 1.1 database by changing metal alone. The
-RTL, model and testbench of 1.2 are patches in ``eco/``, and the 1.1 stages
-rebuild the start unchanged.
+These scripts make the metal-only layout of release 1.2 from the final 1.1
+database, which was the layout of release 1.2 at commit cec4e05 and earlier.
+Release 1.2 is now laid out by the whole flow (``make release12-eco``, see
+``flow/README.rst``), and since that layout the scripts are not part of the
+build: neither ``make signoff``, ``make handoff`` nor CI runs them. Their
+targets stay in the Makefile and run by hand. They map the change of the
+patches in ``eco/`` up to ``05-formal.patch``, so you check out commit
+cec4e05 to repeat that layout. With a later patch in ``eco/``, the patched
+RTL holds logic that the ECO script does not map.
+
+The RTL, model and testbench of release 1.2 are patches in ``eco/``, which
+``make eco-source`` applies to a copy of the sources in
+``build/porlock-eco/src`` (``scripts/flow/eco_design.py``). That copy is part
+of the build, since release 1.2, the 135 MHz grade and release 2.0 start
+from it. The ECO starts from the 1.1 database, which the 1.1 stages rebuild
+unchanged.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - What it does
-   * - ``make eco-source``
-     - Copies the tracked sources into ``build/porlock-eco/src``, applies the
-       patches of ``eco/`` in name order and writes
-       ``build/porlock-eco/design.json``, whose paths and case folder point
-       into the copy (``eco_design.py``)
    * - ``make eco-synth``
      - Synthesizes the patched RTL into ``build/porlock-eco/synth``. This
        netlist is the reference of equivalence for the ECO
    * - ``make metal-eco``
-     - Runs the ECO on the final 1.1 database and writes the 1.2 database,
-       DEF, netlist, parasitics, chain list, GDS and reports into
+     - Runs the ECO on the final 1.1 database and writes the metal-only 1.2
+       database, DEF, netlist, parasitics, chain list, GDS and reports into
        ``build/porlock-eco/layout``
    * - ``make eco-masks``
-     - Compares the 1.1 and 1.2 GDS layer by layer (below)
+     - Compares the 1.1 GDS and the metal-only 1.2 GDS layer by layer
+       (below)
    * - ``make eco-masks-test``
      - Shows that comparison failing on a copy of the 1.1 GDS with one moved
        cell, and passing on one with a Metal2 rectangle added
+
+``signoff/porlock_eco.toml`` is the sign-off configuration of the metal-only
+layout, with its ``[frozen]`` table against the 1.1 DEF, and
+``python3 scripts/eco/test_eco.py`` runs the tests of ``check_eco.py`` and
+``hold_wires.py`` described below.
 
 The ECO
 -------
@@ -79,10 +93,10 @@ a rerouted neighbour and uneven chains, each of which must fail.
 Mask comparison
 ---------------
 
-Release 1.2 is a metal-only revision of the release 1.1 layout. It reuses
-every cell of 1.1, spare, decap and fill cells included, in the same place and
-orientation, so the base layers of the two GDS files must be identical and
-only metal and via masks may change. ``compare_masks.py`` checks this on the
+The metal-only layout of release 1.2 reuses every cell of 1.1, spare, decap
+and fill cells included, in the same place and orientation, so the base
+layers of the two GDS files must be identical and only metal and via masks
+may change. ``compare_masks.py`` checks this on the
 GDS files themselves and lists the masks that have to be made again.
 
 The script reads both files and flattens the named top cell of each. Every
