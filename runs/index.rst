@@ -13,10 +13,12 @@ freeze, 2,211.36 x 1,474.20 um, in r05 and r06, and the outline fixed again
 from the routed cell area, 2,129.76 x 1,421.28 um, from r07 on.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote in the
 last recording run of each configuration, ``porlock`` for release 1.1 (run
-r11), ``porlock-eco`` for release 1.2 (run r16), ``porlock-135`` for the
-135 MHz grade (run r23) and ``porlock-2`` for release 2.0 (run r28), against
-which the record check compares later runs. Release 2.0's layouts have a core
-of 2,120.64 x 1,413.72 um, except the trial of run r27.
+r11), ``porlock-eco`` for the metal-only release 1.2 (run r16),
+``porlock-135`` for the 135 MHz grade (run r23) and ``porlock-2`` for
+release 2.0 (run r28), against which the record check compares later runs.
+Release 1.2 laid out anew (``porlock-12``, run r29) has no row yet. Release
+2.0's layouts have a core of 2,120.64 x 1,413.72 um, except the trial of run
+r27.
 
 .. list-table::
    :header-rows: 1
@@ -311,3 +313,13 @@ of 2,120.64 x 1,413.72 um, except the trial of run r27.
      - 0
      - 685,510
      - 56.3%
+   * - `r29 <r29-release12-layout.rst>`_
+     - e24ac57
+     - Release 1.2 laid out anew on the 1.1 outline and pins, before its mends: placement checks, the whole flow to GDS, sign-off slack and electrical PASS
+     - +0.981 (placement), +0.459 (extracted)
+     - 0
+     - +0.125
+     - 20 tracks on 20 edges
+     - 0
+     - 722,146
+     - 56.9%
