@@ -315,7 +315,7 @@ r27.
      - 56.3%
    * - `r29 <r29-release12-layout.rst>`_
      - e24ac57
-     - Release 1.2 laid out anew on the 1.1 outline and pins, before its mends: placement checks, the whole flow to GDS, sign-off slack and electrical PASS
+     - Release 1.2 laid out anew on the 1.1 outline and pins, before its mends: placement checks, the whole flow to GDS, sign-off slack and electrical PASS, netlist runs 4 of 4, targets 6 of 6, drop-in of the grade 11 of 11
      - +0.981 (placement), +0.459 (extracted)
      - 0
      - +0.125

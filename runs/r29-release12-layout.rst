@@ -2,7 +2,7 @@ r29: release 1.2 laid out anew
 ==============================
 
 Release 1.2 takes more registers in its coming mends than spare cells can
-hold, so it no longer is a metal-only ECO of the 1.1 database. This run took
+hold, so it is no longer a metal-only ECO of the 1.1 database. This run took
 the release 1.2 sources of ``make eco-source`` (the patches 02 to 05, before
 the mends) through the whole flow with ``flow/release_12.mk`` on commit
 e24ac57: ``make place``, then ``make release12-eco THREADS=4``. The outline,
@@ -82,11 +82,18 @@ fast-corner hold of the flow from +0.038 to +0.128 ns.
 The sign-off command on the final layout with ``--only slack,electrical -j
 4`` passed slack (78 of 78) and electrical (37 of 37). The worst setup path
 in func and mbist at the slow corner runs from ``u_linker.phase[2]`` to
-``u_linker.drb_din_q[42]``. The project's target check passed 5 of 6 items
-(utilization 56.94%, hold buffers 1.04%, 8 chains of 748 flops, the
-``scan_en`` tree to 5,984 of 5,984 flops in 6 levels, macro lead 0.693 to
-0.879 ns), and the spare access check found a via landing on every one of
-the 1,590 spare pins.
+``u_linker.drb_din_q[42]``. On the final netlist ``make
+release12-netlist-sims`` passed 4 of 4: the scan shift through 8 chains in
+1,816 shift clocks, MBIST at 8.51 ns in 13,343 cycles with fail map 000 and
+with the stuck bit of ``cb1`` seen, the four-state reset run and the
+capture run. The project's target check then passed 6 of 6 (utilization
+56.94%, hold buffers 1.04%, 8 chains of 748 flops, the ``scan_en`` tree to
+5,984 of 5,984 flops in 6 levels, macro lead 0.693 to 0.879 ns, MBIST), and
+the spare access check found a via landing on every one of the 1,590 spare
+pins. ``make drop-in`` rebuilt the 135 MHz grade and passed 11 of 11 items
+against this layout and its abstract. Run by hand with the 1.1 placement as
+the reference, the same script found the outline, the 188 signal pins and
+the supply pins and straps of this layout equal to those of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -125,10 +132,8 @@ What was not run
 
 The mends of release 1.2 were not in ``eco/`` yet, so this layout is that
 of the RTL before them. The whole sign-off (DRC, LVS, power, IR drop,
-crossings, gate-level runs and the record) was not run.
-``runs/signoff.csv`` has no row for ``porlock-12``, so its record check
-fails until one sign-off run has ``RELEASE12_SIGNOFF_ARGS=--record``, as
-release 2.0's did in run r27. The netlist simulations,
-and with them the MBIST item of the target check, the hand-off, the tester
-program and the drop-in check of the grade against this layout were not run
-either.
+crossings, gate-level runs, the grade's frozen items and the record) was
+not run. ``runs/signoff.csv`` has no row for ``porlock-12``, so its record
+check fails until one sign-off run has ``RELEASE12_SIGNOFF_ARGS=--record``,
+as release 2.0's did in run r27. The hand-off and the tester program of
+this layout were not made.
