@@ -137,6 +137,9 @@ module porlock_regfile (
   logic [2:0]  vote_min_agree;
   logic        commit_write;
   logic        commit_send;
+  logic        commit_queue;
+  logic [69:0] configuration;
+  logic [69:0] queued_configuration;
   logic        load_write;
   logic [4:0]  error_events;
 
@@ -149,6 +152,7 @@ module porlock_regfile (
   logic        pitch_clk;
   logic        load_codeword_clk;
   logic        load_column_clk;
+  logic        commit_queue_clk;
   logic        commit_snapshot_clk;
   logic        load_request_clk;
   logic        load_response_clk;
@@ -412,6 +416,7 @@ module porlock_regfile (
 
   assign commit_write = write && word == COMMIT && apb_pwdata[0];
   assign commit_send  = !commit_request && !commit_acknowledge_seen && (commit_write || commit_again);
+  assign commit_queue = commit_write && !commit_send;
 
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
@@ -437,6 +442,21 @@ module porlock_regfile (
     end
   end
 
+  assign configuration = {enable, frame_lines, line_pixels, peak_threshold, background, symbol_t1, symbol_t2,
+                          symbol_t3, pitch, accept, link_lag, vote_code};
+
+  // Keep the snapshot of a commit written while another is in flight
+  porlock_clock_gate u_gate_commit_queue (
+    .clk         (pclk),
+    .enable      (commit_queue),
+    .test_enable (scan_en),
+    .gated_clk   (commit_queue_clk)
+  );
+
+  always_ff @(posedge commit_queue_clk)
+    queued_configuration <= configuration;
+
+  // Send the snapshot of this write, or the kept one
   porlock_clock_gate u_gate_commit_snapshot (
     .clk         (pclk),
     .enable      (commit_send),
@@ -444,20 +464,10 @@ module porlock_regfile (
     .gated_clk   (commit_snapshot_clk)
   );
 
-  always_ff @(posedge commit_snapshot_clk) begin
-    commit_enable         <= enable;
-    commit_frame_lines    <= frame_lines;
-    commit_line_pixels    <= line_pixels;
-    commit_peak_threshold <= peak_threshold;
-    commit_background     <= background;
-    commit_symbol_t1      <= symbol_t1;
-    commit_symbol_t2      <= symbol_t2;
-    commit_symbol_t3      <= symbol_t3;
-    commit_pitch          <= pitch;
-    commit_accept         <= accept;
-    commit_link_lag       <= link_lag;
-    commit_vote_code      <= vote_code;
-  end
+  always_ff @(posedge commit_snapshot_clk)
+    {commit_enable, commit_frame_lines, commit_line_pixels, commit_peak_threshold, commit_background,
+     commit_symbol_t1, commit_symbol_t2, commit_symbol_t3, commit_pitch, commit_accept, commit_link_lag,
+     commit_vote_code} <= commit_write ? configuration : queued_configuration;
 
   // Send loader commands and take their results
   porlock_sync #(.WIDTH(2)) u_load_sync (
