@@ -1,7 +1,113 @@
+diff --git a/rtl/porlock.sv b/rtl/porlock.sv
+index dd08dae..0db24e3 100644
+--- a/rtl/porlock.sv
++++ b/rtl/porlock.sv
+@@ -128,7 +128,7 @@ module porlock #(
+   logic              load_done;
+   logic [2:0]        load_result;
+   logic [7:0]        load_moves;
+-  logic [10:0]       codebook_count;
++  logic [11:0]       codebook_count;
+   logic              codebook_empty;
+   logic              loader_busy;
+ 
+@@ -157,8 +157,8 @@ module porlock #(
+   logic [7:0]        load_response_moves;
+   logic [31:0]       dropped_peaks;
+   logic [4:0]        error_toggles;
+-  logic [130:0]      status_clk;
+-  logic [130:0]      status_pclk;
++  logic [131:0]      status_clk;
++  logic [131:0]      status_pclk;
+   logic              status_update;
+ 
+   // MBIST
+@@ -294,7 +294,7 @@ module porlock #(
+                        codebook_count, ready, mbist_running, codebook_empty, commit_pending, frame_active,
+                        decode_enable};
+ 
+-  porlock_control_mirror #(.WIDTH(131)) u_status_mirror (
++  porlock_control_mirror #(.WIDTH(132)) u_status_mirror (
+     .source_clk    (clk),
+     .source_rst_n  (core_rst_n),
+     .source_data   (status_clk),
+@@ -354,13 +354,13 @@ module porlock #(
+     .status_mbist_running  (status_pclk[4]),
+     .status_ready          (status_pclk[5]),
+     .domain_ready          (ready_pclk),
+-    .status_codebook_count (status_pclk[16:6]),
+-    .status_frame_count    (status_pclk[48:17]),
+-    .status_last_dots      (status_pclk[63:49]),
+-    .status_last_decoded   (status_pclk[78:64]),
+-    .status_last_flagged   (status_pclk[93:79]),
+-    .status_dropped_peaks  (status_pclk[125:94]),
+-    .status_error_toggles  (status_pclk[130:126])
++    .status_codebook_count (status_pclk[17:6]),
++    .status_frame_count    (status_pclk[49:18]),
++    .status_last_dots      (status_pclk[64:50]),
++    .status_last_decoded   (status_pclk[79:65]),
++    .status_last_flagged   (status_pclk[94:80]),
++    .status_dropped_peaks  (status_pclk[126:95]),
++    .status_error_toggles  (status_pclk[131:127])
+   );
+ 
+   // TAP and MBIST
+diff --git a/rtl/porlock_codebook.sv b/rtl/porlock_codebook.sv
+index f7d281d..7be969a 100644
+--- a/rtl/porlock_codebook.sv
++++ b/rtl/porlock_codebook.sv
+@@ -30,7 +30,7 @@ module porlock_codebook (
+   output logic                  load_done,
+   output logic [2:0]            load_result,
+   output logic [7:0]            load_moves,
+-  output logic [10:0]           codebook_count,
++  output logic [11:0]           codebook_count,
+   output logic                  codebook_empty,
+ 
+   // Clear after reset and MBIST
+diff --git a/rtl/porlock_loader.sv b/rtl/porlock_loader.sv
+index 088db37..ed011c1 100644
+--- a/rtl/porlock_loader.sv
++++ b/rtl/porlock_loader.sv
+@@ -30,7 +30,7 @@ module porlock_loader (
+   output logic                  load_done,
+   output logic [2:0]            load_result,
+   output logic [7:0]            load_moves,
+-  output logic [10:0]           codebook_count,
++  output logic [11:0]           codebook_count,
+   output logic                  codebook_empty,
+   output logic                  clear_done
+ );
+@@ -252,13 +252,13 @@ module porlock_loader (
+   // Count the entries
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+-      codebook_count <= 11'd0;
++      codebook_count <= 12'd0;
+       codebook_empty <= 1'b1;
+     end else if (state == CLEAR) begin
+-      codebook_count <= 11'd0;
++      codebook_count <= 12'd0;
+       codebook_empty <= 1'b1;
+     end else if (state == DECIDE && (place_here || place_other)) begin
+-      codebook_count <= codebook_count + 11'd1;
++      codebook_count <= codebook_count + 12'd1;
+       codebook_empty <= 1'b0;
+     end
+   end
 diff --git a/rtl/porlock_regfile.sv b/rtl/porlock_regfile.sv
-index c227239..fab78bf 100644
+index c227239..2b4efd5 100644
 --- a/rtl/porlock_regfile.sv
 +++ b/rtl/porlock_regfile.sv
+@@ -53,7 +53,7 @@ module porlock_regfile (
+   input  wire logic        status_mbist_running,
+   input  wire logic        status_ready,
+   input  wire logic        domain_ready,
+-  input  wire logic [10:0] status_codebook_count,
++  input  wire logic [11:0] status_codebook_count,
+   input  wire logic [31:0] status_frame_count,
+   input  wire logic [14:0] status_last_dots,
+   input  wire logic [14:0] status_last_decoded,
 @@ -136,6 +136,9 @@ module porlock_regfile (
    logic [2:0]  vote_min_agree;
    logic        commit_write;
@@ -12,6 +118,15 @@ index c227239..fab78bf 100644
    logic        load_write;
    logic [4:0]  error_events;
  
+@@ -194,7 +197,7 @@ module porlock_regfile (
+       LOAD_CODEWORD:     read_data = {14'd0, load_codeword};
+       LOAD_COLUMN:       read_data = {20'd0, load_column};
+       LOAD_RESULT:       read_data = {16'd0, load_moves, 4'd0, load_result, loader_busy};
+-      CODEBOOK_COUNT:    read_data = {21'd0, status_codebook_count};
++      CODEBOOK_COUNT:    read_data = {20'd0, status_codebook_count};
+       FRAME_COUNT:       read_data = status_frame_count;
+       LAST_DOTS:         read_data = {17'd0, status_last_dots};
+       LAST_DECODED:      read_data = {17'd0, status_last_decoded};
 @@ -300,6 +303,7 @@ module porlock_regfile (
  
    assign commit_write = write && word == COMMIT && apb_pwdata[0];

@@ -129,7 +129,7 @@ module porlock #(
   logic              load_done;
   logic [2:0]        load_result;
   logic [7:0]        load_moves;
-  logic [10:0]       codebook_count;
+  logic [11:0]       codebook_count;
   logic              codebook_empty;
   logic              loader_busy;
 
@@ -158,8 +158,8 @@ module porlock #(
   logic [7:0]        load_response_moves;
   logic [31:0]       dropped_peaks;
   logic [4:0]        error_toggles;
-  logic [130:0]      status_clk;
-  logic [130:0]      status_pclk;
+  logic [131:0]      status_clk;
+  logic [131:0]      status_pclk;
   logic              status_update;
 
   // MBIST
@@ -296,7 +296,7 @@ module porlock #(
                        codebook_count, ready, mbist_running, codebook_empty, commit_pending, frame_active,
                        decode_enable};
 
-  porlock_control_mirror #(.WIDTH(131)) u_status_mirror (
+  porlock_control_mirror #(.WIDTH(132)) u_status_mirror (
     .scan_en       (scan_en),
     .source_clk    (clk),
     .source_rst_n  (core_rst_n),
@@ -358,13 +358,13 @@ module porlock #(
     .status_mbist_running  (status_pclk[4]),
     .status_ready          (status_pclk[5]),
     .domain_ready          (ready_pclk),
-    .status_codebook_count (status_pclk[16:6]),
-    .status_frame_count    (status_pclk[48:17]),
-    .status_last_dots      (status_pclk[63:49]),
-    .status_last_decoded   (status_pclk[78:64]),
-    .status_last_flagged   (status_pclk[93:79]),
-    .status_dropped_peaks  (status_pclk[125:94]),
-    .status_error_toggles  (status_pclk[130:126])
+    .status_codebook_count (status_pclk[17:6]),
+    .status_frame_count    (status_pclk[49:18]),
+    .status_last_dots      (status_pclk[64:50]),
+    .status_last_decoded   (status_pclk[79:65]),
+    .status_last_flagged   (status_pclk[94:80]),
+    .status_dropped_peaks  (status_pclk[126:95]),
+    .status_error_toggles  (status_pclk[131:127])
   );
 
   // TAP and MBIST

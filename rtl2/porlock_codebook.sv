@@ -32,7 +32,7 @@ module porlock_codebook (
   output logic                  load_done,
   output logic [2:0]            load_result,
   output logic [7:0]            load_moves,
-  output logic [10:0]           codebook_count,
+  output logic [11:0]           codebook_count,
   output logic                  codebook_empty,
 
   // Clear after reset and MBIST

@@ -31,7 +31,7 @@ module porlock_loader (
   output logic                  load_done,
   output logic [2:0]            load_result,
   output logic [7:0]            load_moves,
-  output logic [10:0]           codebook_count,
+  output logic [11:0]           codebook_count,
   output logic                  codebook_empty,
   output logic                  clear_done
 );
@@ -266,13 +266,13 @@ module porlock_loader (
   // Count the entries
   always_ff @(posedge command_clk or negedge rst_n) begin
     if (!rst_n) begin
-      codebook_count <= 11'd0;
+      codebook_count <= 12'd0;
       codebook_empty <= 1'b1;
     end else if (state == CLEAR) begin
-      codebook_count <= 11'd0;
+      codebook_count <= 12'd0;
       codebook_empty <= 1'b1;
     end else if (state == DECIDE && (place_here || place_other)) begin
-      codebook_count <= codebook_count + 11'd1;
+      codebook_count <= codebook_count + 12'd1;
       codebook_empty <= 1'b0;
     end
   end

@@ -54,7 +54,7 @@ module porlock_regfile (
   input  wire logic        status_mbist_running,
   input  wire logic        status_ready,
   input  wire logic        domain_ready,
-  input  wire logic [10:0] status_codebook_count,
+  input  wire logic [11:0] status_codebook_count,
   input  wire logic [31:0] status_frame_count,
   input  wire logic [14:0] status_last_dots,
   input  wire logic [14:0] status_last_decoded,
@@ -212,7 +212,7 @@ module porlock_regfile (
       LOAD_CODEWORD:     read_data = {14'd0, load_codeword};
       LOAD_COLUMN:       read_data = {20'd0, load_column};
       LOAD_RESULT:       read_data = {16'd0, load_moves, 4'd0, load_result, loader_busy};
-      CODEBOOK_COUNT:    read_data = {21'd0, status_codebook_count};
+      CODEBOOK_COUNT:    read_data = {20'd0, status_codebook_count};
       FRAME_COUNT:       read_data = status_frame_count;
       LAST_DOTS:         read_data = {17'd0, status_last_dots};
       LAST_DECODED:      read_data = {17'd0, status_last_decoded};
