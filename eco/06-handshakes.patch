@@ -1,8 +1,17 @@
 diff --git a/rtl/porlock.sv b/rtl/porlock.sv
-index dd08dae..0db24e3 100644
+index dd08dae..dac3322 100644
 --- a/rtl/porlock.sv
 +++ b/rtl/porlock.sv
-@@ -128,7 +128,7 @@ module porlock #(
+@@ -56,6 +56,8 @@ module porlock #(
+   logic              access_block;
+   logic              preset_sync_n;
+   logic              tck_rst_n;
++  logic              reset_released_pclk;
++  logic              reset_released_tck;
+ 
+   // Configuration
+   logic              decode_enable;
+@@ -128,7 +130,7 @@ module porlock #(
    logic              load_done;
    logic [2:0]        load_result;
    logic [7:0]        load_moves;
@@ -11,7 +20,7 @@ index dd08dae..0db24e3 100644
    logic              codebook_empty;
    logic              loader_busy;
  
-@@ -157,8 +157,8 @@ module porlock #(
+@@ -157,8 +159,8 @@ module porlock #(
    logic [7:0]        load_response_moves;
    logic [31:0]       dropped_peaks;
    logic [4:0]        error_toggles;
@@ -22,7 +31,28 @@ index dd08dae..0db24e3 100644
    logic              status_update;
  
    // MBIST
-@@ -294,7 +294,7 @@ module porlock #(
+@@ -290,25 +292,43 @@ module porlock #(
+     .rst_sync_n (preset_sync_n)
+   );
+ 
++  // Carry rst_n to pclk and tck as data. The copies of the clk domain's
++  // status there are cleared while it is low and kept through their own
++  // domain's reset.
++  porlock_sync u_reset_pclk_sync (
++    .clk   (pclk),
++    .rst_n (1'b1),
++    .d     (rst_n),
++    .q     (reset_released_pclk)
++  );
++
++  porlock_sync u_reset_tck_sync (
++    .clk   (tck),
++    .rst_n (1'b1),
++    .d     (rst_n),
++    .q     (reset_released_tck)
++  );
++
+   assign status_clk = {error_toggles, dropped_peaks, last_flagged, last_decoded, last_dots, frame_count,
                         codebook_count, ready, mbist_running, codebook_empty, commit_pending, frame_active,
                         decode_enable};
  
@@ -31,10 +61,29 @@ index dd08dae..0db24e3 100644
      .source_clk    (clk),
      .source_rst_n  (core_rst_n),
      .source_data   (status_clk),
-@@ -354,13 +354,13 @@ module porlock #(
+     .target_clk    (pclk),
+     .target_rst_n  (preset_sync_n),
++    .target_clear  (!reset_released_pclk),
+     .target_data   (status_pclk),
+     .target_update (status_update)
+   );
+ 
+-  // Carry the ready level on its own, because the mirror holds its last
+-  // snapshot while the clk domain is in reset
++  // Carry the ready level on its own. It falls with every reset of the clk
++  // domain, which a snapshot of the mirror may miss.
+   porlock_sync u_ready_sync (
+     .clk   (pclk),
+-    .rst_n (preset_sync_n),
++    .rst_n (1'b1),
+     .d     (ready),
+     .q     (ready_pclk)
+   );
+@@ -353,14 +373,14 @@ module porlock #(
+     .status_codebook_empty (status_pclk[3]),
      .status_mbist_running  (status_pclk[4]),
      .status_ready          (status_pclk[5]),
-     .domain_ready          (ready_pclk),
+-    .domain_ready          (ready_pclk),
 -    .status_codebook_count (status_pclk[16:6]),
 -    .status_frame_count    (status_pclk[48:17]),
 -    .status_last_dots      (status_pclk[63:49]),
@@ -42,6 +91,7 @@ index dd08dae..0db24e3 100644
 -    .status_last_flagged   (status_pclk[93:79]),
 -    .status_dropped_peaks  (status_pclk[125:94]),
 -    .status_error_toggles  (status_pclk[130:126])
++    .domain_ready          (ready_pclk && reset_released_pclk),
 +    .status_codebook_count (status_pclk[17:6]),
 +    .status_frame_count    (status_pclk[49:18]),
 +    .status_last_dots      (status_pclk[64:50]),
@@ -52,6 +102,14 @@ index dd08dae..0db24e3 100644
    );
  
    // TAP and MBIST
+@@ -386,6 +406,7 @@ module porlock #(
+     .source_data   (mbist_status_clk),
+     .target_clk    (tck),
+     .target_rst_n  (tck_rst_n),
++    .target_clear  (!reset_released_tck),
+     .target_data   (mbist_status_tck),
+     // verilator lint_off PINCONNECTEMPTY
+     .target_update ()
 diff --git a/rtl/porlock_codebook.sv b/rtl/porlock_codebook.sv
 index f7d281d..7be969a 100644
 --- a/rtl/porlock_codebook.sv
@@ -65,6 +123,43 @@ index f7d281d..7be969a 100644
    output logic                  codebook_empty,
  
    // Clear after reset and MBIST
+diff --git a/rtl/porlock_control_mirror.sv b/rtl/porlock_control_mirror.sv
+index c19aa1f..44cd118 100644
+--- a/rtl/porlock_control_mirror.sv
++++ b/rtl/porlock_control_mirror.sv
+@@ -13,6 +13,7 @@ module porlock_control_mirror #(
+   // Target side
+   input  wire logic             target_clk,
+   input  wire logic             target_rst_n,
++  input  wire logic             target_clear,
+   output logic      [WIDTH-1:0] target_data,
+   output logic                  target_update
+ );
+@@ -58,15 +59,21 @@ module porlock_control_mirror #(
+     if (!target_rst_n) begin
+       acknowledge   <= 1'b0;
+       target_update <= 1'b0;
+-      target_data   <= '0;
+     end else begin
+       acknowledge   <= request_seen;
+       target_update <= take;
+-      if (take)
+-        target_data <= held;
+     end
+   end
+ 
++  // Keep the copy through the target's own reset, after which the next
++  // snapshot is taken again, and clear it while the source is in reset
++  always_ff @(posedge target_clk) begin
++    if (target_clear)
++      target_data <= '0;
++    else if (take)
++      target_data <= held;
++  end
++
+ endmodule
+ 
+ `default_nettype wire
 diff --git a/rtl/porlock_loader.sv b/rtl/porlock_loader.sv
 index 088db37..ed011c1 100644
 --- a/rtl/porlock_loader.sv

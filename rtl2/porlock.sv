@@ -56,6 +56,8 @@ module porlock #(
   logic              access_block;
   logic              preset_sync_n;
   logic              tck_rst_n;
+  logic              reset_released_pclk;
+  logic              reset_released_tck;
 
   // Configuration
   logic              decode_enable;
@@ -292,6 +294,23 @@ module porlock #(
     .rst_sync_n (preset_sync_n)
   );
 
+  // Carry rst_n to pclk and tck as data. The copies of the clk domain's
+  // status there are cleared while it is low and kept through their own
+  // domain's reset.
+  porlock_sync u_reset_pclk_sync (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (reset_released_pclk)
+  );
+
+  porlock_sync u_reset_tck_sync (
+    .clk   (tck),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (reset_released_tck)
+  );
+
   assign status_clk = {error_toggles, dropped_peaks, last_flagged, last_decoded, last_dots, frame_count,
                        codebook_count, ready, mbist_running, codebook_empty, commit_pending, frame_active,
                        decode_enable};
@@ -303,15 +322,16 @@ module porlock #(
     .source_data   (status_clk),
     .target_clk    (pclk),
     .target_rst_n  (preset_sync_n),
+    .target_clear  (!reset_released_pclk),
     .target_data   (status_pclk),
     .target_update (status_update)
   );
 
-  // Carry the ready level on its own, because the mirror holds its last
-  // snapshot while the clk domain is in reset
+  // Carry the ready level on its own. It falls with every reset of the clk
+  // domain, which a snapshot of the mirror may miss.
   porlock_sync u_ready_sync (
     .clk   (pclk),
-    .rst_n (preset_sync_n),
+    .rst_n (1'b1),
     .d     (ready),
     .q     (ready_pclk)
   );
@@ -357,7 +377,7 @@ module porlock #(
     .status_codebook_empty (status_pclk[3]),
     .status_mbist_running  (status_pclk[4]),
     .status_ready          (status_pclk[5]),
-    .domain_ready          (ready_pclk),
+    .domain_ready          (ready_pclk && reset_released_pclk),
     .status_codebook_count (status_pclk[17:6]),
     .status_frame_count    (status_pclk[49:18]),
     .status_last_dots      (status_pclk[64:50]),
@@ -392,6 +412,7 @@ module porlock #(
     .source_data   (mbist_status_clk),
     .target_clk    (tck),
     .target_rst_n  (tck_rst_n),
+    .target_clear  (!reset_released_tck),
     .target_data   (mbist_status_tck),
     // verilator lint_off PINCONNECTEMPTY
     .target_update ()

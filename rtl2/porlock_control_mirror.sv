@@ -15,6 +15,7 @@ module porlock_control_mirror #(
   // Target side
   input  wire logic             target_clk,
   input  wire logic             target_rst_n,
+  input  wire logic             target_clear,
   output logic      [WIDTH-1:0] target_data,
   output logic                  target_update
 );
@@ -73,18 +74,17 @@ module porlock_control_mirror #(
     end
   end
 
-  // A gate whose flops have an asynchronous reset stays open in reset. A
-  // two-state simulation that starts with the reset low gives them no falling
-  // edge, so they take the reset only on a clock edge.
+  // Keep the copy through the target's own reset, after which the next
+  // snapshot is taken again, and clear it while the source is in reset
   porlock_clock_gate u_gate_copy (
     .clk         (target_clk),
-    .enable      (!target_rst_n || take),
+    .enable      (target_clear || take),
     .test_enable (scan_en),
     .gated_clk   (copy_clk)
   );
 
-  always_ff @(posedge copy_clk or negedge target_rst_n) begin
-    if (!target_rst_n)
+  always_ff @(posedge copy_clk) begin
+    if (target_clear)
       target_data <= '0;
     else
       target_data <= held;
