@@ -191,7 +191,7 @@ index 088db37..ed011c1 100644
      end
    end
 diff --git a/rtl/porlock_regfile.sv b/rtl/porlock_regfile.sv
-index c227239..2b4efd5 100644
+index c227239..b49667f 100644
 --- a/rtl/porlock_regfile.sv
 +++ b/rtl/porlock_regfile.sv
 @@ -53,7 +53,7 @@ module porlock_regfile (
@@ -266,3 +266,16 @@ index c227239..2b4efd5 100644
    end
  
    // Send loader commands and take their results
+@@ -381,8 +385,10 @@ module porlock_regfile (
+     end
+   end
+ 
+-  // Collect frame errors from the mirrored toggles
+-  assign error_events = status_update && errors_armed ? status_error_toggles ^ error_previous : 5'd0;
++  // Collect frame errors from the mirrored toggles. rst_n clears the toggles,
++  // so a snapshot is compared with the one before only when both show the
++  // clk domain ready.
++  assign error_events = status_update && errors_armed && status_ready ? status_error_toggles ^ error_previous : 5'd0;
+ 
+   always_ff @(posedge pclk or negedge presetn) begin
+     if (!presetn) begin

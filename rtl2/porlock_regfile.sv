@@ -527,8 +527,10 @@ module porlock_regfile (
     load_request_column   <= load_column;
   end
 
-  // Collect frame errors from the mirrored toggles
-  assign error_events = status_update && errors_armed ? status_error_toggles ^ error_previous : 5'd0;
+  // Collect frame errors from the mirrored toggles. rst_n clears the toggles,
+  // so a snapshot is compared with the one before only when both show the
+  // clk domain ready.
+  assign error_events = status_update && errors_armed && status_ready ? status_error_toggles ^ error_previous : 5'd0;
 
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
