@@ -123,6 +123,75 @@ index f7d281d..7be969a 100644
    output logic                  codebook_empty,
  
    // Clear after reset and MBIST
+diff --git a/rtl/porlock_control.sv b/rtl/porlock_control.sv
+index b8f5537..892d000 100644
+--- a/rtl/porlock_control.sv
++++ b/rtl/porlock_control.sv
+@@ -127,6 +127,7 @@ module porlock_control (
+   logic        load_request_seen;
+   logic        load_issued;
+   logic        mbist_request_seen;
++  logic        mbist_take;
+   logic        low_half_full;
+ 
+   // Synchronize rst_n as data, in both directions
+@@ -196,13 +197,16 @@ module porlock_control (
+     .q     (commit_request_seen)
+   );
+ 
+-  assign commit_take = commit_request_seen && !commit_acknowledge;
++  // Take a commit only out of reset, so that one sent during rst_n is taken
++  // after it. rst_n leaves the acknowledge alone, because pclk drops a taken
++  // request only after seeing it.
++  assign commit_take = commit_request_seen && !commit_acknowledge && core_rst_n;
+ 
+-  always_ff @(posedge clk or negedge core_rst_n) begin
+-    if (!core_rst_n)
++  always_ff @(posedge clk) begin
++    if (!commit_request_seen)
+       commit_acknowledge <= 1'b0;
+-    else
+-      commit_acknowledge <= commit_request_seen;
++    else if (commit_take)
++      commit_acknowledge <= 1'b1;
+   end
+ 
+   always_ff @(posedge clk) begin
+@@ -350,19 +354,23 @@ module porlock_control (
+     .q     (mbist_request_seen)
+   );
+ 
++  // Take a start once the clear after reset has finished. rst_n leaves the
++  // acknowledge alone, because tck, which may stop, drops a taken request
++  // only after seeing it.
++  assign mbist_take = mbist_request_seen && !mbist_start_acknowledge && !clearing && !apply_hold;
++
+   always_ff @(posedge clk or negedge core_rst_n) begin
+-    if (!core_rst_n) begin
+-      mbist_start             <= 1'b0;
+-      mbist_start_acknowledge <= 1'b0;
+-    end else begin
++    if (!core_rst_n)
+       mbist_start <= 1'b0;
+-      if (!mbist_request_seen) begin
+-        mbist_start_acknowledge <= 1'b0;
+-      end else if (!mbist_start_acknowledge && !clearing && !apply_hold) begin
+-        mbist_start             <= 1'b1;
+-        mbist_start_acknowledge <= 1'b1;
+-      end
+-    end
++    else
++      mbist_start <= mbist_take;
++  end
++
++  always_ff @(posedge clk) begin
++    if (!mbist_request_seen)
++      mbist_start_acknowledge <= 1'b0;
++    else if (mbist_take)
++      mbist_start_acknowledge <= 1'b1;
+   end
+ 
+   // Count dropped peaks in two halves. The carry into the upper half is
 diff --git a/rtl/porlock_control_mirror.sv b/rtl/porlock_control_mirror.sv
 index c19aa1f..44cd118 100644
 --- a/rtl/porlock_control_mirror.sv

@@ -128,6 +128,7 @@ module porlock_control (
   logic        load_request_seen;
   logic        load_issued;
   logic        mbist_request_seen;
+  logic        mbist_take;
   logic        low_half_full;
 
   logic        pending_clk;
@@ -203,13 +204,16 @@ module porlock_control (
     .q     (commit_request_seen)
   );
 
-  assign commit_take = commit_request_seen && !commit_acknowledge;
+  // Take a commit only out of reset, so that one sent during rst_n is taken
+  // after it. rst_n leaves the acknowledge alone, because pclk drops a taken
+  // request only after seeing it.
+  assign commit_take = commit_request_seen && !commit_acknowledge && core_rst_n;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n)
+  always_ff @(posedge clk) begin
+    if (!commit_request_seen)
       commit_acknowledge <= 1'b0;
-    else
-      commit_acknowledge <= commit_request_seen;
+    else if (commit_take)
+      commit_acknowledge <= 1'b1;
   end
 
   porlock_clock_gate u_gate_pending_config (
@@ -386,19 +390,23 @@ module porlock_control (
     .q     (mbist_request_seen)
   );
 
+  // Take a start once the clear after reset has finished. rst_n leaves the
+  // acknowledge alone, because tck, which may stop, drops a taken request
+  // only after seeing it.
+  assign mbist_take = mbist_request_seen && !mbist_start_acknowledge && !clearing && !apply_hold;
+
   always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      mbist_start             <= 1'b0;
-      mbist_start_acknowledge <= 1'b0;
-    end else begin
+    if (!core_rst_n)
       mbist_start <= 1'b0;
-      if (!mbist_request_seen) begin
-        mbist_start_acknowledge <= 1'b0;
-      end else if (!mbist_start_acknowledge && !clearing && !apply_hold) begin
-        mbist_start             <= 1'b1;
-        mbist_start_acknowledge <= 1'b1;
-      end
-    end
+    else
+      mbist_start <= mbist_take;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!mbist_request_seen)
+      mbist_start_acknowledge <= 1'b0;
+    else if (mbist_take)
+      mbist_start_acknowledge <= 1'b1;
   end
 
   // Count dropped peaks in two halves. The carry into the upper half is
