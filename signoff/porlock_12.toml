@@ -69,7 +69,7 @@ reason = "Request and acknowledge levels of the four-phase handshakes, the clk d
 scheme = "reset"
 from = ["presetn"]
 modes = ["func", "mbist"]
-reason = "presetn clears the pclk domain at once and is released through a two-flop reset synchronizer"
+reason = "presetn clears the register file and the pclk side of its handshakes at once, and is released through a two-flop reset synchronizer"
 
 [[crossing]]
 scheme = "qualified"
