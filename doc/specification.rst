@@ -493,16 +493,21 @@ one side, so the guaranteed reach is then 8 * (min(Lw, Rw) - 1).
 
 The four entries of a bin hold its history. A dot of a row between s - 3 and
 s - 1 can be written during sweep s and evict the oldest entry of its bin.
-With dot rows at least 8 lines apart that entry is older than anything a
-pass of sweep s uses, so the output does not depend on timing. A texture
-that puts a peak into the same bin every few rows can evict a candidate, and
-the records of such a bin can then differ with the input timing.
+When the dots of every bin are at least D rows apart, that entry lies at
+least 4D - 3 * LINK_LAG - 3 rows below the dot of pass C in sweep s, whose
+up-row candidates lie at most (P + A + 62) / 16 rows below it (62 for the oy
+of both dots). The output does not depend on timing when
+16 * (4D - 3 * LINK_LAG - 3) > P + A + 62. At the reset values this needs D
+of 7 or more, and with PITCH 408, ACCEPT 25 and LINK_LAG 2 it needs 10 or
+more. A texture that puts peaks into one bin closer together can evict a
+candidate, and the records of such a bin can then differ with the input
+timing.
 
 A row links completely when, in addition, the vertical offset between
 neighbours is within A and the row rises to the right by at most LINK_LAG peak
 rows per pitch. A row that falls to the right links at any slope within A. A
-1-degree tilt at 20-pixel pitch rises 0.35 lines per pitch and links at every
-LINK_LAG.
+1-degree tilt at 12-pixel pitch (PITCH 192) rises 0.21 lines per pitch and
+links at every LINK_LAG.
 
 Codeword lookup
 ---------------
