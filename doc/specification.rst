@@ -167,18 +167,21 @@ and each line ends with pix_tlast. Column numbers count from 0 in every line.
   long-frame error in the trailer of the next frame, because they are most
   likely the start of that frame with its pix_tuser lost. Any pixel dropped
   while decoding is enabled and no frame is in progress counts, also before
-  the first frame after reset.
+  the first frame after reset. A disable clears a pending long-frame error.
 - A pixel with pix_tuser while a frame is in progress ends that frame early.
   If the current line is incomplete, it is padded with zero pixels as for a
   short line and counts as a line of the frame, and only the early-start
-  error is set. The pixel with pix_tuser is accepted into a one-pixel hold
-  register, and pix_tready stays low behind it until the frame's trailer
-  has left and the dot-row buffers are cleared. The held pixel then starts
-  the next frame.
+  error is set. A line that already holds LINE_PIXELS pixels counts as a
+  line of the frame when pix_tuser ends the frame before its pix_tlast. The
+  pixel with pix_tuser is accepted into a one-pixel hold register, and
+  pix_tready stays low behind it until the frame's trailer is in the output
+  FIFO and the dot-row buffers are cleared. The held pixel then starts the
+  next frame.
 
 A pixel with pix_tuser that arrives while the previous frame's sweeps are
 still running is held in the same way, so the input stalls behind it and
-not on it.
+not on it. If the commit that applies after the trailer disables decoding,
+the held pixel is dropped.
 
 H is the number of lines that the frame contains, padded ones included.
 While decoding is disabled (after the commit took effect) every pixel is
@@ -222,10 +225,11 @@ Let v be the centre pixel. The centre is a peak when all of these hold:
 Peak suppression
 ~~~~~~~~~~~~~~~~
 
-Within one row r, let a be the column of the last accepted peak of that row.
-A peak at c0 with c0 - a < 7 is dropped and counts as a dropped peak. Legal
-dots at the minimum centre spacing of 8 pixels can peak 7 columns apart when
-their centres fall on half pixels, so a distance of 7 is accepted.
+Within one row r, let a be the column of the last peak of that row that this
+test kept, whether or not bin assignment then dropped it. A peak at c0 with
+c0 - a < 7 is dropped and counts as a dropped peak. Legal dots at the minimum
+centre spacing of 8 pixels can peak 7 columns apart when their centres fall
+on half pixels, so a distance of 7 is accepted.
 
 Centroid and symbol
 ~~~~~~~~~~~~~~~~~~~
@@ -633,6 +637,8 @@ Trailer
 Records leave in processing order, by sweep and then by bin. The trailer
 follows the frame's last record with dot_tlast set, and only the trailer has
 dot_tlast. The frame number counts frames from 0 after reset and wraps.
+The three 15-bit counts, and LAST_DOTS, LAST_DECODED and LAST_FLAGGED, wrap
+at 32,768.
 
 Pipeline and latency
 --------------------
@@ -866,7 +872,8 @@ port reset drives its domain directly.
        reads 0, until the clear has finished. The committed configuration
        returns to its reset values until the next commit. The register file,
        its pending commands and the TAP are unaffected. A load that was in
-       flight reports refused.
+       flight reports refused. rst_n clears MBIST_STATUS, which reads 0 until
+       the next start.
    * - presetn
      - The register file returns to its reset values and apb_pready is low
        until release. Decoding goes on with the last committed configuration.
