@@ -309,7 +309,7 @@ writes.
    * - 0x050
      - CODEBOOK_COUNT
      - RO
-     - [10:0] entries loaded
+     - [11:0] entries loaded
    * - 0x060
      - FRAME_COUNT
      - RO

@@ -1623,7 +1623,7 @@ S = 33,280 (2 frames of 104 sweeps of 160 bins), D = 3,664, R = D + F =
      - F
    * - ``u_status_mirror.u_gate_snapshot``, ``u_gate_copy``
      - clk, pclk
-     - 131, 131
+     - 132, 132
      - per handshake of the mirror
      - one per round trip of the handshake
    * - ``u_mbist_mirror.u_gate_snapshot``, ``u_gate_copy``
