@@ -250,9 +250,11 @@ writes.
    * - 0x00C
      - STATUS
      - RO
-     - [0] decoding enabled (effective), [1] frame in progress, [2] commit
-       pending, [3] codebook empty, [4] loader busy, [5] MBIST running,
-       [6] clk domain ready (out of reset and clear)
+     - [0] decoding enabled (effective), [1] frame in progress, from the
+       pixel that starts a frame until the frame-end clear after its trailer
+       has finished, [2] commit pending, from the COMMIT write until the
+       commit applies, [3] codebook empty, [4] loader busy, [5] MBIST
+       running, [6] clk domain ready (out of reset and clear)
    * - 0x010
      - FRAME_LINES
      - RW
@@ -300,12 +302,13 @@ writes.
    * - 0x048
      - LOAD_CMD
      - WO
-     - [1:0] 1 insert, 2 clear
+     - [1:0] 1 insert, 2 clear. 0 and 3 do nothing. Reads as zero.
    * - 0x04C
      - LOAD_RESULT
      - RO
      - [0] busy, [3:1] result (0 none, 1 success, 2 duplicate, 3 full,
-       4 refused), [15:8] relocation moves of the last insert
+       4 refused), [15:8] relocation moves of the last insert. A clear
+       reports success with 0 moves.
    * - 0x050
      - CODEBOOK_COUNT
      - RO
@@ -313,7 +316,9 @@ writes.
    * - 0x060
      - FRAME_COUNT
      - RO
-     - [31:0] trailers sent since rst_n
+     - [31:0] trailers written into the output FIFO since rst_n. LAST_DOTS,
+       LAST_DECODED and LAST_FLAGGED change with that trailer, so they can
+       lead dot_tdata.
    * - 0x064
      - LAST_DOTS
      - RO
@@ -334,7 +339,8 @@ writes.
      - ERRORS
      - RW1C
      - Sticky: [0] early start, [1] long line, [2] long frame, [3] short
-       line, [4] dropped peaks
+       line, [4] dropped peaks. Set from the error bits of each trailer. Kept
+       over rst_n, cleared by presetn.
 
 Consistency vote setting
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -489,12 +495,14 @@ correct.
      - PSLVERR, and nothing changes. If decoding is enabled or MBIST starts
        on the clk side after the register file accepted the command, the
        command completes as refused.
-   * - LOAD_CMD while the clear after rst_n or MBIST runs
+   * - LOAD_CMD while rst_n is low, or while the clear after rst_n or MBIST
+       runs
      - The command completes as refused.
    * - Register write against COMMIT
      - COMMIT sends a snapshot of the register file taken when it is written.
        A later write takes effect only with a later COMMIT. A COMMIT written
-       while one is in flight is sent again afterwards with a new snapshot.
+       while one is in flight is sent after it, with the snapshot taken at
+       its own write.
    * - COMMIT against a frame start
      - The clk side applies a commit only while no frame is in progress, and
        holds a frame start for the cycle in which it applies one. A commit
@@ -508,7 +516,7 @@ correct.
      - MBIST starts only while decoding is disabled in effect and the loader
        is idle. Otherwise MBIST_STATUS shows refused, and done, pass and the
        cycle count are cleared. A start while MBIST runs is ignored. A start
-       during the clear after rst_n waits for the clear.
+       while rst_n is low or during the clear after it waits for the clear.
    * - Pixels during MBIST
      - pix_tready is low from the start of the run until the clear after it
        has finished.
@@ -525,7 +533,9 @@ correct.
    * - presetn in mid-transfer
      - The APB transfer in progress is abandoned with apb_pready low. A load
        that the clk side has taken completes there, and its result is not
-       reported. Decoding continues.
+       reported. Decoding continues. A COMMIT that completed one pclk cycle
+       or more before presetn falls is applied, and one that completed in
+       that cycle may be lost.
    * - trst_n in mid-transfer
      - The TAP returns to Test-Logic-Reset and the shift in progress is lost.
        An MBIST run continues and its status stays readable.
