@@ -568,11 +568,13 @@ three from one source.
      - 20 ns
      - One source, in phase
 
-In func and mbist every crossing between the clocks is synchronized inside
-the block and bounded by one clk period, so you need no relation between
-them. clk runs the pixel pipeline, the macros and MBIST, pclk the register
-file and tck the TAP. The setup uncertainty of the constraints is 3% of each
-period, and the hold uncertainty 50 ps.
+In func and mbist every crossing between the clocks is synchronized inside the
+block and bounded by one clk period, so you need no relation between them.
+Keep pclk running while frames end. ERRORS takes each error class once per
+status update, so with pclk stopped an error that repeats in another frame can
+leave its bit clear. clk runs the pixel pipeline, the macros and MBIST, pclk
+the register file and tck the TAP. The setup uncertainty of the constraints is
+3% of each period, and the hold uncertainty 50 ps.
 
 The port budgets of the constraints count from the mean clock arrival at the
 registers of the block, not from its clock port, so they hold when your
@@ -661,12 +663,14 @@ release them in any order.
 At power-up, assert all three resets with clk and pclk running. The
 specification gives no shortest assertion of ``rst_n``, but the block samples
 it on clk like data, so a pulse that spans no rising clk edge may not be seen
-at all. Hold it low for several clk cycles. The netlist reset simulation
-holds it for 16. Release the resets in any order, then read STATUS over APB
-until bit 6 is set before you load the codebook or commit a configuration
-that enables decoding. If your chip has no TAP reset pin, drive ``trst_n``
-from the power-on reset. The TAP then starts in Test-Logic-Reset, and five
-rising tck edges with ``tap_tms`` high return it there at any time.
+at all. Hold ``rst_n`` low for at least 6 clk cycles plus 2 pclk cycles, so
+that STATUS bit 6 reads 0 from the release until the clear has finished. The
+netlist reset simulation holds it for 16 clk cycles. Release the resets in any
+order, then read STATUS over APB until bit 6 is set before you load the
+codebook or commit a configuration that enables decoding. If your chip has no
+TAP reset pin, drive ``trst_n`` from the power-on reset. The TAP then starts
+in Test-Logic-Reset, and five rising tck edges with ``tap_tms`` high return it
+there at any time.
 
 In run r13 the four-state reset simulation of the final netlist started
 from unknown registers and memories, asserted all three resets together and

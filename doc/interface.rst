@@ -342,6 +342,13 @@ writes.
        line, [4] dropped peaks. Set from the error bits of each trailer. Kept
        over rst_n, cleared by presetn.
 
+A clk-domain event shows in FRAME_COUNT, LAST_DOTS, LAST_DECODED,
+LAST_FLAGGED, DROPPED_PEAKS, ERRORS and STATUS within 10 pclk cycles plus
+7 clk cycles (for a trailer, counted from its write into the output FIFO),
+STATUS bits 2 and 4 clear within 16 pclk cycles plus 13 clk cycles of the
+commit's apply or the load's end, and a COMMIT write reaches the clk side
+within 6 pclk cycles plus 9 clk cycles.
+
 Consistency vote setting
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
