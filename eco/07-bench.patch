@@ -1,8 +1,8 @@
 diff --git a/design.json b/design.json
-index 2430016..e8bf360 100644
+index 2430016..d86c184 100644
 --- a/design.json
 +++ b/design.json
-@@ -52,17 +52,16 @@
+@@ -52,17 +52,17 @@
      ],
      "plusargs": [
        "+test=workload",
@@ -19,12 +19,13 @@ index 2430016..e8bf360 100644
        "+test=vote",
 -      "+test=vote_resets"
 +      "+test=vote_resets",
-+      "+test=queued_commit+full_codebook"
++      "+test=queued_commit+full_codebook",
++      "+test=preset_access+reset_errors+stopped_tck"
      ]
    },
    "spec": "doc/specification.rst",
 diff --git a/tb/README.rst b/tb/README.rst
-index ad55644..a09b9e0 100644
+index ad55644..87d3ed9 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -38,8 +38,15 @@ Sign-off builds the bench with the RTL of ``design.json`` and runs each entry of
@@ -78,7 +79,7 @@ index ad55644..a09b9e0 100644
     * - ``frames``
       - The case's configuration is committed again two lines into every frame,
         one pixel later in each frame than in the one before, so that the wait
-@@ -150,6 +158,45 @@ record still comes from ``expected.memh``. ``resets`` compares the records that
+@@ -150,6 +158,81 @@ record still comes from ``expected.memh``. ``resets`` compares the records that
  left before ``rst_n`` with the start of ``expected.memh`` and then streams the
  whole case again from frame 0.
  
@@ -86,10 +87,10 @@ index ad55644..a09b9e0 100644
 +~~~~~~~~~~~~~~~~~~~~~
 +
 +Each test below checks one rule of *Porlock-SLD specification* or
-+*Porlock-SLD interface*, which its verdict line names. The run
-+``queued_commit+full_codebook`` holds them, and neither streams a case. The
-+last sentence of each row gives the failure that the test reports on RTL that
-+breaks the rule in the way named.
++*Porlock-SLD interface*, which its verdict line names. Two runs hold them,
++``queued_commit+full_codebook`` and ``preset_access+reset_errors+stopped_tck``.
++Only ``preset_access`` streams a case. The last sentence of each row gives the
++failure that the test reports on RTL that breaks the rule in the way named.
 +
 +.. list-table::
 +   :header-rows: 1
@@ -120,12 +121,75 @@ index ad55644..a09b9e0 100644
 +       one more insert must report full and leave the count at 2,048. RTL
 +       with an 11-bit count fails with ``CODEBOOK_COUNT`` reading 0 after the
 +       last insert.
++   * - ``preset_access``
++     - The ``vote_resets`` case is streamed, and ``FRAME_COUNT``,
++       ``LAST_DOTS``, ``LAST_DECODED``, ``LAST_FLAGGED``, ``DROPPED_PEAKS``,
++       ``CODEBOOK_COUNT`` and ``STATUS`` are read (3, 107, 42, 65, 0, 102 and
++       0x41). ``presetn`` is then asserted alone for two ``pclk`` cycles,
++       eight times. The first transfer after each release completes on the
++       first edge with ``apb_pready`` high. It is a read of one of the seven,
++       which must return the kept value, or an insert written to
++       ``LOAD_CMD``, which must get PSLVERR, as decoding is enabled, and leave
++       ``LOAD_RESULT`` at 0. All seven are read again after each. RTL that
++       resets its ``pclk`` copy of the clk domain status with ``presetn``
++       fails with the first read returning 0 and the insert taken without
++       PSLVERR and refused.
++   * - ``reset_errors``
++     - ``FRAME_LINES`` 5, ``LINE_PIXELS`` 64 and decoding enabled. Frames of
++       zero pixels whose line 0 ends after 2 to 62 pixels give trailers with
++       the short-line bit alone, which the bench compares. After one, two and
++       three such frames, once ``FRAME_COUNT`` shows them and ``ERRORS`` reads
++       0x08, ones are written to ``ERRORS``, which must then read 0.
++       ``rst_n`` is asserted alone for 16, 28 and 40 ``clk`` cycles, with
++       nothing in flight, and ``ERRORS`` must still read 0 2,000 ``clk``
++       cycles after release. Decoding is committed again after each. RTL that
++       rebuilds ``ERRORS`` from error parities which ``rst_n`` resets fails
++       with ``ERRORS`` reading 0x08 after one and after three frames.
++   * - ``stopped_tck``
++     - With decoding disabled, one Update-DR of MBIST_START with 1, after
++       which ``tck`` stops low in Run-Test/Idle. Once ``STATUS`` bit 5 has
++       risen and fallen, ``rst_n`` is asserted alone for 24 ``clk`` cycles.
++       For 16,000 ``clk`` cycles after the clear, ``STATUS`` bit 5 must read 0
++       and ``pix_tready`` must stay high. ``tck`` then runs again, ``rst_n`` is
++       asserted for 40 cycles, and the Update-DR is made during the clear
++       after it, with ``tck`` stopped once more. MBIST must run once after the
++       clear, with no run in the 16,000 cycles after it nor after a further
++       ``rst_n`` of 16 cycles. RTL that takes a start request it has already
++       served as new after ``rst_n`` fails with a second run after each
++       ``rst_n``.
 +
  Cases
  -----
  
+@@ -262,8 +345,10 @@ reading below.
+        length of the clear, and no pixel may be accepted within them.
+    * - ``STATUS`` during ``rst_n``
+      - Bit 6 must read 0 within 4 us of assertion and then read 0 until the
+-       clear has finished. The bench holds ``rst_n`` until it reads 0,
+-       because the status crosses by handshake.
++       clear has finished. Where a test reads ``STATUS`` during ``rst_n``,
++       it holds ``rst_n`` until bit 6 reads 0, because the status crosses by
++       handshake. The short ``rst_n`` pulses of ``reset_errors`` and
++       ``stopped_tck`` read nothing while ``rst_n`` is low.
+    * - End of an MBIST run
+      - Done is set after the clear that follows the run, so ``STATUS`` read
+        right after the first ``MBIST_STATUS`` that shows Done must show bit 6
+@@ -280,6 +365,13 @@ reading below.
+      - Reports anything but refused.
+    * - Case without ``load_results.memh``
+      - Every load must report success.
++   * - First access after ``presetn``
++     - The transfer whose setup phase starts with the release of
++       ``presetn`` completes on the first edge with ``apb_pready`` high, and
++       is the first access.
++   * - ``pix_tready`` while decoding is disabled
++     - High at every ``clk`` edge once the clear after ``rst_n`` has finished,
++       unless MBIST runs, because every pixel is accepted and dropped.
+ 
+ Surviving mutants
+ -----------------
 diff --git a/tb/porlock_tb.sv b/tb/porlock_tb.sv
-index 53b9efc..dc82b42 100644
+index 53b9efc..6d91185 100644
 --- a/tb/porlock_tb.sv
 +++ b/tb/porlock_tb.sv
 @@ -10,6 +10,7 @@ module porlock_tb;
@@ -136,7 +200,24 @@ index 53b9efc..dc82b42 100644
    localparam int CONFIG_LIMIT = 1024;
    localparam int ERROR_LIMIT = 20;
    localparam int CLEAR_CYCLES = 512;
-@@ -161,16 +162,40 @@ module porlock_tb;
+@@ -110,9 +111,15 @@ module porlock_tb;
+     forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
+   end
+ 
++  // Stop tck low while tck_running is clear, as IEEE 1149.1 allows in a stable state
++  bit tck_running = 1'b1;
++
+   initial begin
+     #7.93;
+-    forever #(TCK_PERIOD_NS / 2.0) tck = ~tck;
++    forever begin
++      #(TCK_PERIOD_NS / 2.0);
++      if (tck_running || tck) tck = ~tck;
++    end
+   end
+ 
+   // Case contents
+@@ -161,16 +168,43 @@ module porlock_tb;
    int error_count = 0;
    longint cycle_count = 0;
    bit finished = 1'b0;
@@ -152,6 +233,9 @@ index 53b9efc..dc82b42 100644
 +    case (name)
 +      "queued_commit": return "Porlock-SLD interface, Requests that meet: COMMIT sends a snapshot of the register file taken when it is written";
 +      "full_codebook": return "Porlock-SLD interface, Registers: CODEBOOK_COUNT holds the entries loaded, 2,048 with both ways full";
++      "preset_access": return "Porlock-SLD specification, Resets: presetn keeps the counters and status of the clk domain";
++      "reset_errors": return "Porlock-SLD specification, Resets: rst_n leaves the register file, and so ERRORS, unaffected";
++      "stopped_tck": return "Porlock-SLD interface, TAP: only Update-DR with 1 in MBIST_START starts MBIST";
 +      default: return "";
 +    endcase
 +  endfunction
@@ -177,7 +261,7 @@ index 53b9efc..dc82b42 100644
      finished = 1'b1;
      if (error_count == 0) begin
        $display("BENCH PASS");
-@@ -206,6 +231,28 @@ module porlock_tb;
+@@ -206,6 +240,28 @@ module porlock_tb;
      else count = int'(word);
    endtask
  
@@ -206,11 +290,25 @@ index 53b9efc..dc82b42 100644
    task automatic read_case();
      string folder;
      int line_start;
-@@ -1650,42 +1697,302 @@ module porlock_tb;
+@@ -1650,42 +1706,529 @@ module porlock_tb;
      check_counters(1'b1);
    endtask
  
 -  // Choose the run
+-  initial begin
+-    real watchdog_ns;
+-    void'($value$plusargs("test=%s", test_name));
+-    void'($value$plusargs("seed=%d", seed));
+-    void'($value$plusargs("cases=%s", case_root));
+-    if (!$value$plusargs("case=%s", case_name)) case_name = test_name;
+-    ready_random = xorshift(32'(seed) ^ 32'h9E37_79B9);
+-    gap_random = xorshift(32'(seed) ^ 32'h7F4A_7C15);
+-    note($sformatf("test %s, case %s, seed %0d, clk period %0.3f ns", test_name, case_name, seed, clk_period_ns));
+-    read_case();
+-
+-    // Scale the watchdog
+-    watchdog_ns = 3_000_000.0 + 2_000.0 * real'(codebook_count) + 12.0 * clk_period_ns * real'(stream_end);
+-    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
 +  // Run APB transfers back to back, each setup phase in the cycle after the access phase before it
 +  typedef struct {
 +    bit write;
@@ -406,6 +504,244 @@ index 53b9efc..dc82b42 100644
 +    apb_expect(REG_CODEBOOK_COUNT, 32'(CODEBOOK_SLOTS), "CODEBOOK_COUNT after an insert that found the codebook full");
 +  endtask
 +
++  // Assert presetn for two pclk cycles after three frames, and make each first access after release in turn
++  task automatic run_preset_access();
++    logic [11:0] addresses[7] = '{REG_FRAME_COUNT, REG_LAST_DOTS, REG_LAST_DECODED, REG_LAST_FLAGGED, REG_DROPPED_PEAKS,
++                                  REG_CODEBOOK_COUNT, REG_STATUS};
++    logic [31:0] kept[7];
++    logic [31:0] value;
++    logic error;
++    prepare(codebook_count);
++    stream_play(0, stream_end);
++    finish_stream();
++    check_counters(1'b0);
++
++    // Read the values that presetn must keep
++    foreach (addresses[index]) begin
++      apb_read(addresses[index], kept[index]);
++      note($sformatf("%s reads %08h before presetn", register_name(addresses[index]), kept[index]));
++    end
++    if (kept[6][STATUS_ENABLED] !== 1'b1 || kept[6][STATUS_READY] !== 1'b1)
++      fail($sformatf("STATUS %08h after the case, expected decoding enabled and the clk domain ready", kept[6]));
++
++    for (int access = 0; access <= 7; access++) begin
++      @(negedge pclk);
++      presetn = 1'b0;
++      @(negedge pclk);
++
++      // Release presetn with the setup phase, so that the transfer completes on the first edge with apb_pready high
++      if (access < 7) begin
++        apb_transfer(1'b0, addresses[access], 32'h0, 1'b1, value, error);
++        if (value !== kept[access] || error !== 1'b0)
++          fail($sformatf("presetn keeps clk domain values: %s reads %08h with PSLVERR %b as the first access after presetn, expected %08h",
++                         register_name(addresses[access]), value, error, kept[access]));
++        else note($sformatf("%s reads %08h as the first access after presetn", register_name(addresses[access]), value));
++      end else begin
++        apb_transfer(1'b1, REG_LOAD_CMD, LOAD_INSERT, 1'b1, value, error);
++        repeat (50) @(posedge pclk);
++        apb_read(REG_LOAD_RESULT, value);
++        if (error !== 1'b1 || value !== 32'h0)
++          fail($sformatf("presetn keeps clk domain status: an insert as the first access after presetn, with decoding enabled, got PSLVERR %b and left LOAD_RESULT %08h, expected PSLVERR and 00000000",
++                         error, value));
++        else note("an insert as the first access after presetn got PSLVERR and changed nothing");
++      end
++
++      // Read every value again
++      foreach (addresses[index]) apb_expect(addresses[index], kept[index], "after presetn");
++    end
++  endtask
++
++  // Stream one frame of FRAME_LINES 5 and LINE_PIXELS 64 whose line 0 ends after its first short pixels
++  task automatic play_short_line_frame(int short, int number);
++    int position;
++    position = 0;
++    for (int line = 0; line < 5; line++) begin
++      for (int pixel = 0; pixel < (line == 0 ? short : 64); pixel++) begin
++        stream_words[position] = {6'h0, line == 0 && pixel == 0, pixel == (line == 0 ? short : 64) - 1, 8'h00};
++        position++;
++      end
++    end
++    stream_words[position] = 16'hC000;
++    stream_end = position;
++    expected_count++;
++    expected_words[expected_count] = {1'b1, 15'd0, 15'd0, 15'd0, 5'b00010, 10'd0, 3'(number)};
++    note($sformatf("frame %0d of zero pixels, line 0 ending after %0d pixels", number, short));
++    stream_play(0, stream_end);
++    wait_trailers(trailers_seen + 1, "short-line frame");
++  endtask
++
++  // Poll a register until it reads a value. ERRORS and the counters cross from clk with the status.
++  task automatic wait_register(logic [11:0] address, logic [31:0] expected, string what);
++    logic [31:0] value;
++    realtime deadline;
++    deadline = $realtime + 20_000.0;
++    do apb_read(address, value);
++    while (value !== expected && $realtime < deadline);
++    if (value !== expected) fail($sformatf("%s reads %08h %s, expected %08h", register_name(address), value, what, expected));
++    else note($sformatf("%s reads %08h %s", register_name(address), value, what));
++  endtask
++
++  // Clear ERRORS after one, two or three short-line frames, then assert rst_n alone
++  task automatic run_reset_errors();
++    logic [31:0] value;
++    int low_cycles;
++    int frames;
++    power_on();
++    wait_ready("after power-on");
++    apb_write(REG_FRAME_LINES, 32'd5);
++    apb_write(REG_LINE_PIXELS, 32'd64);
++    apb_write(REG_CTRL, 32'd1);
++    apb_write(REG_COMMIT, 32'd1);
++    wait_commit_applied("enable committed");
++    wait_status(STATUS_ENABLED, 1'b1, 20_000.0, "decoding enabled");
++    frames = 0;
++
++    for (int count = 1; count <= 3; count++) begin
++      apb_write(REG_ERRORS, 32'h1F);
++      apb_expect(REG_ERRORS, 32'h00, "ERRORS before the frames");
++      for (int frame = 0; frame < count; frame++) begin
++        play_short_line_frame(2 + (29 * (count + 2 * frame)) % 61, frames);
++        frames++;
++      end
++
++      // Let the counters show every trailer before the clear, so that no error bit arrives after it
++      wait_register(REG_FRAME_COUNT, 32'(frames), "after the short-line frames");
++      wait_register(REG_ERRORS, 32'h08, "after the short-line frames");
++      apb_write(REG_ERRORS, 32'h1F);
++      apb_expect(REG_ERRORS, 32'h00, "ERRORS after writing ones");
++      repeat (200) @(posedge clk);
++
++      // Assert rst_n alone and read ERRORS after the clear
++      low_cycles = 4 + 12 * count;
++      note($sformatf("rst_n low for %0d clk cycles, %0d short-line frames after the last rst_n", low_cycles, frames));
++      @(negedge clk);
++      rst_n = 1'b0;
++      repeat (low_cycles) @(posedge clk);
++      @(negedge clk);
++      rst_n = 1'b1;
++      rst_release_time = $realtime;
++      frames = 0;
++      repeat (2000) @(posedge clk);
++      apb_read(REG_ERRORS, value);
++      if (value !== 32'h0)
++        fail($sformatf("rst_n leaves the register file unaffected: ERRORS reads %08h 2,000 clk cycles after rst_n, cleared before it with no frame since",
++                       value));
++      else note("ERRORS reads 00000000 2,000 clk cycles after rst_n");
++
++      // Enable decoding again, which rst_n returned to its reset value
++      wait_ready("after rst_n");
++      apb_write(REG_COMMIT, 32'd1);
++      wait_commit_applied("enable committed again");
++      wait_status(STATUS_ENABLED, 1'b1, 20_000.0, "decoding enabled again");
++    end
++  endtask
++
++  // Pulse rst_n alone
++  task automatic pulse_rst(int cycles);
++    @(negedge clk);
++    rst_n = 1'b0;
++    rst_assert_time = $realtime;
++    repeat (cycles) @(posedge clk);
++    @(negedge clk);
++    rst_n = 1'b1;
++    rst_release_time = $realtime;
++  endtask
++
++  // Start MBIST by one Update-DR and stop tck low after the edge that leaves Update-DR
++  task automatic mbist_start_then_stop_tck();
++    tap_instruction_select(IR_MBIST_START);
++    mbist_start();
++    tck_running = 1'b0;
++    note("Update-DR of MBIST_START with 1, tck stopped low in Run-Test/Idle");
++  endtask
++
++  task automatic wait_mbist_run(string what);
++    realtime started;
++    wait_status(STATUS_MBIST_RUNNING, 1'b1, 60_000.0, {"MBIST running ", what});
++    started = $realtime;
++    wait_status(STATUS_MBIST_RUNNING, 1'b0, 2.0 * clk_period_ns * MBIST_CYCLE_LIMIT, {"MBIST ended ", what});
++    note($sformatf("MBIST ran for about %0.0f clk cycles %s", ($realtime - started) / clk_period_ns, what));
++  endtask
++
++  // Watch STATUS bit 5 and pix_tready for longer than a run
++  task automatic expect_no_mbist_run(string what);
++    logic [31:0] status;
++    int low_cycles;
++    int running_reads;
++    bit watching;
++    wait_ready(what);
++    low_cycles = 0;
++    running_reads = 0;
++    watching = 1'b1;
+     fork
+       begin
+-        #(watchdog_ns);
+-        fail($sformatf("watchdog: the run did not end within %0.0f ns", watchdog_ns));
+-        finish_run();
++        for (int count = 0; count < 16_000; count++) begin
++          @(posedge clk);
++          if (pix_tready !== 1'b1) low_cycles++;
++        end
++        watching = 1'b0;
+       end
+-    join_none
++      while (watching) begin
++        apb_read(REG_STATUS, status);
++        if (status[STATUS_MBIST_RUNNING] === 1'b1) running_reads++;
++      end
++    join
++    if (running_reads > 0 || low_cycles > 0)
++      fail($sformatf("MBIST starts only by Update-DR: %s, STATUS showed MBIST running in %0d reads and pix_tready was low for %0d of 16,000 clk cycles",
++                     what, running_reads, low_cycles));
++    else note($sformatf("no MBIST run and pix_tready high for 16,000 clk cycles %s", what));
++  endtask
+ 
+-    case (test_name)
+-      "workload": run_workload();
+-      "backpressure": run_backpressure();
+-      "codebook": run_codebook();
+-      "resets": run_resets();
+-      "mbist": run_mbist();
+-      "disable": run_disable();
+-      "frames": run_frames();
+-      "vote": run_vote();
+-      "vote_resets": run_vote_resets();
+-      "tilt", "binedge", "texture": run_plain();
+-      default: fail($sformatf("unknown test %s", test_name));
++  // Start MBIST and stop tck, then assert rst_n alone. Repeat with the Update-DR during the clear after rst_n.
++  task automatic run_stopped_tck();
++    logic [31:0] status;
++    power_on();
++    wait_ready("after power-on");
++    apb_read(REG_STATUS, status);
++    if (status[STATUS_ENABLED] !== 1'b0) fail($sformatf("STATUS %08h after power-on, expected decoding disabled", status));
++
++    // Start once and stop tck
++    mbist_start_then_stop_tck();
++    wait_mbist_run("after the Update-DR");
++    note("rst_n low for 24 clk cycles with tck stopped");
++    pulse_rst(24);
++    expect_no_mbist_run("after rst_n with tck stopped since the run");
++
++    // Start during the clear after rst_n
++    tck_running = 1'b1;
++    repeat (20) @(posedge tck);
++    apb_read(REG_STATUS, status);
++    if (status[STATUS_MBIST_RUNNING] !== 1'b0) fail($sformatf("STATUS %08h shows MBIST running once tck runs again", status));
++    note("rst_n low for 40 clk cycles, then Update-DR of MBIST_START during the clear");
++    pulse_rst(40);
++    mbist_start_then_stop_tck();
++    note($sformatf("Update-DR %0.0f clk cycles after rst_n release", ($realtime - rst_release_time) / clk_period_ns));
++    apb_read(REG_STATUS, status);
++    if (status[STATUS_READY] !== 1'b0) fail($sformatf("STATUS %08h right after the Update-DR shows the clear finished", status));
++    wait_mbist_run("after the Update-DR during the clear");
++    expect_no_mbist_run("after that run");
++    note("rst_n low for 16 clk cycles with tck stopped");
++    pulse_rst(16);
++    expect_no_mbist_run("after rst_n with tck stopped since the run");
++    tck_running = 1'b1;
++  endtask
++
 +  // Reset all three domains between the tests of a run. The port checks resume at the next power-on.
 +  task automatic restart_bench();
 +    note("asserting all three resets for the next test");
@@ -414,6 +750,7 @@ index 53b9efc..dc82b42 100644
 +    count_pixels = 1'b0;
 +    ready_percent = 100;
 +    gap_percent = 0;
++    tck_running = 1'b1;
 +    @(negedge clk);
 +    pix_tvalid = 1'b0;
 +    pix_tuser = 1'b0;
@@ -434,9 +771,10 @@ index 53b9efc..dc82b42 100644
 +  // Case folder of a test, empty for a test that makes its own stimulus
 +  function automatic string default_case(string name);
 +    case (name)
-+      "queued_commit", "full_codebook": return "";
++      "queued_commit", "full_codebook", "reset_errors", "stopped_tck": return "";
++      "preset_access": return "vote_resets";
 +      default: return name;
-+    endcase
+     endcase
 +  endfunction
 +
 +  task automatic split_tests(string list);
@@ -453,47 +791,16 @@ index 53b9efc..dc82b42 100644
 +  // Fail the test that runs past its deadline
 +  realtime watchdog_deadline = 0.0;
 +
-   initial begin
--    real watchdog_ns;
--    void'($value$plusargs("test=%s", test_name));
--    void'($value$plusargs("seed=%d", seed));
--    void'($value$plusargs("cases=%s", case_root));
--    if (!$value$plusargs("case=%s", case_name)) case_name = test_name;
--    ready_random = xorshift(32'(seed) ^ 32'h9E37_79B9);
--    gap_random = xorshift(32'(seed) ^ 32'h7F4A_7C15);
--    note($sformatf("test %s, case %s, seed %0d, clk period %0.3f ns", test_name, case_name, seed, clk_period_ns));
--    read_case();
--
--    // Scale the watchdog
--    watchdog_ns = 3_000_000.0 + 2_000.0 * real'(codebook_count) + 12.0 * clk_period_ns * real'(stream_end);
--    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
--    fork
--      begin
--        #(watchdog_ns);
--        fail($sformatf("watchdog: the run did not end within %0.0f ns", watchdog_ns));
++  initial begin
 +    forever begin
 +      #10_000.0;
 +      if (watchdog_deadline > 0.0 && $realtime > watchdog_deadline) begin
 +        fail($sformatf("watchdog: test %s did not end by %0.0f ns", test_name, watchdog_deadline));
-         finish_run();
-       end
--    join_none
++        finish_run();
++      end
 +    end
 +  end
- 
--    case (test_name)
--      "workload": run_workload();
--      "backpressure": run_backpressure();
--      "codebook": run_codebook();
--      "resets": run_resets();
--      "mbist": run_mbist();
--      "disable": run_disable();
--      "frames": run_frames();
--      "vote": run_vote();
--      "vote_resets": run_vote_resets();
--      "tilt", "binedge", "texture": run_plain();
--      default: fail($sformatf("unknown test %s", test_name));
--    endcase
++
 +  // Choose the tests of the run, which are joined by "+" and run in turn
 +  initial begin
 +    real watchdog_ns;
@@ -535,6 +842,9 @@ index 53b9efc..dc82b42 100644
 +        "tilt", "binedge", "texture": run_plain();
 +        "queued_commit": run_queued_commit();
 +        "full_codebook": run_full_codebook();
++        "preset_access": run_preset_access();
++        "reset_errors": run_reset_errors();
++        "stopped_tck": run_stopped_tck();
 +        default: fail($sformatf("unknown test %s", test_name));
 +      endcase
 +    end
