@@ -323,3 +323,13 @@ r27.
      - 0
      - 722,146
      - 56.9%
+   * - `r30 <r30-release.rst>`_
+     - 499dec4
+     - Release run of 1.1, 1.2 (metal-only), the grade and 2.0 with the release bars on a clean clone: SIGNOFF PASS on all four, own checks and hand-off PASS, before the handshake mends
+     - +0.265 (2.0, extracted)
+     - 0
+     - +0.100
+     - 25 tracks on 23 edges
+     - 0
+     - 685,510
+     - 56.3%
