@@ -188,6 +188,9 @@ def box_of(component, masters):
 
 
 def overlaps(one, other):
+    # Compare in DEF units, since boxes that only abut can overlap by a
+    # rounding step in micrometres
+    one, other = ([round(value * 1000) for value in box] for box in (one, other))
     return one[0] < other[2] and other[0] < one[2] and one[1] < other[3] and other[1] < one[3]
 
 

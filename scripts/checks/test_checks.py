@@ -193,6 +193,14 @@ def cell_in_halo(design):
     design["components"]["logic_0"][1:3] = [x + 10, y - HALO / 2]
 
 
+def cell_beside_halo(design):
+    # Halo and cell edges meet on the site grid, where a sum in micrometres
+    # can land a rounding step inside the halo (7.2 um beside vb0 here)
+    design["settings"]["MACRO_HALO_X"] = "7.2"
+    _, x, y, _ = design["components"]["vb0/sram"]
+    design["components"]["edge_cell"] = ["sg13g2_and2_2", round(x - 7.2 - 2.88, 3), y + 20, "N"]
+
+
 def no_halo_setting(design):
     del design["settings"]["MACRO_HALO_Y"]
 
@@ -257,6 +265,7 @@ CASES = [
     ("half the logic", drop_logic, "utilization"),
     ("cell in a macro halo", cell_in_halo, "keepouts"),
     ("halo setting missing", no_halo_setting, "keepouts"),
+    ("cell abutting a macro halo", cell_beside_halo, None),
     ("pix_tvalid on the east edge", pixel_pin_east, "pin_sides"),
     ("drb0 not mirrored", drb0_unmirrored, "macro_rows"),
     ("cb0 east of cb1", codebook_swapped, "macro_rows"),
