@@ -292,7 +292,7 @@ eco-equivalence: eco-synth
 # `make release12-STAGE` runs any stage above on it in its own build folder,
 # such as release12-place or release12-eco.
 RELEASE12_BUILD ?= build/$(TOP)-12
-RELEASE12_MAKE   = $(MAKE) --no-print-directory BUILD=$(RELEASE12_BUILD) DESIGN=$(PATCHED_SRC)/design.json RELEASE=12 \
+RELEASE12_MAKE   = $(MAKE) --no-print-directory BUILD=$(RELEASE12_BUILD) DESIGN=$(PATCHED_SRC)/design.json RELEASE=12 CONFIGURATION=porlock-12 \
                    REFERENCE_PINS_DEF=$(abspath $(PLACE_DIR)/$(TOP).def)
 
 # The pins of release 1.2 are those that the release 1.1 placement wrote
@@ -458,7 +458,7 @@ endif
 
 check-targets:
 	@$(PYTHON) scripts/checks/check_targets.py $(HANDOFF_SOURCE)/$(TOP).def --mbist-log $(HANDOFF_MBIST_LOG) \
-	  --clk-period $(CLK_PERIOD_NS)
+	  --clk-period $(CLK_PERIOD_NS) $(if $(CONFIGURATION),--configuration $(CONFIGURATION))
 
 # Sign-off of releases 1.1, 1.2 and 2.0 and of the 135 MHz grade, from a
 # clean checkout to the reports. The command runs on the four
@@ -506,7 +506,7 @@ GRADE_BUILD  ?= build/$(TOP)-$(GRADE_NAME)
 GRADE_DESIGN := $(GRADE_BUILD)/design.json
 GRADE_FLOW   := $(GRADE_BUILD)/flow_design.json
 GRADE_PINS   := $(PLACE_DIR)/$(TOP).def
-GRADE_MAKE    = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN=$(GRADE_FLOW) GRADE=$(GRADE_NAME) \
+GRADE_MAKE    = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN=$(GRADE_FLOW) GRADE=$(GRADE_NAME) CONFIGURATION=porlock-$(GRADE_NAME) \
                 REFERENCE_PINS_DEF=$(abspath $(GRADE_PINS))
 
 .PHONY: grade-source grade-settings
@@ -539,7 +539,7 @@ RELEASE2_DESIGN  := $(RELEASE2_BUILD)/design.json
 RELEASE2_FLOW    := $(RELEASE2_BUILD)/flow_design.json
 RELEASE2_SOURCES := rtl2/sources.txt
 RELEASE2_SDC     := constraints/porlock_flow_2.sdc
-RELEASE2_MAKE     = $(MAKE) --no-print-directory BUILD=$(RELEASE2_BUILD) DESIGN=$(RELEASE2_FLOW) RELEASE=2 \
+RELEASE2_MAKE     = $(MAKE) --no-print-directory BUILD=$(RELEASE2_BUILD) DESIGN=$(RELEASE2_FLOW) RELEASE=2 CONFIGURATION=porlock-2 \
                     REFERENCE_PINS_DEF=$(abspath $(GRADE_PINS))
 
 .PHONY: release2-source

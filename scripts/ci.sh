@@ -67,7 +67,7 @@ lane_release12_layout() {
   check release12_equivalence make release12-equivalence-place
   check release12_signoff_early signoff run signoff/porlock_12.toml --early "$release12_placed" -j 2
   check release12_floorplan python3 scripts/checks/check_floorplan.py "$release12_placed" \
-    --settings flow/config.mk --settings flow/release_12.mk --signoff signoff/porlock_12.toml
+    --settings flow/config.mk --settings flow/release_12.mk --signoff signoff/porlock_12.toml --configuration porlock-12
 }
 
 # Release 2.0 on RTL
@@ -83,7 +83,7 @@ lane_release2_layout() {
   check release2_equivalence make release2-equivalence-place
   check release2_signoff_early signoff run signoff/porlock_2.toml --early "$release_placed" -j 2
   check release2_floorplan python3 scripts/checks/check_floorplan.py "$release_placed" \
-    --settings flow/config.mk --settings flow/release_2.mk --signoff signoff/porlock_2.toml
+    --settings flow/config.mk --settings flow/release_2.mk --signoff signoff/porlock_2.toml --configuration porlock-2
 }
 
 lane_scripts &

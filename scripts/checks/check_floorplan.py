@@ -231,13 +231,14 @@ def read_pending(path):
 
 
 class Report:
-    def __init__(self, pending=None, prefix="floorplan_"):
+    def __init__(self, pending=None, prefix="floorplan_", configuration=None):
         self.passed, self.failed, self.skipped, self.open = [], [], [], []
         self.pending = pending or {}
         self.prefix = prefix
+        self.suffix = f"_{configuration}" if configuration else ""
 
     def result(self, name, problems, summary):
-        key = f"{self.prefix}{name}"
+        key = f"{self.prefix}{name}{self.suffix}"
         if problems and key in self.pending:
             self.open.append(name)
             print(f"OPEN {name}: {summary} (pending: {self.pending[key]})")
@@ -567,9 +568,10 @@ def main():
     parser.add_argument("--signoff", default=str(ROOT / "signoff" / "porlock.toml"), help="sign-off configuration with power.sources")
     parser.add_argument("--lef", action="append", help="LEF files, technology first (default: the kit's)")
     parser.add_argument("--pending", default=str(ROOT / "signoff" / "pending"), help="open items, one key and reason a row")
+    parser.add_argument("--configuration", help="sign-off name that ends the keys of its open items, such as porlock-12")
     args = parser.parse_args()
 
-    report = Report(read_pending(args.pending))
+    report = Report(read_pending(args.pending), configuration=args.configuration)
     try:
         print(f"reading {args.def_file}")
         layers, sites, masters = read_lefs(args.lef or default_lefs())

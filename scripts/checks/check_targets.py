@@ -382,12 +382,13 @@ def main():
     parser.add_argument("--lef", action="append", help="LEF files, technology first (default: the kit's)")
     parser.add_argument("--scan-enable", help="capture timing of scan_en (default: scan_enable.txt beside the DEF)")
     parser.add_argument("--pending", default=str(ROOT / "signoff" / "pending"), help="open items, one key and reason a row")
+    parser.add_argument("--configuration", help="sign-off name that ends the keys of its open items, such as porlock-12")
     args = parser.parse_args()
     summary = args.summary or str(Path(args.def_file).with_name("summary.txt"))
     netlist = args.netlist or str(Path(args.def_file).with_suffix(".v"))
     scan_enable = args.scan_enable or str(Path(args.def_file).with_name("scan_enable.txt"))
 
-    report = Report(floorplan.read_pending(args.pending), prefix="targets_")
+    report = Report(floorplan.read_pending(args.pending), prefix="targets_", configuration=args.configuration)
 
     # Read the layout
     print(f"reading {args.def_file}")

@@ -280,14 +280,14 @@ CASES = [
 ]
 
 
-def run_check(folder, design, pending=""):
+def run_check(folder, design, pending="", extra=()):
     write_def(design, folder / "placed.def")
     write_settings(design, folder / "config.mk")
     write_signoff(design, folder / "signoff.toml")
     (folder / "pending").write_text(pending)
     command = [sys.executable, str(HERE / "check_floorplan.py"), str(folder / "placed.def"),
                "--settings", str(folder / "config.mk"), "--signoff", str(folder / "signoff.toml"),
-               "--pending", str(folder / "pending")]
+               "--pending", str(folder / "pending"), *extra]
     return subprocess.run(command, capture_output=True, text=True)
 
 
@@ -757,13 +757,17 @@ def main():
                 print("      " + result.stdout.replace("\n", "\n      ") + result.stderr)
 
         # A pending row turns its failure into an open item, and a stale row fails
-        for title, fault, wanted_code, wanted_word in (
-                ("listed utilization miss is open", drop_logic, 0, "OPEN utilization"),
-                ("stale pending row fails", None, 1, "FAIL utilization")):
+        for title, fault, row, extra, wanted_code, wanted_word in (
+                ("listed utilization miss is open", drop_logic, "floorplan_utilization", (), 0, "OPEN utilization"),
+                ("stale pending row fails", None, "floorplan_utilization", (), 1, "FAIL utilization"),
+                ("miss listed for its configuration is open", drop_logic, "floorplan_utilization_porlock-12",
+                 ("--configuration", "porlock-12"), 0, "OPEN utilization"),
+                ("miss listed for another configuration fails", drop_logic, "floorplan_utilization_porlock-12",
+                 (), 1, "FAIL utilization")):
             design = copy.deepcopy(base)
             if fault:
                 fault(design)
-            result = run_check(folder, design, "floorplan_utilization  trial core until RTL freeze\n")
+            result = run_check(folder, design, f"{row}  trial core until RTL freeze\n", extra)
             if result.returncode == wanted_code and wanted_word in result.stdout:
                 passed += 1
                 print(f"ok    {title}")
