@@ -15,8 +15,9 @@ from the routed cell area, 2,129.76 x 1,421.28 um, from r07 on.
 last recording run of each configuration, ``porlock`` for release 1.1 (run
 r11), ``porlock-eco`` for the metal-only release 1.2 (run r16),
 ``porlock-135`` for the 135 MHz grade (run r23) and ``porlock-2`` for
-release 2.0 (run r28), against which the record check compares later runs.
-Release 1.2 laid out anew (``porlock-12``, run r29) has no row yet. Release
+release 2.0 (run r28), and ``porlock-12`` for release 1.2's own layout with
+the handshake mends (run r31), against which the record check compares
+later runs. Release
 2.0's layouts have a core of 2,120.64 x 1,413.72 um, except the trial of run
 r27.
 
@@ -333,3 +334,13 @@ r27.
      - 0
      - 685,510
      - 56.3%
+   * - `r31 <r31-mended-layouts.rst>`_
+     - 87e9485
+     - The mended 1.2, grade and 2.0 laid out from one clean clone; own checks PASS but utilization of 1.2 and the grade (57.34%, 57.27%); release 1.2 SIGNOFF PASS with the record, grade and 2.0 not signed off
+     - +1.261 (1.2, extracted)
+     - 0
+     - +0.108
+     - 3 tracks on 3 edges (1.2)
+     - 0
+     - 734,101
+     - 57.3%

@@ -17,6 +17,24 @@ porlock,setup_slack_ns,0.570605
 porlock,synth_cells,33849
 porlock,timed_endpoints,63056
 porlock,wire_length_um,3.06521e+06
+porlock-12,bench_cycles,334209
+porlock-12,bench_mbist_cycles,13343
+porlock-12,bench_pixels_per_cycle,1
+porlock-12,bench_power_from_ns,537293
+porlock-12,bench_power_to_ns,2.81811e+06
+porlock-12,cell_area_um2,734101
+porlock-12,core_area_um2,3.02699e+06
+porlock-12,die_area_um2,3.1044e+06
+porlock-12,excepted_endpoints,5196
+porlock-12,exceptions,12
+porlock-12,hold_slack_ns,0.108059
+porlock-12,max_delays_ns,8.51
+porlock-12,period_ns,8.51
+porlock-12,power_mw,41.3069
+porlock-12,setup_slack_ns,1.26121
+porlock-12,synth_cells,34865
+porlock-12,timed_endpoints,63171
+porlock-12,wire_length_um,3.06473e+06
 porlock-135,bench_cycles,340230
 porlock-135,bench_mbist_cycles,13343
 porlock-135,bench_pixels_per_cycle,1

@@ -54,10 +54,14 @@ lane_release1() {
   wait
 }
 
-# Release 1.2 and the 135 MHz grade, on the patched sources
+# Release 1.2 on the patched sources
 lane_release12() {
   check eco_function signoff run signoff/porlock_12.toml --only lock,design,bench -j 4
   check eco_equivalence make eco-equivalence
+}
+
+# The 135 MHz grade on the same sources
+lane_grade() {
   check grade_function signoff run signoff/porlock_135.toml --only lock,design,bench -j 4
 }
 
@@ -89,6 +93,7 @@ lane_release2_layout() {
 lane_scripts &
 lane_release1 &
 lane_release12 &
+lane_grade &
 lane_release2_rtl &
 wait
 
