@@ -711,9 +711,16 @@ derived in *Layout flow*, section Floorplan.
 Spare cells
 ~~~~~~~~~~~
 
-Spare gates and flops are placed for fixes that change metal only. A cluster
-holds the cells that a typical late fix needs: two inverters, two NAND2, two
-NOR2, an AND-OR-invert, a 2:1 multiplexer and a scan flop.
+Spare gates and flops are placed for fixes that change metal only. Release
+1.1 has the grid of clusters given here. Release 1.2, the 135 MHz grade and
+release 2.0 keep that grid, add a lockup latch to every cluster and five
+control clusters, and block the wiring over the spare outputs, 465 cells in 45
+clusters (see `Spare cells of the 135 MHz grade`_). No layout of the build
+uses a spare cell.
+
+A cluster of release 1.1 holds the cells that a typical late fix needs: two
+inverters, two NAND2, two NOR2, an AND-OR-invert, a 2:1 multiplexer and a
+scan flop.
 
 .. list-table::
    :header-rows: 1
@@ -761,12 +768,6 @@ The spare cells stand outside the scan chains and the clock trees, and their
 outputs are open. They drive nothing, so the netlist proofs and the sign-off's
 equivalence checks take them as they are.
 
-Release 1.2 is made with these cells and changes metal only. It uses 101 of
-the 360 spare cells, eight flops among them, which join the clock trees, the
-scan enable tree and the scan chains, and the tie cells of their clusters.
-The integration notes give the cells used and left by cluster (see
-*Porlock-SLD integration*, section Spare cells).
-
 Budgets
 -------
 
@@ -808,12 +809,15 @@ Budgets
      - Under 8% of the standard-cell area
      -
    * - Spare cells
-     - About 1% of the standard-cell area
-     - 40 clusters of 177.8 um2, 7,112 um2 (see `Spare cells`_)
+     - A cluster within 233 um of every point of a logic area
+     - 40 grid clusters of 214.1 um2 and 5 control clusters of 275.8 um2,
+       9,943 um2 (see `Spare cells of the 135 MHz grade`_). Release 1.1 has
+       40 clusters of 177.8 um2, 7,112 um2 or 1.0% of its standard-cell area
+       (see `Spare cells`_)
    * - Scan chains
      - 8 chains within one flop of each other
-     - 5,976 flops give 747 a chain in release 1.1, and the eight spare
-       flops of release 1.2 make 748
+     - The 6,061 flops of the synthesized release 1.2 netlist give 757 or 758
+       a chain, and the 5,976 flops of release 1.1 gave 747
    * - MBIST
      - 40,000 clk cycles
      - 12,800 for the three groups (table in `MBIST`_) plus set-up, idle
@@ -920,8 +924,9 @@ and capture the tester changes every input in the first quarter of the period
 after the rising edge and strobes the outputs in the last quarter. scan_en
 falls before and rises after each capture period, so the capture constraints
 time it like the other inputs. Chain 0 begins with the three falling-edge
-flops of the TAP, so under this timeplate it shifts in one clock fewer than
-its 747 flops.
+flops of the TAP, and a lockup latch after them holds the last one's bit
+through the falling edge, so every chain shifts in as many clocks as it holds
+flops.
 
 Macros and their clocks
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -985,8 +990,9 @@ Release 1.2
 -----------
 
 Release 1.2 adds the MIN_AGREE setting of the consistency vote and new
-identification values. Everything else is as in release 1.1: ports, clocks,
-resets, the other registers and the timing.
+identification values, mends five faults of the register handshakes and has
+a layout of its own. Everything else is as in release 1.1: ports, pins,
+clocks, the other registers and the budgets.
 
 .. list-table::
    :header-rows: 1
@@ -1006,13 +1012,48 @@ resets, the other registers and the timing.
    * - IDCODE
      - 0x15D01001
      - 0x25D01001
+   * - COMMIT written while another is in flight
+     - Sends the register values of the cycle in which it is sent, so a
+       register written after it takes effect with it
+     - Sends the register values of its own write. Several such COMMITs
+       merge into one with the values of the last
+   * - CODEBOOK_COUNT with all 2,048 slots loaded
+     - Reads 0 (11 bits)
+     - Reads 2,048 (12 bits)
+   * - presetn alone
+     - The counters, CODEBOOK_COUNT and STATUS read 0 until the next status
+       update, and a LOAD_CMD then gets no apb_pslverr
+     - The first transfer after presetn reads the clk domain's counters and
+       status
+   * - ERRORS after rst_n
+     - The first status update after rst_n sets again every error class
+       with an odd number of error trailers since the rst_n before
+     - Changes only with trailers
+   * - rst_n after an MBIST start or commit that the clk side has taken
+     - The start runs again after the clear while tck has not seen it taken
+       (with tck stopped, after every rst_n), and the commit is applied
+       again while pclk has not seen it taken
+     - Neither is repeated (`Resets`_)
+   * - Layout
+     - Its own
+     - Its own, on the outline, power grid, supply taps and signal pins of
+       release 1.1, with the spare plan of the 135 MHz grade (`Spare cells
+       of the 135 MHz grade`_). Every mask differs from release 1.1
 
 The identification values change so that software and the tester can tell
 release 1.2 from release 1.1, which read the same as release 1.0.
 
-The layout of release 1.2 is a metal-only revision of the release 1.1
-layout, made with its spare cells (`Spare cells`_). The layout figures in
-`Budgets`_ are those of release 1.1.
+The RTL, model and testbench of release 1.2 are release 1.1 with the
+patches that ``make eco-source`` applies, and the whole flow lays the RTL
+out on the outline of release 1.1, so that the block drops into the same
+chip floorplan. The layout figures in `Budgets`_ are those of release 1.1,
+and those of release 1.2 are given in the README and the run records.
+
+Up to commit cec4e05, release 1.2 was instead a metal-only revision of the
+release 1.1 layout on the spare cells of `Spare cells`_, made from the RTL
+before the handshake mends. The grade's derivation and the power target of
+release 2.0 were measured on that metal-only layout, and this document names
+it where it gives such a figure.
 
 135 MHz grade
 -------------
@@ -1085,8 +1126,8 @@ Macros at 135 MHz
 ~~~~~~~~~~~~~~~~~
 
 The figures below are the macros' Liberty arcs at the slews and loads of the
-release 1.2 layout, with the 5% derates of the constraints, as the timer
-reports them on that layout with the sign-off's slow extraction.
+metal-only layout of release 1.2, with the 5% derates of the constraints, as
+the timer reports them on that layout with the sign-off's slow extraction.
 
 .. list-table::
    :header-rows: 1
@@ -1123,7 +1164,7 @@ macro clock stays ahead of the registers. The lead L of a macro clock over
 the mean register arrival is bounded on three sides:
 
 - The read registers at the macro pins need L of at least the clock to output
-  plus wire and setup, less the period and its uncertainty. On the 1.2 layout
+  plus wire and setup, less the period and its uncertainty. On that layout
   the worst read (lb3) has 0.570 ns of slack at 7.407 ns with L = 0.698 ns,
   so L must be at least 0.13 ns at the slow corner.
 - The macro inputs lose what L gains. Their worst path (cb1, BIST data) has
@@ -1139,9 +1180,9 @@ grade keeps it (MACRO_CLOCK_LEAD).
 Paths that set the period
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The worst setup path of each group of the release 1.2 layout, timed with the
-sign-off's slow extraction at 8.51 ns and again against 7.407 ns
-(``make paths`` on the final 1.2 database):
+The worst setup path of each group of the metal-only 1.2 layout, timed with
+the sign-off's slow extraction at 8.51 ns and again against 7.407 ns
+(``make paths`` on its final database):
 
 .. list-table::
    :header-rows: 1
@@ -1183,12 +1224,12 @@ sign-off's slow extraction at 8.51 ns and again against 7.407 ns
      - +6.630 ns
      - +5.527 ns
 
-Two groups fail on the 1.2 layout at the grade's period, and the plan for
+Two groups fail on the metal-only 1.2 layout at the grade's period, and the plan for
 each group is as follows:
 
 - Linker. s2_half selects which half of the bins the scorer's second stage
   qualifies, so it drives the bin select, the height subtraction and the
-  reach compare in front of every bit of s3_current. The 1.2 netlist was
+  reach compare in front of every bit of s3_current. That netlist was
   mapped for 8.51 ns with 0.03 ns of estimated slack. The grade is
   synthesized for 7.407 ns, which maps this cone for the shorter period, and
   is then placed with timing-driven placement and repaired at each stage.
@@ -1211,14 +1252,15 @@ group failing, the macros may move inside the outline.
 Spare cells of the 135 MHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade keeps the grid of spare clusters of release 1.1 and adds what the
-metal-only fix of release 1.2 was short of (see *Porlock-SLD integration*,
-section Spare cells). Every cluster holds a lockup latch beside its flop.
+This is the spare plan of the grade, of the own layout of release 1.2 and of
+release 2.0. It keeps the grid of spare clusters of release 1.1 and adds what
+the metal-only fix of release 1.2 on that grid was short of. Every cluster
+holds a lockup latch beside its flop.
 Five more clusters, with more multiplexers and AND-OR-invert cells, stand at
 the APB and TAP pins and at the register file, the control and the TAP
 logic. Routing blockages keep the wiring of the layout off one shape of
 every spare output, so that a later fix can reach it. The spares take
-9,943 um2, 1.38% of the standard-cell area.
+9,943 um2, 1.38% of the grade's standard-cell area.
 
 Clusters
 ^^^^^^^^
@@ -1276,9 +1318,9 @@ limit), the flop's clock and reset among them. A grid cluster has 23 such
 inputs and a control cluster 32. The latch's RESET_B is the one input tied
 high, by the cluster's tie-high cell. Every output is open.
 
-The release 1.2 fix built its register decode from NAND2 and NOR2 cells,
-held each new register bit with a multiplexer, and emptied five clusters
-near the register file. The control cluster therefore adds two multiplexers
+The metal-only fix of release 1.2 built its register decode from NAND2 and
+NOR2 cells, held each new register bit with a multiplexer, and emptied five
+clusters near the register file. The control cluster therefore adds two multiplexers
 and an AND-OR-invert cell to those of a grid cluster. An ``sg13g2_a22oi_1``
 would form a two-term select in one cell, but the script of a metal-only fix
 maps its functions onto the masters of the grid cluster alone, so the
@@ -1388,7 +1430,7 @@ its steps are coarse, because each area takes a whole number of grid cells.
 
 Only the 400 um grid stays within 1%, and a fix would then reach up to 377 um
 for a cluster, 25 fF more wire on each side of a spare at 0.17 fF per um. At
-7.407 ns a fix has 1.1 ns less cycle than at 8.51 ns. The release 1.2 fix
+7.407 ns a fix has 1.1 ns less cycle than at 8.51 ns. The metal-only fix
 also took cells from 20 of the 40 clusters and emptied five of them near the
 register file, so fewer clusters would leave it short of cells within reach.
 
@@ -1675,8 +1717,9 @@ enable logic of eight flops, and a smaller bank adds a branch to balance.
 Power target
 ~~~~~~~~~~~~
 
-The target follows from the measured power of release 1.2 (run r26) and
-from the gated banks above. For each bank, the saving is its flops times
+The target follows from the measured power of release 1.2 (run r26, on the
+metal-only layout and the RTL before the handshake mends) and from the gated
+banks above. For each bank, the saving is its flops times
 their closed share in the power window times a flop's clock energy and the
 clock frequency, plus the measured power of the release 1.2 clock buffers
 whose every sink is a flop of the bank, and of the logic that only the bank
@@ -1800,7 +1843,7 @@ Test
 ~~~~
 
 Shift opens every new gate through ``scan_en``, so the chains, their
-balance and the lockup latches are those of release 1.2. In capture a flop
+balance and the lockup latches follow the rules of release 1.2. In capture a flop
 behind a new gate loads D only when its gate's enable or ``scan_en`` is 1,
 holds its value when both are 0, and is unknown with an unknown enable. The
 capture model and the ATPG view of the project's test scripts use that rule,
