@@ -874,18 +874,25 @@ port reset drives its domain directly.
        dot output included, is reset after the fifth edge, so no record
        leaves from the sixth edge on. Both ports stay idle, and STATUS bit 6
        reads 0, until the clear has finished. The committed configuration
-       returns to its reset values until the next commit. The register file,
-       its pending commands and the TAP are unaffected. A load that was in
-       flight reports refused. rst_n clears MBIST_STATUS, which reads 0 until
-       the next start.
+       returns to its reset values until the next commit. A commit that the
+       clk side has taken and not applied is dropped, and an MBIST start that
+       it has taken never runs again. A COMMIT or start written more than
+       three clk cycles after rst_n falls and before the clear has finished
+       is taken after the release, and applied or run after the clear. A
+       load that was in flight reports refused. The register file, its
+       pending commands and the TAP are unaffected, except that their copies
+       of the clk domain's counters and status, MBIST_STATUS among them, read
+       0 until the first status update after the release (*Porlock-SLD
+       interface*, Registers). ERRORS is kept.
    * - presetn
      - The register file returns to its reset values and apb_pready is low
        until release. Decoding goes on with the last committed configuration.
        A load already taken by the clk side completes and its result is
-       discarded. Counters and status in the clk domain are kept.
+       discarded. Counters and status in the clk domain are kept, and the
+       first transfer after the release reads them.
    * - trst_n
      - The TAP returns to Test-Logic-Reset with IDCODE selected. An MBIST run
-       in progress completes, and its result stays readable.
+       in progress completes, and MBIST_STATUS keeps its value.
 
 Configuration commit
 ~~~~~~~~~~~~~~~~~~~~
@@ -1539,7 +1546,7 @@ in the cycles where nothing reads them, and the ports see the same values
 in every testbench run.
 
 A gate whose flops have an asynchronous reset also opens while its domain's
-reset is asserted (22 of the 53 gate statements of the RTL). In hardware the
+reset is asserted (21 of the 54 gate statements of the RTL). In hardware the
 reset acts without a clock, but a two-state simulation that starts with the
 reset already low gives these flops no reset edge, and they would take the
 reset only on a clock edge.
@@ -1683,7 +1690,7 @@ S = 33,280 (2 frames of 104 sweeps of 160 bins), D = 3,664, R = D + F =
      - 59, 18 or 19 each
      - MBIST
      - 0
-   * - The 11 gates of ``u_regfile``
+   * - The 12 gates of ``u_regfile``
      - pclk
      - 8 to 70
      - host writes
@@ -1793,6 +1800,13 @@ share of clock buffers that a bank has with other banks (2.3 mW if shared
 by sink count), the upper tree and the logic that several banks feed, and
 it does not count the power that a closed flop's D pin now takes when its
 data changes (at most about 1.2 mW), so the saving is a lower bound.
+
+The derivation read the release 2.0 netlist before the handshake mends. The
+mends add ``u_regfile.u_gate_commit_queue`` with 70 flops and one flop on
+each side of the status mirror, so release 2.0 now has 77 register clock
+gates and 4,192 gated flops (mirrors 328, register file and TAP 305). The
+new gate opens only for a COMMIT that waits, and the derivation was not run
+again.
 
 Outline
 ~~~~~~~
