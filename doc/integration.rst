@@ -9,19 +9,26 @@ and an IEEE 1149.1 TAP. There is one instance per chip. What the ports and
 registers do is given in *Porlock-SLD interface*, and the design itself in
 *Porlock-SLD specification*.
 
-The block is released as Porlock-SLD 1.2, a metal-only revision of release
-1.1, and release 1.3 adds a 135 MHz grade of it on the same outline and pins
-(see `135 MHz grade`_). Release 2.0, a new all-layer revision with gated
-register clocks on a smaller outline, follows (see `Release 2.0`_). Release 1.2 makes the minimum agreement of the consistency vote a
-setting (register VOTE, *Porlock-SLD interface*) and gives the ID register
-and IDCODE new values. Its layout is that of 1.1 with the change made on
-spare cells: every cell stands where it stood in 1.1, and only metal and via
-masks change (see `Release 1.2 layout`_). Release 1.1 kept the RTL of release
-1.0 and changed the layout: spare cells, a lockup latch after the
+The block is released as Porlock-SLD 1.2, and release 1.3 adds a 135 MHz
+grade of it on the same outline and pins (see `135 MHz grade`_). Release
+2.0, a new all-layer revision with gated register clocks on a smaller
+outline, follows (see `Release 2.0`_). Release 1.2 makes the minimum
+agreement of the consistency vote a setting (register VOTE, *Porlock-SLD
+interface*), gives the ID register and IDCODE new values and mends five
+faults of the register handshakes (*Porlock-SLD specification*, section
+Release 1.2). Its layout is its own, with the outline, power grid, supply
+taps and signal pins of release 1.1, so that it drops into the same chip
+floorplan, and every mask differs from 1.1. Release 1.1 kept the RTL of
+release 1.0 and changed the layout: spare cells, a lockup latch after the
 falling-edge TAP flops of chain 0, a scan enable tree built by region and
-decap cells in the rows. The figures of 1.2 come from the release runs r16
-and r17, which gave the same figures on the same masks, and those of 1.1 from runs r11 and r13 (commit 53e3494), marked with their
-run. A figure of release 1.0 is marked with its run, r08 or r09.
+decap cells in the rows.
+
+The figures of release 1.1 come from runs r11 and r13 (commit 53e3494), and
+a figure of release 1.0 is marked with its run, r08 or r09. Up to commit
+cec4e05, release 1.2 was a metal-only revision of the 1.1 layout, made from
+the RTL before the handshake mends (runs r16 and r17), and a figure of that
+layout is marked as the metal-only 1.2. The figures of the layout of release
+1.2 itself are given in the README and the run records.
 
 135 MHz grade
 -------------
@@ -32,7 +39,7 @@ registers, identification values and testbench of release 1.2 and a layout
 of its own on the same outline, with every pin and supply tap where release
 1.2 has it. Everything in this guide holds for both grades except where this
 section says otherwise. The figures of the grade come from run r23 (commit
-d820df4) unless marked otherwise.
+d820df4), on the RTL before the handshake mends, unless marked otherwise.
 
 Choosing a grade
 ~~~~~~~~~~~~~~~~
@@ -92,7 +99,7 @@ that power is held to the same 1.6% at the same taps.
    :header-rows: 1
 
    * - Figure
-     - Release 1.2
+     - Metal-only 1.2 (r17)
      - 135 MHz grade
    * - Power of the workload run, typical corner
      - 41.68 mW
@@ -111,7 +118,7 @@ that power is held to the same 1.6% at the same taps.
      - 1.68% (20.12 mV), 1.73% (20.70 mV)
 
 At 1.25 times the grade's power each rail carries about 49.3 mA over its
-eight taps, against 43.4 mA for release 1.2.
+eight taps, against 43.4 mA for the metal-only 1.2.
 
 Timing views of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -147,8 +154,8 @@ within the tolerance of 20 ps.
 Test of the grade
 ~~~~~~~~~~~~~~~~~
 
-The grade has eight chains of 748 flops, stitched by its own placement, so
-they hold other flops in another order than those of release 1.2. Each chain
+The grade has eight chains, stitched by its own placement, so they hold
+other flops in another order than those of release 1.2. Each chain
 has a lockup latch where it changes clock, and chain 0 begins with the
 falling-edge flops of the TAP, as in release 1.2. The chain and test-port
 description of the grade is ``test/porlock_chains.txt`` and
@@ -160,7 +167,7 @@ release 1.2 (shift at 25 MHz, capture at 50 MHz).
    :header-rows: 1
 
    * - Figure
-     - Release 1.2
+     - Metal-only 1.2 (r16)
      - 135 MHz grade
    * - Patterns (chain test, scan, macro steps)
      - 1,202 (2, 1,074, 126)
@@ -207,28 +214,21 @@ all 5,984 flops and passed the macro patterns in every order.
 Spare cells of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade holds the 40 clusters of release 1.1 on the same grid, each with a
-lockup latch beside its flop, and five more clusters with three multiplexers
-and two AND-OR-invert cells each, at the APB pins, the TAP pins and the
-register file, control and TAP logic: 45 clusters, 465 spare gates, flops
-and latches, 9,943 um2 or 1.38% of the cells (*Porlock-SLD specification*,
-section Spare cells of the 135 MHz grade). Metal2 and Metal3 are blocked
-over one shape of every spare output, in the database only, and the
-project's spare access check (``make spare-access``) finds a via landing on
-every one of the 1,590 spare pins. A metal-only fix of the grade must delete
-the blockage over each output that it connects before it routes. The ECO
-script of release 1.2 predates the blockages and does not do that.
+The grade has the spare plan of release 1.2 (see `Spare cells`_), and the
+project's spare access check found a via landing on every one of its 1,590
+spare pins.
 
 Release 2.0
 -----------
 
 Release 2.0 is a new all-layer revision of release 1.2 for the next
 tape-out. It gates the clocks of the register banks that are idle for most
-cycles, which brings the workload power at 117.5 MHz from 41.68 mW to about
-18.5 mW, and it takes a smaller outline. Its ports, registers, function,
-clocks, modes, budgets and testbench are those of release 1.2, and
-everything in this guide holds for it except where this section says
-otherwise. Its figures come from runs r27 and r28 (commit 11af754).
+cycles, which brings the workload power at 117.5 MHz from the 41.68 mW of
+the metal-only 1.2 to about 18.5 mW, and it takes a smaller outline. Its
+ports, registers, function, clocks, modes, budgets and testbench are those
+of release 1.2, and everything in this guide holds for it except where this
+section says otherwise. Its figures come from runs r27 and r28 (commit
+11af754), on the RTL before the handshake mends.
 
 Telling the revisions apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -277,7 +277,7 @@ Power
 ~~~~~
 
 The sign-off power check gives 18.45 mW on the densest-dot workload at
-117.5 MHz and the typical corner (release 1.2: 41.68 mW). The clock power
+117.5 MHz and the typical corner (metal-only 1.2: 41.68 mW). The clock power
 falls from 10.60 to 4.97 mW, the flops from 25.71 to 9.15 mW and the logic
 from 3.46 to 2.43 mW, while the macros stay at 1.91 mW. The detector and
 the pixel input are not gated and take about 6 mW of what is left. At that
@@ -287,9 +287,10 @@ of each rail as sources, against the limit of 1.6%.
 Test
 ~~~~
 
-The chains, their order by placement, their balance (8 chains of 748 flops)
-and the lockup latches follow the same rules as in release 1.2, and shift
-opens every gate. In capture, the 76 new register clock gates take
+The chains, their order by placement, their balance (eight chains within
+one flop of each other) and the lockup latches follow the same rules as in
+release 1.2, and shift opens every gate. In capture, the 76 new register
+clock gates take
 ``scan_en`` as test enable, so a flop behind a closed gate holds its value:
 the tester program of release 2.0 expects that, and a program of release
 1.2 fails on a release 2.0 chip. The test modes and timeplates are those of
@@ -306,7 +307,7 @@ of its 39 example faults as listed (33 detected, 6 undetectable).
 
    * - Figure
      - Release 2.0
-     - Release 1.2
+     - Metal-only 1.2 (r16)
    * - Stuck-at faults
      - 259,822
      - 294,024
@@ -329,7 +330,8 @@ of its 39 example faults as listed (33 detected, 6 undetectable).
      - 92.70%
      - 93.78%
 
-The test coverage of release 2.0 is 0.50 points below that of release 1.2,
+The test coverage of release 2.0 is 0.50 points below that of the metal-only
+1.2,
 because its fault list is 12% shorter (the enable multiplexers and their
 easy faults are gone) while about as many faults are left undetected. By
 class, faults shown by no pattern rose from 150 to 471, faults that reach
@@ -340,15 +342,11 @@ several flops fell from 3,662 to 2,825. Faults that reach clock gate enables
 or resets with an unknown value, which are not analysed, rose from 53 to
 346, because the new gates' enables take part in capture.
 
-Spare cells
-~~~~~~~~~~~
+Spare cells of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.0 has the spare plan of the 135 MHz grade: 465 cells in 45
-clusters, a lockup latch in each cluster with a flop, and routing blockages
-on Metal2 and Metal3 over every spare output, so that all 1,590 spare pins
-have access. As in the grade, the blockages stand in the database only, and
-a metal-only revision must delete the blockage over each output that it
-connects.
+Release 2.0 has the spare plan of release 1.2 (see `Spare cells`_), and the
+spare access check found a via landing on every one of its 1,590 spare pins.
 
 Outline and neighbours
 ----------------------
@@ -366,10 +364,10 @@ TopMetal1.
    * - Core
      - 2,129.76 x 1,421.28 um, 3,026,985 um2
      - 4,437 sites of 0.48 um by 376 rows of 3.78 um, width over height
-       1.50. The 12 macros (1,001,461 um2) and the routed cell area of run
-       r13 (716,576 um2, the spare cells included) fill 56.8% of it
-       (56.76%), against the specification's 56%. Release 1.0 filled
-       56.41% (run r08).
+       1.50. In release 1.1 the 12 macros (1,001,461 um2) and the routed
+       cell area (716,576 um2 in run r13, the spare cells included) fill
+       56.8% of it (56.76%), against the specification's 56%. Release 1.0
+       filled 56.41% (run r08).
    * - Margins
      - 10.08 um east and west, 11.34 um north and south
      - 21 sites and 3 rows, which keep the tracks on the cells' grid
@@ -427,8 +425,10 @@ edge, where the pins stand on a pitch of 0.96 um. Each supply tap is 8 um
 long.
 
 The pin order along the edges differs from that of release 1.0, because
-the pins follow the placement of the cells that they drive or load. Take the
-positions of release 1.1 from these tables or from the LEF of its hand-off.
+the pins follow the placement of the cells that they drive or load. Release
+1.2 and the grade fix every signal pin where release 1.1 has it, so the
+tables hold for all three. Take the positions from these tables or from the
+LEF of the hand-off.
 
 ``apb_pwdata[31:21]`` are pins of the block, but no register field reads
 them. ``tap_tdo_en`` is high in Shift-IR and Shift-DR, while ``tap_tdo``
@@ -484,7 +484,7 @@ The drops of the chip grid and of the block add, so the 2% is shared
 between them. The limit of the block itself is 1.6% at the power of the
 workload run, which is 2% at 1.25 times that power.
 
-The sign-off of run r13 measured the block from ideal sources at the eight
+The sign-off of run r13 measured release 1.1 from ideal sources at the eight
 taps of each rail, with the activity of the workload run (a densest-dot
 frame) at 1.2 V. The block drew 41.61 mW at the typical corner in that run, a
 mean current of 34.7 mA in each rail. The worst VDD drop lay at a cell near
@@ -512,10 +512,12 @@ The scaled rows multiply the measured drop by 1.25 (3.53 mV x 1.25 =
 4.41 mV for VDD, 2.11 mV x 1.25 = 2.64 mV for VSS), and the last row
 subtracts that from 2% of 1.2 V (24 mV - 4.41 mV = 19.59 mV, 24 mV - 2.64 mV
 = 21.36 mV). This assumes that the drop grows in proportion to the power, as
-it does in a static analysis of a resistive grid. The chip grid must
-therefore keep every tap within 1.63% (VDD) and 1.78% (VSS) of the supply
-while the block draws 1.25 times 34.7 mA, about 43.4 mA per rail, spread over
-the eight taps of the rail.
+it does in a static analysis of a resistive grid. With release 1.1 the chip
+grid must therefore keep every tap within 1.63% (VDD) and 1.78% (VSS) of the
+supply while the block draws 1.25 times 34.7 mA, about 43.4 mA per rail,
+spread over the eight taps of the rail. Take the share of another layout the
+same way from its own drop and power, which the README gives for release
+1.2, `Power and supply`_ for the grade and `Power`_ for release 2.0.
 
 Decoupling
 ~~~~~~~~~~
@@ -583,7 +585,8 @@ Liberty models carry the clock tree delay in their arcs, so a chip timing
 run with them accounts for it. If your clock tree treats a clock port of the
 block as a sink, you can give that port a pin insertion delay equal to the
 mean arrival below, which lets the tree align your registers with those of
-the block.
+the block. The arrivals below are those of release 1.1, and the sign-off's
+clock check of each layout gives its own.
 
 .. list-table::
    :header-rows: 1
@@ -616,8 +619,8 @@ fast corner. In the sign-off of run r13 the pclk and tck port registers saw
 it 0.020 ns and 0.027 ns before the clk port registers. Any skew that your
 chip adds between the clk, pclk and tck ports in the test modes falls on
 those paths, whose worst hold slack was 0.089 ns at the fast corner in shift
-in run r13 (from tck to clk). Feed the three ports from one point with matched delays in the test
-modes.
+in run r13 (from tck to clk). Feed the three ports from one point with
+matched delays in the test modes.
 
 Resets
 ------
@@ -742,10 +745,11 @@ them. ``test_mode`` is held constant in every mode.
 
 ``scan_en`` is held constant in func, mbist and shift, and timed in capture
 with the tester's quarter period (an input delay of 5 ns against clk),
-because it falls before and rises after each capture period. It reaches the
-5,976 scan flops and the 12 macro enable gates through a tree of 858 buffers
-in 5 levels, which the layout builds by region before the placement repairs
-(*Layout flow*, section Scan enable tree). Release 1.0 had 1,152 buffers and
+because it falls before and rises after each capture period. It reaches
+every scan flop and the 12 macro enable gates through a tree of buffers,
+which the layout builds by region before the placement repairs (*Layout
+flow*, section Scan enable tree). In release 1.1 the tree has 858 buffers in
+5 levels to 5,976 scan flops, and release 1.0 had 1,152 buffers and
 inverters in 17 levels, because the repairs had hung each group of eight
 loads behind a buffer that also drove the next group. The project's target
 check requires that every scan flop gets ``scan_en`` through buffers only and
@@ -841,51 +845,27 @@ Scan
 
 Every flop of the block is in one of eight chains, from ``scan_in[i]`` to
 ``scan_out[i]``, stitched in placement order after the first global
-placement.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chain
-     - Flops
-     - Lockup latches
-     - Clocks, in shift order
-     - Shift clocks
-   * - 0
-     - 748
-     - 1
-     - tck falling edge, clk
-     - 748
-   * - 1 to 6
-     - 748 each
-     - 0
-     - clk
-     - 748
-   * - 7
-     - 748
-     - 2
-     - clk, pclk, tck
-     - 748
-
-These are the chains of release 1.2. The eight spare flops that the ECO
-takes join a segment of their own clock: the four pclk flops join chain 7,
-and the four clk flops chains 0 to 3. Three clk flops of chain 7 move into
-chains 4 to 6, so that every chain holds 748 flops, one more than in
-release 1.1, and no lockup latch is added. A lockup latch sits at each change of
-clock domain or edge along a chain, clocked by the launching flop's clock, so
-the bit is held for half a cycle.
+placement. The lengths of the chains differ by one flop at most. Release 1.2
+has 6,061 flops, 757 or 758 a chain, and release 1.1 has 5,976, 747 a chain.
+Chain 0 begins with the three falling-edge flops of the TAP. A lockup latch
+sits at each change of clock domain or edge along a chain, clocked by the
+launching flop's clock, so the bit is held for half a cycle. Which flops and
+clocks each chain holds follows the placement, so it differs between the
+layouts. Take it from the chain list of the hand-off of the layout that the
+chip holds (``test/porlock_chains.txt``).
 
 Every period of the tester clock begins with its rising edge. Force the
 inputs in the first quarter of the period after the rising edge and strobe
 the outputs in the last quarter, before the next rising edge. The netlist
-testbenches and the pattern set force at 1/8 of the period and strobe at 7/8.
-The three falling-edge TAP flops stand at the head of chain 0, and the lockup
-latch after them holds the last one's bit through its falling edge until the
-first rising-edge flop takes it. Every chain therefore shifts in 748 clocks,
-one for each flop, and a full load takes 748 shift clocks (29.92 us at
-40 ns). The capture of every flop reaches ``scan_out``. In release 1.0 chain 0
-had no latch at that step, shifted in 746 clocks, and the first falling edge
-of the unload overwrote the capture of ``u_tap.released_n``.
+testbenches and the pattern set force at 1/8 of the period and strobe at
+7/8. The three falling-edge TAP flops stand at the head of chain 0, and the
+lockup latch after them holds the last one's bit through its falling edge
+until the first rising-edge flop takes it. Every chain therefore shifts in
+as many clocks as it holds flops, and a full load of release 1.2 takes 758
+shift clocks (30.32 us at 40 ns). The capture of every flop reaches
+``scan_out``. In release 1.0 chain 0 had no latch at that step, shifted in
+746 clocks, and the first falling edge of the unload overwrote the capture
+of ``u_tap.released_n``.
 
 A pattern step loads all chains with ``scan_en`` high on the 40 ns shift
 clock, then runs one or two capture periods, and unloads while the next step
@@ -906,31 +886,31 @@ address bit shows in the unload of the read. A read takes two capture
 periods in a row. Every step loads every chain in full, captures and
 unloads, so no pattern relies on an earlier one and you can apply any subset
 in any order without a reset between them. The steps of one pattern must run
-in their order. The 12 patterns take 94,996 shift and 138 capture clocks,
-about 3.8 ms at these periods.
+in their order. The 12 patterns take 127 loads of the longest chain and 138
+capture clocks, about 3.9 ms at these periods in release 1.2.
 
 .. list-table::
    :header-rows: 1
 
-   * - Simulation of the 1.2 netlist of run r16
-     - Result
+   * - Netlist simulation
+     - Passes when
    * - Scan shift through all eight chains
-     - PASS. Every chain shows its stream after 748 clocks, with 1,068 bits
-       compared on each chain and no mismatch. No macro is enabled on any
-       of the 1,816 shift clocks.
+     - Every chain shows its stream after as many clocks as it holds flops,
+       and no macro is enabled on any shift clock
    * - Capture observation, 20 loads whose expected unload differs from
        the load at every bit
-     - PASS. The capture of each of the 5,984 flops reaches ``scan_out``.
-       On the netlist of release 1.0 the same run fails at
-       ``u_tap.released_n``.
+     - The capture of every flop reaches ``scan_out``. On the netlist of
+       release 1.0 the run fails at ``u_tap.released_n``
    * - Capture patterns in file order, reversed, shuffled (seed 7) and the
        last pattern alone, each from an unknown start
-     - PASS. The same unloads in all four orders, with 688,911 bits compared
-       in file order and no mismatch.
+     - The unloads are the same in all four orders, with no mismatch
    * - Capture patterns with ``lb2`` address bit 4 stuck at 1
-     - Only the ``lb2`` pattern fails.
+     - Only the ``lb2`` pattern fails
    * - Capture patterns with ``drb3`` address bit 0 stuck at 0
-     - Only the ``drb3`` pattern fails.
+     - Only the ``drb3`` pattern fails
+
+The results of each layout are in its run records, those of the metal-only
+1.2 netlist in run r16.
 
 Production patterns
 ~~~~~~~~~~~~~~~~~~~
@@ -943,7 +923,7 @@ above (force at 1/8, strobe at 7/8):
 .. list-table::
    :header-rows: 1
 
-   * - Part (run r16)
+   * - Part
      - Patterns
      - What each one does
    * - Chain test
@@ -951,7 +931,7 @@ above (force at 1/8, strobe at 7/8):
      - Loads 0011 into every chain with ``scan_en`` high and unloads it, with
        no capture
    * - Scan patterns
-     - 1,074
+     - As the pattern generator finds them
      - Loads all chains, forces the primary inputs, captures once in a 20 ns
        period and unloads while the next pattern loads
    * - Macro capture patterns
@@ -959,68 +939,39 @@ above (force at 1/8, strobe at 7/8):
      - Writes and reads every macro through its functional port, as in the
        capture simulations above, a read in two capture periods
 
-Every pattern loads all eight chains in 748 shift clocks of 40 ns. The whole
-program takes 36.02 ms at these periods, of which 32.19 ms for the scan
-patterns.
+Every pattern loads all eight chains in as many shift clocks of 40 ns as the
+longest chain holds flops. The summary gives the count of each part, the
+test time, the masked bits and the fault classes of the program.
 
 The expected responses assume nothing that the block does not guarantee. A
 macro's read data in capture is unknown unless the pattern has written it,
 so every scan bit and output whose good value depends on it is masked, and
-never predicted as 0. The program masks 629,175 expected bits, 0 to 954 a
-pattern.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Class (run r16)
-     - Scan patterns alone
-     - Whole program
-   * - Detected
-     - 268,934
-     - 275,724
-   * - Proven undetectable
-     - 9,580
-     - 9,580
-   * - Not detected
-     - 7,699
-     - 8,482
-   * - Not analysed
-     - 7,811
-     - 238
-   * - All faults
-     - 294,024
-     - 294,024
-   * - Test coverage
-     - 97.22%
-     - 97.02%
-   * - Fault coverage
-     - 91.47%
-     - 93.78%
+never predicted as 0.
 
 The faults are the uncollapsed stuck-at faults of every pin of every
-standard cell, the spare cells that release 1.2 uses among them and the
-unused ones (1,482 faults) left out. The test coverage is detected faults
-over the analysed faults less the proven undetectable ones, and the fault
-coverage detected over all faults. Both belong to the written, masked
-program: they come from a fault simulation of every fault against the
+standard cell, with the unused spare cells left out. The test coverage is
+detected faults over the analysed faults less the proven undetectable ones,
+and the fault coverage detected over all faults. Both belong to the written,
+masked program: they come from a fault simulation of every fault against the
 patterns as written to the STIL file. The project's own fault simulator
 grades the chain test, on which scan enable pins stuck at 0 break the shift,
 and the macro patterns, through the word that a later capture reads back,
-where the ATPG tool can't. Test coverage is lower for the whole program than
-for the scan patterns alone because the faults that the scan patterns leave
-not analysed, and so outside its denominator, are graded on the whole
-program, and some of them stay not detected. On the 1.1 netlist the written
-program of 1.1, 1,050 scan patterns, had 97.20% test and 91.46% fault
-coverage (run r13). How the program is made and graded is described in
+where the ATPG tool can't. The test coverage of the whole program can be
+lower than that of the scan patterns alone, because the faults that the scan
+patterns leave not analysed, and so outside its denominator, are graded on
+the whole program, and some of them stay not detected. The program of the
+metal-only 1.2 netlist (run r16) had 97.02% test and 93.78% fault coverage,
+against 97.22% and 91.47% for its scan patterns alone, and the written
+program of 1.1, 1,050 scan patterns, had 97.20% and 91.46% (run r13).
+How the program is made and graded is described in
 *Stuck-at scan test*.
 
-The program was simulated on the final netlist without physical cells, with
-the kit's cell and SRAM models, and every unmasked bit of its 903,304
-periods matched (6,688,429 bits). Stuck-at faults injected at cell pins of
-the detector, linker, codebook lookup, vote, APB, TAP and MBIST logic, and
-six in the spare cells that release 1.2 uses, each made it fail at its
-listed pattern, and six proven undetectable ones did not (*Netlist
-simulations*, section Pattern set).
+The hand-off simulates the program on the final netlist without physical
+cells, with the kit's cell and SRAM models, and fails on any unmasked bit
+that does not match. Stuck-at faults injected at cell pins of the detector,
+linker, codebook lookup, vote, APB, TAP and MBIST logic must each make it
+fail at its listed pattern, and proven undetectable ones must not
+(*Netlist simulations*, section Pattern set).
 
 MBIST
 -----
@@ -1045,10 +996,10 @@ you must load it again before decoding.
      - 32 bits: done (31), pass (30), refused (29), running (28), fail map
        (27:16), clk cycles from start to done (15:0)
 
-In run r16 MBIST on the 1.2 netlist took 13,343 clk cycles with fail map
-000, against the specification's limit of 40,000, as in release 1.1. A second run, with bit 5
-of the read data of ``cb1`` stuck at 0, reported fail map 200, which flags
-``cb1`` alone.
+MBIST takes 13,343 clk cycles with fail map 000 in the netlist runs of
+release 1.1, the metal-only 1.2, the grade and release 2.0, against the
+specification's limit of 40,000. A second run, with bit 5 of the read data
+of ``cb1`` stuck at 0, reports fail map 200, which flags ``cb1`` alone.
 *Porlock-SLD MBIST access* gives the conditions for a start in section
 Conditions, the tck cycles of each TAP step in section TAP step lengths, and
 a sequence that a tester can apply in section Minimal tester sequence. The
@@ -1057,23 +1008,39 @@ fail map bits are listed in *Porlock-SLD interface*, section TAP.
 Spare cells
 -----------
 
-Forty clusters of spare cells are placed for fixes that change metal only,
-7,112 um2 or 1.0% of the standard-cell area. Each cluster stands on one row,
-47.04 um long, and holds, from west to east, two ``sg13g2_inv_2``, two
-``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, an ``sg13g2_a21oi_2``, an
-``sg13g2_mux2_2``, an ``sg13g2_sdfrbpq_1`` and three ``sg13g2_tielo``. Every
-input, the flop's clock and reset among them, is tied low by the cluster's
-own tie cells, and every output is open. To use a cell, cut its inputs from
-the tie net and wire them on the upper metals. The cells are named
-``spare_C_I`` and the tie cells ``spare_C_tie_K``, for cluster C, and the
-final DEF gives their places. The spare flops are in no scan chain and no
-clock tree.
+Release 1.2, the 135 MHz grade and release 2.0 hold 45 clusters of spare
+cells for fixes that change metal only, 465 cells and 9,943 um2
+(*Porlock-SLD specification*, section Spare cells of the 135 MHz grade). No
+layout of the build uses a spare cell. Forty grid clusters stand as in
+release 1.1, each on one row, 56.64 um long, and hold, from west to east, two
+``sg13g2_inv_2``, two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, an
+``sg13g2_a21oi_2``, an ``sg13g2_mux2_2``, an ``sg13g2_sdfrbpq_1``, an
+``sg13g2_dllrq_1`` lockup latch, three ``sg13g2_tielo`` and an
+``sg13g2_tiehi``. Five control clusters, with two AND-OR-invert cells, three
+multiplexers and four tie-low cells each, stand at the APB pins, the TAP
+pins and the register file, control and TAP logic. Every input, the flop's
+clock and reset among them, is tied low by the cluster's own tie cells,
+except the latch's RESET_B, which is tied high, and every output is open.
+The spare flops and latches are in no scan chain and no clock tree.
+
+To use a cell, cut its inputs from the tie net and wire them on the upper
+metals. The cells are named ``spare_C_I``, the latch ``spare_C_lockup`` and
+the tie cells ``spare_C_tie_K`` and ``spare_C_tie_high``, for cluster C, and
+the final DEF gives their places. Metal2 and Metal3 are blocked over one
+shape of every spare output, in the database and the DEF only, so that no
+wire covers it. A fix must delete the blockage over each output that it
+connects before it routes. To put a spare flop into a chain of another
+clock, put its cluster's latch ahead of it (*Porlock-SLD specification*,
+section Lockup latch). The project's spare access check (``make
+spare-access``) finds a via landing on every one of the 1,590 spare pins of
+the grade (run r23), of release 2.0 (run r27) and of the first own layout of
+release 1.2 (run r29).
 
 .. list-table::
    :header-rows: 1
 
    * - Area
-     - Clusters
+     - Grid clusters
      - Every point within
    * - Band A
      - 16 (8 x 2)
@@ -1092,136 +1059,21 @@ clock tree.
      - 204 um
 
 The distance is the Manhattan distance from any point of the area to the
-nearest cluster's centre. The spare cells raise the utilization from 56.41%
-to 56.8%.
-
-Release 1.2 layout
-~~~~~~~~~~~~~~~~~~
-
-Release 1.2 uses 101 of the 360 spare cells: 29 inverters, 20 NAND2, 26
-NOR2, 8 AND-OR-invert, 10 multiplexers and 8 flops. Three tie-low nets of
-the spare clusters also tie the inputs of the old flag logic, which drives
-nothing in 1.2. The table gives every cluster that the change uses, with
-the cells used and the cells left. The other 20 clusters are untouched, and
-each still holds two inverters, two NAND2, two NOR2, an AND-OR-invert, a
-multiplexer and a flop. Start a later fix from the cells left here.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cluster
-     - Used by release 1.2
-     - Left
-   * - 1
-     - 1 inv, 1 nand2, 2 nor2, 1 a21oi
-     - 1 inv, 1 nand2, 1 mux2, 1 flop
-   * - 4
-     - 1 nor2, 1 a21oi
-     - 2 inv, 2 nand2, 1 nor2, 1 mux2, 1 flop
-   * - 6
-     - 2 inv, 2 nand2, 2 nor2, 1 a21oi
-     - 1 mux2, 1 flop
-   * - 7
-     - 2 inv, 1 nand2, 2 nor2
-     - 1 nand2, 1 a21oi, 1 mux2, 1 flop
-   * - 8
-     - 2 inv
-     - 2 nand2, 2 nor2, 1 a21oi, 1 mux2, 1 flop
-   * - 9
-     - 2 inv, 2 nand2
-     - 2 nor2, 1 a21oi, 1 mux2, 1 flop
-   * - 10
-     - 1 nor2
-     - 2 inv, 2 nand2, 1 nor2, 1 a21oi, 1 mux2, 1 flop
-   * - 11
-     - 2 inv
-     - 2 nand2, 2 nor2, 1 a21oi, 1 mux2, 1 flop
-   * - 13
-     - 2 inv, 2 nand2, 2 nor2, 1 a21oi, 1 mux2, 1 flop
-     - none
-   * - 15
-     - 1 mux2
-     - 2 inv, 2 nand2, 2 nor2, 1 a21oi, 1 flop
-   * - 18
-     - 2 inv, 1 mux2
-     - 2 nand2, 2 nor2, 1 a21oi, 1 flop
-   * - 19
-     - 2 inv, 1 nand2, 2 nor2, 1 mux2, 1 flop
-     - 1 nand2, 1 a21oi
-   * - 20
-     - 1 inv, 2 nand2, 2 nor2, 1 a21oi, 1 mux2, 1 flop
-     - none, 1 inv without pin access
-   * - 21
-     - 2 inv, 2 nand2, 2 nor2, 1 a21oi, 1 mux2, 1 flop
-     - none
-   * - 30
-     - 2 nor2, 1 mux2, 1 flop
-     - 2 inv, 2 nand2, 1 a21oi
-   * - 32
-     - 2 inv, 2 nand2, 2 nor2, 1 a21oi, 1 mux2, 1 flop
-     - none
-   * - 33
-     - 2 inv, 2 nand2, 2 nor2, 1 a21oi, 1 mux2, 1 flop
-     - none
-   * - 34
-     - 2 inv, 1 nand2, 2 nor2, 1 flop
-     - 1 nand2, 1 a21oi, 1 mux2 without pin access
-   * - 35
-     - 2 inv, 2 nand2, 2 nor2
-     - 1 a21oi, 1 flop, 1 mux2 without pin access
-   * - 36
-     - 1 inv, 1 mux2
-     - 1 inv, 2 nand2, 2 nor2, 1 a21oi, 1 flop
-
-Four spare cells are left out of every fix because the 1.1 wiring above
-them leaves no way into their output pin: the multiplexers of clusters 12,
-34 and 35 and one inverter of cluster 20. A fix that needs them must move
-other nets.
-
-The change used no cell beyond the spares within reach, and every part of it
-met timing. The tightest path is the new flag rule, which follows the
-vote's agreement terms by two gates and sits in the cluster beside the
-record register. What the next layout's spare plan needs, from this ECO:
-
-- More multiplexers and AND-OR-invert cells near the register file and the
-  control. The APB decode took the NAND2 and NOR2 of nine clusters and the
-  holding multiplexers of eight.
-- Clusters near the APB ports, whose input buffers drive long nets with
-  little capacitance left, and near the TAP.
-- Routing blockages over the spare outputs, so that the wiring of the
-  layout can't cover them.
-- A spare lockup latch in each cluster that holds a flop, so that a spare
-  flop of one clock can join a chain of another.
-
-The metal that the ECO changes, from a comparison of the 1.1 and 1.2 GDS
-layer by layer (run r16):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Masks
-     - Changed in release 1.2
-   * - Metal2, Metal3, Metal4, Metal5, TopMetal1
-     - Yes
-   * - Via1, Via2, Via3, Via4, TopVia1
-     - Yes
-   * - Metal1, TopVia2, TopMetal2
-     - No
-   * - Every base layer (Activ, GatPoly, Cont, nSD, pSD, NWell and the
-       rest)
-     - No
-
-A new mask set therefore needs ten metal and via masks.
+nearest grid cluster's centre. Release 1.1 holds the 40 grid clusters alone,
+47.04 um long without the latch and the tie-high cell, 7,112 um2 or 1.0% of
+its standard-cell area, with no blockages. They raise its utilization from
+56.41% to 56.8%.
 
 Hand-off views
 --------------
 
 ``make handoff``, run after ``make signoff``, writes the views of the release
-1.2 layout into ``build/porlock-eco/handoff/``, and simulates the tester
+1.2 layout into ``build/porlock-12/handoff/``, and simulates the tester
 program on its simulation netlist. It then writes the same views of the
-135 MHz grade into ``build/porlock-135/handoff/`` (see `135 MHz grade`_).
-Take the views of the grade that the chip holds, its tester program above
-all, because the two layouts have different scan chains.
+135 MHz grade into ``build/porlock-135/handoff/`` (see `135 MHz grade`_) and
+of release 2.0 into ``build/porlock-2/handoff/``. Take the views of the
+layout that the chip holds, its tester program above all, because the
+layouts have different scan chains.
 
 .. list-table::
    :header-rows: 1
@@ -1268,83 +1120,70 @@ at the slow corner and hold at the fast one. Use func for functional timing
 (mbist has the same constraints) and shift and capture for the test modes
 with the tester clocks above. If your flow applies RC corners, scale the
 nominal parasitics with your own factors for the slow and the fast corner.
-Sign-off of release 1.2 gave these slacks on the flat block (runs r16 and
-r17), with those of release 1.1 (runs r13 and r17) beside them.
+Sign-off gave these slacks on the flat block of release 1.1 (runs r13 and
+r17). Those of release 1.2 and release 2.0 are in the README and their run
+records, and those of the grade in `Timing views of the grade`_.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
-     - Setup, slow
-     - Hold, fast
      - Setup, slow, 1.1
      - Hold, fast, 1.1
    * - func
-     - +0.547 ns
-     - +0.080 ns
      - +0.571 ns
      - +0.076 ns
    * - mbist
-     - +0.547 ns
-     - +0.080 ns
      - +0.571 ns
      - +0.076 ns
    * - shift
-     - +6.689 ns
-     - +0.066 ns
      - +6.693 ns
      - +0.069 ns
    * - capture
-     - +2.348 ns
-     - +0.066 ns
      - +2.363 ns
      - +0.069 ns
 
-In shift and capture the recovery of ``u_tap.tap_tdo_en`` from ``trst_n``
-at the slow corner has +2.986 ns in 1.2 and +3.106 ns in 1.1. The
-sign-off record counts it with the setup figures, so its shift figure is
-+2.986 ns.
+In shift and capture the sign-off record counts the recovery of
+``u_tap.tap_tdo_en`` from ``trst_n`` at the slow corner with the setup
+figures, so its shift figure of release 1.1 is that recovery, +3.106 ns.
 
-Each of the eight Liberty models was compared with the flat block in the
-same mode and corner, port by port, and all eight were within the tolerance
-of 20 ps. The largest difference on the 1.2 layout was 4.8 ps (run r16), and
-6.7 ps on that of 1.1 (run r13). Ports bounded
-only by a ``set_max_delay`` (the resets in every mode, and ``scan_in`` and
-``scan_out`` in func and mbist) are listed by the comparison but not held to
-the tolerance, so keep those bounds in your constraints rather than taking
-them from the model.
+The hand-off compares each of the eight Liberty models with the flat block
+in the same mode and corner, port by port, and fails on a difference over
+20 ps. The largest difference was 6.7 ps on release 1.1 (run r13). Ports
+bounded only by a ``set_max_delay`` (the resets in every mode, and
+``scan_in`` and ``scan_out`` in func and mbist) are listed by the comparison
+but not held to the tolerance, so keep those bounds in your constraints
+rather than taking them from the model.
 
 Open items and estimates
 ------------------------
 
 Utilization, the timing of ``scan_en``, the order of the capture patterns,
-the capture of every scan flop, the tester program and the metal-only
-revision are settled in runs r11, r13, r16 and r17 and the sections above.
-The release run r17 signed both releases off with the release bars in one
-``make signoff`` from a clean checkout, and made the hand-off after it
-(``runs/r17-release.rst``). Its ``scan_enable`` target still counted the
-5,976 scan flops of release 1.1 and left out the 8 spare flops that the ECO
-joined to the chains; the target now counts every flop in a chain, and the
-release run r18 repeated r17 on a clean checkout of 5a117c4 with it: the
-same results and figures, and 5,984 of 5,984 flops on the scan-enable tree
-(``runs/r18-release.rst``). These items remain:
+the capture of every scan flop and the tester program of release 1.1 are
+settled in runs r11 and r13 and the sections above, and the release runs
+r17, r18 and r24 signed release 1.1 off with the release bars from a clean
+checkout. The own layout of release 1.2 was first run in run r29, on the RTL
+before the handshake mends, and that record lists what it did not run, the
+whole sign-off, the hand-off and the tester program among them. These items
+remain:
 
 - The drop at 1.25 times the workload power, and the share left to the
   chip grid, are scaled from the analysis at the workload power. The power
   itself is that of the typical corner with the workload run's activity.
 - ``porlock_slow.spef`` and ``porlock_fast.spef`` hold one nominal
   extraction. No slow or fast parasitics exist for the block.
-- Of the 294,024 stuck-at faults of the 1.2 netlist, 8,482 are not
-  detected by the tester program and 238 are not analysed, and both count
-  against the fault coverage of 93.78%. Most of the not detected faults
+- Of the 294,024 stuck-at faults of the metal-only 1.2 netlist (run r16),
+  8,482 were not detected by its tester program and 238 not analysed, and
+  both counted against its fault coverage of 93.78%. Most of the not
+  detected faults
   reach only macro inputs, which the word that each macro pattern reads
   back does not show (3,202), or are scan enable pins stuck at 0 that the
   chain test does not show, mostly of flops whose input reads later bits of
   their own chain (2,328) or with several flops held (1,334). The faults of
   the macros themselves are left to MBIST, and those of the unused spare
   cells are left out.
-- The mutation check of release 1.2 draws other mutants from the patched
-  RTL than that of 1.1, and two survive: bit 0 of the reset value of
+- In run r17 the mutation check of release 1.2 drew other mutants from the
+  patched RTL than that of 1.1, and two survived: bit 0 of the reset value of
   ``round_robin`` inverted, and ``drb0.idle_clocks[1]`` stuck at 0 in the
   enable of the macro clock gate. Neither can change a port. The macro
   clock proof covers the idle-clock mutants, and an induction at the
@@ -1357,7 +1196,8 @@ same results and figures, and 5,984 of 5,984 flops on the scan-enable tree
   gave no answer within 4,800 s.
 - The sign-off command's comparison of the netlist with the RTL leaves the
   next states of four registers, ``u_detector.u_symbol.size[1]`` to
-  ``[4]``, to 64 random runs of 20,000 cycles, in both releases. The
+  ``[4]``, to 64 random runs of 20,000 cycles, in releases 1.1 and 1.2 in
+  run r17. The
   project's own proof of the synthesis netlist against the RTL (``make
   equivalence``, and ``make eco-equivalence`` for 1.2) and the sign-off's
   full proof of the final netlist against the synthesis netlist cover them.
@@ -1367,37 +1207,36 @@ same results and figures, and 5,984 of 5,984 flops on the scan-enable tree
   commit d820df4, 7 s). CI runs the grade's lock, design and bench checks
   on the release 1.2 sources, and neither places the grade nor proves a
   netlist of it.
-- Four spare cells have no access to their output pin under the 1.1 wiring
-  (see `Release 1.2 layout`_).
 - The manufacturer field of IDCODE (bits 11:1) is zero. It is fixed in the
   hardened block, so another value needs a change of the block.
 - The stricter antenna check, which gives no credit for a diode that only a
   higher metal joins, is ``make antenna-strict``, outside ``make signoff``
-  because it takes about 25 minutes a GDS. It found no marker on the 1.1
-  and the 1.2 GDS of run r17 (1,476 s and 1,571 s on two threads), and
-  ``make antenna-strict-test`` shows it failing on small bad layouts.
-  On the 135 MHz grade's GDS it found no marker either (run r25, 1,440 s
-  on three threads), and the full DRC deck with the kit's extra rules gave
-  no marker in 862 rules there (run r25); density was not checked.
+  because it takes about 25 minutes a GDS. It found no marker on the 1.1 and
+  the metal-only 1.2 GDS of run r17 (1,476 s and 1,571 s on two threads),
+  and ``make antenna-strict-test`` shows it failing on small bad layouts. On
+  the 135 MHz grade's GDS it found no marker either (run r25, 1,440 s on
+  three threads), and the full DRC deck with the kit's extra rules gave no
+  marker in 862 rules there (run r25); density was not checked.
 - The 135 MHz grade's whole program covers 0.19 points fewer faults than
-  that of release 1.2 (96.83% against 97.02% test coverage, 93.65% against
-  93.78% fault coverage; both regenerated on this machine with the class
-  table). Of 294,308 faults, 9,032 are not detected against 8,482 of
+  that of the metal-only 1.2 (96.83% against 97.02% test coverage, 93.65%
+  against 93.78% fault coverage; both regenerated on this machine with the
+  class table). Of 294,308 faults, 9,032 are not detected against 8,482 of
   294,024. By class, faults that reach only macro inputs rose by 340 (3,202
   to 3,542), faults that no pattern shows by 233 (150 to 383) and scan
   enable faults of flops that read later bits of their chain by 119, while
   those that reach only masked bits fell by 122. The grade's own synthesis
-  and repair at 7.407 ns give a different netlist in front of the macros
-  and at the chain ends; which cells hold the added faults was not traced.
-- The register file, control, TAP and MBIST cells of both releases and of
-  the grade are placed in band A, around the middle of the core, not in the
-  control corner that the specification's floorplan names. Their ports have
-  budgets of 9 ns and more, and every mode meets timing, but the APB and TAP
-  wires cross about 1 mm of the core.
-- The grade's blockages over the spare outputs stand in the database only.
-  The ECO script of release 1.2 does not know them, so a metal-only
-  revision of the grade must delete the blockage over each output that it
-  connects before it routes.
+  and repair at 7.407 ns give a different netlist in front of the macros and
+  at the chain ends; which cells hold the added faults was not traced.
+- The register file, control, TAP and MBIST cells of release 1.1, the
+  metal-only 1.2 and the grade are placed in band A, around the middle of
+  the core, not in the control corner that the specification's floorplan
+  names. Their ports have budgets of 9 ns and more, and every mode meets
+  timing, but the APB and TAP wires cross about 1 mm of the core.
+- The blockages over the spare outputs stand in the database only. The
+  script of the metal-only ECO on the 1.1 layout (``scripts/eco``) does not
+  know them, so a metal-only revision of release 1.2, the grade or release
+  2.0 must delete the blockage over each output that it connects before it
+  routes.
 - Global routing of the grade left 34 tracks of overflow on 32 edges, which
   detailed routing cleared with no violation.
 - The power check counts a scan flop's clock energy at about 43 fJ a cycle,
@@ -1414,21 +1253,21 @@ same results and figures, and 5,984 of 5,984 flops on the scan-enable tree
 - Release 2.0's first tester program and hand-off views were made from a
   clean clone of commit 11af754 (see `Release 2.0`_), but its 39 example
   faults held no fault of the new clock gates. The hand-off now makes the
-  76 register clock gates the changed cells, so that six of their faults
+  register clock gates the changed cells, so that six of their faults
   join the examples (224 of their capture faults are detected). With the
   Makefile of commit cbeaa1c on the build of 11af754, the program passed its
   clean simulation again and failed on each of its 45 example faults as
   listed (39 detected, 6 undetectable), six of them GATE and SCE faults of
   new gates. The release run has still to make it from a clean checkout.
-- Two mutants of release 2.0 survive both the sign-off draw and the clock
-  gate test, which lists them: the flush term of the round-robin gate's
-  enable inverted, and the reset of the collars' idle-clock register lost.
-  The first opens the gate a few cycles a frame inside the test's margin,
-  the second changes only the first two edges after reset. Two linker
-  mutants of the control draw also survive (``accept`` inverted as the
-  condition of ``det_entry``, and bit 0 of the clear value of
+- In run r28 two mutants of release 2.0 survived both the sign-off draw and
+  the clock gate test, which lists them: the flush term of the round-robin
+  gate's enable inverted, and the reset of the collars' idle-clock register
+  lost. The first opens the gate a few cycles a frame inside the test's
+  margin, the second changes only the first two edges after reset. Two
+  linker mutants of the control draw also survived (``accept`` inverted as
+  the condition of ``det_entry``, and bit 0 of the clear value of
   ``round_robin``); the round_robin proofs were run on releases 1.1 and 1.2
   only.
-- The scan-enable target counts the 5,984 flops on the tree of release
-  2.0. The SCE pins of its 76 new gates are timed in capture by the flow's
-  scan-enable report, and the target does not count them.
+- The scan-enable target counts every flop on the tree of release 2.0 (5,984
+  in run r27). The SCE pins of its 76 new gates are timed in capture by the
+  flow's scan-enable report, and the target does not count them.
