@@ -289,11 +289,10 @@ Test
 
 The chains, their order by placement, their balance (eight chains within
 one flop of each other) and the lockup latches follow the same rules as in
-release 1.2, and shift opens every gate. In capture, the 76 new register
-clock gates take
-``scan_en`` as test enable, so a flop behind a closed gate holds its value:
-the tester program of release 2.0 expects that, and a program of release
-1.2 fails on a release 2.0 chip. The test modes and timeplates are those of
+release 1.2, and shift opens every gate. In capture, the 77 new register
+clock gates take ``scan_en`` as test enable, so a flop behind a closed gate
+holds its value: the tester program of release 2.0 expects that, and a
+program of release 1.2 fails on a release 2.0 chip. The test modes and timeplates are those of
 release 1.2.
 
 The first tester program of release 2.0 (``make release2-handoff`` on a clean
@@ -647,14 +646,17 @@ release them in any order.
        ports stay idle and STATUS bit 6 reads 0.
      - The frame in progress is dropped without a trailer, a load or MBIST
        run stops, and the committed configuration returns to its reset
-       values. The register file and the TAP are unaffected.
+       values. The register file and the TAP are unaffected, except that the
+       counters and status that they show of the clk domain read 0 until the
+       first status update after the release.
    * - ``presetn``
      - pclk
      - Asynchronous. ``apb_pready`` is low while ``presetn`` is low.
      - Through a two-flop synchronizer. ``apb_pready`` is high from the
        third rising pclk edge after ``presetn`` rises.
-     - The register file returns to its reset values. Decoding goes on with
-       the last committed configuration.
+     - The register file returns to its reset values, and the counters and
+       status of the clk domain stay readable. Decoding goes on with the last
+       committed configuration.
    * - ``trst_n``
      - tck
      - Asynchronous.
@@ -663,11 +665,11 @@ release them in any order.
      - The TAP returns to Test-Logic-Reset with IDCODE selected. An MBIST
        run goes on and its result stays readable.
 
-At power-up, assert all three resets with clk and pclk running. The
-specification gives no shortest assertion of ``rst_n``, but the block samples
-it on clk like data, so a pulse that spans no rising clk edge may not be seen
-at all. Hold ``rst_n`` low for at least 6 clk cycles plus 2 pclk cycles, so
-that STATUS bit 6 reads 0 from the release until the clear has finished. The
+At power-up, assert all three resets with clk and pclk running. The block
+samples ``rst_n`` on clk and on pclk like data, so a pulse that spans no
+rising edge of a clock may not be seen in that clock's domain. Hold
+``rst_n`` low for at least 6 clk cycles and at least 3 pclk cycles, so that
+STATUS bit 6 reads 0 from the release until the clear has finished. The
 netlist reset simulation holds it for 16 clk cycles. Release the resets in any
 order, then read STATUS over APB until bit 6 is set before you load the
 codebook or commit a configuration that enables decoding. If your chip has no
@@ -1246,7 +1248,7 @@ remain:
   power figure of releases 1.1, 1.2, 2.0 and the grade is made the same
   way, so they compare with each other, but the absolute figures of the
   flops may be high.
-- In release 2.0, 22 of the 53 gate statements open their gate while the
+- In release 2.0, 21 of the 54 gate statements open their gate while the
   domain's reset is asserted, so that a two-state simulation that starts
   with the reset low resets the flops behind them. The reset nets thus feed
   gate enables.
@@ -1269,5 +1271,5 @@ remain:
   ``round_robin``); the round_robin proofs were run on releases 1.1 and 1.2
   only.
 - The scan-enable target counts every flop on the tree of release 2.0 (5,984
-  in run r27). The SCE pins of its 76 new gates are timed in capture by the
+  in run r27). The SCE pins of its 77 new gates are timed in capture by the
   flow's scan-enable report, and the target does not count them.
