@@ -6,10 +6,10 @@ requirements and the plan, and later by a second reading of the plan against
 the requirements. Each row gives the failing case, its severity, the fix that
 is now in *Porlock-SLD specification* or the reason for none, and the bench
 run (``+test=NAME``) or flow run that covers it. A bench run name refers to
-the top-level testbench. The status column gives the result of the covering run
-at the commit that last edited this table. The bench runs are those of the
-sign-off command's bench check, and the netlist runs are the project's own
-scan shift and MBIST simulations.
+the top-level testbench. The status column gives the last result of the
+covering run, with its run record where it has one. The bench runs are those
+of the sign-off command's bench check, and the netlist runs are the project's
+own scan shift and MBIST simulations.
 
 Plan review
 -----------
@@ -314,7 +314,7 @@ Release 1.1
        and the written set is graded.
      - Simulation of the whole program on the final netlist, and injected
        faults in each unit
-     - Passes on the 1.2 netlist (run r16), see row 25
+     - Passes on the metal-only 1.2 netlist (run r16), see row 25
    * - 20
      - Moderate
      - On the 1.0 layout the first falling edge of the unload overwrote the
@@ -348,13 +348,12 @@ Release 1.1
    * - 23
      - Minor
      - The scan enable tree had 1,152 buffers in 17 levels to 5,976 flops.
-     - Release 1.1 builds the tree by region, and the ECO of 1.2 joins its
-       eight spare flops to leaf nets with room.
+     - Release 1.1 builds the tree by region, and every later layout builds
+       it the same way.
      - Target check scan_enable, sign-off slack in capture
-     - Passes, 858 buffers in 5 levels (run r13), and the 5,976 scan flops
-       of 1.1 reached through buffers in the 1.2 netlist (runs r16 and
-       r17), and all 5,984 with the eight spare flops once the target
-       counted them, on the 1.2 layout of r17 and in the release run r18
+     - Passes, 858 buffers in 5 levels (run r13), and every scan flop
+       reached through buffers in the metal-only 1.2 netlist (5,984 in runs
+       r17 and r18) and in the first own layout of 1.2 (5,984 in run r29)
 
 Release 1.2
 -----------
@@ -378,8 +377,8 @@ Release 1.2
        released GDS, and a marker is fixed at its cause or listed.
      - DRC run record with the rule count, markers and run time
      - Passes: the command's DRC without the release bars ran 862 rules on
-       the 1.1 GDS and on the 1.2 GDS of run r16 and found no marker in
-       either (run r15, 4,290 s and 9,323 s)
+       the 1.1 GDS and on the metal-only 1.2 GDS of run r16 and found no
+       marker in either (run r15, 4,290 s and 9,323 s)
    * - 25
      - Moderate
      - Scan enable pins stuck at 0 were not analysed, and faults that reach
@@ -390,7 +389,8 @@ Release 1.2
        project's fault simulator grades them where the ATPG tool can't.
      - Coverage of the written program by fault class, before and after,
        and its simulation with injected faults
-     - Measured on the 1.2 netlist (run r16): the program of 1,202 patterns
+     - Measured on the metal-only 1.2 netlist (run r16): the program of
+       1,202 patterns
        detects 275,724 of 294,024 faults, fault coverage 93.78% and test
        coverage 97.02%, against 91.47% and 97.22% for its scan patterns
        alone. Not analysed faults fall from 7,811 to 238. The program
@@ -401,13 +401,14 @@ Release 1.2
      - The ID register and IDCODE are synthesized constants, so a metal-only
        revision reads the same as the one before it.
      - Release 1.2 changes the revision of the ID register to 0x02
-       (0x504C0102) and the version of IDCODE to 2 (0x25D01001) with spare
-       cells, and every later revision changes both.
+       (0x504C0102) and the version of IDCODE to 2 (0x25D01001), and every
+       later revision of the block changes both.
      - Bench runs ``vote`` and ``vote_resets`` and every run's ID reads, the
        four-state netlist run's reads of both registers
      - Passes: both bench runs and every run's ID reads on the patched RTL,
-       and the four-state run on the 1.2 netlist (run r16), which fails on
-       the 1.1 netlist with both old values
+       and the four-state run on the metal-only 1.2 netlist (run r16) and
+       on the first own layout of 1.2 (run r29). It fails on the 1.1
+       netlist with both old values
    * - 27
      - Minor
      - The two ``round_robin`` mutants survive on an argument in the
@@ -427,8 +428,9 @@ Release 1.2
 Release 1.2, for the next layout
 --------------------------------
 
-These findings on release 1.2 are taken up by the 135 MHz grade, which is a
-new layout of the release 1.2 RTL.
+These findings on the metal-only layout of release 1.2 are taken up by the
+later layouts of the release 1.2 RTL: the 135 MHz grade, the own layout of
+release 1.2 and release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -449,13 +451,15 @@ new layout of the release 1.2 RTL.
        output that it connects.
      - The project's spare access check (``make spare-access``, and
        ``make spare-access-test`` on the 1.1 layout)
-     - Passes on the grade: 0 of 1,590 spare pins without access (run r23).
-       The check fails on the 1.1 layout with 9 output pins, the four known
-       ones among them
+     - Passes: 0 of 1,590 spare pins without access on the grade (run
+       r23), release 2.0 (run r27) and the first own layout of 1.2 (run
+       r29). The check fails on the 1.1 layout with 9 output pins, the four
+       known ones among them
    * - 29
      - Minor
-     - The ECO changed ten masks, Metal2 to TopMetal1 with their vias,
-       where a metal-only revision is priced by its mask count.
+     - The metal-only ECO of release 1.2 changed ten masks, Metal2 to
+       TopMetal1 with their vias, where a metal-only revision is priced by
+       its mask count.
      - A layer plan that keeps each change on the fewest masks that its
        distances allow.
      - ``make eco-masks`` on the next metal-only revision
@@ -464,9 +468,9 @@ new layout of the release 1.2 RTL.
 Release 2.0
 -----------
 
-Findings 34 to 36 were made on the layouts of release 1.2 and the 135 MHz
-grade, and findings 37 to 40 on the plan of release 2.0, register clock
-gating on an outline of its own.
+Findings 34 to 36 were made on the metal-only layout of release 1.2 and the
+layout of the 135 MHz grade, and findings 37 to 40 on the plan of release 2.0,
+register clock gating on an outline of its own.
 
 .. list-table::
    :header-rows: 1
@@ -489,9 +493,8 @@ gating on an outline of its own.
      - The flow's worst slack against sign-off's at placement and after
        routing (run r27)
      - Closed for release 2.0: +0.718 ns at placement, +0.826 ns after the
-       ECO, and sign-off setup slack positive. Releases 1.1, 1.2 and the
-       grade keep their constraints, so that their databases rebuild as
-       released
+       ECO, and sign-off setup slack positive. Releases 1.1 and 1.2 and
+       the grade keep their constraints
    * - 35
      - Low
      - Three run records quoted the layout tool's own log lines with their
@@ -508,9 +511,9 @@ gating on an outline of its own.
        any difference over 0.1 points.
      - The coverage table by class of the tester program's notes
      - The coverage report has a table by fault class. Release 2.0 is 0.50
-       points below 1.2 and the grade 0.19 points, each with the classes
-       that moved in the integration notes. For the grade the cells behind
-       the added faults were not traced
+       points below the metal-only 1.2 and the grade 0.19 points, each with
+       the classes that moved in the integration notes. For the grade the
+       cells behind the added faults were not traced
    * - 37
      - Serious
      - A target of 33.3 mW needed 8.4 mW saved, more than the plan's own
@@ -553,5 +556,5 @@ gating on an outline of its own.
        specification derives for its bank, from what the run shows at the
        ports.
      - The clock gate test (``make gate-test``)
-     - Passes on 100 gates, and fails on copies with the lookup gate and
-       the MBIST sequencer gate held open
+     - Passes on 100 gates at commit 11af754, and fails on copies with the
+       lookup gate and the MBIST sequencer gate held open
