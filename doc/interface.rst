@@ -342,12 +342,25 @@ writes.
        line, [4] dropped peaks. Set from the error bits of each trailer. Kept
        over rst_n, cleared by presetn.
 
-A clk-domain event shows in FRAME_COUNT, LAST_DOTS, LAST_DECODED,
-LAST_FLAGGED, DROPPED_PEAKS, ERRORS and STATUS within 10 pclk cycles plus
-7 clk cycles (for a trailer, counted from its write into the output FIFO),
-STATUS bits 2 and 4 clear within 16 pclk cycles plus 13 clk cycles of the
-commit's apply or the load's end, and a COMMIT write reaches the clk side
-within 6 pclk cycles plus 9 clk cycles.
+While the clk domain is out of reset, a clk-domain event shows in
+FRAME_COUNT, LAST_DOTS, LAST_DECODED, LAST_FLAGGED, DROPPED_PEAKS, ERRORS and
+STATUS within 10 pclk cycles plus 7 clk cycles (for a trailer, counted from
+its write into the output FIFO), STATUS bits 2 and 4 clear within 16 pclk
+cycles plus 13 clk cycles of the commit's apply or the load's end, and a
+COMMIT write reaches the clk side within 6 pclk cycles plus 9 clk cycles.
+
+rst_n clears what the register file shows of the clk domain. From the third
+rising pclk edge after rst_n falls, FRAME_COUNT, LAST_DOTS, LAST_DECODED,
+LAST_FLAGGED, DROPPED_PEAKS, CODEBOOK_COUNT and STATUS bits 0, 1, 3 and 5
+read 0 until the first status update after the release. STATUS bit 6 reads
+0 from the second rising pclk edge after rst_n falls, and 1 again from the
+second pclk edge after the clear that follows the release has finished.
+STATUS bits 2 and 4 meanwhile show only a COMMIT or load command that the
+register file still holds. The error bits of a trailer written into the
+output FIFO less than one status handshake (about 115 to 170 ns at
+117.5 MHz) before rst_n falls can go unrecorded in ERRORS. presetn alone
+keeps all of these values, and the first transfer after presetn reads them,
+so a LOAD_CMD then gets apb_pslverr while decoding is enabled.
 
 Consistency vote setting
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -455,6 +468,9 @@ different value needs a change of the block.
    * - 15:0
      - clk cycles from start to done, saturating
 
+MBIST_STATUS reads 0 from the third rising tck edge after rst_n falls until
+the next start. trst_n alone keeps its value.
+
 Identification
 ~~~~~~~~~~~~~~
 
@@ -509,7 +525,10 @@ correct.
      - COMMIT sends a snapshot of the register file taken when it is written.
        A later write takes effect only with a later COMMIT. A COMMIT written
        while one is in flight is sent after it, with the snapshot taken at
-       its own write.
+       its own write. A further COMMIT written before the waiting one is sent
+       replaces its snapshot, so they are sent as one with the snapshot of
+       the last. A commit that reaches the clk side before the one ahead of
+       it has applied replaces that one.
    * - COMMIT against a frame start
      - The clk side applies a commit only while no frame is in progress, and
        holds a frame start for the cycle in which it applies one. A commit
@@ -523,7 +542,10 @@ correct.
      - MBIST starts only while decoding is disabled in effect and the loader
        is idle. Otherwise MBIST_STATUS shows refused, and done, pass and the
        cycle count are cleared. A start while MBIST runs is ignored. A start
-       while rst_n is low or during the clear after it waits for the clear.
+       written while rst_n is low, more than three clk cycles after it falls,
+       or during the clear after it runs after the clear. A start that the
+       clk side has taken never runs again after rst_n, even with tck
+       stopped.
    * - Pixels during MBIST
      - pix_tready is low from the start of the run until the clear after it
        has finished.
@@ -536,13 +558,20 @@ correct.
        rst_n falls. A record offered on dot_tdata may still be taken up to
        the fifth edge, and none is offered from the sixth. The frame in
        progress ends without a trailer, a load in flight completes as
-       refused, and MBIST stops with its status cleared.
+       refused, and MBIST stops with its status cleared. A commit that the
+       clk side has taken and not applied is dropped, so the configuration
+       stays at its reset values until the next COMMIT. A COMMIT written
+       while rst_n is low, more than three clk cycles after it falls, is
+       applied after the clear. One written within three clk cycles of the
+       fall is either dropped or applied after the clear, and an MBIST start
+       written then either is lost or runs after the clear.
    * - presetn in mid-transfer
      - The APB transfer in progress is abandoned with apb_pready low. A load
        that the clk side has taken completes there, and its result is not
-       reported. Decoding continues. A COMMIT that completed one pclk cycle
-       or more before presetn falls is applied, and one that completed in
-       that cycle may be lost.
+       reported. Decoding continues. A COMMIT whose transfer completed one
+       pclk cycle or more before presetn falls is applied, unless it was
+       still waiting behind another, and then it is lost. One that completed
+       in that cycle may be lost.
    * - trst_n in mid-transfer
      - The TAP returns to Test-Logic-Reset and the shift in progress is lost.
        An MBIST run continues and its status stays readable.

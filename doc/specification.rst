@@ -876,10 +876,9 @@ port reset drives its domain directly.
        reads 0, until the clear has finished. The committed configuration
        returns to its reset values until the next commit. A commit that the
        clk side has taken and not applied is dropped, and an MBIST start that
-       it has taken never runs again. A COMMIT or start written more than
-       three clk cycles after rst_n falls and before the clear has finished
-       is taken after the release, and applied or run after the clear. A
-       load that was in flight reports refused. The register file, its
+       it has taken never runs again, while a later one is applied or run
+       after the clear (*Porlock-SLD interface*, Requests that meet). A load
+       that was in flight reports refused. The register file, its
        pending commands and the TAP are unaffected, except that their copies
        of the clk domain's counters and status, MBIST_STATUS among them, read
        0 until the first status update after the release (*Porlock-SLD
