@@ -849,12 +849,10 @@ Every flop of the block is in one of eight chains, from ``scan_in[i]`` to
 ``scan_out[i]``, stitched in placement order after the first global
 placement. The lengths of the chains differ by one flop at most. Release 1.2
 has 6,061 flops, 757 or 758 a chain, and release 1.1 has 5,976, 747 a chain.
-Chain 0 begins with the three falling-edge flops of the TAP. A lockup latch
-sits at each change of clock domain or edge along a chain, clocked by the
-launching flop's clock, so the bit is held for half a cycle. Which flops and
-clocks each chain holds follows the placement, so it differs between the
-layouts. Take it from the chain list of the hand-off of the layout that the
-chip holds (``test/porlock_chains.txt``).
+A lockup latch sits at each change of clock domain or edge along a chain,
+clocked by the launching flop's clock, so the bit is held for half a cycle.
+Which flops and clocks each chain holds follows the placement, so it differs
+between the layouts.
 
 Every period of the tester clock begins with its rising edge. Force the
 inputs in the first quarter of the period after the rising edge and strobe
@@ -871,8 +869,7 @@ of ``u_tap.released_n``.
 
 A pattern step loads all chains with ``scan_en`` high on the 40 ns shift
 clock, then runs one or two capture periods, and unloads while the next step
-loads. A
-capture period is a 20 ns period in which ``scan_en`` is forced low at 1/8 of
+loads. A capture period is a 20 ns period in which ``scan_en`` is forced low at 1/8 of
 the period. The falling-edge flops capture at its falling edge, and the
 rising-edge flops and the macros at the rising edge that ends it.
 ``scan_en`` returns high at 1/8 of the next period. The chain list of the
