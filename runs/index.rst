@@ -344,3 +344,13 @@ r27.
      - 0
      - 734,101
      - 57.3%
+   * - `r32 <r32-release2-mended.rst>`_
+     - 87e9485
+     - Release 2.0 with the handshake mends, whole sign-off: SIGNOFF FAIL on electrical (2 macro data pins over slew) and clocks (3 clock pins over 150 ps at typical), 27 checks passed
+     - +1.406 (flow)
+     - 0
+     - +0.123 (flow)
+     - 14 tracks on 12 edges
+     - 0
+     - 694,104
+     - 56.6%

@@ -53,15 +53,16 @@ sources:
 
 Run r31 laid the three mended configurations out from one clean checkout
 of commit 87e9485 and ran the project's own checks on them
-(`runs/r31-mended-layouts.rst`). Of the sign-off command it ran only the
-whole sign-off of release 1.2, so the grade and release 2.0 are not signed
-off after the mends. The utilization of release 1.2 and the grade on the
+(`runs/r31-mended-layouts.rst`). Release 1.2 got SIGNOFF PASS; release
+2.0's sign-off failed on the slew of two macro data pins and three clock
+pins (`runs/r32-release2-mended.rst`), and the grade was not signed off
+after the mends. The utilization of release 1.2 and the grade on the
 fixed 1.1 outline is over the target check's range and stands in
 `signoff/pending`.
 
 | Target | Specification | Release 1.2 | 135 MHz grade | Release 2.0 | State |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, goals 11 of 11, without the release bars (r31) | not run after the mends | not run after the mends | Met for 1.2 without the release bars; open for the grade and 2.0 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, goals 11 of 11, without the release bars (r31) | not run after the mends | SIGNOFF FAIL: 2 macro data pins over slew, 3 clock pins over 150 ps at typical (r32) | Met for 1.2 without the release bars; open for the grade and 2.0 (`signoff/pending`) |
 | Bench and throughput | the 1.2 bench with the five new tests, 1.0 pixel per cycle | 17 of 17 items, 1.0 | 17 of 17 | 17 of 17 | Met |
 | Size | at most 62,000 cells | 34,865 cells after synthesis | 34,637 | 28,700 | Met |
 | Setup, slow corner | clk 8.51 ns (grade 7.407 ns) | +1.261 ns (sign-off) | +0.240 ns (flow) | +1.406 ns (flow) | Met |
