@@ -52,8 +52,8 @@ export FLOW_SDC   := $(SDC_FILE)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_DIR) NUM_CORES=$(THREADS)
 
-FLOW_FILES := flow/config.mk tools/tools.mk $(if $(GRADE),flow/grade_$(GRADE).mk) $(if $(RELEASE),flow/release_$(RELEASE).mk) \
-              $(if $(GRADE)$(RELEASE),flow/spare_plan.mk)
+FLOW_FILES := flow/config.mk tools/tools.mk flow/cut_resistance.tcl $(if $(GRADE),flow/grade_$(GRADE).mk) $(if $(RELEASE),flow/release_$(RELEASE).mk) \
+              $(if $(GRADE)$(RELEASE),flow/spare_plan.mk flow/wires.mk)
 
 # Run a layout script on the database that a stage saved in its folder
 define on_stage

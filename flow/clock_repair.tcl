@@ -1,5 +1,8 @@
 # Timing repair behind the clock trees
 
+# Time the vias as the technology LEF gives them
+source [file join [file dirname [info script]] cut_resistance.tcl]
+
 # Read the constraints again, so that port delays count from the built trees
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)

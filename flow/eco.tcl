@@ -24,6 +24,11 @@ puts "eco: extracted, before repair: [electrical_misses]"
 set before [remember_cells]
 remove_fillers
 global_route -start_incremental
+
+# Buffer the macro inputs with too much slew, then repair the rest
+if {[info exists ::env(ECO_MACRO_SLEW)]} {
+  buffer_macro_inputs $::env(ECO_MACRO_SLEW) $::env(ECO_MACRO_BUFFER) $::env(MACRO_HALO_Y)
+}
 repair_design -slew_margin $margin -cap_margin $margin
 
 # Repair setup on the extracted wires, where the settings ask for it
@@ -31,6 +36,11 @@ if {[info exists ::env(ECO_SETUP_MARGIN)]} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 }
 source [file join [file dirname [info script]] port_buffers.tcl]
+
+# Split the clock leaves that break the clock slew limit
+if {[info exists ::env(ECO_CLOCK_SLEW)]} {
+  split_clock_leaves $::env(ECO_CLOCK_SLEW)
+}
 
 place_and_route_changes $before $out/drc.rpt
 

@@ -1,5 +1,7 @@
 # ECO steps shared by the routed repairs
 
+source [file join [file dirname [info script]] cut_resistance.tcl]
+
 # Extract the wires and time them, as the stage report does
 proc extract {spef} {
   define_process_corner -ext_model_index 0 X
@@ -73,4 +75,110 @@ proc place_and_route_changes {before drc_report} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
+}
+
+# Split a clock leaf whose far registers see more slew than the limit: move
+# them to a copy of the leaf's buffer placed among them, on the same input
+# net, so that they stay at the same depth of the tree. Macros and clock
+# gates are left out, because the macro clock lead places them high in the
+# tree.
+proc split_clock_leaves {limit} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match *lgcp* [$master getName]] || [get_property $pin slew_max] <= $limit} {
+      continue
+    }
+    set net [$iterm getNet]
+    dict lappend leaves [$net getName] $iterm
+  }
+
+  set count 0
+  dict for {name far} $leaves {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [llength $far] == [llength [$net getITerms]] - 1} {
+      puts "eco: clock net $name has no near loads to keep, left as it is"
+      continue
+    }
+
+    # Place the copy at the centre of the far registers
+    set x 0
+    set y 0
+    foreach iterm $far {
+      set box [[$iterm getInst] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set copy [odb::dbInst_create $block [$driver getMaster] ${name}_split]
+    $copy setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_split]
+    $output setSigType CLOCK
+    foreach iterm [$driver getITerms] {
+      set term [$copy findITerm [[$iterm getMTerm] getName]]
+      if {[$iterm isOutputSignal]} {
+        $term connect $output
+      } elseif {[$iterm getNet] ne "NULL"} {
+        $term connect [$iterm getNet]
+      }
+    }
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: clock net $name split, [llength $far] registers to ${name}_split"
+    incr count
+  }
+  return $count
+}
+
+# Buffer each macro data input whose slew is over the limit, with a buffer
+# beside the pin outside the macro's halo. The long wire then ends at a
+# standard cell, whose slew limit is wider than the macro's.
+proc buffer_macro_inputs {limit buffer distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set cell [get_cells [$inst getName]]
+    set clocks [lmap pin [get_pins -of_objects $cell -filter "direction == input && is_clock"] {get_full_name $pin}]
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_full_name $pin] in $clocks || [get_property $pin slew_max] <= $limit} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+
+      # Place the buffer across the nearer horizontal edge from the pin
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set box [$inst getBBox]
+      if {$y - [$box yMin] < [$box yMax] - $y} {
+        set y [expr {[$box yMin] / double($dbu) - $distance}]
+      } else {
+        set y [expr {[$box yMax] / double($dbu) + $distance}]
+      }
+      set slew [get_property $pin slew_max]
+      insert_buffer -net [get_full_name $net] -load_pins $pin -buffer_cell $buffer \
+        -location [list [expr {$x / double($dbu)}] $y] -buffer_name macro_input -net_name macro_input
+      puts [format "eco: %s at %.3f ns, buffered" [get_full_name $pin] $slew]
+      incr count
+    }
+  }
+  return $count
 }

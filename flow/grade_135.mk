@@ -29,3 +29,6 @@ export ECO_HOLD_MARGIN = 0.1
 # Spare cells
 # The spare plan that the release 1.2 ECO asked for
 include $(FLOW_SCRIPTS)/spare_plan.mk
+
+# Vias and clock slew
+include $(FLOW_SCRIPTS)/wires.mk

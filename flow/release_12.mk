@@ -29,3 +29,6 @@ export ECO_HOLD_MARGIN = 0.1
 # lockup latch in each cluster with a flop, and blockages over the spare
 # outputs, four of which the 1.1 wiring had covered.
 include $(FLOW_SCRIPTS)/spare_plan.mk
+
+# Vias and clock slew
+include $(FLOW_SCRIPTS)/wires.mk

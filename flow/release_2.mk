@@ -48,3 +48,6 @@ export ECO_HOLD_MARGIN = 0.1
 # Spare cells
 # The spare plan of the 135 MHz grade
 include $(FLOW_SCRIPTS)/spare_plan.mk
+
+# Vias and clock slew
+include $(FLOW_SCRIPTS)/wires.mk

@@ -7,6 +7,7 @@ set stage $::env(REPORT_STAGE)
 set out $::env(REPORT_DIR)
 set top $::env(DESIGN_NAME)
 load_design $top.odb $top.sdc
+source [file join [file dirname [info script]] cut_resistance.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

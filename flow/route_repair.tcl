@@ -2,6 +2,9 @@
 
 global_route -start_incremental
 
+# Time the vias as the technology LEF gives them
+source [file join [file dirname [info script]] cut_resistance.tcl]
+
 # Balance the clock trees again on the global routes, which time the large
 # clk tree up to 0.25 ns earlier than the placement did
 estimate_parasitics -global_routing
