@@ -3,6 +3,12 @@
 read_db $::env(HANDOFF_DATABASE)
 source $::env(HANDOFF_PLATFORM_DIR)/setRC.tcl
 
+# Time the vias as the layouts after release 1.1 do, at the technology LEF's
+# resistance
+set ::env(LEF_CUT_RESISTANCE) 1
+set ::env(TECH_LEF) $::env(HANDOFF_TECH_LEF)
+source [file join [file dirname [info script]] .. cut_resistance.tcl]
+
 # The platform's rules hold one model, so one extraction serves every corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(HANDOFF_RCX_RULES)
