@@ -15,7 +15,7 @@ HANDOFF_MODES     := func mbist shift capture
 HANDOFF_CORNERS   := slow fast
 HANDOFF_MODELS    := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 
-HANDOFF_SCRIPTS := tools/handoff.mk $(wildcard flow/handoff/*.tcl) \
+HANDOFF_SCRIPTS := tools/handoff.mk $(wildcard flow/handoff/*.tcl) flow/cut_resistance.tcl \
                    $(addprefix scripts/handoff/,check_gds.py check_lef.py check_sdc.py compare_model.py manifest.py \
                      strip_driving_cell.py)
 HANDOFF_DEPENDS := $(if $(filter $(abspath $(ECO_DIR)),$(abspath $(HANDOFF_SOURCE))),$(ECO_DIR)/$(TOP).gds) \
@@ -127,7 +127,7 @@ $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_sim.v &:
 $(HANDOFF_DIR)/$(TOP)_slow.spef: $(HANDOFF_WORK)/inputs.sha
 	@echo "handoff: parasitics"
 	$(call handoff_run,.,flow/handoff/spef.tcl,$(HANDOFF_WORK)/spef.log,\
-	  HANDOFF_DATABASE=$(HANDOFF_DATABASE) HANDOFF_PLATFORM_DIR=$(HANDOFF_PLATFORM_DIR) \
+	  HANDOFF_DATABASE=$(HANDOFF_DATABASE) HANDOFF_PLATFORM_DIR=$(HANDOFF_PLATFORM_DIR) HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) \
 	  HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) HANDOFF_SPEF=$(abspath $@))
 
 $(HANDOFF_DIR)/$(TOP)_fast.spef: $(HANDOFF_DIR)/$(TOP)_slow.spef
