@@ -354,3 +354,13 @@ r27.
      - 0
      - 694,104
      - 56.6%
+   * - `r33 <r33-wire-model.rst>`_
+     - af12287 (flow trials), 84a507b
+     - Cause of r32's slew misses (vias at a tenth of the LEF's resistance in the flow's extraction); the later layouts laid out with the LEF's cut resistance, macro input buffers and a clock leaf split in the ECO, to the ECO stage
+     - +1.342 (2.0, flow)
+     - 0
+     - +0.101 (2.0, flow)
+     - 257 tracks on 254 edges over the reserve (2.0)
+     - 0
+     - 700,886 (2.0)
+     - 56.8% (2.0), 57.4% (1.2), 57.3% (grade)
