@@ -1089,7 +1089,9 @@ layouts have different scan chains.
      - Final netlist without physical-only cells, for simulation
    * - ``porlock_slow.spef``, ``porlock_fast.spef``
      - Parasitics, the same nominal extraction in both files, because the
-       extraction rules have one corner
+       extraction rules have one corner. Every via has the cut resistance
+       of the kit's technology LEF (20 ohm for Via1 to Via4, 4 ohm for
+       TopVia1), as in sign-off
    * - ``sdc/porlock_MODE.sdc``
      - Constraints of each mode, for MODE func, mbist, shift and capture
    * - ``lib/porlock_MODE_CORNER.lib``
