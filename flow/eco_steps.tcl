@@ -143,9 +143,9 @@ proc split_clock_leaves {limit} {
   return $count
 }
 
-# Buffer each macro data input whose slew is over the limit, with a buffer
-# beside the pin outside the macro's halo. The long wire then ends at a
-# standard cell, whose slew limit is wider than the macro's.
+# Buffer each macro input other than a clock whose slew is over the limit,
+# with a buffer beside the pin outside the macro's halo. The long wire then
+# ends at a standard cell, whose slew limit is wider than the macro's.
 proc buffer_macro_inputs {limit buffer distance} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

@@ -13,9 +13,9 @@ export LEF_CUT_RESISTANCE = 1
 # corner, where slews are larger.
 export ECO_CLOCK_SLEW = 0.15
 
-# A macro data input whose wire goes round a macro of its pair can have too
-# much slew for the repairs above to reach. The ECO gives each one over
-# 0.3 ns at the slow corner, about 0.26 ns or 70% of the 0.38 ns limit at the
-# fast one, a buffer of its own beside the pin.
+# A macro input whose wire goes round a macro of its pair can have too much
+# slew for the repairs above to reach. The ECO gives each input other than
+# a clock that is over 0.3 ns at the slow corner, about 0.26 ns or 70% of
+# the 0.38 ns limit at the fast one, a buffer of its own beside the pin.
 export ECO_MACRO_SLEW   = 0.3
 export ECO_MACRO_BUFFER = sg13g2_buf_4

@@ -3,8 +3,8 @@
 read_db $::env(HANDOFF_DATABASE)
 source $::env(HANDOFF_PLATFORM_DIR)/setRC.tcl
 
-# Time the vias as the layouts after release 1.1 do, at the technology LEF's
-# resistance
+# Time the vias at the technology LEF's resistance, as the layouts of
+# release 1.2, the grade and release 2.0 do
 set ::env(LEF_CUT_RESISTANCE) 1
 set ::env(TECH_LEF) $::env(HANDOFF_TECH_LEF)
 source [file join [file dirname [info script]] .. cut_resistance.tcl]
