@@ -1272,3 +1272,22 @@ remain:
 - The scan-enable target counts every flop on the tree of release 2.0 (5,984
   in run r27). The SCE pins of its 77 new gates are timed in capture by the
   flow's scan-enable report, and the target does not count them.
+- Three tests of the handshake mends are weaker than the others. The
+  ``trst_status`` test has not been seen to fail: a copy of the RTL that
+  clears the tck copy of the MBIST status with ``trst_n`` still passes it,
+  because the copy takes the status again from the clk side within a few
+  tck cycles. The ``reset_start`` test passes on the RTL before the mends,
+  whose fault needs ``tck`` stopped, and fails on a copy that drops a start
+  made during the clear. No test covers a load request taken while
+  ``rst_n`` is asserted or in flight at ``rst_n``, and the rule of the
+  ``resets`` test for a load cut by ``rst_n`` (success or refused) is looser
+  than the interface's, under which such a load completes as refused.
+- The power derivation of release 2.0 (19.29 mW of saving, goal 22.39 mW)
+  was made before the handshake mends and was not run again. The ID values
+  were not changed by the mends.
+- After the layouts of release 1.2, the grade and release 2.0 took the
+  technology LEF's via resistance (run r33), the global routes after the
+  last repair left more overflow over the reserve than before (89, 562 and
+  257 tracks against 3, 52 and 14), with no edge short of its tracks in
+  the stage's own global route and no detailed routing violation. The
+  cause was not looked into.
