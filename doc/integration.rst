@@ -1289,5 +1289,7 @@ remain:
   technology LEF's via resistance (run r33), the global routes after the
   last repair left more overflow over the reserve than before (89, 562 and
   257 tracks against 3, 52 and 14), with no edge short of its tracks in
-  the stage's own global route and no detailed routing violation. The
-  cause was not looked into.
+  the stage's own global route and no detailed routing violation. On the
+  grade the repairs on the global routes add more cells than before (373
+  cells resized up for setup against none, 73 hold buffers against 31);
+  where they went was not mapped against the congestion.

@@ -135,8 +135,12 @@ The global routes left more overflow over the reserve after the repair
 that follows them than in r31, although the stage's own global route
 ended with no edge short of its tracks on each layout and detailed routing
 cleared every layout with no violation. The incremental route after the
-repair started from an overflow of 1,702 on the grade (873 in r31). The
-cause was not looked into.
+repair started from an overflow of 1,702 on the grade (873 in r31). With
+the vias at the LEF's resistance, the grade's repairs on the global routes
+do more: 374 buffers in 334 nets for slew and capacitance against 294 in
+248, 373 cells resized for setup (358 up) against none, and 73 hold
+buffers against 31. Where these cells went was not mapped against the
+congestion.
 
 Not done here: sign-off of these layouts. The utilization of release 1.2
 and the grade stays over the target check's 57.0%.
