@@ -122,7 +122,10 @@ the same pins in the same places and the same supply taps, and a layout of
 its own: the pins fixed before placement, 0.15 ns of setup margin in every
 repair, hold repaired once more in the capture mode after routing, and a
 spare plan of 45 clusters (runs r19 to r23). Release 1.2's own layout takes
-the same settings at 8.51 ns. The grade's locked limits are in
+the same settings at 8.51 ns. The grade, release 1.2 and release 2.0 time
+the vias at the technology LEF's resistance, and their ECO buffers macro
+inputs and splits clock leaves that keep too much slew (`flow/wires.mk`,
+run r33). The grade's locked limits are in
 `signoff/porlock_135.limits.toml`.
 
 ![Layout of the 135 MHz grade, run r23](runs/r23-layout.png)
@@ -205,9 +208,9 @@ these lanes side by side:
 
 CI does not place the 135 MHz grade, whose placement differs from release
 1.2's only in the clock period; `make signoff` builds it. It ends with a
-line `N passed, N failed` (28 checks). The bench of release 1.2 takes
-about nine minutes to compile since the five handshake tests joined it, so
-CI takes longer than its 20-minute aim.
+line `N passed, N failed` (28 checks). On commit 21917f7 it took 390 s
+from a clean clone with an empty HOME, with a whole sign-off running beside
+it.
 
 `make signoff` rebuilds release 1.1 from the RTL to the GDS, applies the
 patches, lays out release 1.2, the 135 MHz grade and release 2.0, runs the
