@@ -79,7 +79,9 @@ proc place_and_route_changes {before drc_report} {
 
 # Split a clock leaf whose far registers see more slew than the limit: move
 # them to a copy of the leaf's buffer placed among them, on the same input
-# net, so that they stay at the same depth of the tree. Macros and clock
+# net, so that they stay at the same depth of the tree. The copy and its net
+# take different names, because a netlist cannot hold a cell and a wire of
+# one name. Macros and clock
 # gates are left out, because the macro clock lead places them high in the
 # tree.
 proc split_clock_leaves {limit} {
@@ -117,7 +119,7 @@ proc split_clock_leaves {limit} {
       incr x [expr {([$box xMin] + [$box xMax]) / 2}]
       incr y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
-    set copy [odb::dbInst_create $block [$driver getMaster] ${name}_split]
+    set copy [odb::dbInst_create $block [$driver getMaster] ${name}_buffer]
     $copy setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
     $copy setPlacementStatus PLACED
     set output [odb::dbNet_create $block ${name}_split]
@@ -137,7 +139,7 @@ proc split_clock_leaves {limit} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    puts "eco: clock net $name split, [llength $far] registers to ${name}_split"
+    puts "eco: clock net $name split, [llength $far] registers to ${name}_split, driven by ${name}_buffer"
     incr count
   }
   return $count
