@@ -211,6 +211,41 @@ passed in 13,343 clk cycles at 7.407 ns and showed cb1 alone with a stuck
 bit in cb1, the four-state run read both IDs, and the capture run observed
 all 5,984 flops and passed the macro patterns in every order.
 
+The table above holds the programs made before the handshake mends. Those
+of the mended release 1.2, the grade and release 2.0 (run r34) each passed
+their clean simulation on the hand-off netlist and failed on each listed
+injected fault as listed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - 135 MHz grade
+     - Release 2.0
+   * - Patterns (chain test, scan, macro steps)
+     - 1,287 (2, 1,159, 126)
+     - 1,291 (2, 1,163, 126)
+     - 1,176 (2, 1,048, 126)
+   * - Test time
+     - 39.08 ms
+     - 39.20 ms
+     - 35.71 ms
+   * - Faults, not detected
+     - 300,972, 9,693
+     - 300,306, 9,502
+     - 265,286, 8,358
+   * - Test coverage, fault coverage
+     - 96.67%, 93.52%
+     - 96.73%, 93.53%
+     - 96.72%, 92.94%
+   * - Listed faults injected
+     - 39
+     - 39
+     - 45
+
+The faults of these programs were not counted by class.
+
 Spare cells of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

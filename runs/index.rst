@@ -364,3 +364,13 @@ r27.
      - 0
      - 700,886 (2.0)
      - 56.8% (2.0), 57.4% (1.2), 57.3% (grade)
+   * - `r34 <r34-mended-signoff.rst>`_
+     - 21917f7, 4c5d678
+     - Whole sign-off of the four configurations from one clean clone: SIGNOFF PASS on 1.1, 1.2, the grade and (after the clock leaf copy was renamed) 2.0; own checks PASS but utilization of 1.2 and the grade (57.36%, 57.33%); hand-off of the three mended configurations
+     - +1.187 (2.0, sign-off)
+     - 0
+     - +0.079 (2.0, sign-off)
+     - 257 tracks on 254 edges over the reserve (2.0)
+     - 0
+     - 700,886 (2.0)
+     - 56.8% (2.0), 57.4% (1.2), 57.3% (grade)

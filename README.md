@@ -8,10 +8,10 @@ dot with a trailer per frame. It is built flat in IHP SG13G2 at 117.5 MHz with
 12 single-port SRAM macros, an APB3 register file, an IEEE 1149.1 TAP with
 MBIST, and eight scan chains.
 
-![Layout of release 2.0, run r27](runs/r27-layout.png)
+![Layout of release 2.0, run r34](runs/r34-layout.png)
 
-*The GDS of release 2.0 from run r27 (commit 11af754), on its core of
-2,120.64 x 1,413.72 um, before the handshake mends.*
+*The GDS of release 2.0 from run r34 (commit 4c5d678), on its core of
+2,120.64 x 1,413.72 um.*
 
 The repository holds four configurations of the block:
 
@@ -32,83 +32,58 @@ saving and power goal.
 
 ## State
 
-The release run r30 built the four configurations from one clean checkout
-of commit 499dec4 and gave SIGNOFF PASS on each with the release bars; the
-netlist runs, target checks, spare access, drop-in and clock gate checks and
-the hand-off of 1.2, the grade and 2.0 passed (`runs/r30-release.rst`).
-That release predates two changes, so it is not the release of the current
-sources:
+Run r34 built the four configurations from one clean checkout and gave
+SIGNOFF PASS on each, without the release bars: release 1.1 at commit
+21917f7, and release 1.2, the 135 MHz grade and release 2.0 at commit
+4c5d678, whose layouts of 1.2 and the grade came out byte for byte as at
+21917f7 (`runs/r34-mended-signoff.rst`). The netlist runs, target checks,
+spare access, drop-in and clock gate checks passed on the three mended
+configurations, apart from the utilization of release 1.2 and the grade on
+the fixed 1.1 outline, which stands open in `signoff/pending`. `make
+handoff` then wrote the views and tester programs of the three (timing
+models within 8.5 ps of the flat block). Because of
+those rows, no release run with the release bars has been made of these
+sources; the last one, r30, predates the handshake mends.
 
-- Five faults of the register file and TAP handshakes are mended in release
-  1.2, the grade and release 2.0 (a COMMIT written while another is in
-  flight now takes its snapshot at its write, CODEBOOK_COUNT counts to
-  2,048, presetn keeps the clk domain's counters and status, rst_n no longer
-  sets ERRORS bits again, and an MBIST start is not run again after rst_n).
-  The bench of release 1.2 has a test of each that fails on the RTL before
-  the mend (`tb/README.rst`).
-- Release 1.2 is laid out anew from its patched RTL, because the mends add
-  77 registers that spare cells cannot hold. Its metal-only layout on the
-  1.1 database (`scripts/eco/README.rst`, `signoff/porlock_eco.toml`) runs at
-  commit cec4e05 and earlier and is outside the build and CI since.
-
-Run r31 laid the three mended configurations out from one clean checkout
-of commit 87e9485 and ran the project's own checks on them
-(`runs/r31-mended-layouts.rst`). Release 1.2 got SIGNOFF PASS; release
-2.0's sign-off failed on the slew of two macro data pins and three clock
-pins (`runs/r32-release2-mended.rst`), and the grade was not signed off
-after the mends. The utilization of release 1.2 and the grade on the
-fixed 1.1 outline is over the target check's range and stands in
-`signoff/pending`.
+The five faults of the register file and TAP handshakes are mended in
+release 1.2, the grade and release 2.0 (a COMMIT written while another is
+in flight takes its snapshot at its write, CODEBOOK_COUNT counts to 2,048,
+presetn keeps the clk domain's counters and status, rst_n no longer sets
+ERRORS bits again, and an MBIST start is not run again after rst_n). The
+bench of release 1.2 has a test of each that fails on the RTL before the
+mend (`tb/README.rst`). Release 1.2 is laid out anew from its patched RTL,
+because the mends add 77 registers that spare cells cannot hold; its
+metal-only layout on the 1.1 database (`scripts/eco/README.rst`,
+`signoff/porlock_eco.toml`) runs at commit cec4e05 and earlier and is
+outside the build and CI. The layouts after release 1.1 time the vias at
+the technology LEF's resistance and buffer the last slew misses in the ECO
+(run r33), which mended release 2.0's failed sign-off of run r32.
 
 | Target | Specification | Release 1.2 | 135 MHz grade | Release 2.0 | State |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, goals 11 of 11, without the release bars (r31) | not run after the mends | SIGNOFF FAIL: 2 macro data pins over slew, 3 clock pins over 150 ps at typical (r32) | Met for 1.2 without the release bars; open for the grade and 2.0 (`signoff/pending`) |
-| Bench and throughput | the 1.2 bench with the five new tests, 1.0 pixel per cycle | 17 of 17 items, 1.0 | 17 of 17 | 17 of 17 | Met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, goals 11 of 11 | SIGNOFF PASS, 30 checks, goals 10 of 10, frozen 4 of 4 | SIGNOFF PASS, 29 checks, goals 12 of 12 | Met without the release bars |
+| Power, workload run | 2.0: at most 22.39 mW (41.68 mW less the derived saving of 19.29 mW) | 41.32 mW | 47.37 mW at 135 MHz | 18.92 mW | Met |
+| Setup, slow corner with OCV | clk 8.51 ns (grade 7.407 ns) | +1.375 ns | +0.193 ns | +1.187 ns | Met |
+| Hold, fast corner | 0 ns | +0.116 ns | +0.078 ns | +0.079 ns | Met |
+| Bench and throughput | the 1.2 bench with the handshake tests, 1.0 pixel per cycle | 17 of 17 items, 1.0 | 17 of 17 | 17 of 17 | Met |
 | Size | at most 62,000 cells | 34,865 cells after synthesis | 34,637 | 28,700 | Met |
-| Setup, slow corner | clk 8.51 ns (grade 7.407 ns) | +1.261 ns (sign-off) | +0.240 ns (flow) | +1.406 ns (flow) | Met |
-| Hold, fast corner | 0 ns | +0.108 ns (sign-off) | +0.123 ns (flow) | +0.123 ns (flow) | Met |
-| Utilization | 56.0 to 57.0% (target check) | 57.34% on the 1.1 core | 57.27% on the 1.1 core | 56.56% | Open for 1.2 and the grade (`signoff/pending`) |
-| Hold buffers | under 8% of the cell area | 0.93% | 0.68% | 1.81% | Met |
-| Global route overflow | none over the physical tracks | 3 tracks over the reserve on 3 edges | 52 on 45 | 14 on 12 | Met |
+| Utilization | 56.0 to 57.0% (target check) | 57.36% on the 1.1 core | 57.33% on the 1.1 core | 56.78% | Open for 1.2 and the grade (`signoff/pending`) |
+| Hold buffers | under 8% of the cell area | 0.97% | 1.03% | 2.05% | Met |
 | Router and antenna violations | 0 | 0 | 0 | 0 | Met |
+| Static IR drop | 1.6% per rail | 0.201% VDD, 0.180% VSS | 0.240%, 0.214% | 0.157%, 0.100% | Met |
 | Scan | 8 chains within one flop, lockups at clock changes | 8 chains of 757 and 758 flops, scan_en to 6,061 of 6,061 | the same | the same | Met |
 | Netlist runs | scan shift, MBIST within 40,000 cycles, four-state reset, capture | 4 of 4, MBIST 13,343 cycles | 4 of 4 at 7.407 ns | 4 of 4 | Met |
-| Power, workload run | measured | 41.31 mW (sign-off) | | | Measured |
-| Static IR drop | 1.6% per rail | 0.254% worst rail (sign-off) | | | Met |
-| Macro clock lead | 0.6 to 1.0 ns at the slow corner | 0.642 to 0.868 ns | 0.609 to 0.947 ns | 0.634 to 0.941 ns | Met |
+| Macro clock lead | 0.6 to 1.0 ns at the slow corner | 0.658 to 0.902 ns | 0.768 to 0.942 ns | 0.665 to 0.936 ns | Met |
 | Spare cells | the grade's plan, every pin reachable | 0 of 1,590 pins without access | 0 of 1,590 | 0 of 1,590 | Met |
 | Drop-in | the grade against release 1.2: outline, pins, taps, abstract | | 11 of 11 | | Met |
 | Clock gate test | each gate's open cycles within its bank's count | | | 127 of 127; fault runs 4 of 4, 2 listed misses | Met |
-| Tester program | chain test, scan and macro patterns, clean and failing on injected faults | not made after the mends | not made | not made | Open |
+| Coverage and mutants | 90% of lines and branches; 85% of all mutants, 70% in control | pass, 2 listed survivors | pass, 2 listed survivors | lines 98.76%, branches 94.89%; 27 of 30, 16 of 20 (survivors in `tb/README.rst`) | Met |
+| Tester program | chain test, scan and macro patterns, clean and failing on injected faults | 1,287 patterns (2 chain test, 1,159 scan, 126 macro steps), 39.08 ms, 7,261,499 bits with 0 mismatches on the hand-off netlist, 39 listed faults as listed | 1,291 patterns, 39.20 ms, 0 mismatches, 39 faults as listed | 1,176 patterns, 35.71 ms, 0 mismatches, 45 faults as listed | Met |
+| Stuck-at coverage | of the written program (integration notes) | test 96.67%, fault 93.52% | 96.73%, 93.53% | 96.72%, 92.94% | Measured |
 
 Release 1.1 is unchanged and keeps the five handshake faults: its bench
-has none of the new tests, and r30 is its release run.
-
-The figures of the release run r30 (commit 499dec4), before the mends and
-with release 1.2's metal-only layout:
-
-| Target | Specification | Release 2.0 | Release 1.2 | 135 MHz grade | Run, commit | State |
-|---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 checks, goals 12 of 12, record 20 of 20 | SIGNOFF PASS, 31 checks (metal-only layout) | SIGNOFF PASS, 31 checks | r30, 499dec4 | Met |
-| Power, workload at 117.5 MHz | at most 22.39 mW (41.68 mW less the derived saving of 19.29 mW; 15% under would be 35.4 mW) | 18.45 mW | 41.68 mW | 47.38 mW at 135 MHz | r30, 499dec4; derivation r26 | Met |
-| Setup, slow corner with OCV | clk 8.51 ns in func and mbist | +0.265 ns | +0.547 ns | +0.357 ns at 7.407 ns | r30, 499dec4 | Met |
-| Hold, every mode, fast corner | 0 ns | +0.100 ns | +0.066 ns | +0.128 ns | r30, 499dec4 | Met |
-| Clock gating checks | every mode, setup slow and hold fast | met in every mode (slack check) | | | r30, 499dec4 | Met |
-| Hold buffers | under 8% of the cell area | 2.28% | | 0.66% | r30, 499dec4 | Met |
-| Utilization | 56% or more on its own outline | 56.27% | 56.76% | 56.91% on the 1.2 core | r30, 499dec4 | Met |
-| Outline | (macros + routed cells) / 0.56 at 1.5, held to 5 nm | die 2,140.80 x 1,436.40 um, core 2,120.64 x 1,413.72 um | die 2,149.92 x 1,443.96 um | as 1.2 | r30, 499dec4 | Met |
-| Static IR drop | 1.6% per rail | 0.128% VDD, 0.107% VSS | 0.294%, 0.176% | 0.258%, 0.220% | r30, 499dec4 | Met |
-| Size | at most 62,000 cells | 28,186 cells after synthesis | 33,972 | 34,068 | r30, 499dec4 | Met |
-| Bench and throughput | the 1.2 bench unchanged, 1.0 pixel per cycle | 17 of 17 items, 1.0 | 1.0 | 1.0 | r30, 499dec4 | Met |
-| Coverage and mutants | 90% of lines and branches; 85% of all, 70% in control | pass; 28 of 30, 16 of 20 (survivors in `tb/README.rst`) | 30 of 30, 18 of 20 | | r30, 499dec4 | Met |
-| Clock gate test | each gate's open cycles within its bank's derived count, macro gates closed without an access | 126 of 126; fails on 4 RTL copies with a gate held open or moved, 2 mutants listed as misses | | | r30, 499dec4 | Met |
-| Scan | 8 chains within one flop, lockups at clock changes | 8 chains of 748 flops, 3 lockup latches; scan_en tree to 5,984 of 5,984 flops | 8 of 748 | 8 of 748 | r30, 499dec4 | Met |
-| Netlist runs | scan shift, MBIST within 40,000 cycles, four-state reset, capture | 4 of 4; MBIST 13,343 cycles at 8.51 ns | 4 of 4 | 4 of 4 | r30, 499dec4 | Met |
-| Macro clock lead | 0.6 to 1.0 ns at the slow corner | 0.778 to 0.922 ns | | | r30, 499dec4 | Met |
-| Spare cells | the grade's plan, every pin reachable | 465 cells in 45 clusters, 0 of 1,590 pins without access | | 0 of 1,590 | r30, 499dec4 | Met |
-| Tester program | chain test, scan and macro patterns, simulated clean and failing on each injected fault | 1,205 patterns, 36.11 ms, 6,705,919 bits with 0 mismatches on the hand-off netlist; 45 example faults as listed, six on GATE and SCE pins of the new gates | 1,202 patterns | 1,157 patterns | r30, 499dec4 | Met |
-| Stuck-at coverage | of the written program, by class (integration notes) | test 96.52%, fault 92.70% | 97.02%, 93.78% | 96.83%, 93.65% | r30, 499dec4 | Measured |
-| Release run | SIGNOFF PASS for 1.1, 1.2, the grade and 2.0 with the release bars from one clean checkout, then the hand-off | SIGNOFF PASS on all four, own checks and hand-off PASS | | | r30, 499dec4 | Met |
+has none of the new tests. It passed again in r34 (30 checks, record 20 of
+20, setup +0.571 ns, hold +0.069 ns, 41.61 mW), and r30 is its release run.
 
 `signoff/pending` lists the open items, and the integration notes, section
 Open items and estimates, what else remains open.
