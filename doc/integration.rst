@@ -683,7 +683,8 @@ release them in any order.
        run stops, and the committed configuration returns to its reset
        values. The register file and the TAP are unaffected, except that the
        counters and status that they show of the clk domain read 0 until the
-       first status update after the release.
+       first status update after the release, and MBIST_STATUS as
+       *Porlock-SLD interface*, TAP, gives it.
    * - ``presetn``
      - pclk
      - Asynchronous. ``apb_pready`` is low while ``presetn`` is low.

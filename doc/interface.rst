@@ -468,8 +468,9 @@ different value needs a change of the block.
    * - 15:0
      - clk cycles from start to done, saturating
 
-MBIST_STATUS reads 0 from the third rising tck edge after rst_n falls until
-the next start. trst_n alone keeps its value.
+MBIST_STATUS reads 0 from the third rising tck edge after rst_n falls, or, if
+no rising tck edge falls while rst_n is low, from the sixth after it rises,
+until the next start. trst_n alone keeps its value.
 
 Identification
 ~~~~~~~~~~~~~~

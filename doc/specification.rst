@@ -880,9 +880,10 @@ port reset drives its domain directly.
        after the clear (*Porlock-SLD interface*, Requests that meet). A load
        that was in flight reports refused. The register file, its
        pending commands and the TAP are unaffected, except that their copies
-       of the clk domain's counters and status, MBIST_STATUS among them, read
-       0 until the first status update after the release (*Porlock-SLD
-       interface*, Registers). ERRORS is kept.
+       of the clk domain's counters and status read 0 until the first status
+       update after the release (*Porlock-SLD interface*, Registers), and
+       MBIST_STATUS as *Porlock-SLD interface*, TAP, gives it. ERRORS is
+       kept.
    * - presetn
      - The register file returns to its reset values and apb_pready is low
        until release. Decoding goes on with the last committed configuration.
