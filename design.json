@@ -56,6 +56,7 @@
       "+test=binedge",
       "+test=frames",
       "+test=texture",
+      "+test=stray",
       "+test=backpressure",
       "+test=codebook",
       "+test=resets",

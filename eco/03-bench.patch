@@ -37,7 +37,7 @@ index 50ac589..0f253a2 100644
  a test yourself, build ``porlock_tb`` from the same files, the kit's SRAM models
  with ``FUNCTIONAL`` defined and the kit's cell models, and run it from the
  project root with ``+test=NAME``. The command lines of the four-state simulator
--are kept in ``tools/``. All ten runs take about 15 s of simulation in Verilator.
+-are kept in ``tools/``. All eleven runs take about 15 s of simulation in Verilator.
 +are kept in ``tools/``. All twelve runs take about 20 s of simulation in
 +Verilator.
  
@@ -402,7 +402,7 @@ index a3e387d..53b9efc 100644
        "frames": run_frames();
 +      "vote": run_vote();
 +      "vote_resets": run_vote_resets();
-       "tilt", "binedge", "texture": run_plain();
+       "tilt", "binedge", "texture", "stray": run_plain();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
 diff --git a/tb/porlock_tb_pkg.sv b/tb/porlock_tb_pkg.sv

@@ -2,15 +2,16 @@ diff --git a/design.json b/design.json
 index 2430016..d86c184 100644
 --- a/design.json
 +++ b/design.json
-@@ -52,17 +52,17 @@
+@@ -52,18 +52,17 @@
      ],
      "plusargs": [
        "+test=workload",
 -      "+test=tilt",
 -      "+test=binedge",
-+      "+test=tilt+binedge+texture",
++      "+test=tilt+binedge+texture+stray",
        "+test=frames",
 -      "+test=texture",
+-      "+test=stray",
        "+test=backpressure",
        "+test=codebook",
        "+test=resets",
@@ -72,9 +73,9 @@ index ad55644..87d3ed9 100644
 @@ -84,7 +91,8 @@ Runs
         window ``power_from_ns`` to ``power_to_ns``, from the first accepted
         pixel to the last record.
-    * - ``tilt``, ``binedge``, ``texture``
+    * - ``tilt``, ``binedge``, ``texture``, ``stray``
 -     - Nothing. The cases carry the function.
-+     - Nothing. The cases carry the function. Sign-off runs the three tests
++     - Nothing. The cases carry the function. Sign-off runs the four tests
 +       in one run.
     * - ``frames``
       - The case's configuration is committed again two lines into every frame,
@@ -706,7 +707,7 @@ index 53b9efc..6d91185 100644
 -      "frames": run_frames();
 -      "vote": run_vote();
 -      "vote_resets": run_vote_resets();
--      "tilt", "binedge", "texture": run_plain();
+-      "tilt", "binedge", "texture", "stray": run_plain();
 -      default: fail($sformatf("unknown test %s", test_name));
 +  // Start MBIST and stop tck, then assert rst_n alone. Repeat with the Update-DR during the clear after rst_n.
 +  task automatic run_stopped_tck();
@@ -839,7 +840,7 @@ index 53b9efc..6d91185 100644
 +        "frames": run_frames();
 +        "vote": run_vote();
 +        "vote_resets": run_vote_resets();
-+        "tilt", "binedge", "texture": run_plain();
++        "tilt", "binedge", "texture", "stray": run_plain();
 +        "queued_commit": run_queued_commit();
 +        "full_codebook": run_full_codebook();
 +        "preset_access": run_preset_access();

@@ -81,7 +81,7 @@ index 6d91185..16b3ea5 100644
 -        "frames": run_frames();
 -        "vote": run_vote();
 -        "vote_resets": run_vote_resets();
--        "tilt", "binedge", "texture": run_plain();
+-        "tilt", "binedge", "texture", "stray": run_plain();
 -        "queued_commit": run_queued_commit();
 -        "full_codebook": run_full_codebook();
 -        "preset_access": run_preset_access();
@@ -96,7 +96,7 @@ index 6d91185..16b3ea5 100644
 +        "frames": fork run_frames(); join
 +        "vote": fork run_vote(); join
 +        "vote_resets": fork run_vote_resets(); join
-+        "tilt", "binedge", "texture": fork run_plain(); join
++        "tilt", "binedge", "texture", "stray": fork run_plain(); join
 +        "queued_commit": fork run_queued_commit(); join
 +        "full_codebook": fork run_full_codebook(); join
 +        "preset_access": fork run_preset_access(); join

@@ -248,6 +248,41 @@ def texture():
     return Case("texture", writes, shuffled_entries(grid, dots, 55), stream.end())
 
 
+# A 10-pixel grid whose rows shift 1 pixel right per row, with a speck 2 pixels right of and 3.5 pixels below each
+# grid dot that lies within 2 pixels left of a bin edge. Each such grid dot and its speck are up-row candidates of
+# different bins within ACCEPT 63 of the position where the dots of the next row expect their U, UL or UR neighbour,
+# 1 pixel from each in x, so the neighbour is chosen by the sum of the x and y distances.
+STRAY_SHEAR = 64
+STRAY_OFFSET = (128, 224)
+
+
+def stray():
+    width, height = 256, 64
+    grid = SymbolGrid(6, 40, seed=111, first_column=3500)
+    dots = []
+    for dot in grid_dots(grid, width, height, pixels(10), (pixels(7) + 32, pixels(4) + 9), range(-1, 9),
+                         range(-3, 34), seed=112):
+        dot.x += STRAY_SHEAR * dot.grid_row
+        dot.peak = ((dot.x + FINE // 2) // FINE, dot.peak[1])
+        if 2 <= dot.peak[0] <= width - 3 and 2 <= dot.peak[1] <= height - 3:
+            dots.append(dot)
+    rng = Random(113)
+    specks = []
+    for dot in dots:
+        edge = (dot.x // pixels(8) + 1) * pixels(8)
+        if dot.x + STRAY_OFFSET[0] < edge:
+            continue
+        speck = PatternDot(dot.x + STRAY_OFFSET[0], dot.y + STRAY_OFFSET[1], 0, rng.between(40, 50))
+        column, row = speck.peak
+        if 2 <= column <= width - 3 and 2 <= row <= height - 3:
+            specks.append(speck)
+    stream = Stream()
+    stream.frame(render(width, height, dots + specks))
+    writes = register_writes(width, height, 160, 63, 2)
+    print(f"stray: {len(dots)} grid dots, {len(specks)} specks")
+    return Case("stray", writes, shuffled_entries(grid, dots, 114), stream.end())
+
+
 def closed_set(codebook, rng):
     """21 codewords whose hash pairs fall into 5 empty words of each way."""
     used = [{index for index, word in enumerate(codebook.slots[way]) if word != [None, None]} for way in (0, 1)]
@@ -347,6 +382,7 @@ CASES = {
     "binedge": binedge,
     "frames": frames_case,
     "texture": texture,
+    "stray": stray,
     "codebook": codebook_case,
     "backpressure": backpressure,
     "resets": lambda: small_case("resets", 81, 10),

@@ -1450,7 +1450,7 @@ module porlock_tb;
       "mbist": run_mbist();
       "disable": run_disable();
       "frames": run_frames();
-      "tilt", "binedge", "texture": run_plain();
+      "tilt", "binedge", "texture", "stray": run_plain();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

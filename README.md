@@ -45,6 +45,16 @@ models within 8.5 ps of the flat block). Because of
 those rows, no release run with the release bars has been made of these
 sources; the last one, r30, predates the handshake mends.
 
+The bench's `stray` test came after run r34. Its case makes the dots of a
+row choose their U, UL or UR neighbour between a grid dot and a faint speck
+in the next bin by the sum of the x and y distances (`tb/README.rst`).
+Release 1.1 runs it as an eleventh run, and release 1.2, the grade and
+release 2.0 run it in the run `tilt+binedge+texture+stray`. CI runs it on
+the RTL of the four configurations, with release 2.0's coverage and
+mutation checks. No sign-off run has run it on the netlists or in the
+coverage and mutation checks of 1.1, 1.2 and the grade, so the figures
+below are those of r34 without it.
+
 The five faults of the register file and TAP handshakes are mended in
 release 1.2, the grade and release 2.0 (a COMMIT written while another is
 in flight takes its snapshot at its write, CODEBOOK_COUNT counts to 2,048,
