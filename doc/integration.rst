@@ -1329,3 +1329,8 @@ remain:
   grade the repairs on the global routes add more cells than before (373
   cells resized up for setup against none, 73 hold buffers against 31);
   where they went was not mapped against the congestion.
+- The bench's ``stray`` test came after run r34 and has run on RTL only:
+  in CI's bench checks of the four configurations and in release 2.0's
+  coverage and mutation checks there. No sign-off has run it on the
+  synthesis and final netlists, or in the coverage and mutation checks of
+  releases 1.1 and 1.2 and the grade.
